@@ -1,0 +1,223 @@
+module lane_aligner (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [11:0] now,
+
+  input  logic        locked0,
+  input  logic        locked1,
+  input  logic        hold,
+
+  input  logic        sf_ready0,
+  input  logic        sf_dropped0,
+  input  logic        sf_bad0,
+  input  logic [11:0] sf_time0,
+  input  logic        sf_ready1,
+  input  logic        sf_dropped1,
+  input  logic        sf_bad1,
+  input  logic [11:0] sf_time1,
+
+  output logic        sf_start0,
+  output logic        sf_deliver0,
+  output logic        sf_skip0,
+  output logic        sf_start1,
+  output logic        sf_deliver1,
+  output logic        sf_skip1,
+
+  input  logic        read_busy0,
+  input  logic        read_done0,
+  input  logic        marker_seen0,
+  input  logic [6:0]  marker_slot0,
+  input  logic        read_busy1,
+  input  logic        read_done1,
+  input  logic        marker_seen1,
+  input  logic [6:0]  marker_slot1,
+
+  output logic        paired,
+  output logic        cut,
+  output logic        ev_dropped,
+  output logic        ev_marker_alarm
+);
+
+  // largest end-time difference of two superframes sent together, 600 ns of skew
+  localparam logic signed [11:0] PAIR_WINDOW = 12'sd78;
+
+  logic               lost;
+  logic [1:0]         quiet;
+  logic [1:0]         ready;
+  logic [1:0]         dropped;
+  logic [1:0]         busy;
+  logic [1:0]         done;
+  logic [1:0]         seen;
+  logic [1:0][6:0]    slot;
+  logic [1:0][11:0]   time_in;
+  logic [1:0]         bad_in;
+
+  logic [1:0][11:0]   current_time;
+  logic [1:0]         current_bad;
+  logic [1:0]         result_valid;
+  logic [1:0]         result_seen;
+  logic [1:0][6:0]    result_slot;
+  logic [1:0]         waiting;
+  logic [1:0][11:0]   wait_time;
+  logic [1:0][6:0]    wait_slot;
+  logic               cut_pending;
+
+  logic               both_idle;
+  logic               both_results;
+  logic               results_good;
+  logic               results_match;
+  logic               pair_skip;
+  logic               pair_start;
+  logic               mismatch;
+  logic signed [11:0] wait_difference;
+  logic               wait_close;
+  logic               waits_pair;
+  logic [1:0]         wait_give_up;
+  logic [1:0]         solo_start;
+  logic [1:0]         solo_skip;
+  logic [1:0]         flush_skip;
+  logic [1:0]         start;
+  logic [1:0]         skip;
+  logic [1:0]         new_wait;
+  logic [1:0]         take_result;
+  logic               cut_now;
+  logic [1:0]         passed;
+  logic [1:0][11:0]   age;
+
+  assign lost = !locked0 || !locked1 || hold;
+
+  assign quiet = {!sf_start1 && !sf_skip1, !sf_start0 && !sf_skip0};
+  assign ready = {sf_ready1, sf_ready0};
+  assign dropped = {sf_dropped1, sf_dropped0};
+  assign busy = {read_busy1, read_busy0};
+  assign done = {read_done1, read_done0};
+  assign seen = {marker_seen1, marker_seen0};
+  assign slot = {marker_slot1, marker_slot0};
+  assign time_in = {sf_time1, sf_time0};
+  assign bad_in = {sf_bad1, sf_bad0};
+
+  // free-running time base
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= 12'd0;
+    end else begin
+      now <= now + 12'd1;
+    end
+  end
+
+  // paired lanes
+  // a decision waits for both readouts to be idle and their results to be taken, so both lanes
+  // start in the same cycle and a cut never falls inside a superframe pair being read
+  assign both_idle = &quiet && !(|busy) && !(|done) && !(|result_valid);
+  assign both_results = paired && &result_valid;
+  assign results_good = !current_bad[0] && !current_bad[1];
+  assign results_match = result_seen[0] == result_seen[1] && (!result_seen[0] || result_slot[0] == result_slot[1]);
+  assign mismatch = both_results && results_good && !results_match;
+  assign pair_skip = paired && !lost && both_idle && &ready && |dropped;
+  assign pair_start = paired && !lost && both_idle && &ready && !(|dropped);
+
+  // marker pairing of free lanes
+  assign wait_difference = signed'(wait_time[0] - wait_time[1]);
+  assign wait_close = wait_difference <= PAIR_WINDOW && wait_difference >= -PAIR_WINDOW;
+  assign waits_pair = !paired && !lost && &waiting && wait_close && wait_slot[0] == wait_slot[1];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    localparam int OTHER = 1 - lane;
+    logic signed [11:0] lead;
+    logic               older;
+
+    // a waiting lane gives up when the other lane has read past the pairing window without a
+    // marker, when the other waiting marker cannot pair and this one is not the newer, or after
+    // 1024 cycles, which keeps the 12-bit time differences unambiguous
+    assign lead = signed'(current_time[OTHER] - wait_time[lane]);
+    assign passed[lane] = !paired && result_valid[OTHER] && !result_seen[OTHER] && lead > PAIR_WINDOW;
+    assign age[lane] = now - wait_time[lane];
+    assign older = (lane == 0) ? wait_difference <= 12'sd0 : wait_difference >= 12'sd0;
+    assign wait_give_up[lane] = waiting[lane] && !waits_pair
+                                && (passed[lane] || age[lane][11:10] != 2'd0 || (waiting[OTHER] && older));
+
+    assign take_result[lane] = result_valid[lane] && (!paired || both_results);
+    assign new_wait[lane] = take_result[lane] && result_seen[lane] && !lost && (!paired || mismatch);
+
+    assign solo_skip[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && dropped[lane];
+    assign solo_start[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && !dropped[lane]
+                              && !busy[lane] && !done[lane] && !result_valid[lane];
+    assign flush_skip[lane] = lost && quiet[lane] && ready[lane];
+
+    assign start[lane] = pair_start || solo_start[lane];
+    assign skip[lane] = pair_skip || solo_skip[lane] || flush_skip[lane];
+  end
+
+  assign cut_now = cut_pending && &quiet && !(|busy) && !(|done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paired <= 1'b0;
+      waiting <= 2'b00;
+      result_valid <= 2'b00;
+      cut_pending <= 1'b0;
+      cut <= 1'b0;
+      ev_dropped <= 1'b0;
+      ev_marker_alarm <= 1'b0;
+      sf_start0 <= 1'b0;
+      sf_start1 <= 1'b0;
+      sf_skip0 <= 1'b0;
+      sf_skip1 <= 1'b0;
+      sf_deliver0 <= 1'b0;
+      sf_deliver1 <= 1'b0;
+    end else begin
+      sf_start0 <= start[0];
+      sf_start1 <= start[1];
+      sf_skip0 <= skip[0];
+      sf_skip1 <= skip[1];
+      sf_deliver0 <= pair_start;
+      sf_deliver1 <= pair_start;
+
+      if (lost || mismatch) begin
+        paired <= 1'b0;
+      end else if (waits_pair) begin
+        paired <= 1'b1;
+      end
+
+      for (int lane = 0; lane < 2; lane++) begin
+        if (done[lane]) begin
+          result_valid[lane] <= 1'b1;
+        end else if (take_result[lane]) begin
+          result_valid[lane] <= 1'b0;
+        end
+        if (lost || waits_pair || wait_give_up[lane]) begin
+          waiting[lane] <= 1'b0;
+        end else if (new_wait[lane]) begin
+          waiting[lane] <= 1'b1;
+        end
+      end
+
+      if (paired && lost) begin
+        cut_pending <= 1'b1;
+      end else if (cut_now) begin
+        cut_pending <= 1'b0;
+      end
+      cut <= pair_skip || mismatch || cut_now;
+      ev_dropped <= pair_skip;
+      ev_marker_alarm <= mismatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (start[lane]) begin
+        current_time[lane] <= time_in[lane];
+        current_bad[lane] <= bad_in[lane];
+      end
+      if (done[lane]) begin
+        result_seen[lane] <= seen[lane];
+        result_slot[lane] <= slot[lane];
+      end
+      if (new_wait[lane]) begin
+        wait_time[lane] <= current_time[lane];
+        wait_slot[lane] <= result_slot[lane];
+      end
+    end
+  end
+
+endmodule

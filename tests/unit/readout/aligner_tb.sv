@@ -1,0 +1,371 @@
+`timescale 1ns / 1ps
+
+module aligner_tb;
+
+  localparam int PAIRS = 64;
+  localparam int LOCATE_CYCLES = 98;
+  localparam int READ_CYCLES = 68;
+
+  typedef struct {
+    int          pair;
+    logic [11:0] end_time;
+    int          located;
+    logic        dropped;
+    logic        bad;
+    int          marker;
+  } superframe_t;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  always #5 clk = !clk;
+
+  string test;
+  string breaking;
+  int    seed;
+  int    skew;
+  int    errors = 0;
+  int    cycle = 0;
+
+  logic [11:0] now;
+  logic [1:0]  locked = 2'b11;
+  logic        hold = 1'b0;
+  logic [1:0]  sf_ready;
+  logic [1:0]  sf_dropped;
+  logic [1:0]  sf_bad;
+  logic [11:0] sf_time[2];
+  logic [1:0]  sf_start;
+  logic [1:0]  sf_deliver;
+  logic [1:0]  sf_skip;
+  logic [1:0]  read_busy;
+  logic [1:0]  read_done;
+  logic [1:0]  marker_seen;
+  logic [6:0]  marker_slot[2];
+  logic        paired;
+  logic        cut;
+  logic        ev_dropped;
+  logic        ev_marker_alarm;
+
+  lane_aligner u_aligner (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .now             (now),
+    .locked0         (locked[0]),
+    .locked1         (locked[1]),
+    .hold            (hold),
+    .sf_ready0       (sf_ready[0]),
+    .sf_dropped0     (sf_dropped[0]),
+    .sf_bad0         (sf_bad[0]),
+    .sf_time0        (sf_time[0]),
+    .sf_ready1       (sf_ready[1]),
+    .sf_dropped1     (sf_dropped[1]),
+    .sf_bad1         (sf_bad[1]),
+    .sf_time1        (sf_time[1]),
+    .sf_start0       (sf_start[0]),
+    .sf_deliver0     (sf_deliver[0]),
+    .sf_skip0        (sf_skip[0]),
+    .sf_start1       (sf_start[1]),
+    .sf_deliver1     (sf_deliver[1]),
+    .sf_skip1        (sf_skip[1]),
+    .read_busy0      (read_busy[0]),
+    .read_done0      (read_done[0]),
+    .marker_seen0    (marker_seen[0]),
+    .marker_slot0    (marker_slot[0]),
+    .read_busy1      (read_busy[1]),
+    .read_done1      (read_done[1]),
+    .marker_seen1    (marker_seen[1]),
+    .marker_slot1    (marker_slot[1]),
+    .paired          (paired),
+    .cut             (cut),
+    .ev_dropped      (ev_dropped),
+    .ev_marker_alarm (ev_marker_alarm)
+  );
+
+  task automatic fail(string check, string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("CHECK %s failed at cycle %0d: %s", check, cycle, message);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // line: what the transmitter sent on each lane
+  superframe_t line[2][PAIRS];
+
+  function automatic int end_cycle(int lane, int pair);
+    return 400 + (pair * 1056) / 10 + ((lane == 1) ? skew : 0);
+  endfunction
+
+  // lane models: located queue and readout
+  superframe_t queue[2][$];
+  superframe_t current[2];
+  int          busy_until[2] = '{0, 0};
+  int          done_at[2] = '{-1, -1};
+  int          next_pair[2] = '{0, 0};
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    always @(posedge clk) begin
+      int pair;
+      pair = next_pair[lane];
+      if (pair < PAIRS && cycle == end_cycle(lane, pair)) begin
+        if (locked[lane]) begin
+          line[lane][pair].end_time = now;
+          line[lane][pair].located = cycle + LOCATE_CYCLES + $urandom_range(0, 2);
+          queue[lane].push_back(line[lane][pair]);
+        end
+        next_pair[lane] = pair + 1;
+      end
+
+      if (sf_start[lane]) begin
+        if (queue[lane].size() == 0) begin
+          fail("start", $sformatf("lane %0d started with nothing queued", lane));
+        end else begin
+          current[lane] = queue[lane].pop_front();
+          if (current[lane].dropped) begin
+            fail("drop", $sformatf("lane %0d started dropped superframe %0d", lane, current[lane].pair));
+          end
+          if (cycle < busy_until[lane] || done_at[lane] >= cycle) begin
+            fail("start", $sformatf("lane %0d started while reading", lane));
+          end
+          busy_until[lane] = cycle + READ_CYCLES;
+          done_at[lane] = cycle + READ_CYCLES;
+        end
+      end
+      if (sf_skip[lane]) begin
+        if (queue[lane].size() == 0) begin
+          fail("skip", $sformatf("lane %0d skipped with nothing queued", lane));
+        end else begin
+          void'(queue[lane].pop_front());
+        end
+      end
+    end
+
+    assign read_busy[lane] = cycle < busy_until[lane];
+    assign read_done[lane] = cycle == done_at[lane];
+    assign marker_seen[lane] = read_done[lane] && current[lane].marker >= 0 && !current[lane].bad;
+    assign marker_slot[lane] = 7'(current[lane].marker);
+    assign sf_ready[lane] = queue[lane].size() > 0
+                            && (queue[lane][0].dropped
+                                || (cycle >= queue[lane][0].located && cycle + 4 >= busy_until[lane]));
+    assign sf_dropped[lane] = queue[lane].size() > 0 && queue[lane][0].dropped;
+    assign sf_bad[lane] = queue[lane].size() > 0 && queue[lane][0].bad;
+    assign sf_time[lane] = (queue[lane].size() > 0) ? queue[lane][0].end_time : 12'd0;
+  end
+
+  // pairing checks
+  int delivered[$];
+  int cuts = 0;
+  int drops = 0;
+  int alarms = 0;
+  int first_paired = -1;
+
+  // Checks run mid-cycle, where the lane models still hold the heads being started or skipped.
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (sf_start[0] && sf_start[1] && sf_deliver == 2'b11) begin
+        if (queue[0].size() > 0 && queue[1].size() > 0) begin
+          if (queue[0][0].pair != queue[1][0].pair) begin
+            fail("pairing", $sformatf("lane 0 superframe %0d started with lane 1 superframe %0d", queue[0][0].pair,
+                                      queue[1][0].pair));
+          end
+          if (delivered.size() > 0 && queue[0][0].pair <= delivered[delivered.size()-1]) begin
+            fail("pairing", "pairs delivered out of order");
+          end
+          delivered.push_back(queue[0][0].pair);
+          if (first_paired < 0) begin
+            first_paired = queue[0][0].pair;
+          end
+        end
+      end else if ((sf_start[0] && sf_deliver[0]) || (sf_start[1] && sf_deliver[1])) begin
+        fail("pairing", "one lane delivers alone");
+      end
+      if (sf_skip[0] != sf_skip[1] && paired) begin
+        fail("drop", "paired lanes skipped alone");
+      end
+      if (ev_dropped) begin
+        drops++;
+        if (!cut) begin
+          fail("drop", "dropped pair without cut");
+        end
+      end
+      if (ev_marker_alarm) begin
+        alarms++;
+        if (!cut) begin
+          fail("alarm", "alarm without cut");
+        end
+      end
+      if (cut) begin
+        cuts++;
+        if (read_busy != 2'b00) begin
+          fail("cut", "cut inside a pair being read");
+        end
+      end
+    end
+  end
+
+  // stimulus
+  function automatic void make_line(int marker_every);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        line[lane][pair].pair = pair;
+        line[lane][pair].dropped = 1'b0;
+        line[lane][pair].bad = 1'b0;
+        line[lane][pair].marker = (pair % marker_every == 0) ? (pair * 7 + 3) % 128 : -1;
+      end
+    end
+  endfunction
+
+  function automatic int count_delivered(int from, int to);
+    int count;
+    count = 0;
+    foreach (delivered[n]) begin
+      if (delivered[n] >= from && delivered[n] <= to) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic expect_all(int from, int to, string check);
+    for (int pair = from; pair <= to; pair++) begin
+      if (!line[0][pair].dropped && !line[1][pair].dropped && count_delivered(pair, pair) != 1) begin
+        fail(check, $sformatf("pair %0d not delivered", pair));
+      end
+    end
+  endtask
+
+  initial begin
+    int last;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "pair";
+    end
+    if (!$value$plusargs("break=%s", breaking)) begin
+      breaking = "";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("skew=%d", skew)) begin
+      skew = 0;
+    end
+    void'($urandom(seed));
+    make_line(2);
+    last = PAIRS - 3;
+
+    case (test)
+      "pair": begin
+        if (breaking == "pairing") begin
+          for (int pair = 0; pair < PAIRS; pair++) begin
+            line[1][pair].marker = (pair % 2 == 1) ? line[0][pair - 1].marker : -1;
+          end
+        end
+      end
+      "alarm": begin
+        line[1][20].marker = (breaking == "alarm") ? line[0][20].marker : line[0][20].marker + 1;
+      end
+      "missing": begin
+        line[1][0].bad = 1'b1;
+        line[1][10].bad = 1'b1;
+      end
+      "drop": begin
+        line[0][15].dropped = 1'b1;
+        line[0][16].dropped = 1'b1;
+        line[1][16].dropped = 1'b1;
+        line[1][17].dropped = 1'b1;
+        if (breaking == "drop") begin
+          line[0][15].dropped = 1'b0;
+          line[0][15].pair = 1000;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    repeat (3) @(negedge clk);
+    rst_n <= 1'b1;
+
+    case (test)
+      "lock", "hold": begin
+        wait (cycle == end_cycle(1, 20) - 30);
+        @(negedge clk);
+        if (test == "hold") begin
+          hold <= 1'b1;
+          locked <= 2'b00;
+        end else if (breaking != "lock") begin
+          locked[1] <= 1'b0;
+        end
+        wait (cycle == end_cycle(1, 24) + 10);
+        @(negedge clk);
+        hold <= 1'b0;
+        locked <= 2'b11;
+      end
+      default: begin
+      end
+    endcase
+
+    wait (cycle == end_cycle(0, PAIRS - 1) + 400);
+
+    $display("skew %0d: first paired pair %0d, pairs delivered %0d, cuts %0d, dropped pairs %0d, alarms %0d",
+             skew, first_paired, delivered.size(), cuts, drops, alarms);
+    if (first_paired < 0 || first_paired > 4) begin
+      fail("pairing", $sformatf("lanes paired only from pair %0d", first_paired));
+    end
+    case (test)
+      "pair": begin
+        expect_all(first_paired, last, "pairing");
+        if (cuts != 0 || alarms != 0) begin
+          fail("pairing", "cut or alarm in clean traffic");
+        end
+      end
+      "alarm": begin
+        if (alarms != 1) begin
+          fail("alarm", $sformatf("%0d alarms, one expected", alarms));
+        end
+        if (count_delivered(21, 21) != 0) begin
+          fail("alarm", "pair after the mismatch delivered before re-pairing");
+        end
+        expect_all(first_paired, 20, "alarm");
+        expect_all(25, last, "alarm");
+      end
+      "missing": begin
+        expect_all(first_paired, last, "missing");
+      end
+      "drop": begin
+        if (drops != 3 || cuts != 3) begin
+          fail("drop", $sformatf("%0d dropped pairs and %0d cuts, three expected", drops, cuts));
+        end
+        expect_all(first_paired, last, "drop");
+      end
+      "lock", "hold": begin
+        if (cuts != 1) begin
+          fail("lock", $sformatf("%0d cuts, one expected", cuts));
+        end
+        if (count_delivered(19, 25) != 0) begin
+          fail("lock", "pairs around the lock loss delivered");
+        end
+        expect_all(first_paired, 18, "lock");
+        expect_all(30, last, "lock");
+      end
+      default: begin
+      end
+    endcase
+    if (queue[0].size() + queue[1].size() > 4) begin
+      fail("flush", "superframes left in the queues");
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
