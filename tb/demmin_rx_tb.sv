@@ -1,0 +1,1297 @@
+module demmin_rx_tb;
+
+  import line_pkg::*;
+  import bench_pkg::*;
+
+  localparam int SCAN_CHAINS = 16;
+  localparam logic [7:0] CONTROL_MASK = 8'h03;
+  localparam logic [7:0] BIST_MASK = 8'h01;
+
+  localparam logic [7:0] ID = 8'h00;
+  localparam logic [7:0] CONTROL = 8'h01;
+  localparam logic [7:0] BIST_CONTROL = 8'h02;
+  localparam logic [7:0] STATUS = 8'h03;
+  localparam logic [7:0] BIST_FAIL_LO = 8'h04;
+  localparam logic [7:0] BIST_FAIL_HI = 8'h05;
+  localparam logic [7:0] LANE0_CORRECTED = 8'h08;
+  localparam logic [7:0] LANE1_CORRECTED = 8'h09;
+  localparam logic [7:0] LANE0_UNCORRECTABLE = 8'h0A;
+  localparam logic [7:0] LANE1_UNCORRECTABLE = 8'h0B;
+  localparam logic [7:0] LANE0_LOCK_LOSS = 8'h0C;
+  localparam logic [7:0] LANE1_LOCK_LOSS = 8'h0D;
+  localparam logic [7:0] DROPPED = 8'h0E;
+  localparam logic [7:0] MARKER_ALARMS = 8'h0F;
+  localparam logic [7:0] PACKETS = 8'h10;
+  localparam logic [7:0] ERROR_PACKETS = 8'h11;
+
+  localparam logic [7:0] STATUS_LANES = 8'h0F;
+
+  // the lanes stay disabled after a core reset until the configuration has crossed from the ring
+  localparam int QUIET_CYCLES = 100;
+
+  // ports
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic [79:0] lane0_data = '0;
+  logic lane0_valid = 1'b0;
+  logic [79:0] lane1_data = '0;
+  logic lane1_valid = 1'b0;
+  wire [255:0] m_axis_tdata;
+  wire [31:0] m_axis_tkeep;
+  wire m_axis_tlast;
+  wire m_axis_tuser;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  wire bist_done;
+  wire bist_fail;
+  logic scan_clk0 = 1'b0;
+  logic scan_clk1 = 1'b0;
+  logic scan_clk2 = 1'b0;
+  logic scan_clk3 = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  demmin_rx dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lane0_data(lane0_data),
+    .lane0_valid(lane0_valid),
+    .lane1_data(lane1_data),
+    .lane1_valid(lane1_valid),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail),
+    .scan_clk0(scan_clk0),
+    .scan_clk1(scan_clk1),
+    .scan_clk2(scan_clk2),
+    .scan_clk3(scan_clk3),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+
+  real core_period = 7.757;
+  real ring_period = 50.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever
+      #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // the ring clock starts out of phase with the core clock, as the two are asynchronous
+  initial begin
+    #(3.3);
+    forever
+      #(ring_period / 2.0) ring_clk = ~ring_clk;
+  end
+
+  longint edge_count = 0;
+  longint ring_edge_count = 0;
+
+  always @(posedge core_clk)
+    edge_count <= edge_count + 1;
+
+  always @(posedge ring_clk)
+    ring_edge_count <= ring_edge_count + 1;
+
+  // run state
+
+  Transmitter tx;
+  Scoreboard score;
+  string test_name = "workload";
+  int errors = 0;
+  longint watchdog_edges = 60000;
+  bit finished = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("edge %0d: %s", edge_count, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + score.errors;
+  endfunction
+
+  // lane drive
+
+  int lane_delay[2] = '{0, 0};
+  longint lane_start_edge[2] = '{-1, -1};
+  bit muted[2] = '{0, 0};
+  bit unmute_request[2] = '{0, 0};
+  longint mute_from_edge[2] = '{-1, -1};
+  longint gap_from[2] = '{-1, -1};
+  longint gap_until[2] = '{-1, -1};
+  bit gaps_enabled = 0;
+  int gap_spacing = 150;
+  longint next_gap_edge = 0;
+
+  // output drive
+  int ready_percent = 100;
+  longint stop_from = -1;
+  longint stop_until = -1;
+  bit held_valid = 0;
+  logic [255:0] held_data = '0;
+  logic [31:0] held_keep = '0;
+  logic held_last = 1'b0;
+  logic held_user = 1'b0;
+
+  // core reset
+  bit start_request = 0;
+  bit core_reset_request = 0;
+  int core_reset_low = 0;
+  int reset_low_left = 0;
+  longint core_edge_one = -1;
+  bit pin_low_before = 1;
+  int since_release = 0;
+
+  function automatic int earlier_lane();
+    return lane_delay[1] < lane_delay[0] ? 1 : 0;
+  endfunction
+
+  task automatic drive_core_reset(longint next_edge);
+    if (start_request) begin
+      start_request = 0;
+      core_rst_n = 1'b1;
+      core_edge_one = next_edge;
+      for (int lane = 0; lane < 2; lane++)
+        lane_start_edge[lane] = next_edge + 2 + QUIET_CYCLES + lane_delay[lane];
+    end else if (core_reset_request && core_rst_n &&
+                 tx.words_to_frame_start(earlier_lane()) == core_reset_low + 2 + QUIET_CYCLES) begin
+      core_rst_n = 1'b0;
+      reset_low_left = core_reset_low;
+      core_reset_request = 0;
+      score.risk_open_packets();
+      score.core_reset();
+      tx.clear_plan();
+      tx.add_idle(1000, 1'b1);
+    end else if (!core_rst_n && reset_low_left > 0) begin
+      reset_low_left--;
+      if (reset_low_left == 0) begin
+        core_rst_n = 1'b1;
+        core_edge_one = next_edge;
+        for (int lane = 0; lane < 2; lane++)
+          mute_from_edge[lane] = next_edge + 3;
+      end
+    end
+  endtask
+
+  task automatic schedule_gaps(longint next_edge);
+    int first;
+    int length;
+    if (!gaps_enabled || next_edge < next_gap_edge)
+      return;
+    first = lane_delay[0] == lane_delay[1] ? random_range(0, 1) : earlier_lane();
+    length = random_range(1, 3);
+    gap_from[first] = next_edge;
+    gap_until[first] = next_edge + length;
+    gap_from[1-first] = next_edge + random_range(0, 12);
+    gap_until[1-first] = gap_from[1-first] + length;
+    next_gap_edge = next_edge + random_range(gap_spacing, 2 * gap_spacing);
+  endtask
+
+  task automatic drive_lane(int lane, longint next_edge);
+    logic [79:0] word;
+    logic valid;
+    valid = 1'b0;
+    word = lane == 0 ? lane0_data : lane1_data;
+    // the first cycle out of reset carries a word, which the still disabled lanes ignore
+    if (next_edge == core_edge_one + 2 && (lane_start_edge[lane] < 0 || next_edge < lane_start_edge[lane])) begin
+      word = {random32(), random32(), 16'(random32())};
+      valid = 1'b1;
+    end
+    if (lane_start_edge[lane] >= 0 && next_edge >= lane_start_edge[lane] &&
+        !(next_edge >= gap_from[lane] && next_edge < gap_until[lane])) begin
+      if (mute_from_edge[lane] >= 0 && next_edge >= mute_from_edge[lane]) begin
+        muted[lane] = 1;
+        unmute_request[lane] = 1;
+        mute_from_edge[lane] = -1;
+      end
+      if (muted[lane] && unmute_request[lane] && tx.at_frame_start(lane)) begin
+        muted[lane] = 0;
+        unmute_request[lane] = 0;
+      end
+      word = tx.next_word(lane, next_edge);
+      valid = !muted[lane];
+    end
+    if (lane == 0) begin
+      lane0_data = word;
+      lane0_valid = valid;
+    end else begin
+      lane1_data = word;
+      lane1_valid = valid;
+    end
+  endtask
+
+  task automatic drive_ready(longint next_edge);
+    logic ready;
+    ready = 1'b1;
+    if (next_edge >= stop_from && next_edge < stop_until)
+      ready = 1'b0;
+    else if (ready_percent < 100 && random_range(0, 99) >= ready_percent)
+      ready = 1'b0;
+    m_axis_tready = ready;
+  endtask
+
+  // the output stays idle while the pin is low and until the third edge after its release
+  task automatic watch_output(longint next_edge);
+    if (!core_rst_n) begin
+      if (pin_low_before && next_edge > 3 && m_axis_tvalid !== 1'b0)
+        fail("tvalid is not low during core reset");
+      pin_low_before = 1;
+      held_valid = 0;
+      return;
+    end
+    if (pin_low_before)
+      since_release = 0;
+    pin_low_before = 0;
+    if (since_release < 3) begin
+      if (m_axis_tvalid !== 1'b0)
+        fail("tvalid is not low before the third edge after core reset");
+      since_release++;
+      return;
+    end
+    if ($isunknown(m_axis_tvalid)) begin
+      fail("tvalid is unknown");
+      return;
+    end
+    if (held_valid) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail("tvalid fell before tready");
+      else if (m_axis_tdata !== held_data || m_axis_tkeep !== held_keep || m_axis_tlast !== held_last ||
+               m_axis_tuser !== held_user)
+        fail("a beat changed while tready was low");
+    end
+    held_valid = 0;
+    if (m_axis_tvalid === 1'b1) begin
+      if (m_axis_tready) begin
+        void'(score.beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser, next_edge));
+      end else begin
+        held_valid = 1;
+        held_data = m_axis_tdata;
+        held_keep = m_axis_tkeep;
+        held_last = m_axis_tlast;
+        held_user = m_axis_tuser;
+      end
+    end
+  endtask
+
+  // replay of directed cases
+  localparam int REPLAY_LINES = 16384;
+  logic [83:0] replay_lane0[REPLAY_LINES];
+  logic [83:0] replay_lane1[REPLAY_LINES];
+  bit replay_active = 0;
+  int replay_line = 0;
+  int replay_cycles = 0;
+  typedef struct {
+    logic user;
+    logic last;
+    logic [31:0] keep;
+    logic [255:0] data;
+  } replay_beat_t;
+  replay_beat_t replay_beats[$];
+  int replay_beat = 0;
+  int replay_errors = 0;
+
+  task automatic replay_output(longint next_edge);
+    replay_beat_t want;
+    if (m_axis_tvalid !== 1'b1)
+      return;
+    if (replay_beat >= replay_beats.size()) begin
+      fail($sformatf("beat %0d is one more than expected: %s", replay_beat,
+                     score.beat_text(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser)));
+      replay_beat++;
+      return;
+    end
+    want = replay_beats[replay_beat];
+    if (m_axis_tuser !== want.user || m_axis_tlast !== want.last || m_axis_tkeep !== want.keep ||
+        m_axis_tdata !== want.data) begin
+      replay_errors++;
+      if (replay_errors <= 5)
+        fail($sformatf("beat %0d\n  got      %s\n  expected %s", replay_beat,
+                       score.beat_text(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser),
+                       score.beat_text(want.data, want.keep, want.last, want.user)));
+    end
+    replay_beat++;
+  endtask
+
+  task automatic replay_drive(longint next_edge);
+    logic [83:0] line0;
+    logic [83:0] line1;
+    line0 = '0;
+    line1 = '0;
+    if (core_rst_n && core_edge_one >= 0 && next_edge >= core_edge_one + 2 && replay_line < replay_cycles) begin
+      line0 = replay_lane0[replay_line];
+      line1 = replay_lane1[replay_line];
+      replay_line++;
+    end
+    lane0_valid = line0[80];
+    lane0_data = line0[79:0];
+    lane1_valid = line1[80];
+    lane1_data = line1[79:0];
+    m_axis_tready = 1'b1;
+    if (core_rst_n && next_edge >= core_edge_one + 3)
+      replay_output(next_edge);
+  endtask
+
+  always @(negedge core_clk) begin
+    longint next_edge;
+    next_edge = edge_count + 1;
+    if (replay_active && !finished) begin
+      if (start_request) begin
+        start_request = 0;
+        core_rst_n = 1'b1;
+        core_edge_one = next_edge;
+      end
+      replay_drive(next_edge);
+    end else if (tx != null && !finished) begin
+      drive_core_reset(next_edge);
+      schedule_gaps(next_edge);
+      drive_lane(0, next_edge);
+      drive_lane(1, next_edge);
+      drive_ready(next_edge);
+      watch_output(next_edge);
+      if (next_edge > watchdog_edges) begin
+        fail($sformatf("watchdog: the run took more than %0d cycles", watchdog_edges));
+        conclude();
+      end
+    end
+  end
+
+  // ring drive and check
+
+  typedef struct {
+    int count;
+    logic [7:0] bytes[4];
+    bit in_reset;
+  } ring_item_t;
+
+  typedef struct {
+    logic [7:0] data;
+    bit capture;
+    bit check;
+  } ring_expect_t;
+
+  ring_item_t ring_queue[$];
+  ring_expect_t ring_expect[longint];
+  ring_item_t ring_current;
+  int ring_index = -1;
+  int ring_started = 0;
+  int ring_done = 0;
+  longint ring_last_expect = -1;
+  logic [7:0] ring_captured = '0;
+  longint ring_edge_one = -1;
+  bit ring_reset_request = 0;
+  int ring_reset_low = 0;
+  int ring_low_left = 0;
+  logic [7:0] model_control = 8'h03;
+  logic [7:0] model_bist = 8'h00;
+
+  function automatic bit volatile_register(logic [7:0] address);
+    return address inside {STATUS, BIST_FAIL_LO, BIST_FAIL_HI} || (address >= 8'h08 && address <= 8'h11);
+  endfunction
+
+  function automatic logic [7:0] model_read(logic [7:0] address);
+    case (address)
+      ID: return 8'hD7;
+      CONTROL: return model_control;
+      BIST_CONTROL: return model_bist;
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // the bytes that leave the node for one frame, and the register model's update
+  function automatic void ring_predict(ring_item_t item, output ring_expect_t out[4]);
+    logic [7:0] hop;
+    logic [7:0] command;
+    logic [7:0] address;
+    logic [7:0] data;
+    hop = item.bytes[0];
+    command = item.bytes[1];
+    address = item.bytes[2];
+    data = item.bytes[3];
+    for (int i = 0; i < 4; i++)
+      out[i] = '{item.bytes[i], 1'b0, 1'b1};
+    if (item.count < 4 || command[7])
+      return;
+    if (hop != 0) begin
+      out[0].data = hop - 8'd1;
+      return;
+    end
+    out[1].data = command | 8'h80;
+    if (command[0]) begin
+      if (address == CONTROL)
+        model_control = data & CONTROL_MASK;
+      else if (address == BIST_CONTROL)
+        model_bist = data & BIST_MASK;
+    end
+    out[3].data = model_read(address);
+    out[3].capture = 1'b1;
+    out[3].check = !volatile_register(address);
+  endfunction
+
+  ring_expect_t ring_plan[4];
+
+  always @(negedge ring_clk) begin
+    longint cycle;
+    cycle = ring_edge_count;
+    if (tx != null && !finished) begin
+
+      // output of the node
+      if (ring_expect.exists(cycle)) begin
+        if (ring_out_valid !== 1'b1)
+          fail($sformatf("ring cycle %0d: no ring byte where %02h was due", cycle, ring_expect[cycle].data));
+        else if (ring_expect[cycle].check && ring_out_data !== ring_expect[cycle].data)
+          fail($sformatf("ring cycle %0d: ring byte %02h, expected %02h", cycle, ring_out_data,
+                         ring_expect[cycle].data));
+        if (ring_expect[cycle].capture)
+          ring_captured = ring_out_data;
+        ring_expect.delete(cycle);
+      end else if (ring_out_valid !== 1'b0 && ring_edge_one >= 0) begin
+        fail($sformatf("ring cycle %0d: unexpected ring byte %02h", cycle, ring_out_data));
+      end
+      if (ring_index < 0 && ring_started > ring_done && cycle >= ring_last_expect)
+        ring_done = ring_started;
+
+      // reset pin
+      if (ring_reset_request && ring_index < 0) begin
+        ring_rst_n = 1'b0;
+        ring_low_left = ring_reset_low;
+        ring_reset_request = 0;
+        ring_expect.delete();
+        model_control = 8'h03;
+        model_bist = 8'h00;
+      end else if (!ring_rst_n && ring_low_left > 0) begin
+        ring_low_left--;
+        if (ring_low_left == 0) begin
+          ring_rst_n = 1'b1;
+          ring_edge_one = cycle + 1;
+        end
+      end
+
+      // input of the node; bytes sampled before the third edge after the reset are ignored
+      if (ring_index < 0 && ring_queue.size() > 0) begin
+        bit accepted;
+        accepted = ring_rst_n && ring_edge_one >= 0 && cycle + 1 >= ring_edge_one + 2;
+        if (accepted || ring_queue[0].in_reset) begin
+          ring_current = ring_queue.pop_front();
+          ring_index = 0;
+          ring_started++;
+          if (accepted)
+            ring_predict(ring_current, ring_plan);
+        end
+      end
+      if (ring_index >= 0) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = ring_current.bytes[ring_index];
+        if (!ring_current.in_reset) begin
+          ring_expect[cycle + 3] = ring_plan[ring_index];
+          ring_last_expect = cycle + 3;
+        end else begin
+          ring_last_expect = cycle;
+        end
+        ring_index++;
+        if (ring_index == ring_current.count)
+          ring_index = -1;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'(random32());
+      end
+    end
+  end
+
+  task automatic ring_send(logic [7:0] hop, logic [7:0] command, logic [7:0] address, logic [7:0] data,
+                           int count = 4, bit in_reset = 0);
+    ring_item_t item;
+    item.count = count;
+    item.bytes = '{hop, command, address, data};
+    item.in_reset = in_reset;
+    ring_queue.push_back(item);
+  endtask
+
+  task automatic ring_wait();
+    int target;
+    target = ring_started + ring_queue.size();
+    while (ring_done < target || ring_queue.size() > 0)
+      @(negedge ring_clk);
+    @(negedge ring_clk);
+  endtask
+
+  task automatic ring_access(logic [7:0] hop, logic [7:0] command, logic [7:0] address, logic [7:0] data,
+                             output logic [7:0] response);
+    ring_send(hop, command, address, data);
+    ring_wait();
+    response = ring_captured;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [7:0] data);
+    logic [7:0] response;
+    ring_access(8'h00, 8'h01, address, data, response);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [7:0] value);
+    ring_access(8'h00, 8'h00, address, 8'h00, value);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [7:0] mask, logic [7:0] want, string what);
+    logic [7:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (want & mask))
+      fail($sformatf("%s: register %02h reads %02h, expected %02h under mask %02h", what, address, value, want, mask));
+  endtask
+
+  task automatic ring_reset(int low_cycles);
+    ring_wait();
+    ring_reset_low = low_cycles;
+    ring_reset_request = 1;
+    while (ring_reset_request || !ring_rst_n)
+      @(negedge ring_clk);
+  endtask
+
+  // common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_pairs(int count);
+    int target;
+    target = tx.current_pair(earlier_lane()) + count;
+    while (tx.current_pair(earlier_lane()) < target)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count)
+      @(negedge ring_clk);
+  endtask
+
+  // both resets from power-up; the lanes start with a frame once the quiet time is over
+  task automatic start(int delay0, int delay1);
+    lane_delay = '{delay0, delay1};
+    m_axis_tready = 1'b1;
+    wait_ring_cycles(2);
+    ring_reset(2);
+    wait_cycles(5);
+    start_request = 1;
+    while (start_request)
+      @(negedge core_clk);
+  endtask
+
+  // a core reset timed so that a frame start ends the quiet time after its release
+  task automatic core_reset(int low_cycles);
+    core_reset_low = low_cycles;
+    core_reset_request = 1;
+    while (core_reset_request || !core_rst_n)
+      @(negedge core_clk);
+  endtask
+
+  // stop the open traffic; what is in flight may be cut or lost
+  task automatic disrupt();
+    score.risk_open_packets();
+    tx.clear_plan();
+  endtask
+
+  task automatic mute(int lane);
+    muted[lane] = 1;
+    unmute_request[lane] = 0;
+  endtask
+
+  // the lane speaks again from its next frame start
+  task automatic unmute(int lane);
+    unmute_request[lane] = 1;
+    while (muted[lane])
+      @(negedge core_clk);
+  endtask
+
+  task automatic stop_output(longint cycles);
+    stop_from = edge_count + 2;
+    stop_until = stop_from + cycles;
+    wait_cycles(int'(cycles) + 2);
+  endtask
+
+  // drain the output, then check that nothing due is missing
+  task automatic drain(int pairs = 4);
+    longint limit;
+    tx.clear_plan();
+    tx.add_idle(pairs, 1'b0);
+    wait_pairs(pairs);
+    limit = edge_count + 3000;
+    while (score.head < tx.packets.size() && edge_count < limit)
+      @(negedge core_clk);
+    wait_cycles(200);
+    score.finish();
+  endtask
+
+  task automatic conclude();
+    finished = 1;
+    $display("%0d cycles, %0d beats, %0d packets ended, %0d cut, %0d lost", edge_count, score.beats,
+             score.packets_ended, score.cuts, score.skipped);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+      $error("%s failed with %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endtask
+
+  // traffic helpers
+
+  task automatic bring_up(int delay0, int delay1, int min_length = 11, int max_length = 1500, int max_gap = 4);
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(-1, min_length, max_length, 0, max_gap);
+    start(delay0, delay1);
+  endtask
+
+  task automatic resume_traffic(int idle_pairs, int min_length = 11, int max_length = 1500, int max_gap = 4);
+    tx.clear_plan();
+    tx.add_idle(idle_pairs, 1'b1);
+    tx.add_packets(-1, min_length, max_length, 0, max_gap);
+  endtask
+
+  // a lane whose enable returns at a time the bench can't see hunts from the next frame start after the mute
+  task automatic write_enables(logic [7:0] value, bit [1:0] returning);
+    for (int lane = 0; lane < 2; lane++)
+      if (returning[lane])
+        mute(lane);
+    write_register(CONTROL, value);
+    if (returning != 0) begin
+      wait_cycles(300);
+      for (int lane = 0; lane < 2; lane++)
+        if (returning[lane])
+          unmute_request[lane] = 1;
+      for (int lane = 0; lane < 2; lane++)
+        if (returning[lane])
+          unmute(lane);
+    end
+  endtask
+
+  task automatic read_counter(logic [7:0] address, output int value);
+    logic [7:0] data;
+    read_register(address, data);
+    value = data;
+  endtask
+
+  task automatic expect_count(logic [7:0] address, int earlier, int count, string what);
+    int after;
+    read_counter(address, after);
+    if (((after - earlier) & 255) != (count & 255))
+      fail($sformatf("%s: counter %02h went from %0d to %0d, expected a step of %0d", what, address, earlier, after,
+                     count));
+  endtask
+
+  function automatic int corrected_between(int lane, int first, int last);
+    int total;
+    total = 0;
+    for (int pair = first; pair <= last; pair++)
+      if (tx.corrected_codewords[lane].exists(pair))
+        total += tx.corrected_codewords[lane][pair];
+    return total;
+  endfunction
+
+  task automatic expect_packet_counters(string what);
+    expect_register(PACKETS, 8'hFF, 8'(score.packets_ended), what);
+    expect_register(ERROR_PACKETS, 8'hFF, 8'(score.error_packets_ended), what);
+  endtask
+
+  // sustained line rate: packets of five pairs, a burst in every codeword, no backpressure
+  task automatic test_workload();
+    real interval;
+    int count;
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(7, 10234, 10234, 0, 0);
+    score.measure_latency = 1;
+    start(0, 0);
+    wait_pairs(8 + 35);
+    drain(2);
+
+    count = tx.packets.size();
+    if (count < 5 || tx.packets[count-1].first_beat_edge < 0 || tx.packets[count-4].first_beat_edge < 0) begin
+      fail("too few packets for the superframe interval");
+    end else begin
+      interval = real'(tx.packets[count-1].first_beat_edge - tx.packets[count-4].first_beat_edge) / 15.0;
+      $display("FIGURE superframe_cycles %0.1f", interval);
+    end
+    if (score.latency_samples == 0)
+      fail("no pair gave a latency sample");
+    else
+      $display("FIGURE latency_cycles %0d", score.latency_max);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "workload status");
+    expect_register(DROPPED, 8'hFF, 8'h00, "workload drops");
+    expect_packet_counters("workload");
+  endtask
+
+  // the later lane 600 ns behind, valid gaps, repeated stops of the output
+  task automatic test_skew(int late_lane);
+    int dropped;
+    int cuts;
+    int skipped;
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    gaps_enabled = 1;
+    bring_up(late_lane == 1 ? 0 : 77, late_lane == 1 ? 77 : 0);
+    wait_pairs(14);
+    repeat (late_lane == 1 ? 5 : 3) begin
+      stop_output(100);
+      wait_cycles(900);
+    end
+    expect_register(DROPPED, 8'hFF, 8'h00, "short stops");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "short stops");
+
+    if (late_lane == 0) begin
+      // one packet over every pair boundary, so each dropped pair loses exactly one packet and cuts one
+      tx.clear_plan();
+      tx.add_idle(0, 1'b0);
+      tx.add_gap(128);
+      tx.add_packets(-1, 2038, 2038, 0, 0);
+      wait_pairs(6);
+      read_counter(DROPPED, dropped);
+      cuts = score.cuts;
+      skipped = score.skipped;
+      score.risk_open_packets();
+      score.orphans_allowed = 1;
+      tx.clear_plan();
+      tx.add_packets(8, 2038, 2038, 0, 0, -1, 1'b1);
+      tx.add_packets(-1, 2038, 2038, 0, 0);
+      stop_output(400);
+      wait_pairs(12);
+      score.orphans_allowed = 0;
+      if (score.cuts - cuts != 1)
+        fail($sformatf("the stop past the reserve cut %0d packets, expected 1", score.cuts - cuts));
+      if (score.skipped == skipped)
+        fail("the stop past the reserve lost no packet");
+      if (score.orphans > 1)
+        fail($sformatf("%0d empty error beats after one drop", score.orphans));
+      expect_count(DROPPED, dropped, score.skipped - skipped, "stop past the reserve");
+    end
+    drain();
+  endtask
+
+  // bursts at the edges of codewords, rows, frames and the interleave
+  task automatic test_bursts();
+    int first;
+    int counts[2];
+    logic [43:0] pattern;
+    tx.marker_slot = -1;
+    gaps_enabled = 1;
+    gap_spacing = 40;
+    ready_percent = 70;
+    bring_up(0, 30, 11, 1000);
+    wait_pairs(12);
+    read_counter(LANE0_CORRECTED, counts[0]);
+    read_counter(LANE1_CORRECTED, counts[1]);
+
+    first = tx.pairs_built + 2;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int c = 0; c < 4; c++) begin
+        int k;
+        k = (c + lane) % 4;
+        // first and last bits of a codeword
+        case (k)
+          0: tx.codeword_burst(first, lane, c, 0, 11, 11'h7FF);
+          1: tx.codeword_burst(first, lane, c, CODEWORD_BITS - 11, 11, 11'h401 | 11'(random32()));
+          2: tx.codeword_burst(first, lane, c, 0, 1, 11'h001);
+          default: tx.codeword_burst(first, lane, c, CODEWORD_BITS - 1, 1, 11'h001);
+        endcase
+        // across a row, and across the end of the data
+        tx.codeword_burst(first + 1, lane, c, 32 * random_range(1, 65) - random_range(1, 10), 11,
+                          11'h401 | 11'(random32()));
+        tx.codeword_burst(first + 2, lane, c, CODEWORD_DATA - random_range(1, 10), 11, 11'h401 | 11'(random32()));
+        // every length
+        for (int n = 0; n < 3; n++) begin
+          int length;
+          length = 1 + (4 * c + n + 3 * lane) % 11;
+          tx.codeword_burst(first + 3 + n, lane, c, random_range(0, CODEWORD_BITS - length), length,
+                            11'(random32()) | 11'h001 | (11'h001 << (length - 1)));
+        end
+      end
+
+      // 44 line bits over all four codewords at each offset of the interleave
+      for (int n = 0; n < 4; n++) begin
+        pattern = {1'b1, 42'(random32()) ^ (42'(random32()) << 20), 1'b1};
+        tx.line_burst(first + 6 + n, lane, 4 * random_range(10, 2000) + n, 44, pattern);
+      end
+      // over a row of 128 bits, over the frame end, from the frame start
+      pattern = {1'b1, 42'h2AA_AAAA_AAAA, 1'b1};
+      tx.line_burst(first + 10, lane, 128 * random_range(1, 65) - 21, 44, pattern);
+      tx.line_burst(first + 11, lane, FRAME_BITS - (lane == 0 ? 22 : 1), 44, pattern);
+      tx.line_burst(first + 13, lane, 0, 44, 44'hFFF_FFFF_FFFF);
+      tx.line_burst(first + 14, lane, FRAME_BITS - 44, 44, pattern);
+      tx.line_burst(first + 15, lane, random_range(0, 8000), 5, 5'h11);
+    end
+    wait_pairs(first + 19 - tx.current_pair(earlier_lane()));
+    expect_count(LANE0_CORRECTED, counts[0], corrected_between(0, first, first + 16), "lane 0 bursts");
+    expect_count(LANE1_CORRECTED, counts[1], corrected_between(1, first, first + 16), "lane 1 bursts");
+    expect_register(LANE0_UNCORRECTABLE, 8'hFF, 8'h00, "bursts");
+    expect_register(LANE1_UNCORRECTABLE, 8'hFF, 8'h00, "bursts");
+    drain();
+    expect_register(DROPPED, 8'hFF, 8'h00, "bursts");
+  endtask
+
+  // uncorrectable codewords taint their frame and the next block; four in a row lose the lock
+  task automatic test_uncorrectable();
+    int p;
+    int q;
+    int r;
+    int s;
+    int uncorrectable[2];
+    int losses[2];
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    bring_up(0, 20);
+    wait_pairs(12);
+    read_counter(LANE0_UNCORRECTABLE, uncorrectable[0]);
+    read_counter(LANE1_UNCORRECTABLE, uncorrectable[1]);
+    read_counter(LANE0_LOCK_LOSS, losses[0]);
+    read_counter(LANE1_LOCK_LOSS, losses[1]);
+
+    // a packet starts on the block after each bad frame, so only the taint can flag it
+    p = tx.pairs_built + 3;
+    q = p + 3;
+    r = q + 3;
+    tx.clear_plan();
+    tx.add_packets(-1, 11, 1500, 0, 4, p + 1);
+    tx.add_idle(0, 1'b0);
+    tx.add_packets(-1, 11, 1500, 0, 4, q + 1);
+    tx.add_idle(0, 1'b0);
+    tx.add_gap(1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    tx.uncorrectable(p, 0, 2);
+    tx.uncorrectable(q, 1, 0);
+    tx.uncorrectable(q, 1, 3);
+    tx.uncorrectable(r, 0, 1);
+    tx.uncorrectable(r, 1, 1);
+    wait_pairs(r + 4 - tx.current_pair(earlier_lane()));
+    expect_count(LANE0_UNCORRECTABLE, uncorrectable[0], 2, "lane 0 taint");
+    expect_count(LANE1_UNCORRECTABLE, uncorrectable[1], 3, "lane 1 taint");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "taint");
+
+    // four bad frames in lane 1, then a one-bit slip on the line for the hunt to find
+    s = tx.pairs_built + 2;
+    score.risk_open_packets();
+    tx.clear_plan();
+    tx.add_packets(-1, 11, 1500, 0, 4, s + 5, 1'b1);
+    tx.add_idle(16, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    for (int n = 0; n < 4; n++)
+      tx.uncorrectable(s + n, 1, random_range(0, 3));
+    tx.insert_junk(s + 4, 1, 1);
+    wait_pairs(s + 24 - tx.current_pair(earlier_lane()));
+    expect_count(LANE0_LOCK_LOSS, losses[0], 0, "lane 0 lock");
+    expect_count(LANE1_LOCK_LOSS, losses[1], 1, "lane 1 lock");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "relock");
+    drain();
+  endtask
+
+  // core reset alone in mid-traffic after even and odd numbers of writes, and a one-cycle reset
+  task automatic test_core_reset();
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    bring_up(0, 0, 11, 1200, 3);
+    wait_pairs(17);
+
+    // no writes yet
+    core_reset(20);
+    resume_traffic(12, 11, 1200, 3);
+    wait_pairs(17);
+
+    // one write
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(CONTROL, 8'h01);
+    core_reset(20);
+    wait_pairs(8);
+    expect_register(STATUS, STATUS_LANES, 8'h09, "core reset after one write");
+    write_enables(8'h03, 2'b10);
+    resume_traffic(12, 11, 1200, 3);
+    wait_pairs(17);
+
+    // four writes
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(CONTROL, 8'h02);
+    write_register(CONTROL, 8'h00);
+    core_reset(20);
+    wait_pairs(8);
+    expect_register(STATUS, STATUS_LANES, 8'h08, "core reset after four writes");
+    write_enables(8'h03, 2'b11);
+    resume_traffic(12, 11, 1200, 3);
+    wait_pairs(17);
+
+    // one core cycle of reset is still seen by the ring side
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(CONTROL, 8'h01);
+    core_reset(1);
+    wait_pairs(8);
+    expect_register(STATUS, STATUS_LANES, 8'h09, "one-cycle core reset");
+    write_enables(8'h03, 2'b10);
+    resume_traffic(12, 11, 1200, 3);
+    wait_pairs(17);
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "core resets");
+    expect_packet_counters("after the last core reset");
+  endtask
+
+  // ring reset alone: defaults return to the registers and the core, and traffic runs on
+  task automatic test_ring_reset();
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    bring_up(0, 25);
+    wait_pairs(17);
+
+    // no writes: a write sent during the reset is ignored, and traffic is not touched
+    ring_reset_low = 6;
+    ring_reset_request = 1;
+    while (ring_rst_n)
+      @(negedge ring_clk);
+    ring_send(8'h00, 8'h01, CONTROL, 8'h00, 4, 1'b1);
+    ring_send(8'h00, 8'h00, ID, 8'h00);
+    ring_send(8'h00, 8'h00, CONTROL, 8'h00);
+    ring_send(8'h00, 8'h00, BIST_CONTROL, 8'h00);
+    ring_wait();
+    wait_pairs(4);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "ring reset with no writes");
+
+    // one write
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(CONTROL, 8'h01);
+    mute(1);
+    wait_pairs(3);
+    ring_reset_low = 3;
+    ring_reset_request = 1;
+    while (ring_rst_n)
+      @(negedge ring_clk);
+    ring_send(8'h00, 8'h00, CONTROL, 8'h00);
+    ring_wait();
+    wait_cycles(300);
+    unmute(1);
+    resume_traffic(12);
+    wait_pairs(17);
+
+    // two writes
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(CONTROL, 8'h02);
+    write_register(CONTROL, 8'h00);
+    mute(0);
+    mute(1);
+    wait_pairs(3);
+    ring_reset(3);
+    ring_send(8'h00, 8'h00, CONTROL, 8'h00);
+    ring_wait();
+    wait_cycles(300);
+    unmute_request[0] = 1;
+    unmute_request[1] = 1;
+    unmute(0);
+    unmute(1);
+    resume_traffic(12);
+    wait_pairs(17);
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "ring resets");
+    expect_register(BIST_CONTROL, 8'hFF, 8'h00, "ring resets");
+  endtask
+
+  // every register read and written over the ring while traffic runs
+  task automatic test_registers();
+    logic [7:0] value;
+    logic [7:0] stored[256];
+    bring_up(0, 5);
+    wait_pairs(12);
+
+    // reads; what the core owns must be steady while nothing fails
+    for (int address = 0; address < 24; address++)
+      read_register(8'(address), stored[address]);
+    foreach (stored[address])
+      if (address >= 24)
+        stored[address] = 8'h00;
+    for (int address = 8; address < 16; address++)
+      if (stored[address] !== 8'h00)
+        fail($sformatf("register %02h reads %02h with no errors on the line", address, stored[address]));
+    if ((stored[STATUS] & 8'h7F) !== 8'h0F)
+      fail($sformatf("status reads %02h, expected 0f", stored[STATUS]));
+    if (stored[BIST_FAIL_LO] !== 8'h00 || stored[BIST_FAIL_HI] !== 8'h00)
+      fail("the BIST fail map is not clear");
+    foreach (stored[address])
+      if (address >= 24 && address % 37 == 1)
+        read_register(8'(address), value);
+    read_register(8'hFF, value);
+
+    // writes; read-only and unmapped addresses keep their value
+    write_register(CONTROL, 8'hFF);
+    write_register(CONTROL, 8'h03);
+    write_register(BIST_CONTROL, 8'hFE);
+    write_register(BIST_CONTROL, 8'h00);
+    for (int address = 0; address < 24; address++)
+      if (address != CONTROL && address != BIST_CONTROL) begin
+        ring_access(8'h00, 8'h01, 8'(address), 8'(random32()) | 8'h01, value);
+        if (volatile_register(8'(address)) && address < PACKETS && value !== stored[address])
+          fail($sformatf("write to read-only %02h answered %02h, expected %02h", address, value, stored[address]));
+      end
+    write_register(8'h80, 8'h5A);
+    write_register(8'hFF, 8'hA5);
+    for (int address = 0; address < 3; address++)
+      read_register(8'(address), value);
+    read_register(8'h80, value);
+
+    // frames for other nodes and responses pass through without an access
+    foreach (stored[hop])
+      if (hop > 0 && hop % 51 == 1)
+        ring_access(8'(hop), 8'h01, CONTROL, 8'h00, value);
+    ring_access(8'hFF, 8'h01, CONTROL, 8'h00, value);
+    ring_access(8'h00, 8'h81, CONTROL, 8'h00, value);
+    ring_access(8'h03, 8'h80, ID, 8'h77, value);
+    ring_access(8'h00, 8'h7E, CONTROL, 8'h00, value);
+    ring_access(8'h00, 8'h7F, CONTROL, 8'h03, value);
+
+    // two frames with no gap between them
+    ring_send(8'h00, 8'h00, ID, 8'h00);
+    ring_send(8'h02, 8'h01, CONTROL, 8'h00);
+    ring_wait();
+    ring_send(8'h00, 8'h01, CONTROL, 8'h03);
+    ring_send(8'h00, 8'h00, CONTROL, 8'h00);
+    ring_wait();
+
+    // frames broken by a gap pass on as received and access nothing
+    ring_send(8'h05, 8'h01, CONTROL, 8'h00, 1);
+    ring_wait();
+    ring_send(8'h00, 8'h01, CONTROL, 8'h00, 2);
+    ring_wait();
+    ring_send(8'h00, 8'h01, CONTROL, 8'h00, 3);
+    ring_wait();
+    expect_register(CONTROL, 8'hFF, 8'h03, "broken frames");
+
+    wait_pairs(4);
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "registers");
+    for (int address = 8; address < 16; address++)
+      expect_register(8'(address), 8'hFF, 8'h00, "error counters");
+    expect_packet_counters("registers");
+  endtask
+
+  // March test from the ring in mid-traffic
+  task automatic test_bist();
+    logic [7:0] value;
+    longint started;
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    bring_up(0, 0);
+    wait_pairs(12);
+
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    write_register(BIST_CONTROL, 8'h01);
+    started = edge_count;
+    wait_cycles(1500);
+    expect_register(STATUS, 8'h77, 8'h18, "BIST running");
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail rose early");
+    mute(0);
+    mute(1);
+    while (bist_done !== 1'b1)
+      @(negedge ring_clk);
+    $display("BIST done after %0d cycles", edge_count - started);
+    if (bist_fail !== 1'b0)
+      fail("bist_fail is set");
+    expect_register(STATUS, 8'h70, 8'h20, "BIST done");
+    expect_register(BIST_FAIL_LO, 8'hFF, 8'h00, "BIST fail map");
+    expect_register(BIST_FAIL_HI, 8'hFF, 8'h00, "BIST fail map");
+    write_register(BIST_CONTROL, 8'h00);
+    wait_ring_cycles(20);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail("bist_done or bist_fail stayed after run was cleared");
+    expect_register(STATUS, 8'h70, 8'h00, "BIST cleared");
+    wait_cycles(300);
+    unmute_request[0] = 1;
+    unmute_request[1] = 1;
+    unmute(0);
+    unmute(1);
+    resume_traffic(12);
+    wait_pairs(17);
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the BIST");
+  endtask
+
+  // five-block packets at 102.4 beats a pair, then minimum-length packets
+  task automatic test_short_packets();
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = -1;
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(1000, 33, 33, 0, 0);
+    tx.add_packets(800, 11, 18, 0, 0);
+    tx.add_packets(300, 11, 100, 0, 2);
+    start(0, 11);
+    wait_pairs(8 + 40);
+    drain();
+    expect_register(DROPPED, 8'hFF, 8'h00, "short packets");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "short packets");
+  endtask
+
+  // markers every other pair in one slot with lane 1 later by 60 cycles, and two marker alarms
+  task automatic test_markers();
+    int alarms;
+    int first;
+    tx.burst_every_codeword = 1;
+    tx.marker_slot = 0;
+    bring_up(0, 60);
+    wait_pairs(16);
+    read_counter(MARKER_ALARMS, alarms);
+
+    tx.clear_plan();
+    tx.add_idle(14, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    first = tx.pairs_built + 4;
+    tx.force_marker(first, 3, 9);
+    wait_pairs(first + 24 - tx.current_pair(earlier_lane()));
+
+    tx.clear_plan();
+    tx.add_idle(14, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    first = tx.pairs_built + 4;
+    tx.force_marker(first, 5, -1);
+    wait_pairs(first + 24 - tx.current_pair(earlier_lane()));
+    expect_count(MARKER_ALARMS, alarms, 2, "marker alarms");
+    drain();
+  endtask
+
+  // directed cases from the reference model, replayed word for word
+  function automatic int case_setting(string path, string key);
+    int handle;
+    string line;
+    string name;
+    int value;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return -1;
+    while (!$feof(handle)) begin
+      void'($fgets(line, handle));
+      if ($sscanf(line, "%s = %d", name, value) == 2 && name == key) begin
+        $fclose(handle);
+        return value;
+      end
+    end
+    $fclose(handle);
+    return -1;
+  endfunction
+
+  task automatic replay_case(string folder, string name);
+    string path;
+    int cycles;
+    int drain_cycles;
+    int handle;
+    replay_beat_t beat;
+    path = {folder, "/", name};
+    cycles = case_setting({path, "/info.txt"}, "cycles");
+    drain_cycles = case_setting({path, "/info.txt"}, "drain_cycles");
+    if (cycles <= 0 || cycles > REPLAY_LINES) begin
+      fail({"case ", name, ": no usable info.txt"});
+      return;
+    end
+    foreach (replay_lane0[i])
+      replay_lane0[i] = '0;
+    foreach (replay_lane1[i])
+      replay_lane1[i] = '0;
+    $readmemh({path, "/lane0.hex"}, replay_lane0, 0, cycles - 1);
+    $readmemh({path, "/lane1.hex"}, replay_lane1, 0, cycles - 1);
+    replay_beats.delete();
+    handle = $fopen({path, "/expected.hex"}, "r");
+    if (handle == 0) begin
+      fail({"case ", name, ": no expected.hex"});
+      return;
+    end
+    while ($fscanf(handle, "%h %h %h %h", beat.user, beat.last, beat.keep, beat.data) == 4)
+      replay_beats.push_back(beat);
+    $fclose(handle);
+
+    replay_cycles = cycles;
+    replay_line = 0;
+    replay_beat = 0;
+    replay_errors = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    wait_cycles(10);
+    start_request = 1;
+    wait_cycles(cycles + (drain_cycles > 0 ? drain_cycles : 400));
+    if (replay_beat != replay_beats.size())
+      fail($sformatf("case %s: %0d beats, expected %0d", name, replay_beat, replay_beats.size()));
+    $display("case %s: %0d cycles, %0d beats, %0d wrong", name, cycles, replay_beat, replay_errors);
+  endtask
+
+  task automatic test_cases();
+    string folder;
+    string names[$];
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    names = '{"lock_packets", "bursts_skew", "uncorrectable", "min_packets", "skew_markers", "hunt_offset"};
+    ring_reset(2);
+    replay_active = 1;
+    foreach (names[i])
+      replay_case(folder, names[i]);
+    replay_active = 0;
+    score.abort_pending = 0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "skew_late_lane1": test_skew(1);
+      "skew_late_lane0": test_skew(0);
+      "bursts": test_bursts();
+      "uncorrectable": test_uncorrectable();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "bist": begin
+        watchdog_edges = 80000;
+        test_bist();
+      end
+      "short_packets": test_short_packets();
+      "markers": test_markers();
+      "cases": test_cases();
+      default: fail({"no test named ", name});
+    endcase
+  endtask
+
+  initial begin
+    int unsigned seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    tx = new();
+    score = new(tx);
+    run_test(test_name);
+    conclude();
+  end
+
+endmodule
