@@ -1,0 +1,31 @@
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM)
+set build $::env(BUILD)
+set reports $::env(REPORTS)
+source flow/settings.tcl
+
+# views at the slow corner
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/$sram.lef
+}
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(SRAM_LIB_DIR)/${sram}_slow_1p08V_125C.lib
+if {![info exists ::env(INPUT_DB)]} {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN)
+}
+read_sdc $::env(SDC)
+
+# wire values; TopMetal2 belongs to the chip
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) TopMetal1
+source $platform/setRC.tcl
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}
