@@ -1,0 +1,16 @@
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
