@@ -1,0 +1,701 @@
+Specification
+=============
+
+Demmin-RX receives the two fiber lanes of one Camera Link HS F-protocol camera port from the dual-lane
+SerDes PHY, corrects burst errors with the superframe FEC, and delivers the reassembled packets on a
+256-bit AXI4-Stream. It is one flat block in IHP SG13G2 with an L-shaped outline, clocked at 128.90625 MHz
+(10.3125 Gbaud / 80, 7.757 ns in the constraints), with sixteen single-port SRAM macros of 64 words by
+64 bits (RM_IHPSG13_1P_64x64_c2_bm_bist). The chip places two copies, so nothing in the block depends on
+its ring position or its place on the chip.
+
+The ports, the register map and the rules seen at the ports are given in *Interface*. What chip
+integration needs is in *Integration*.
+
+Structure
+---------
+
+Each lane is an ``rx_lane`` (``u_lane0``, ``u_lane1``) of a front end, a frame buffer, a burst locator, a
+located-superframe queue and a readout. The aligner, the splice, the memory BIST and the ring logic are
+shared.
+
+================ ================================= ===========================================================
+Unit             Module                            Function
+================ ================================= ===========================================================
+Front end        ``lane_front_end``                input register, gearbox to 128-bit rows, hunt and lock,
+                                                   PN removal, four syndromes, row writes
+Burst locator    ``burst_locator``,                four error-trapping searchers of ``SEARCH_WIDTH``
+                 ``fec_searcher``                  positions a cycle
+Frame buffer     ``frame_buffer``,                 four banks of two macros, 256 rows of 128 bits a lane
+                 ``bank_channel``, ``sram_64x64``
+Queue            ``sf_queue``                      located superframes, four entries, with drop counts
+Readout          ``lane_readout``                  read-ahead, correction, block cut, sync header,
+                                                   descrambler, marker detection
+Aligner          ``lane_aligner``                  pairs the lanes' superframes and starts both readouts
+Splice           ``splice`` and ``splice_*``,      block decode, packet assembly, CRC check and FCS removal,
+                 ``crc32_*``, ``skid_buffer``      beat packing, output skid buffer
+Memory BIST      ``mbist``                         March C-, one bank of each lane at a time
+Ring             ``ring_node``, ``register_file``  byte ring node and registers in the ring domain
+Crossings        ``config_sync``, ``status_sync``  configuration to the core, status snapshots to the ring
+Counters         ``event_counters``                event counters in the core domain
+Test clocks      ``test_clocks``                   four clock roots a domain, selected by ``scan_mode``
+Wrappers         ``clock_gate``, ``clock_mux``,    the only modules that name kit cells or macros
+                 ``sync_cell``, ``reset_sync``,
+                 ``sram_64x64``
+================ ================================= ===========================================================
+
+Data moves in this order. The front end writes each superframe as 66 rows into the lane's frame buffer
+while it accumulates the four codeword syndromes. When the last row is in, the locator searches the four
+codewords during the next superframe time. The located superframe enters the queue. Once the other lane's
+partner superframe is also located, the aligner starts both readouts in the same cycle. Each readout
+delivers two corrected and descrambled 66-bit blocks a cycle, and the splice takes the four blocks of the
+two lanes in stream order and packs the packets into beats.
+
+Line format
+-----------
+
+Lane words and superframes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane delivers 80-bit words. Bit 0 of a word is the first bit received, and the bits of successive
+valid words form one continuous bit stream. A cycle with the lane's valid low carries no bits.
+
+===================== =========================================================================
+Item                  Value
+===================== =========================================================================
+Superframe            8,448 bits = 105.6 lane words = 66 rows of 128 bits
+Row *r*               superframe bits 128 *r* to 128 *r* + 127, row bit *b* = superframe bit
+                      128 *r* + *b*
+Transcoded block *k*  superframe bits 65 *k* to 65 *k* + 64, *k* = 0 to 127
+Data                  bits 0 to 8,319 (128 blocks)
+Parity                bits 8,320 to 8,447
+Phase                 five superframes are 528 words, so the boundary moves by 48 bits a
+                      superframe and its place in the word repeats every 528 cycles
+===================== =========================================================================
+
+Codewords
+~~~~~~~~~
+
+Codeword *c* (0 to 3) holds superframe bits 4 *j* + *c* for *j* = 0 to 2,111, and codeword bit *j* is
+superframe bit 4 *j* + *c*. Bits 0 to 2,079 are data and bits 2,080 to 2,111 parity. In row *r*, codeword
+*c* owns the row bits 4 *m* + *c* (*m* = 0 to 31), which are its bits 32 *r* + *m*. The parity row is
+row 65.
+
+Codeword bit *j* is the coefficient of x\ :sup:`2111-j`. The generator is g(x) = x\ :sup:`32` +
+x\ :sup:`23` + x\ :sup:`21` + x\ :sup:`11` + x\ :sup:`2` + 1 (IEEE 802.3, Clause 74), and a codeword is a
+multiple of g(x). The code is systematic: the parity is x\ :sup:`32` d(x) mod g(x) for the data
+polynomial d(x), and parity bit 2,080 is the coefficient of x\ :sup:`31`.
+
+PN-2112
+~~~~~~~
+
+Every codeword on the line is XORed with the same 2,112-bit sequence *p*\ :sub:`j`, as in IEEE 802.3
+Clause 74. A 58-bit register S is all ones for *j* = 0. For each *j*, *p*\ :sub:`j` = S[57] XOR S[38],
+then S becomes {S[56:0], *p*\ :sub:`j`}. The line bit is the codeword bit *j* XOR *p*\ :sub:`j`. The
+sequence starts with 39 zeros. The front end removes it from every row before the syndromes and before
+the row is written, so the frame buffer holds PN-free bits. Without it a candidate boundary a few bits
+off the true one can pass the hunt's test (see `Candidates off the boundary`_).
+
+Syndrome
+~~~~~~~~
+
+The syndrome of a codeword is s = r(x) mod g(x) for the PN-free received polynomial r(x). The front end
+accumulates it a row at a time, s ← (s x\ :sup:`32` + Σ\ :sub:`m` bit(32 *r* + *m*)
+x\ :sup:`31-m`) mod g(x) over rows 0 to 65. A zero syndrome means no error.
+
+Transcoded blocks and scrambler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 65 *k* of the superframe is block *k*'s transcode bit (0 for a data block, 1 for a control block).
+Bits 65 *k* + 1 to 65 *k* + 64 are its scrambled payload bits 0 to 63. The scrambler is the
+self-synchronous x\ :sup:`58` + x\ :sup:`39` + 1 over the payload bits of one lane, continuous across
+blocks and superframes: the transmitter sends *y*\ :sub:`i` = *d*\ :sub:`i` XOR *y*\ :sub:`i-39` XOR
+*y*\ :sub:`i-58`, and the readout recovers *d*\ :sub:`i` = *y*\ :sub:`i` XOR *y*\ :sub:`i-39` XOR
+*y*\ :sub:`i-58`. Transcode bits are not scrambled. The first 58 payload bits after a break in the
+received sequence depend on bits that the readout has not seen.
+
+Blocks inside the design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between the readout and the splice a block is 66 bits. Bits 1:0 are the sync header in transmission
+order: a data block has bit 0 = 0 and bit 1 = 1, a control block bit 0 = 1 and bit 1 = 0. Bits 65:2 are
+the descrambled payload bits 0 to 63. Payload byte *m* is payload bits 8 *m* to 8 *m* + 7, with bit
+8 *m* as its least significant bit. The type of a control block is its byte 0.
+
+============================ =================== =========================================================
+Block                        Type (byte 0)       Contents
+============================ =================== =========================================================
+Data                         none                eight packet bytes
+Start                        0x78                bytes 1 to 7 are packet bytes 0 to 6
+Terminate with *n* bytes     0x87, 0x99, 0xAA,   bytes 1 to *n* are the packet's last *n* bytes
+(*n* = 0 to 7)               0xB4, 0xCC, 0xD2,   (the transmitter sends the others as zero)
+                             0xE1, 0xFF
+Idle                         0x1E                other bytes zero
+Lane marker                  0x4B                byte 1 = 0x5A, bytes 2 to 7 zero
+Other control                any other           dropped
+============================ =================== =========================================================
+
+The receiver recognizes a lane marker by its type and byte 1.
+
+Packets
+~~~~~~~
+
+A packet of bytes *b*\ :sub:`0` to *b*\ :sub:`n-1` is sent as a start block, zero or more data blocks and
+a terminate block. Its last four bytes are the IEEE 802.3 frame check sequence (CRC-32, reflected,
+initial value all ones, final complement, low byte first) over *b*\ :sub:`0` to *b*\ :sub:`n-5`. A
+packet spans at least three blocks, so *n* ≥ 15 and it carries at least 11 bytes after the FCS is
+removed. A start may follow a terminate directly. The splice flags a shorter packet (start and terminate
+only) with the error flag.
+
+Striping and lane markers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter stripes the block stream round robin: stream block 2 *n* goes on lane 0 and 2 *n* + 1 on
+lane 1. Superframe pair *k* is the *k*-th superframe of each lane. Lane 0 carries stream blocks
+2(128 *k* + *m*) and lane 1 blocks 2(128 *k* + *m*) + 1, where *m* = 0 to 127 is the slot.
+
+The transmitter sends lane markers under three rules:
+
+* a marker stands in the same slot of both superframes of a pair;
+* only a slot that would carry idle on both lanes gets a marker;
+* two pairs with markers are at least two pairs apart, so markers come at most every other pair.
+
+The last rule keeps the aligner from pairing a superframe with its partner's neighbour. At 600 ns of skew
+(77.3 cycles) a neighbour ends 105.6 - 77.3 = 28.3 cycles from the marker superframe, inside the pairing
+window, but it carries no marker.
+
+Front end
+---------
+
+Rows and syndromes
+~~~~~~~~~~~~~~~~~~
+
+The lane word is registered at the pins (``lane_data``, ``lane_valid`` and the lane enable). A gearbox
+packs the valid words into 128-bit rows, 0.625 rows a cycle at line rate. A row goes into a row register,
+loses its PN bits, and updates the four syndromes. A word that holds a superframe boundary closes the
+ending superframe's last row with its first bits and opens the next row with the rest in the same cycle.
+At the end of row 65 the syndromes and a descriptor (start row, the value of ``now``, dropped, locked)
+go to the locator and the queue.
+
+Hunt and lock
+~~~~~~~~~~~~~
+
+The lane tests one candidate boundary at a time. A superframe passes when all four codewords are
+correctable, which means a zero syndrome or a syndrome that the locator traps to a burst inside the
+codeword. The rules are:
+
+* The first candidate starts at the first bit of the first valid word accepted after reset or after the
+  lane is enabled. Words before the enable are not accepted.
+* The locator judges every superframe, so the decision comes about 101 cycles after its end.
+* While hunting, a failed superframe makes the gearbox drop one bit of the next word, which moves the
+  boundary one bit later. The superframe that was being gathered when the slip came is discarded, so a
+  failed candidate costs two superframe times.
+* Four consecutive passing superframes lock the lane.
+* While locked, four consecutive superframes with an uncorrectable codeword lose the lock, and the
+  gearbox slips one bit as for a failed candidate.
+* Disabling the lane (CONTROL or memory BIST) unlocks it at once and restarts the gearbox.
+
+A wrong candidate thus needs four passes in a row. From reset the hunt passes at most 8,448 candidates
+of two superframe times each, so lock takes at most 1.78 million cycles (13.8 ms). When the stream
+starts on a boundary, lock comes with the fourth superframe.
+
+Candidates off the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate *d* bits off the boundary sees the codewords interleaved differently. With *d* = -1 (one bit
+early), candidate codewords 1 to 3 are true codewords 0 to 2, and candidate codeword 0 is true codeword 3
+shifted by one position: it gains the previous superframe's last bit and loses its own last parity bit.
+The shift of a cyclic codeword is still a codeword, so without PN-2112 the syndrome is zero or a single
+error at either end whenever the bits at the ends allow it. Such a candidate would pass half of all
+superframes, and one bit late a candidate would pass whenever block 0 is a data block.
+
+With PN-2112 the shifted codeword meets a shifted copy of the sequence, and the difference leaves a
+constant in its syndrome. The syndrome of a candidate codeword is an affine function of the line bits.
+The reference model computes its constant part by sending a line of all-zero data (PN only) and its
+linear part by sending each unit data word of the three superframes that the window touches (3 × 4 ×
+2,080 codewords), one at a time and without PN. The linear part spans two dimensions for offsets of one
+to four bits (the two end bits of the shifted codeword) and four for eight bits, so each shifted codeword
+can take only 4 or 16 syndromes. The model tests each against the locator's trap condition.
+
+======== =================== =========== =============== ===================== ======================
+Offset   Shifted codewords   Constant    Values each     Trappable or zero     Trappable or zero
+(bits)                                   can take        with PN-2112          without PN-2112
+======== =================== =========== =============== ===================== ======================
+-1       0                   0x035357CD  4               0                     2 of 4
+-2       0, 1                0x035357CD  4               0                     2 of 4
+-3       0, 1, 2             0x035357CD  4               0                     2 of 4
+-4       all four            0x035357CD  4               0                     2 of 4
+-8       all four            0x82AAF829  16              0                     4 of 16
++1       3                   0x06A6AF9A  4               0                     2 of 4
++2       2, 3                0x06A6AF9A  4               0                     2 of 4
++3       1, 2, 3             0x06A6AF9A  4               0                     2 of 4
++4       all four            0x06A6AF9A  4               0                     2 of 4
++8       all four            0x0BEBF0AE  16              0                     4 of 16
+======== =================== =========== =============== ===================== ======================
+
+On an error-free line no candidate 1, 2, 3, 4 or 8 bits off the boundary can pass, for any data.
+
+With a correctable burst in every codeword, the burst adds a syndrome that the locator could trap, and
+the sum is no longer a fixed set. The model measured the pass rate over 99,996 random superframes of
+data blocks, each codeword with a random burst of 1 to 11 bits:
+
+======== =========================== ============================================
+Offset   Superframes passed          Shifted codewords found correctable
+======== =========================== ============================================
+0        99,996                      all
+-1       3 (3.0e-5)                  3
++1       5 (5.0e-5)                  5
+±2       0                           3 to 10 each
+±3       0                           3 to 10 each
+±4       0                           3 to 10 each
+±8       0                           27 to 40 each
+======== =========================== ============================================
+
+A shifted codeword with a burst is correctable with odds of 3e-5 to 1e-4 at one to four bits and 3e-4 at
+eight, below the 5.0e-4 of a random syndrome (2,153,471 trappable values in 2\ :sup:`32`). Lock needs
+four passes in a row, so a candidate one bit off locks with odds below (5e-5)\ :sup:`4` = 6e-18. The
+model's off-boundary analysis and its self-test repeat both results, and the directed case that starts
+the lanes one and three bits before a boundary checks the hunt in the RTL.
+
+Writes and the reserve check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A row is written only while it is free, which means that the readout has released it: the row lies less
+than 256 rows ahead of the readout's 9-bit count of released rows (``rd_free_row``). A superframe stops
+being written at its first row that is not free and is dropped, and if it ends while locked its
+descriptor is queued as dropped. Otherwise its rows are written as they come, also while hunting, and its
+66 rows are committed (the write pointer advances by 66) when its last row is in and it ended while
+locked. An uncommitted superframe's rows are overwritten by the next one. Row *r* of the buffer lives in
+bank *r* mod 4 at address *r* div 4, and row pointers are 8-bit row numbers mod 256.
+
+A row waits in a two-row write buffer while the readout holds its bank. The two rows held lie in
+different banks, so when the older row's bank is taken the newer row is written, and no row waits two
+cycles because the readout never takes a bank two cycles running.
+
+Burst locator
+-------------
+
+Each of the four searchers does error trapping on one codeword. It keeps the syndrome as its feedback
+sequence, steps ``SEARCH_WIDTH`` (*W*) positions a cycle (a 32 by 32 GF(2) matrix, about five XOR levels),
+and tests the *W* positions of each step in the cycle after the register. At position *k* the residue
+is s x\ :sup:`-k` mod g(x). A trap is a residue with bits 31 to 11 zero and bit 0 set, and it is taken
+only where the burst stays inside the codeword (*k* + deg t ≤ 2,111).
+
+The error is then e(x) = x\ :sup:`k` t(x). The locator reports ``loc_pos`` = *k* and ``loc_pattern``
+bit *i* = coefficient of x\ :sup:`k+i`, so codeword bit 2,111 - (*k* + *i*) is flipped where pattern bit
+*i* is set. A nonzero syndrome without such a trap makes the codeword uncorrectable.
+
+The 2,153,471 bursts of 1 to 11 bits inside the codeword have distinct syndromes, so a syndrome has at
+most one trap in range and the search order does not matter. A codeword with two bursts is flagged
+uncorrectable in about 97.5% of cases with random lengths of 1 to 11 bits, and in 99.76% of cases with
+two 11-bit bursts (model, 200,000 errors each). Otherwise it looks like a single burst elsewhere and is
+miscorrected, and the packet's FCS then flags the packet. The code's own weight structure sets these
+figures, not the design.
+
+A search takes a load cycle, whose window tests only *k* = 0, then ceil(2,111 / *W*) steps and a result
+register: ceil(2,112 / *W*) + 2 cycles, 98 at *W* = 22 and 68 at *W* = 32. Both are within the 105.6
+cycles of a superframe, so a search always ends before the next one starts. *W* may be set from 22 to 32
+to bring the cell count nearest 31,000, only among the values at which the latency table below closes.
+
+Frame buffer
+------------
+
+Each lane has 256 rows of 128 bits, 3.9 superframes. Bank *b* is two macros side by side, bits 63:0 in
+the lower one (half 0) and bits 127:64 in the upper one (half 1), with its own clock gate. Its channel
+holds the address, control and write-data input registers, capture flops at the macros' A_DOUT pins and
+the BIST comparator. A read issued in cycle *t* returns its row in cycle *t* + 4.
+
+Reads win a bank. The frame buffer refuses a write (``wr_ready`` low) only when a read in the same cycle
+goes to the same bank. If writes won instead, the in-order reader would lock to the write rotation
+at 0.625 rows a cycle and a backlog would never drain.
+
+Reserve
+~~~~~~~
+
+The later lane holds its located superframe (66 rows) and the next superframe's rows written in the
+109 cycles from the former's last word to the start of its readout, 0.625 rows a cycle: 66 + 68 = 134
+rows. The earlier lane holds up to 48 rows more for 600 ns of skew (77.3 cycles at 0.625 rows a cycle),
+182 rows in all. That leaves 74 rows. With the output stopped, rows keep arriving at 0.625 a cycle and
+none is released, so the buffer absorbs about 118 cycles of stopped output before the superframe being
+written finds no free row and is dropped.
+
+Readout
+-------
+
+The readout reads the 65 data rows of a located superframe, one row a cycle, and never the parity row.
+While the search runs it reads the first four rows of the head superframe into its read-ahead, so a
+start finds rows 0 and 1 ready and the SRAM access, the channel registers and bank waits are off the
+latency path.
+
+For each correctable codeword with a nonzero syndrome, the pattern becomes a mask on at most two rows.
+The codeword that is uncorrectable passes as received, and the other codewords of the same superframe
+are still corrected. The readout cuts two 65-bit blocks a cycle, restores the sync header from the
+transcode bit and descrambles the payload.
+
+Blocks are marked bad (``blk_bad``) as follows:
+
+* every block of a superframe with an uncorrectable codeword;
+* block 0 of the first superframe read after a discontinuity, which is reset, loss of lock, a skip or a
+  bad superframe, because its first 58 payload bits depend on bits that were not read.
+
+The readout reports the first lane marker of a superframe (``marker_seen``, ``marker_slot``) with
+``read_done``, only from blocks not marked bad and only for a superframe without an uncorrectable
+codeword. With ``sf_deliver`` low it reads the superframe without passing its blocks on.
+
+Aligner
+-------
+
+The aligner keeps a free-running 12-bit cycle count ``now``. A superframe's time is the value of
+``now`` when its last row was taken, and time differences are taken as signed 12-bit numbers.
+
+Unpaired, each lane's readout reads its superframes alone, one at a time and without delivery, until one
+reports a marker. That lane then waits with the marker's slot and time. Two waiting marker superframes
+pair the lanes when their slots are equal and their times differ by at most 78 cycles. Otherwise a
+waiting lane gives up its marker and reads on:
+
+* when the other lane is also waiting and this marker is the older one (both on a tie);
+* when the other lane has read a superframe without a marker that ended more than 78 cycles after this
+  marker;
+* when the marker has waited 1,024 cycles, which keeps the 12-bit differences unambiguous.
+
+Paired, both next superframes start in the same cycle once both lanes have one located, with delivery
+on. The rules while paired are:
+
+* A dropped head in either lane skips both heads, cuts the packet in progress and counts in DROPPED.
+* When both superframes of a pair are good and their first markers differ (one has none, or the slots
+  differ), the aligner counts a marker alarm, cuts the packet in progress and unpairs. A lane whose
+  superframe had a marker waits with it at once, so it can start the next pairing.
+* A pair with an uncorrectable superframe is delivered and its markers are not compared.
+* Loss of lock in either lane, or a running memory BIST, unpairs and cuts. While it lasts, every located
+  superframe of both lanes is skipped.
+
+A cut is issued only when both readouts are idle, so it never falls inside a pair being delivered.
+
+Splice
+------
+
+The splice takes up to two block pairs a cycle in stream order (lane 0 block, lane 1 block, lane 0 block,
+lane 1 block). Each block is decoded as data, start, terminate or fill. Fill is idle, a lane marker,
+any other control type, or a broken sync header.
+
+================== ================================= =============================================
+Block              Inside a packet                   Outside a packet
+================== ================================= =============================================
+Start              ends the packet early, then       opens a packet with its seven bytes
+                   opens a new one
+Data               appends eight bytes               opens an orphan run
+Terminate          appends *n* bytes and ends the    ends an orphan run, or stands as one
+                   packet
+Fill               ends the packet early             dropped
+================== ================================= =============================================
+
+A packet that ends with a terminate leaves without its last four bytes (the FCS). Its last beat has
+``tuser`` set when the FCS is wrong, when any of its blocks was marked bad, or when it had no data block.
+A packet that ends early (a start or fill inside it, or a cut) leaves with every byte received except the
+last four, which might have been the FCS, and with ``tuser`` set. An orphan run (data blocks without a
+start, or a terminate without one) leaves as one beat with ``tkeep`` zero, ``tlast`` and ``tuser``. A cut
+while no packet is open produces nothing.
+
+Packets are packed into beats of 32 bytes, packet byte 32 *i* + *m* in byte *m* of beat *i*, with
+``tkeep`` contiguous from byte 0 and bytes outside ``tkeep`` zero. Every packet starts a new beat.
+
+After a core reset the first beat is the abort beat (``tvalid``, ``tlast`` and ``tuser`` set, ``tkeep``
+and ``tdata`` zero), which ends any packet that a consumer saw begin before the reset.
+
+The output register is a two-entry skid buffer under the pins, so that ``m_axis_tready`` loads only its
+control. Backpressure reaches the readouts through ``pair_ready`` with three cycles of lag, which the
+splice's queue absorbs, and stops both readouts together.
+
+Throughput
+----------
+
+Both lanes' superframes carry 256 blocks, 2,048 bytes, every 105.6 cycles. Long packets need 64 beats
+per pair (60.6% of cycles). The shortest packets (three blocks, 11 bytes out) need 256 / 3 = 85.3 beats
+per pair (80.8% of cycles), and the splice takes one packet end per pass over an entry, so it needs
+85.3 passes per pair as well. The readout reads one row a cycle, against the 0.616 rows a cycle that
+line rate needs, and the splice emits one beat a cycle, so a backlog drains. The testbench's sustained
+workload measures 105.6 cycles per superframe pair.
+
+Latency
+-------
+
+Latency runs from the rising edge that samples the later lane's last superframe word at the pins (E0) to
+the edge that samples the beat carrying the pair's first block with ``tvalid`` and ``tready`` high. At
+*W* = 22 it is 110 cycles against the limit of 112.
+
+========================================================== ============ ========
+Stage                                                      Edges        Cycles
+========================================================== ============ ========
+Front end: input register, row register, final syndromes   E0 to E2     3
+and descriptor
+Locator: load, windows 1 to 96, result register            E3 to E100   98
+Aligner: start of both readouts                            E101         1
+Readout: rows 0 and 1 from the read-ahead, correction,     E102 to E105 4
+block cut, descrambler
+Wire register toward the splice                            E106         1
+Splice: decode, pack, emit, and skid buffer                E107 to E109 3
+Total, beat sampled at E110                                             110
+========================================================== ============ ========
+
+The first beat of a pair that starts with a packet needs lane 0 blocks 0 to 2 and lane 1 blocks 0 and 1,
+which lie in rows 0 and 1 of each lane, already in the read-ahead. The testbench prints
+``FIGURE latency_cycles``, the largest value over the pairs whose lane 0 block 0 is a start or data block,
+in runs without backpressure, and its workload run measures the same 110 cycles on the RTL. At *W* = 32
+the locator row is 68 cycles and the total 80.
+
+Clocks
+------
+
+============== ========== ======================================================================
+Clock          Period     Domain
+============== ========== ======================================================================
+``core_clk``   7.757 ns   lanes, macros, aligner, splice, BIST, core side of the crossings
+``ring_clk``   50 ns      ring node and registers, asynchronous to ``core_clk``
+``scan_clk0``  40 ns      shift group 0 to 3 roots, test modes only
+to ``3``
+============== ========== ======================================================================
+
+``test_clocks`` holds eight ``clock_mux`` roots: ``core_root[g]`` selects ``scan_clk<g>`` in scan mode
+and ``core_clk`` otherwise, and ``ring_root[g]`` likewise with ``ring_clk``. The RTL clocks everything
+from root 0, and the flow moves each flop to the root of its shift group by location. The tree balances
+the four roots of a domain within 0.6 ns.
+
+Configuration and status cross between the domains only through ``config_sync`` and ``status_sync``,
+held words under a four-phase request and acknowledge handshake with two-flop ``sync_cell``
+synchronizers. Each crossing path is bounded to one core period in the constraints.
+
+Modes
+-----
+
+========== =================================== ==================================================
+Mode       Case analysis                       Clocks
+========== =================================== ==================================================
+func       ``scan_mode`` = 0, ``scan_en`` = 0  ``core_clk``, ``ring_clk``
+shift      ``scan_mode`` = 1, ``scan_en`` = 1  ``scan_clk0`` to ``scan_clk3``, rising at 0, 3,
+                                               6 and 9 ns
+capture    ``scan_mode`` = 1, ``scan_en``      the four scan clocks, aligned in timing
+           timed as an input
+========== =================================== ==================================================
+
+In the test modes every port is timed against 16 ns. Scan outputs are gated by ``scan_mode`` and are
+constant in func.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a two-flop
+``reset_sync`` in their own domain, which ``scan_mode`` bypasses. When the pin rises before rising edge 1
+of its clock, the logic leaves reset after edge 2, and edge 3 is the first to sample an input (lane word,
+``m_axis_tready``, ring byte). Each domain is reset by its own synchronized reset only. No port accepts a
+transfer while the logic behind it is in reset.
+
+====================== ======================================================================
+Reset                  Effect
+====================== ======================================================================
+Core reset alone       The output is idle (``m_axis_tvalid`` low) and lane words are ignored.
+                       The lanes return to hunt, queues, readouts, splice and BIST are
+                       cleared, counters go to zero, and the core's copy of the
+                       configuration is cleared, so both lanes are disabled. The ring
+                       registers keep their values and ring traffic continues. Status reads
+                       return the last snapshot, and STATUS.core_ready reads 0.
+After a core reset     The abort beat is offered after edge 3. The ring side sees the core's
+                       ``loaded`` flag clear and sends the configuration again, which reaches
+                       the core at most about four ring cycles (200 ns) after the release. The lanes
+                       are enabled from then and hunt from the first valid word. A BIST run
+                       bit that is still set starts the test again.
+Ring reset alone       Registers return to their defaults (both lanes enabled, BIST run 0),
+                       ``ring_out_valid`` is low, ring inputs are ignored, and the status copy
+                       reads zero. Traffic continues with the core's copy of the
+                       configuration.
+After a ring reset     The ring side sends the default configuration once. A lane that was
+                       disabled is enabled and hunts, and BIST results held in the core read
+                       as cleared. The first valid ring byte sampled after the reset starts
+                       a frame.
+====================== ======================================================================
+
+Scan
+----
+
+Every flop is a scan flop. After the floorplan the flow assigns the flops to four shift groups of equal
+count, interleaved across the die, with a clock gate and its flops in one group. Each chain lies in one
+group, holds at most 400 flops, and the chains are within 5% of each other in length. ``SCAN_CHAINS`` in
+``demmin_pkg`` is the smallest multiple of four that keeps the chains at 400 flops or less: 32 for the
+12,445 flops of the first synthesis, 388 or 389 flops a chain. It is derived again when the flop count
+moves by more than a few hundred.
+
+The scan clock pins are staggered by 3 ns, so that after 0.6 ns of skew within a group and the spread between group trees the
+shift edges at the flops stay at least 2 ns apart and at most a quarter of the flops switch on any
+edge.
+
+The kit's scan flops check setup and hold on D whatever their scan enable. In shift, the D checks of the
+scan flops and the enable checks of the clock gates are cut, found by query on the cells, because
+``scan_en`` deselects D and holds every gate open. The scan shift simulation through every chain checks
+this. The macros' clock gates are held off by ``scan_mode``, so no macro is clocked in a test mode.
+Capture keeps every functional path timed with the four clocks aligned, and test patterns pulse one
+group's clock per capture cycle (*Integration*, section Test patterns).
+
+Memory BIST
+-----------
+
+``mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) through the macros'
+BIST ports on the core clock, on one bank of each lane at a time (four macros), in about 10,400 cycles.
+All sixteen at once would draw about 92 mW in the macros, above the functional peak that the grid is
+sized for, while four draw about 23 mW (plan estimates). Each bank's comparator checks the captured read
+data against the background, so only address, control, two background bits and one fail bit a macro
+cross between the channels and the sequencer. Bit masks and A_DLY are tied high.
+
+The test starts when the core's copy of BIST_CONTROL.run changes from 0 to 1. While it runs the lanes are
+disabled, the aligner flushes both queues, the packet in progress is cut and the output carries no
+packets. When it ends the lanes are enabled and hunt again. Writing run to 0 does not stop a running
+test, but clears done, fail and the fail map as read. Fail map bit *lane* × 8 + *bank* × 2 + *half* is
+set when that macro failed (half 0 holds row bits 63:0).
+
+Floorplan
+---------
+
+The outline is an L: a box with the PHY's notch, a quarter of the box, at its lower left. It is 2,720 by
+2,040 um with a notch of 1,360 by 1,020 um, sized for 52% utilization at the first placement of the first
+synthesis, and is derived once more at RTL freeze when the cell count settles.
+
+================================ ========================================================================
+Quantity                         Derivation
+================================ ========================================================================
+Macro                            784.48 by 64.36 um = 50,489 um\ :sup:`2`; sixteen take 0.808 mm\ :sup:`2`
+Bank                             two macros across an 80 um channel: 64.36 + 80 + 64.36 = 208.72 um high
+Stack (one lane)                 four banks 10 um apart: 4 × 208.72 + 3 × 10 = 864.9 um high, 784.5 um
+                                 wide
+Cells                            66,964 cells with 12,445 scan flops, 1.349 mm\ :sup:`2` after the scan
+                                 swap and the first placement
+Core needed                      (1.349 + 0.808) / 0.52 = 4.15 mm\ :sup:`2`
+Box                              0.75 × *W* × *H* = 4.15 mm\ :sup:`2` at 4:3 gives 2,720 by 2,040 um
+Core, the L                      4.102 mm\ :sup:`2` inside a 4.8 um margin, so 52.6% utilization
+Arm (one lane)                   1,360 by 1,020 um; beside the stack a band of 1,360 - 784.5 = 575.5 um
+                                 for the lane's logic, and 1,020 - 864.9 = 155 um along the notch edge
+Corner                           1,360 by 1,020 um = 1.39 mm\ :sup:`2` for the aligner, splice, output
+                                 stage, ring and BIST
+================================ ========================================================================
+
+The plan's first outline was 2,240 by 1,680 um with a notch of 1,120 by 840 um and 60 um channels: a
+stack of 784.5 by 785 um (4 × 188.72 + 3 × 10), an L of 2,240 × 1,680 - 1,120 × 840 = 2.822 mm\ :sup:`2`,
+and 52% utilization with the 0.65 mm\ :sup:`2` of cells estimated for about 31,000 cells. The first
+synthesis gave twice the cells, 77.7% on that outline, and the outline was derived again as above (run
+record *Outline from the first synthesis*).
+
+================ ================================== =============================================================
+Region           Box (um)                           Contents
+================ ================================== =============================================================
+Notch            0 to 1,360 by 0 to 1,020           the PHY
+Lane 0 arm       0 to 1,360 by 1,020 to 2,040       lane 0 stack against the left and top edges, channels open to
+                                                    the right; logic band on the right, front end at its foot
+                                                    next to the lane 0 pins
+Lane 1 arm       1,360 to 2,720 by 0 to 1,020       lane 1 stack against the right and bottom edges, channels
+                                                    open to the left; logic band on the left next to the lane 1
+                                                    pins
+Corner           1,360 to 2,720 by 1,020 to 2,040   aligner and splice between the readouts, output stage under
+                                                    the top edge, ring, BIST sequencer and scan at the right edge
+================ ================================== =============================================================
+
+In a bank the lower macro is mirrored about x (pins up) and the upper one unrotated (pins down), so both
+pin edges face the channel. The macros cannot be turned by 90 degrees, and the two arms meet the notch
+at right angles, which is why the two lanes are laid out separately in one flat block. The macros have
+a 5 um halo.
+
+A channel carries its bank's 128 bits of write data, 128 bits of captured read data, the address, control
+and memory test lines, about 290 wires, all leaving through the channel's mouth toward the band. Inside
+the channel only Metal3 and Metal5 run horizontally (pitch 0.42 um). An 80 um channel gives 190 tracks on
+each, 380 against the 290 wires. At the plan's 60 um, 142 each left about 250 after the router's reserve,
+and the trial route overflowed over the stacks (run record *Channel height*).
+
+Pins sit on the edges by interface:
+
+==================================== ============ ============================================================
+Edge                                 Pins         Span and pitch
+==================================== ============ ============================================================
+Notch, top inner edge (y = 1,020)    lane 0 (81)  from the band's left side to 20 um short of the corner,
+                                                  about 6.7 um
+Notch, right inner edge (x = 1,360)  lane 1 (81)  the middle 70% of the edge, about 8.9 um
+Notch, inner corner                  2            ``core_clk`` and ``core_rst_n``, 10 um from the corner
+Top edge (y = 2,040)                 stream (292) over the corner region, about 4.6 um, each keep bit beside
+                                                  its byte and the control pins in the middle
+Right edge (x = 2,720)               test (92)    ring, BIST and scan over the corner region, about 10.7 um
+==================================== ============ ============================================================
+
+``core_clk`` thus enters near the middle of the L, where the four group roots sit.
+
+Power grid and IR drop
+----------------------
+
+Signals route on Metal1 to TopMetal1, and TopMetal2 belongs to the chip. The grid is Metal1 rails under a
+Metal5 and TopMetal1 mesh, with short Metal4 straps joining the rails to the mesh, and Metal5 straps over
+the macros crossing their Metal4 supply pins. Over the macros only Metal5 (horizontal) and TopMetal1
+(vertical) are free for signals. VDD and VSS (the macros' array supply on VDD) enter from the chip's
+TopMetal2 straps at five taps a rail, three on the top edge and two on the right edge, away from the
+notch. These TopMetal1 pins are the block's supply pins.
+
+The static drop limit is 2% of the 1.2 V supply (24 mV) per rail at 1.25 times the peak power of each
+mode, which is 1.6% at the peak itself. It is counted from the block's supply pins, and the chip's own
+drop to those pins comes on top (*Integration*, section Supply and IR drop). The functional peak (both lanes at line
+rate, random payload, a correctable burst in every codeword) and the shift peak (random data on every
+chain at 25 MHz with the stagger) are reported separately, and the memory BIST's power beside both. The
+plan estimated the functional peak at about 80 mW. The straps' widths and pitch are set for the measured
+peaks, and the worst point is expected at the notch edges, farthest from the taps. Figures that rest on
+the macros' abstract power model are estimates.
+
+Timing budget
+-------------
+
+All targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is also checked at the fast
+corner. The core clock has 230 ps of setup and 50 ps of hold uncertainty, the ring and scan clocks 1 ns
+and 50 ps.
+
+======================== ==============================================================================
+Path                     Budget and treatment
+======================== ==============================================================================
+SRAM read                A_CLK to A_DOUT is 5.15 to 5.3 ns at the slow corner, which leaves about
+                         1.9 ns for wire, setup and skew, so the capture flops sit at the pins with no
+                         logic before them
+Macro inputs             A_DIN hold at the slow corner is about 1.0 ns against 0.44 ns of clock to Q,
+                         so most macro inputs get a hold buffer, counted in the area
+Lane inputs              3.5 ns outside, registered next to the pins: 4.0 ns inside
+Output stream            3.9 ns outside, from the skid buffer under the top edge: 3.6 ns inside
+``m_axis_tready``        3.9 ns outside, into the skid buffer's control only
+Ring and BIST ports      20 ns outside, 50 ns period
+Scan ports               16 ns outside, 40 ns period
+Locator step             a 32 by 32 GF(2) matrix, about five XOR levels
+CRC-32                   per-block terms combined by matrix powers over the splice's stages
+Long wires               bank channels to the band up to 800 um, lane 1 readout to the splice about
+                         900 um, registered at both ends
+Domain crossings         bounded to one core period, no hold check
+======================== ==============================================================================
+
+Reference model and directed cases
+----------------------------------
+
+The reference model is written in Python from this specification. It contains a transmitter (packets
+with FCS, block encoding, striping, lane markers, scrambler, transcoding, FEC encoding with PN-2112,
+superframes, lane words, skew, valid gaps and bursts) and a receiver (hunt, syndromes, error trapping,
+correction, descrambling, pairing, splice and beat packing with the abort beat). Its self-test checks that
+packets return through both, that every burst of 1 to 11 bits is corrected, including at both ends of a
+codeword and across rows, interleaves and superframes, that two bursts are flagged or caught by the FCS,
+and that candidates off the boundary fail.
+
+The receiver is not timed. It has no backpressure, buffer overflow, ring, lane enable or BIST, and it
+takes a waiting marker's give-up and a flush after loss of lock by superframe times rather than cycles.
+The directed cases are therefore built so that their output does not depend on timing: every lane
+stream starts with 100 cycles of valid low (time for the configuration to reach the core after reset),
+then begins a superframe, carries ten pairs of idle with markers every other pair before the first
+packet, and ends with idle.
+
+============== ==============================================================================
+Case           Contents
+============== ==============================================================================
+lock_packets   idle with markers, then 60 packets of 15 to 260 bytes, no errors or skew
+bursts_skew    a correctable burst in every codeword from the first superframe (every fifth
+               superframe one line burst of up to 44 bits instead), lane 1 later by 70 cycles,
+               one valid gap in each lane
+uncorrectable  two bursts in one codeword of one lane; the packet in that pair and the packet
+               holding that lane's next block leave with ``tuser``
+min_packets    back-to-back three-block packets, lane 0 later by 12 cycles
+skew_markers   lane 0 later by 77 cycles, markers every other pair
+hunt_offset    lanes starting three and one bits before a boundary, so the hunt rejects the early
+               candidates first
+============== ==============================================================================
