@@ -21,6 +21,8 @@ module lane_front_end
   output logic [7:0]       wr_row,
   output logic [127:0]     wr_data,
   input  logic             wr_ready,
+  input  logic             rd_valid,
+  input  logic [1:0]       rd_bank,
   input  logic [8:0]       rd_free_row,
   output logic             ev_lock_loss,
   output logic             ev_dropped
@@ -28,7 +30,6 @@ module lane_front_end
 
   localparam gf2_matrix_t ROW_SHIFT = row_shift_matrix();
   localparam logic [6:0] LAST_ROW = 7'(SUPERFRAME_ROWS - 1);
-  localparam logic [8:0] ROWS_FOR_OTHERS = 9'(256 - SUPERFRAME_ROWS);
 
   logic [79:0] word;
   logic        word_valid;
@@ -63,8 +64,8 @@ module lane_front_end
   logic [3:0][31:0] row_part;
 
   logic [8:0] committed;
-  logic [8:0] rows_used;
-  logic       room;
+  logic [8:0] rows_ahead;
+  logic       row_free;
   logic       fits;
   logic       row_fits;
   logic       write_row;
@@ -82,6 +83,9 @@ module lane_front_end
   logic              push;
   logic              pop;
   logic              push_slot;
+  logic              older_blocked;
+  logic              take_newer;
+  logic              older_waited;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,16 +199,18 @@ module lane_front_end
     end
   end
 
-  // room in the frame buffer, decided at the first row
-  assign rows_used = committed - rd_free_row;
-  assign room = rows_used <= ROWS_FOR_OTHERS;
-  assign row_fits = row_first ? room : fits;
+  // room in the frame buffer, row by row
+  // a row may only be written over a released row, so a superframe stops being written at its
+  // first row that lies 256 rows or more ahead of the released count, and is dropped
+  assign rows_ahead = committed + 9'(row_index) - rd_free_row;
+  assign row_free = rows_ahead < 9'd256;
+  assign row_fits = row_free && (row_first || fits);
   assign write_row = row_valid && row_fits;
   assign superframe_end = row_valid && row_last && !row_broken && enable;
 
   always_ff @(posedge clk) begin
-    if (row_valid && row_first) begin
-      fits <= room;
+    if (row_valid) begin
+      fits <= row_fits;
     end
   end
 
@@ -214,11 +220,11 @@ module lane_front_end
       syn_valid <= 1'b0;
       ev_dropped <= 1'b0;
     end else begin
-      if (superframe_end && locked && fits) begin
+      if (superframe_end && locked && row_fits) begin
         committed <= committed + 9'(SUPERFRAME_ROWS);
       end
       syn_valid <= superframe_end;
-      ev_dropped <= superframe_end && locked && !fits;
+      ev_dropped <= superframe_end && locked && !row_fits;
     end
   end
 
@@ -227,7 +233,7 @@ module lane_front_end
     if (superframe_end) begin
       desc_start_row <= committed[7:0];
       desc_time <= now;
-      desc_dropped <= !fits;
+      desc_dropped <= !row_fits;
       desc_locked <= locked;
     end
   end
@@ -274,8 +280,11 @@ module lane_front_end
   end
 
   // write buffer
-  // reads win a bank, so a row may wait here. The reader moves to another bank every cycle,
-  // so two entries are enough.
+  // the newer row is written while the older one waits for its bank, because a reader that reads
+  // every other cycle could otherwise meet the older row at each read and hold the writes to half
+  // a row a cycle
+  assign older_blocked = rd_valid && rd_bank == buffer_row[0][1:0];
+  assign take_newer = buffer_count == 2'd2 && older_blocked;
   assign pop = wr_valid && wr_ready;
   assign push = write_row;
   assign push_slot = buffer_count[1] || (buffer_count[0] && !pop);
@@ -289,7 +298,7 @@ module lane_front_end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (pop && !take_newer) begin
       buffer_row[0] <= buffer_row[1];
       buffer_data[0] <= buffer_data[1];
     end
@@ -300,12 +309,20 @@ module lane_front_end
   end
 
   assign wr_valid = buffer_count != '0;
-  assign wr_row = buffer_row[0];
-  assign wr_data = buffer_data[0];
+  assign wr_row = take_newer ? buffer_row[1] : buffer_row[0];
+  assign wr_data = take_newer ? buffer_data[1] : buffer_data[0];
+
+  // no row waits two cycles, because the reader never takes a bank two cycles running
+  always_ff @(posedge clk) begin
+    older_waited <= wr_valid && older_blocked;
+  end
 
   always_ff @(posedge clk) begin
     if (push && !pop) begin
       assert (buffer_count != 2'd2);
+    end
+    if (older_waited) begin
+      assert (!older_blocked);
     end
   end
 

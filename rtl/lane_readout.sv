@@ -2,6 +2,7 @@ module lane_readout (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              enable,
   input  logic              locked,
 
   input  logic              head_dropped,
@@ -162,9 +163,13 @@ module lane_readout (
     end else begin
       if (sf_start) begin
         busy <= 1'b1;
-        deliver <= sf_deliver;
       end else if (finish) begin
         busy <= 1'b0;
+      end
+      if (!enable) begin
+        deliver <= 1'b0;
+      end else if (sf_start) begin
+        deliver <= sf_deliver;
       end
       if (!locked || sf_skip) begin
         discontinuity <= 1'b1;
@@ -412,7 +417,10 @@ module lane_readout (
 
   assign out_leave = out_valid && advance;
   assign finish = out_leave && out_last;
-  assign blk_valid = {2{out_valid && deliver && blk_ready}};
+
+  // delivery stops in the cycle the lane enable falls and stays off for the rest of the
+  // superframe, because the memory BIST takes the banks then and later reads return no data
+  assign blk_valid = {2{out_valid && deliver && enable && blk_ready}};
 
   // lane marker
   for (genvar b = 0; b < 2; b++) begin : g_marker

@@ -103,6 +103,8 @@ module rx_lane #(
     .wr_row          (wr_row),
     .wr_data         (wr_data),
     .wr_ready        (wr_ready),
+    .rd_valid        (rd_valid),
+    .rd_bank         (rd_row[1:0]),
     .rd_free_row     (rd_free_row),
     .ev_lock_loss    (ev_lock_loss),
     .ev_dropped      (ev_dropped)
@@ -180,6 +182,7 @@ module rx_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .enable        (enable),
     .locked        (locked),
     .head_dropped  (head_dropped),
     .head_bad      (head_bad),

@@ -38,6 +38,8 @@ module lane_front_end_tb;
   logic [7:0]       wr_row;
   logic [127:0]     wr_data;
   logic             wr_ready;
+  logic             rd_valid;
+  logic [1:0]       rd_bank;
   logic [8:0]       rd_free_row;
   logic             ev_lock_loss;
   logic             ev_dropped;
@@ -65,6 +67,8 @@ module lane_front_end_tb;
     .wr_row,
     .wr_data,
     .wr_ready,
+    .rd_valid,
+    .rd_bank,
     .rd_free_row,
     .ev_lock_loss,
     .ev_dropped
@@ -101,9 +105,12 @@ module lane_front_end_tb;
   logic [3:0][31:0] true_syndrome [KEEP];
   logic [3:0] true_correctable [KEEP];
   longint end_edge [KEEP];
-  longint first_row_edge [KEEP];
   int first_row_used [KEEP];
+  logic row_short [KEEP];
   int superframe_id [KEEP];
+  longint row_edge [$];
+  int row_slot [$];
+  int row_number [$];
 
   function automatic logic [SUPERFRAME_BITS-1:0] line_burst(int position, int length);
     logic [SUPERFRAME_BITS-1:0] error;
@@ -163,7 +170,8 @@ module lane_front_end_tb;
       trap(true_syndrome[slot][c], true_correctable[slot][c], pos, pattern);
     end
     end_edge[slot] = -1;
-    first_row_edge[slot] = -1;
+    first_row_used[slot] = -1;
+    row_short[slot] = 1'b0;
     superframe_id[slot] = generated;
     generated++;
   endtask
@@ -189,6 +197,7 @@ module lane_front_end_tb;
   task automatic send_cycle(input logic valid);
     longint last_bit;
     longint superframe;
+    longint row;
     lane_valid = valid;
     if (valid) begin
       while (generated * longint'(SUPERFRAME_BITS) + lead < word_position + 80) begin
@@ -197,16 +206,18 @@ module lane_front_end_tb;
       for (int i = 0; i < 80; i++) begin
         lane_data[i] = stream_bit(word_position + i);
       end
-      // a superframe ends, or completes its first row, in this word
+      // a superframe ends, or completes a row, in this word
       last_bit = word_position + 79 - lead;
       if (last_bit >= 0) begin
         superframe = (last_bit + 1) / SUPERFRAME_BITS - 1;
         if (superframe >= 0 && lead + (superframe + 1) * SUPERFRAME_BITS - 1 >= word_position) begin
           end_edge[superframe % KEEP] = edge_count + 1;
         end
-        superframe = (last_bit - 127) / SUPERFRAME_BITS;
-        if (last_bit >= 127 && lead + superframe * SUPERFRAME_BITS + 127 >= word_position) begin
-          first_row_edge[superframe % KEEP] = edge_count + 1;
+        row = (last_bit + 1) / 128 - 1;
+        if (row >= 0 && lead + row * 128 + 127 >= word_position) begin
+          row_edge.push_back(edge_count + 1);
+          row_slot.push_back(int'((row / ROWS) % KEEP));
+          row_number.push_back(int'(row % ROWS));
         end
       end
       word_position += 80;
@@ -240,9 +251,18 @@ module lane_front_end_tb;
   int check_slot [$];
   logic reader_active = 1'b0;
   logic [1:0] reader_bank = '0;
+  logic reader_alternate = 1'b0;
+  logic reader_skip = 1'b0;
+  int kept_short = 0;
+  logic short_start = 1'b0;
+  logic [7:0] older_row = '0;
+  int older_cycles = 0;
+  int longest_wait = 0;
 
   assign rd_free_row = 9'(released);
-  assign wr_ready = !(reader_active && reader_bank == wr_row[1:0]);
+  assign rd_valid = reader_active && !reader_skip;
+  assign rd_bank = reader_bank;
+  assign wr_ready = !(rd_valid && rd_bank == wr_row[1:0]);
 
   // lock model
   logic model_locked = 1'b0;
@@ -271,6 +291,7 @@ module lane_front_end_tb;
     longint this_edge;
     int slot;
     int used;
+    int row;
     this_edge = edge_count + 1;
     edge_count <= this_edge;
     now <= now + 12'd1;
@@ -365,7 +386,7 @@ module lane_front_end_tb;
             $display("ERROR edge %0d: desc_time %0d, now %0d", this_edge, desc_time, now);
             errors++;
           end
-          if (slot >= 0 && desc_dropped != (first_row_used[slot] > 256 - ROWS)) begin
+          if (slot >= 0 && desc_dropped != row_short[slot]) begin
             $display("ERROR edge %0d: dropped %b with %0d rows in use at its first row", this_edge, desc_dropped,
                      first_row_used[slot]);
             errors++;
@@ -373,6 +394,9 @@ module lane_front_end_tb;
           if (desc_dropped) begin
             superframes_dropped++;
           end else begin
+            if (slot >= 0 && first_row_used[slot] > 256 - ROWS) begin
+              kept_short++;
+            end
             if (desc_start_row != 8'(committed)) begin
               $display("ERROR edge %0d: start row %0d, expected %0d", this_edge, desc_start_row, 8'(committed));
               errors++;
@@ -393,10 +417,20 @@ module lane_front_end_tb;
       end
     end
 
-    // rows in use as the front end sees them at each first row
-    for (int k = 0; k < KEEP; k++) begin
-      if (first_row_edge[k] + 2 == this_edge) begin
-        first_row_used[k] = (committed - released) & 511;
+    // rows in use as the front end sees them at each row, which must land on a released row
+    while (row_edge.size() > 0 && row_edge[0] + 2 <= this_edge) begin
+      void'(row_edge.pop_front());
+      slot = row_slot.pop_front();
+      row = row_number.pop_front();
+      used = (committed - released) & 511;
+      if (row == 0) begin
+        first_row_used[slot] = used;
+        if (used > 256 - ROWS && used < 256 - 40) begin
+          short_start = 1'b1;
+        end
+      end
+      if (used + row >= 256) begin
+        row_short[slot] = 1'b1;
       end
     end
 
@@ -436,11 +470,27 @@ module lane_front_end_tb;
       memory[wr_row] <= wr_data;
     end
 
-    // reader bursts that take one bank after another
-    if (reader_active) begin
+    // cycles that the older row of the write buffer waits for its bank
+    if (!rst_n || dut.buffer_count == 2'd0) begin
+      older_cycles = 0;
+    end else if (older_cycles > 0 && dut.buffer_row[0] == older_row) begin
+      older_cycles++;
+    end else begin
+      older_cycles = 1;
+    end
+    older_row = dut.buffer_row[0];
+    if (older_cycles - 1 > longest_wait) begin
+      longest_wait = older_cycles - 1;
+    end
+
+    // reader bursts that take one bank after another, either every cycle or every other cycle
+    if (reader_active && !reader_skip) begin
       reader_bank <= reader_bank + 2'd1;
     end
-    if ($urandom_range(63) == 0) begin
+    reader_skip <= reader_alternate && !reader_skip;
+    if (reader_alternate) begin
+      reader_active <= 1'b1;
+    end else if ($urandom_range(63) == 0) begin
       reader_active <= !reader_active;
     end
   end
@@ -506,6 +556,25 @@ module lane_front_end_tb;
       errors++;
     end
 
+    // the reader stops until a superframe begins with fewer than 66 free rows, then releases
+    // while it is written, so that every row still lands on a released row
+    stall = 1'b1;
+    short_start = 1'b0;
+    while (!short_start) begin
+      run_cycles(1);
+    end
+    stall = 1'b0;
+    run_cycles(superframes(4));
+    if (kept_short == 0) begin
+      $display("ERROR no superframe kept that began with fewer than 66 free rows");
+      errors++;
+    end
+
+    // a reader that reads every other cycle meets the older row's bank at each read
+    reader_alternate = 1'b1;
+    run_cycles(superframes(6));
+    reader_alternate = 1'b0;
+
     // three bad superframes keep the lock, the fourth in a row loses it
     plan = '{DOUBLE, DOUBLE, DOUBLE, BURST, DOUBLE, DOUBLE, DOUBLE, DOUBLE, CLEAN, CLEAN};
     run_cycles(superframes(12));
@@ -558,8 +627,14 @@ module lane_front_end_tb;
     run_cycles(superframes(6));
 
     $display("syndromes final three edges after the last word: %0d superframes", ends_on_time);
+    $display("kept with fewer than 66 free rows at the first row %0d, longest write wait %0d", kept_short,
+             longest_wait);
     $display("superframes queued %0d, dropped %0d, rows checked %0d, lock losses %0d", superframes_queued,
              superframes_dropped, rows_checked, lock_losses);
+    if (longest_wait > 1) begin
+      $display("ERROR a row waited %0d cycles to be written", longest_wait);
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

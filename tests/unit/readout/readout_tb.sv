@@ -57,6 +57,7 @@ module readout_tb;
   logic [2:0]        ev_corrected;
   logic [2:0]        ev_uncorrectable;
 
+  logic              enable = 1'b1;
   logic              locked = 1'b1;
   logic              sf_start = 1'b0;
   logic              sf_deliver = 1'b0;
@@ -112,6 +113,7 @@ module readout_tb;
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
+    .enable        (enable),
     .locked        (locked),
     .head_dropped  (head_dropped),
     .head_bad      (head_bad),
@@ -418,8 +420,11 @@ module readout_tb;
   end
 
   // block checks
+  // delivery ends in the cycle the enable falls and stays off for the rest of that superframe
   logic blk_ready_late = 1'b1;
   int   blocks_checked = 0;
+  logic current_cut = 1'b0;
+  int   superframes_cut = 0;
 
   always @(posedge clk) begin
     blk_ready_late <= blk_ready;
@@ -433,6 +438,14 @@ module readout_tb;
     end
     if (rst_n && blk_valid == 2'b01) begin
       fail("cut", "single block offered");
+    end
+    if (rst_n && blk_valid != 2'b00 && (current_cut || !enable)) begin
+      fail("enable", "blocks offered after the enable fell");
+    end
+    if (sf_start) begin
+      current_cut = !enable;
+    end else if (!enable) begin
+      current_cut = 1'b1;
     end
     if (rst_n && accepted) begin
       if (pairs_seen == 0) begin
@@ -488,6 +501,11 @@ module readout_tb;
       end
       if (marker_seen != (want_slot >= 0) || (marker_seen && int'(marker_slot) != want_slot)) begin
         fail("marker", $sformatf("marker %0b slot %0d, expected slot %0d", marker_seen, marker_slot, want_slot));
+      end
+      if (current.deliver && current_cut) begin
+        superframes_cut++;
+        expected.delete();
+        expected_bad.delete();
       end
       if (current.deliver && expected.size() != 0) begin
         fail("done", $sformatf("read_done with %0d blocks missing", expected.size()));
@@ -632,6 +650,29 @@ module readout_tb;
         locked <= 1'b1;
         send_random(12, 30, 50, 10);
         wait_idle();
+      end
+      "enable": begin
+        blk_ready_always = 1'b0;
+        stall_percent = 30;
+        locate_delay = 40;
+        fork
+          send_random(16, 10, 60, 10);
+          repeat (12) begin
+            repeat ($urandom_range(60, 200)) @(negedge clk);
+            enable <= 1'b0;
+            @(negedge clk);
+            locked <= 1'b0;
+            repeat ($urandom_range(0, 5)) @(negedge clk);
+            enable <= 1'b1;
+            @(negedge clk);
+            locked <= 1'b1;
+          end
+        join
+        wait_idle();
+        $display("superframes cut by the enable %0d", superframes_cut);
+        if (superframes_cut == 0) begin
+          fail("enable", "no superframe was being delivered when the enable fell");
+        end
       end
       default: begin
         send_random(10, 20, 60, 10);

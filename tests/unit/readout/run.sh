@@ -63,8 +63,11 @@ run pass readout_tb stall_1 +test=stall +seed=5
 run pass readout_tb stall_2 +test=stall +seed=6
 run pass readout_tb skip_1 +test=skip +seed=7
 run pass readout_tb skip_2 +test=skip +seed=8
+run pass readout_tb enable_1 +test=enable +seed=9
+run pass readout_tb enable_2 +test=enable +seed=10
 
 run pass rx_lane_tb lane
+run pass rx_lane_tb lane_bist +bist
 run pass aligner_tb pair_early_78 +test=pair +skew=-78
 run pass aligner_tb pair_early_60 +test=pair +skew=-60
 run pass aligner_tb pair_even +test=pair +skew=0

@@ -17,6 +17,8 @@ module rx_lane_tb;
 
   logic [79:0]      lane_data = '0;
   logic             lane_valid = 1'b0;
+  logic             enable = 1'b1;
+  logic             bist_enable = 1'b0;
   logic [11:0]      now = '0;
   logic             locked;
   logic             sf_ready;
@@ -45,7 +47,7 @@ module rx_lane_tb;
     .scan_en          (1'b0),
     .lane_data        (lane_data),
     .lane_valid       (lane_valid),
-    .enable           (1'b1),
+    .enable           (enable),
     .now              (now),
     .locked           (locked),
     .sf_ready         (sf_ready),
@@ -67,7 +69,7 @@ module rx_lane_tb;
     .ev_uncorrectable (ev_uncorrectable),
     .ev_lock_loss     (ev_lock_loss),
     .ev_dropped       (ev_dropped),
-    .bist_enable      (1'b0),
+    .bist_enable      (bist_enable),
     .bist_bank        (2'd0),
     .bist_men         (1'b0),
     .bist_wen         (1'b0),
@@ -195,8 +197,14 @@ module rx_lane_tb;
   int first_pair_cycle[$];
   int last_word_cycle[SUPERFRAMES];
 
+  // the memory BIST takes the banks in mid-superframe, and reads from then on return no data
+  int taken_cycle = -1;
+
   always @(posedge clk) begin
-    if (rst_n && blk_valid == 2'b11) begin
+    if (rst_n && blk_valid != 2'b00 && taken_cycle >= 0) begin
+      fail("block delivered after the lane enable fell");
+    end
+    if (rst_n && blk_valid == 2'b11 && taken_cycle < 0) begin
       for (int b = 0; b < 2; b++) begin
         if (first_superframe < 0) begin
           if (!blk_bad[b]) begin
@@ -263,6 +271,9 @@ module rx_lane_tb;
     end
     lane_valid <= 1'b0;
     repeat (400) @(negedge clk);
+    if (u_lane.u_readout.rd_free_row != u_lane.u_front_end.committed) begin
+      fail($sformatf("%0d rows released of %0d written", u_lane.u_readout.rd_free_row, u_lane.u_front_end.committed));
+    end
 
     $display("superframes read %0d, blocks checked %0d, first superframe out %0d, markers %0d", superframes_seen,
              blocks_checked, first_superframe, markers);
@@ -273,7 +284,7 @@ module rx_lane_tb;
     if (blocks_checked < 3 * 128) begin
       fail("fewer than three superframes checked");
     end
-    if (markers != 1) begin
+    if (markers != 1 && !$test$plusargs("bist")) begin
       fail($sformatf("%0d markers reported, one expected", markers));
     end
     if (errors == 0) begin
@@ -282,6 +293,18 @@ module rx_lane_tb;
       $display("BENCH FAIL (%0d errors)", errors);
     end
     $finish;
+  end
+
+  initial begin
+    if ($test$plusargs("bist")) begin
+      wait (blocks_checked >= 3 * 128 + 64);
+      @(negedge clk);
+      enable <= 1'b0;
+      bist_enable <= 1'b1;
+      taken_cycle = cycle;
+      repeat (300) @(negedge clk);
+      bist_enable <= 1'b0;
+    end
   end
 
   initial begin
