@@ -12,5 +12,7 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 # simulation and equivalence check
 SIM := poppy
 EQCHECK := eqcheck
+include tools/sim.mk
+include tools/equivalence.mk
 
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
