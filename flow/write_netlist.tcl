@@ -1,0 +1,4 @@
+source flow/setup.tcl
+
+# the placed design as a netlist, for the equivalence check
+write_verilog $build/3_place.v

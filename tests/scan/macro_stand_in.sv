@@ -1,0 +1,32 @@
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [5:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [5:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  assign A_DOUT = scan_shift_pkg::macro_noise;
+
+  always @(posedge A_CLK or posedge A_BIST_CLK)
+    if (scan_shift_pkg::watching) begin
+      if (scan_shift_pkg::macro_clocks < 4)
+        $display("macro %m clocked at %0.1f ns", $realtime);
+      scan_shift_pkg::macro_clocks++;
+    end
+
+endmodule
