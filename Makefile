@@ -96,3 +96,108 @@ clean-flow:
 	rm -rf $(BUILD) $(SYNTH_DIR)
 
 FORCE:
+
+# scan shift through every chain, and four-state simulation from reset
+.PHONY: scan-shift four-state
+
+SIM_DIR := $(BUILD)/sim
+NETLIST := $(BUILD)/3_place.v
+SCAN_NETLIST ?= $(NETLIST)
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_MODELS)/sg13g2_sram/verilog/$(SRAM).v
+
+$(NETLIST): $(BUILD)/3_place.odb flow/write_netlist.tcl
+	$(call run_stage,write_netlist,flow/write_netlist.tcl,INPUT_DB=$(BUILD)/3_place.odb)
+
+# two-state cell models from the Liberty, which leaves out the clock gate; its model is in tb/models
+$(SIM_DIR)/liberty_cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	@mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+SCAN_MODELS := $(SIM_DIR)/liberty_cells.v tb/models/sg13g2_slgcp_1.sv tests/scan/macro_stand_in.sv
+SCAN_BENCH := tests/scan/scan_shift_pkg.sv rtl/demmin_pkg.sv $(SCAN_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv
+
+scan-shift: $(SCAN_NETLIST) $(SIM_DIR)/liberty_cells.v
+	@mkdir -p $(LOGS)
+	python3 tests/scan/scan_chains.py $(SCAN_NETLIST) --models $(SCAN_MODELS) --settings flow/settings.tcl --output $(SIM_DIR)/scan_chains.txt
+	@$(call sim_two_state,$(SIM_DIR)/scan_shift,scan_shift_tb,$(SCAN_BENCH)) > $(LOGS)/scan_shift_build.log 2>&1 || { tail -20 $(LOGS)/scan_shift_build.log; exit 1; }
+	@$(call sim_two_state_binary,$(SIM_DIR)/scan_shift,scan_shift_tb) +chains=$(SIM_DIR)/scan_chains.txt $(SIM_RANDOM_START) > $(LOGS)/scan_shift.log 2>&1; status=$$?; grep -v '^- ' $(LOGS)/scan_shift.log | tail -20; exit $$status
+
+# the RTL, then each netlist of the flow
+FOUR_STATE_NETLISTS := $(NETLIST)
+
+four-state: $(FOUR_STATE_NETLISTS)
+	@mkdir -p $(LOGS)
+	@echo "four-state: RTL"
+	@$(call sim_four_state,four_state_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tests/four_state/four_state_tb.sv) > $(LOGS)/four_state_rtl.log 2>&1; status=$$?; tail -12 $(LOGS)/four_state_rtl.log; exit $$status
+	@for netlist in $(FOUR_STATE_NETLISTS); do \
+	  echo "four-state: $$netlist"; \
+	  log=$(LOGS)/four_state_$$(basename $$netlist .v).log; \
+	  $(call sim_four_state,four_state_tb,$(CELL_MODELS) $(SRAM_MODELS) rtl/demmin_pkg.sv $$netlist tests/four_state/four_state_tb.sv) > $$log 2>&1; status=$$?; \
+	  tail -12 $$log; [ $$status -eq 0 ] || exit $$status; \
+	done
+
+# the placed netlist against the RTL, in functional mode
+.PHONY: equivalence
+
+equivalence: $(NETLIST)
+	@$(EQUIVALENCE_RUN) $(NETLIST) $(BUILD)/equivalence
+
+# clock tree, routing and the final layout, repaired and timed at the slow and fast corners
+.PHONY: cts global-route route final gds routed-picture check-clocks
+
+BOTH_CORNERS := CORNERS="slow fast"
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+cts: $(BUILD)/4_cts.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/cts.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call run_stage,4_cts,flow/cts.tcl,INPUT_DB=$(BUILD)/3_place.odb $(BOTH_CORNERS))
+
+$(BUILD)/global_route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/route.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.stamp
+	$(call run_stage,5_1_grt,flow/route.tcl,INPUT_DB=$(BUILD)/4_cts.odb $(BOTH_CORNERS))
+
+$(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl,$(TOOL_VERSIONS) $(PNR_THREADS))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
+	$(call run_stage,5_2_route,flow/detail_route.tcl,INPUT_DB=$(BUILD)/5_1_grt.odb $(BOTH_CORNERS))
+
+$(BUILD)/final.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/6_final.odb: $(BUILD)/final.stamp
+	$(call run_stage,6_final,flow/final.tcl,INPUT_DB=$(BUILD)/5_2_route.odb $(BOTH_CORNERS))
+
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(BUILD)/6_final.def flow/gds.py,$(SRAM))
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	@echo final.gds
+	@$(GDS_PYTHON) flow/gds.py $(BUILD)/6_final.def $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+routed-picture: $(BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(BUILD)/routed.png openroad -no_init -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
+
+# skew within each clock and the stagger of the shift groups, on the final layout's parasitics
+check-clocks: $(BUILD)/6_final.odb
+	@for mode in func shift; do \
+	  SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(BOTH_CORNERS) $(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clocks_$$mode.log 2>&1 || { grep -h FAIL $(LOGS)/clocks_$$mode.log; exit 1; }; \
+	  cat $(REPORTS)/6_final_$${mode}_clock.rpt; \
+	done
+
+# the checks of every landing, each counted by scripts/ci_checks.sh
+.PHONY: ci
+ci:
+	scripts/ci_checks.sh
