@@ -83,6 +83,8 @@ module lane_readout (
   logic [2:0]               write_pointer;
   logic [2:0]               rewound_pointer;
   logic [2:0]               read_pointer;
+  logic [7:0]               full_by_pointer;
+  logic [127:0]             entry_selected;
   logic [2:0]               entry_count;
   logic [2:0]               cancelled_count;
 
@@ -256,8 +258,9 @@ module lane_readout (
   assign return_valid = tag_valid[4] && rd_data_valid && !(ahead_cancel && tag_ahead[4]);
   assign return_entry = tag_entry[4];
 
-  // row entries
-  assign row_present = entry_full[read_pointer] || (return_valid && return_entry == read_pointer);
+  // row entries; pointer values past the last entry never occur, and read as empty
+  assign full_by_pointer = 8'(entry_full);
+  assign row_present = full_by_pointer[read_pointer] || (return_valid && return_entry == read_pointer);
   assign main_load = busy && next_row != ROWS_DONE && advance && row_present;
   assign row_load = sf_start || main_load;
   assign cancelled_count = ahead_cancel ? ahead_count : 3'd0;
@@ -344,7 +347,14 @@ module lane_readout (
   assign row_after = next_row + 7'd1;
 
   // correction into the window
-  assign row_raw = entry_full[read_pointer] ? entry_data[read_pointer] : rd_data;
+  always_comb begin
+    entry_selected = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      if (read_pointer == 3'(e))
+        entry_selected = entry_data[e];
+  end
+
+  assign row_raw = full_by_pointer[read_pointer] ? entry_selected : rd_data;
   assign row_fixed = row_raw ^ row_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
