@@ -15,10 +15,11 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``channels``         2,720 x 2,040  80 um    16      placement  +1.15     0    -0.70    none short          --    2.184       52.6%
 ``placement``        2,720 x 2,040  80 um    16      placement  +1.07     0    -0.70    none short          --    2.184       52.6%
 ``scan_chains``      2,720 x 2,040  80 um    32      placement  +1.26     0    -0.70    none short          --    2.183       52.6%
+``ci_cb09b2f``       2,720 x 2,040  80 um    32      placement  +1.29     0    -0.71    none short          --    2.188       52.7%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
 peak load there. No run was routed, so no DRC count exists yet.
 
-Records: ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``
+Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``
 and ``grid.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
