@@ -101,6 +101,7 @@ package bench_pkg;
     int last_marker_pair;
     int marker_slot;
     forced_marker_t forced_markers[$];
+    bit risk_new_packets;
 
     // line
     logic [63:0] history[2];
@@ -133,6 +134,7 @@ package bench_pkg;
       blocks_made = 0;
       last_marker_pair = -100;
       marker_slot = 0;
+      risk_new_packets = 0;
       pairs_built = 0;
       burst_every_codeword = 0;
       for (int lane = 0; lane < 2; lane++) begin
@@ -275,7 +277,7 @@ package bench_pkg;
               active_left--;
             length = random_range(active.min_length, active.max_length);
             open_packet = new(next_packet_id, length);
-            open_packet.at_risk = active.at_risk;
+            open_packet.at_risk = active.at_risk || risk_new_packets;
             next_packet_id++;
             open_offset = 0;
             packets.push_back(open_packet);
@@ -535,6 +537,8 @@ package bench_pkg;
     bit measure_latency;
     int latency_max;
     int latency_samples;
+    longint barred_from;
+    longint barred_until;
 
     function new(Transmitter source);
       this.source = source;
@@ -552,6 +556,8 @@ package bench_pkg;
       measure_latency = 0;
       latency_max = -1;
       latency_samples = 0;
+      barred_from = -1;
+      barred_until = -1;
     endfunction
 
     // a core reset asks for the abort beat and clears the counters
@@ -611,6 +617,9 @@ package bench_pkg;
       from = offset;
       if (from == 0)
         packet.first_beat_edge = sample_edge;
+      if (from == 0 && packet.first_block >= barred_from && packet.first_block < barred_until)
+        fail($sformatf("edge %0d: packet %0d starts in block %0d, in a pair that must be skipped", sample_edge,
+                       packet.id, packet.first_block));
       if (measure_latency && !packet.at_risk)
         foreach (packet.marks[i])
           if (packet.marks[i] == from / 32)

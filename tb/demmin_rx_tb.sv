@@ -154,6 +154,9 @@ module demmin_rx_tb;
   int ready_percent = 100;
   longint stop_from = -1;
   longint stop_until = -1;
+  int hold_packet = -1;
+  int hold_offset = 0;
+  int hold_cycles = 0;
   bit held_valid = 0;
   logic [255:0] held_data = '0;
   logic [31:0] held_keep = '0;
@@ -250,6 +253,12 @@ module demmin_rx_tb;
   task automatic drive_ready(longint next_edge);
     logic ready;
     ready = 1'b1;
+    // a stop that starts when a chosen beat is offered
+    if (hold_packet >= 0 && m_axis_tvalid === 1'b1 && score.head == hold_packet && score.offset == hold_offset) begin
+      stop_from = next_edge;
+      stop_until = next_edge + hold_cycles;
+      hold_packet = -1;
+    end
     if (next_edge >= stop_from && next_edge < stop_until)
       ready = 1'b0;
     else if (ready_percent < 100 && random_range(0, 99) >= ready_percent)
@@ -767,32 +776,52 @@ module demmin_rx_tb;
     expect_register(DROPPED, 8'hFF, 8'h00, "short stops");
     expect_register(STATUS, STATUS_LANES, 8'h0F, "short stops");
 
-    if (late_lane == 0) begin
-      // one packet over every pair boundary, so each dropped pair loses exactly one packet and cuts one
-      tx.clear_plan();
-      tx.add_idle(0, 1'b0);
-      tx.add_gap(128);
-      tx.add_packets(-1, 2038, 2038, 0, 0);
-      wait_pairs(6);
-      read_counter(DROPPED, dropped);
-      cuts = score.cuts;
-      skipped = score.skipped;
-      score.risk_open_packets();
-      score.orphans_allowed = 1;
-      tx.clear_plan();
-      tx.add_packets(8, 2038, 2038, 0, 0, -1, 1'b1);
-      tx.add_packets(-1, 2038, 2038, 0, 0);
-      stop_output(400);
-      wait_pairs(12);
-      score.orphans_allowed = 0;
-      if (score.cuts - cuts != 1)
-        fail($sformatf("the stop past the reserve cut %0d packets, expected 1", score.cuts - cuts));
-      if (score.skipped == skipped)
-        fail("the stop past the reserve lost no packet");
-      if (score.orphans > 1)
-        fail($sformatf("%0d empty error beats after one drop", score.orphans));
-      expect_count(DROPPED, dropped, score.skipped - skipped, "stop past the reserve");
-    end
+    // one packet over every pair boundary, so each dropped pair loses exactly one packet and cuts one
+    tx.clear_plan();
+    tx.add_idle(0, 1'b0);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    wait_pairs(6);
+    read_counter(DROPPED, dropped);
+    cuts = score.cuts;
+    skipped = score.skipped;
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.clear_plan();
+    tx.add_packets(8, 2038, 2038, 0, 0, -1, 1'b1);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    stop_output(400);
+    wait_pairs(12);
+    score.orphans_allowed = 0;
+    if (score.cuts - cuts != 1)
+      fail($sformatf("the stop past the reserve cut %0d packets, expected 1", score.cuts - cuts));
+    if (score.skipped == skipped)
+      fail("the stop past the reserve lost no packet");
+    if (score.orphans > 1)
+      fail($sformatf("%0d empty error beats after one drop", score.orphans));
+    expect_count(DROPPED, dropped, score.skipped - skipped, "stop past the reserve");
+
+    // one 244-block packet from stream block 4 of every pair, so a dropped pair loses its packet
+    // and cuts nothing, and the packet after a skipped pair must arrive whole
+    tx.clear_plan();
+    tx.add_idle(0, 1'b0);
+    tx.add_gap(4);
+    tx.add_packets(-1, 1942, 1942, 12, 12);
+    wait_pairs(6);
+    read_counter(DROPPED, dropped);
+    cuts = score.cuts;
+    skipped = score.skipped;
+    score.risk_open_packets();
+    tx.risk_new_packets = 1;
+    stop_output(400);
+    wait_pairs(4);
+    tx.risk_new_packets = 0;
+    wait_pairs(8);
+    if (score.cuts != cuts)
+      fail($sformatf("the stop past the reserve cut %0d packets, expected none", score.cuts - cuts));
+    if (score.skipped == skipped)
+      fail("the stop past the reserve lost no packet");
+    expect_count(DROPPED, dropped, score.skipped - skipped, "aligned packets past the reserve");
     drain();
   endtask
 
@@ -847,12 +876,29 @@ module demmin_rx_tb;
       tx.line_burst(first + 13, lane, 0, 44, 44'hFFF_FFFF_FFFF);
       tx.line_burst(first + 14, lane, FRAME_BITS - 44, 44, pattern);
       tx.line_burst(first + 15, lane, random_range(0, 8000), 5, 5'h11);
+
+      // one to four uncorrectable codewords in a superframe, the others corrected; a clean
+      // superframe between them keeps the lock
+      for (int n = 0; n < 4; n++)
+        for (int c = 0; c < 4; c++)
+          if ((c + n + 2 * lane) % 4 <= n)
+            tx.uncorrectable(first + 20 + 2 * n, lane, c);
+          else
+            tx.codeword_burst(first + 20 + 2 * n, lane, c, random_range(0, CODEWORD_BITS - 11), 11,
+                              11'h401 | 11'(random32()));
     end
     wait_pairs(first + 19 - tx.current_pair(earlier_lane()));
     expect_count(LANE0_CORRECTED, counts[0], corrected_between(0, first, first + 16), "lane 0 bursts");
     expect_count(LANE1_CORRECTED, counts[1], corrected_between(1, first, first + 16), "lane 1 bursts");
     expect_register(LANE0_UNCORRECTABLE, 8'hFF, 8'h00, "bursts");
     expect_register(LANE1_UNCORRECTABLE, 8'hFF, 8'h00, "bursts");
+
+    wait_pairs(first + 30 - tx.current_pair(earlier_lane()));
+    expect_count(LANE0_CORRECTED, counts[0], corrected_between(0, first, first + 29), "lane 0 beside uncorrectable");
+    expect_count(LANE1_CORRECTED, counts[1], corrected_between(1, first, first + 29), "lane 1 beside uncorrectable");
+    expect_register(LANE0_UNCORRECTABLE, 8'hFF, 8'd10, "uncorrectable beside corrected");
+    expect_register(LANE1_UNCORRECTABLE, 8'hFF, 8'd10, "uncorrectable beside corrected");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "uncorrectable beside corrected");
     drain();
     expect_register(DROPPED, 8'hFF, 8'h00, "bursts");
   endtask
@@ -1099,15 +1145,21 @@ module demmin_rx_tb;
     expect_packet_counters("registers");
   endtask
 
-  // March test from the ring in mid-traffic
+  // March test from the ring in mid-traffic, started while the output is held so that located
+  // superframes wait in both queues
   task automatic test_bist();
     logic [7:0] value;
     longint started;
+    longint took;
+    bit seen_done;
     tx.burst_every_codeword = 1;
     tx.marker_slot = -1;
     bring_up(0, 0);
     wait_pairs(12);
 
+    stop_from = edge_count + 2;
+    stop_until = stop_from + 160;
+    wait_cycles(60);
     disrupt();
     tx.add_idle(1000, 1'b1);
     write_register(BIST_CONTROL, 8'h01);
@@ -1118,9 +1170,28 @@ module demmin_rx_tb;
       fail("bist_done or bist_fail rose early");
     mute(0);
     mute(1);
-    while (bist_done !== 1'b1)
+
+    // the test takes about 10,400 cycles; 4% covers the crossings both ways and the rounding
+    seen_done = 0;
+    while (bist_done !== 1'b1 && edge_count - started < 10816) begin
+      read_register(STATUS, value);
+      if (value[5] && !seen_done)
+        seen_done = 1;
+      else if ((value & 8'h7F) !== 8'h18 && !seen_done)
+        fail($sformatf("BIST running: status reads %02h, expected 18", value));
+      if (bist_fail !== 1'b0)
+        fail("bist_fail rose while the BIST ran");
+    end
+    while (bist_done !== 1'b1 && edge_count - started < 12000)
       @(negedge ring_clk);
-    $display("BIST done after %0d cycles", edge_count - started);
+    took = edge_count - started;
+    if (bist_done !== 1'b1) begin
+      fail($sformatf("bist_done did not rise within %0d cycles", took));
+    end else begin
+      $display("BIST done after %0d cycles", took);
+      if (took < 9984 || took > 10816)
+        fail($sformatf("bist_done rose %0d cycles after the start, expected 9984 to 10816", took));
+    end
     if (bist_fail !== 1'b0)
       fail("bist_fail is set");
     expect_register(STATUS, 8'h70, 8'h20, "BIST done");
@@ -1161,6 +1232,10 @@ module demmin_rx_tb;
   task automatic test_markers();
     int alarms;
     int first;
+    int losses;
+    int relock;
+    int long_packet;
+    int cuts;
     tx.burst_every_codeword = 1;
     tx.marker_slot = 0;
     bring_up(0, 60);
@@ -1181,6 +1256,51 @@ module demmin_rx_tb;
     tx.force_marker(first, 5, -1);
     wait_pairs(first + 24 - tx.current_pair(earlier_lane()));
     expect_count(MARKER_ALARMS, alarms, 2, "marker alarms");
+
+    // an alarm while the output holds the last beats of a long packet, so the short packet in
+    // the last blocks of the pair waits at the head of the splice when the cut arrives
+    tx.clear_plan();
+    tx.add_idle(4, 1'b0);
+    tx.add_gap(2);
+    long_packet = tx.next_packet_id;
+    tx.add_packets(1, 1862, 1862, 17, 17);
+    tx.add_packets(1, 11, 11, 0, 0);
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    while (!(tx.active_valid && tx.active.kind == SEGMENT_IDLE))
+      @(negedge core_clk);
+    first = int'(tx.idle_end / 256);
+    tx.force_marker(first, 120, -1);
+    hold_packet = long_packet;
+    hold_offset = 32 * ((1862 + 31) / 32 - 3);
+    hold_cycles = 30;
+    wait_pairs(first + 12 - tx.current_pair(earlier_lane()));
+    expect_count(MARKER_ALARMS, alarms, 3, "alarm behind a held output");
+
+    // lane 1 disabled behind a held output: no pair that lane 1 had not finished is delivered,
+    // and the relocked lane pairs on the marker in its fifth superframe
+    read_counter(LANE1_LOCK_LOSS, losses);
+    cuts = score.cuts;
+    stop_from = edge_count + 2;
+    stop_until = stop_from + 150;
+    wait_cycles(80);
+    disrupt();
+    tx.add_idle(1000, 1'b0);
+    mute(1);
+    score.barred_from = 256 * longint'(tx.reported_frames[1]);
+    write_register(CONTROL, 8'h01);
+    write_enables(8'h03, 2'b10);
+    relock = tx.reported_frames[1];
+    score.barred_until = 256 * longint'(relock + 5);
+    tx.clear_plan();
+    tx.add_idle(relock + 5 - tx.pairs_built, 1'b0);
+    tx.force_marker(relock + 4, 7, 7);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    wait_pairs(relock + 16 - tx.current_pair(earlier_lane()));
+    if (score.cuts - cuts > 1)
+      fail($sformatf("disabling lane 1 cut %0d packets, expected at most 1", score.cuts - cuts));
+    expect_count(LANE1_LOCK_LOSS, losses, 1, "lane 1 disabled");
+    expect_count(MARKER_ALARMS, alarms, 3, "lane 1 disabled");
     drain();
   endtask
 
