@@ -91,7 +91,7 @@ module burst_locator
 
   // superframes come 105.6 cycles apart, so a search always ends before the next one starts
   always_ff @(posedge clk) begin
-    if (syn_valid) begin
+    if (rst_n && syn_valid) begin
       assert (!busy);
     end
   end

@@ -318,10 +318,10 @@ module lane_front_end
   end
 
   always_ff @(posedge clk) begin
-    if (push && !pop) begin
+    if (rst_n && push && !pop) begin
       assert (buffer_count != 2'd2);
     end
-    if (older_waited) begin
+    if (rst_n && older_waited) begin
       assert (!older_blocked);
     end
   end

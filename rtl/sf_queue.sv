@@ -223,7 +223,7 @@ module sf_queue (
 
   // the buffer holds at most three superframes, so a kept superframe always finds an entry
   always_ff @(posedge clk) begin
-    if (arrival_kept) begin
+    if (rst_n && arrival_kept) begin
       assert (count != 3'(DEPTH) || pop_entry);
     end
   end
