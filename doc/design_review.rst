@@ -3,71 +3,103 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Each row is a fault shown by such a case. Rows R1 to R9 come from that review and S1 to S6
-from a second reading of the plan. Each fault was fixed in the specification and in the
-RTL, except where the table gives the reason for none.
+from a second reading of the plan. Rows F1 to F7 are faults of the plan that running the design showed
+later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
+where the table gives the reason for none.
 
-Bench runs are named by their arguments to the testbench (``+test=workload`` and so on). The directed
-cases made by the reference model run in ``+test=cases``.
+Testbench runs are named by their arguments (``+test=workload`` and so on), and the directed cases made
+by the reference model run in ``+test=cases``. Unit testbenches are those of each unit, and ``make``
+targets name the project's own checks. A check that has not run yet is named as such.
 
-==== ================================================ ========= =========================================== =======================================================
-Row  Failing case                                     Severity  Fix, or reason for none                     Covered by
-==== ================================================ ========= =========================================== =======================================================
-R1   The hunt accepted a candidate only on four zero  serious   A candidate passes when all four codewords  ``+test=workload`` (lock from reset under a burst in
-     syndromes. Under a burst in every codeword no              are correctable (zero or trapped), four     every codeword); ``+test=core_reset`` (core reset alone
-     syndrome is zero at the true boundary, so after            superframes in a row. Lock can take twice   in mid-traffic under bursts); case bursts_skew
-     a core reset the lanes never relock.                       as long.
-R2   Configuration crossed on a toggle. After a       serious   Request and acknowledge handshake with a    ``+test=core_reset`` and ``+test=ring_reset`` (each
-     reset of one domain that follows an even number            held word; the ring side sends again after  reset alone after no, one and several writes, checking
-     of writes the toggles agree, nothing is sent,              a ring reset and while the core's loaded    the lanes and the register read-back)
-     and the core keeps a stale configuration.                  flag is clear.
-R3   The kit's scan flops check D whatever their      serious   The shift constraints cut the scan flops'   sign-off timing in mode shift at both corners; the scan
-     scan enable, so in shift every path between                D checks and the clock gates' enable        shift simulation through every chain
-     groups is timed in a 1.4 to 2 ns window and                checks by query, with the reason; the
-     fails by about 1 ns. The banks' gates would                macros' gates are held off by
-     also clock the macros in shift.                            ``scan_mode``.
-R4   Writes won the bank. The in-order reader locked  serious   Reads win; a row waits at most one cycle    ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
-     to the write rotation at 0.625 rows a cycle, so            in a two-row write buffer, and the reader   (600 ns of skew, valid gaps and repeated 100-cycle stops
-     a backlog barely drained and two output stops              gets one row a cycle.                       with no drop; a 400-cycle stop past the reserve drops
-     overflowed the buffer.                                                                                 one pair and cuts one packet)
-R5   The latency table counted one row and no wire    serious   The readout fills a read-ahead with each    goal bench_max_latency_cycles at most 112, printed by
-     registers: 113 to 115 cycles against 112.                  superframe's first rows during the search;  ``+test=workload`` (110 at ``SEARCH_WIDTH`` = 22)
-                                                                the table is derived stage by stage from
-                                                                the RTL (110).
-R6   Latency was measured to a pair's first beat,     serious   Latency is measured to the beat carrying    ``+test=workload`` (``FIGURE latency_cycles`` and
-     which comes late when the pair starts with                 the pair's first block, over pairs that     ``FIGURE superframe_cycles``)
-     idle, and the sustained workload had no                    start with a start or data block; the
-     markers, so the lanes never paired.                        workload begins with idle and markers.
-R7   March C- on all sixteen macros draws about       serious   One bank of each lane at a time (four       ``+test=bist`` on the RTL and the final netlist; the
-     92 mW, so the grid would drop about 2.7%.                  macros, about 23 mW); its power is          BIST workload in the IR report
-                                                                reported beside both peaks.
-R8   The size limit of 62,000 cells lets synthesis    moderate  None in the plan: the count is an estimate  synthesized cell count in the run records
-     reach three times the estimate.                            that settings alone move by half; the
-                                                                count is reported against 31,000 and
-                                                                ``SEARCH_WIDTH`` set to come nearest it.
-R9   The area assumed 5,000 flops, and the macro      moderate  Outline and chain count derived from the    the floorplan check at the first placement (utilization,
-     inputs need hold buffers, so utilization was               first synthesis: 2,720 by 2,040 um at       chain lengths)
-     above 52%.                                                 52.6%, 32 chains of at most 389 flops.
-S1   The hunt can lock one bit off: a shifted cyclic  serious   PN-2112 on every codeword, removed before   the reference model's off-boundary analysis and
-     codeword still looks correctable, so a                     the syndromes; no candidate 1, 2, 3, 4 or   self-test; case hunt_offset; ``+test=uncorrectable``
-     candidate one bit early passes half the                    8 bits off can pass on an error-free line   (relock after a one-bit slip on the line)
-     superframes and one bit late passes on data                (*Specification*, Candidates off the
-     blocks.                                                    boundary).
-S2   Markers repeated in one slot let the aligner     serious   Markers at most every other pair, in the    ``+test=markers`` (markers in one slot every other pair,
-     pair a superframe with its partner's neighbour             same slot of both lanes, idle slots only;   lane 1 later by 60 cycles, and two forced mismatches);
-     when the skew is above 28 cycles, with no                  pairing within 78 cycles; a mismatch in     case skew_markers
-     alarm.                                                     good superframes raises an alarm and
-                                                                pairs again.
-S3   A core reset shorter than a ring cycle is        serious   The core's loaded flag, cleared by reset    ``+test=core_reset`` (a one-cycle core reset)
-     missed by the ring side, so the core keeps the             and set when a word is taken; the ring
-     default configuration.                                     side sends while it sees the flag clear.
-S4   A core reset in mid-packet joins the cut packet  serious   One abort beat (``tlast`` and ``tuser``,    ``+test=core_reset``; every case in ``+test=cases``
-     to the next one without an error flag.                     ``tkeep`` zero) before any packet after     begins with the abort beat
-                                                                every core reset.
-S5   Back-to-back packets of two blocks need more     serious   Packets span at least three blocks (11      ``+test=short_packets`` (33-byte and 11-byte packets
-     beats than there are cycles, so the buffers                bytes out), which need 85.3 beats per       back to back under bursts); case min_packets
-     overflow.                                                  pair; shorter ones are flagged.
-S6   Capture relies on the four scan clock pins       moderate  Test patterns pulse one group's capture     sign-off timing in mode capture with aligned clocks;
-     being aligned within 50 ps; a short path                   clock per capture cycle (*Integration*,      the pattern rule is for the test patterns, which no
-     between groups fails on silicon when they are              section Test patterns); the aligned          run of this project generates
-     not.                                                       capture check stays.
-==== ================================================ ========= =========================================== =======================================================
+==== ================================================ ========= ============================================ ========================================================
+Row  Failing case                                     Severity  Fix, or reason for none                      Covered by
+==== ================================================ ========= ============================================ ========================================================
+R1   The hunt accepted a candidate only on four zero  serious   A candidate passes when all four codewords   ``+test=workload`` (lock from reset under a burst in
+     syndromes. Under a burst in every codeword no              are correctable (zero or trapped), four      every codeword); ``+test=core_reset`` (core reset alone
+     syndrome is zero at the true boundary, so after            superframes in a row. Lock can take twice as in mid-traffic under bursts); case bursts_skew
+     a core reset the lanes never relock.                       long.
+R2   Configuration crossed on a toggle. After a reset serious   Request and acknowledge handshake with a     ``+test=core_reset`` and ``+test=ring_reset`` (each
+     of one domain that follows an even number of               held word; the ring side sends again after a reset alone after no, one and several writes, checking
+     writes the toggles agree, nothing is sent, and             ring reset and while the core's loaded flag  the lanes and the register read-back); ring unit
+     the core keeps a stale configuration.                      is clear.                                    testbench
+R3   The kit's scan flops check D whatever their scan serious   The shift constraints bound the scan flops'  ``make scan-shift`` (every chain, no flop takes D, no
+     enable, so in shift every path between groups is           D pins and the clock gates' enables, found   macro clock edge); the early sign-off of the shift
+     timed in a 1.4 to 2 ns window and fails by about           by query, to one scan period with no hold    constraints; timing sign-off in mode shift at both
+     1 ns. The banks' gates would also clock the                check (row F7); the macros' gates are held   corners not yet run
+     macros in shift.                                           off by ``scan_mode``.
+R4   Writes won the bank. The in-order reader locked  serious   Reads win; a row waits at most one cycle in  ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
+     to the write rotation at 0.625 rows a cycle, so            a two-row write buffer, and the reader gets  (repeated 100-cycle stops with no drop); front end unit
+     a backlog barely drained and two output stops              one row a cycle.                             testbench (no row waits two cycles)
+     overflowed the buffer.
+R5   The latency table counted one row and no wire    serious   The readout fills a read-ahead with each     goal bench_max_latency_cycles at most 112 in the
+     registers: 113 to 115 cycles against 112.                  superframe's first rows during the search;   sign-off of the sources, from ``+test=workload`` (110)
+                                                                the table is derived stage by stage from the
+                                                                RTL (110).
+R6   Latency was measured to a pair's first beat,     serious   Latency is measured to the beat carrying the ``+test=workload`` (``FIGURE latency_cycles`` and
+     which comes late when the pair starts with idle,           pair's first block, over pairs that start    ``FIGURE superframe_cycles``)
+     and the sustained workload had no markers, so              with a start or data block; the workload
+     the lanes never paired.                                    begins with idle and markers.
+R7   March C- on all sixteen macros draws about 92    serious   One bank of each lane at a time (four        ``+test=bist`` and the memory unit testbench on the RTL;
+     mW, so the grid would drop about 2.7%.                     macros, about 23 mW); its power is reported  the BIST on the final netlist and its power in the IR
+                                                                beside both peaks.                           report not yet run
+R8   The size limit of 62,000 cells lets synthesis    moderate  None in the plan: the count is an estimate   synthesized cell count in the run records (67,173 cells,
+     reach three times the estimate.                            that settings alone move by half. The count  run record *CI run of cb09b2f*)
+                                                                is reported against 31,000 and
+                                                                ``SEARCH_WIDTH`` chosen to come nearest it
+                                                                (22).
+R9   The area assumed 5,000 flops, and the macro      moderate  Outline derived again from the first         the floorplan check in ``make ci-flow`` (utilization
+     inputs need hold buffers, so utilization was               synthesis: 2,720 by 2,040 um at 52.6%        over the L, 52.7%)
+     above 52%. The first synthesis then gave twice             (*Specification*, Floorplan).
+     the estimated cells, 77.7% on the first outline.
+S1   The hunt can lock one bit off: a shifted cyclic  serious   PN-2112 on every codeword, removed before    the reference model's off-boundary analysis and
+     codeword still looks correctable, so a candidate           the syndromes; no candidate 1, 2, 3, 4 or 8  self-test; case hunt_offset; ``+test=uncorrectable``
+     one bit early passes half the superframes and              bits off can pass on an error-free line      (relock after a one-bit slip on the line)
+     one bit late passes on data blocks.                        (*Specification*, Candidates off the
+                                                                boundary).
+S2   Markers repeated in one slot let the aligner     serious   Markers at most every other pair, in the     ``+test=markers`` (markers in one slot every other pair,
+     pair a superframe with its partner's neighbour             same slot of both lanes, idle slots only;    lane 1 later by 60 cycles, forced mismatches); case
+     when the skew is above 28 cycles, with no alarm.           pairing within 78 cycles; a mismatch in good skew_markers; aligner unit testbench (skew of -78 to +78
+                                                                superframes raises an alarm and pairs again. cycles)
+S3   A core reset shorter than a ring cycle is missed serious   The core's loaded flag, cleared by reset and ``+test=core_reset`` (a one-cycle core reset); ring unit
+     by the ring side, so the core keeps the default            set when a word is taken; the ring side      testbench (short core reset)
+     configuration.                                             sends while it sees the flag clear.
+S4   A core reset in mid-packet joins the cut packet  serious   One abort beat (``tlast`` and ``tuser``,     ``+test=core_reset``; every case in ``+test=cases``
+     to the next one without an error flag.                     ``tkeep`` zero) before any packet after      begins with the abort beat; splice unit testbench (reset
+                                                                every core reset.                            in mid-traffic)
+S5   Back-to-back packets of two blocks need more     serious   Packets span at least three blocks (11 bytes ``+test=short_packets`` (33-byte and 11- to 18-byte
+     beats than there are cycles, so the buffers                out), which need 85.3 beats per pair;        packets back to back under bursts); case min_packets;
+     overflow.                                                  shorter ones are flagged.                    splice unit testbench (minimum and sustained rates)
+S6   Capture relies on the four scan clock pins being moderate  Test patterns pulse one group's capture      timing sign-off in mode capture not yet run; the pattern
+     aligned within 50 ps; a short path between                 clock per capture cycle (*Integration*, Test rule is for the test patterns, which this project does
+     groups fails on silicon when they are not.                 patterns); the aligned capture check stays.  not generate
+F1   A superframe was written only with 66 rows free  serious   Rows are written while each lands on a free  ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
+     at its first row. At 600 ns of skew that left 60           row, and the superframe is dropped at its    (100-cycle stops drop nothing, 400-cycle stops drop
+     to 70 cycles of stopped output, not the 118                first row that does not: 126 cycles derived, pairs); front end unit testbench (a superframe kept that
+     planned, and the skew runs dropped pairs on                136 measured (*Specification*, Reserve).     began with fewer than 66 free rows)
+     100-cycle stops.
+F2   Under backpressure a readout reads every other   serious   When both rows are held and the older row's  ``+test=bursts`` (``m_axis_tready`` high 70% of cycles);
+     cycle and met the older waiting row's bank at              bank is being read, the newer row, in        front end unit testbench (a reader every other cycle, no
+     each read, so writes drained at half a row a               another bank, is written.                    row waits two cycles)
+     cycle and the two-row write buffer overflowed.
+F3   A BIST started while a readout was in            serious   Delivery stops when the lane's enable falls; ``+test=bist`` (BIST started with the output held and
+     mid-superframe: the readout kept delivering rows           the rest of the superframe is read without   superframes queued); readout unit testbench (enable);
+     read after the BIST took the banks, and blocks             delivery so that every row is released.      lane unit testbench with the BIST
+     without data reached the output.
+F4   The plan's 60 um bank channels give 285 tracks   serious   80 um channels, 380 tracks; the stacks grow  the floorplan check in ``make ci-flow`` (channel height)
+     on Metal3 and Metal5 for about 290 nets; the               to 864.88 um and still fit their arms        and its trial global route
+     trial global route left 5% of the die short, up            (*Specification*, Bank channels).
+     to 229% at a channel mouth.
+F5   The plan's grid of Metal1 rails under a Metal5   serious   Metal4 straps under the TopMetal1 straps,    the flow's grid stage, which stops on an unconnected
+     and TopMetal1 mesh cannot be built: Metal1 and             outside the macros, join the rails to the    net; the early sign-off's supply checks
+     Metal5 run the same way, the grid generator                mesh (*Specification*, Power grid and IR
+     finds every rail unconnected, and stacked vias             drop).
+     to TopMetal1 cut the other net's Metal5.
+F6   The plan's rule of 16 chains up to 6,400 flops   serious   ``SCAN_CHAINS`` is the smallest multiple of  the floorplan check in ``make ci-flow`` (chain count,
+     and 20 above cannot hold the 12,445 flops of the           four that holds the flops at 400 a chain: 32 lengths and groups); ``make scan-shift``
+     first synthesis at 400 flops a chain (20 chains            chains of 388 or 389 flops.
+     hold 8,000).
+F7   Cutting the scan flops' D checks and the gates'  moderate  Those pins are bounded to one scan period    the early sign-off of the constraints in all three
+     enable checks in shift with false paths left the           (40 ns) with no hold check, so every path    modes; ``make check-constraints``
+     paths between the staggered scan clocks with no            between groups keeps a bound.
+     bound, and the early sign-off failed.
+==== ================================================ ========= ============================================ ========================================================

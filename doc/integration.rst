@@ -13,8 +13,8 @@ The bounding box is 2,720 by 2,040 um and the notch 1,360 by 1,020 um, so the bl
 4.16 mm\ :sup:`2`. The outline is derived once more at RTL freeze, and the PHY's notch must suit the
 chip at that size. The hand-off holds the GDS, an LEF abstract of the L outline with its pins, Liberty
 timing models for each mode, the final netlist and the register map (*Interface*, section Register
-map). The block routes Metal1 to TopMetal1. TopMetal2 over the block belongs to the chip, which may route across it
-except where the supply taps land.
+map). The block routes Metal1 to TopMetal1. TopMetal2 over the block belongs to the chip, which may
+route across it except where the supply taps land.
 
 Pins by edge
 ------------
@@ -52,9 +52,8 @@ Clock           Source and requirements
 to ``3``        block pins staggered by 3 ns (rising at 0, 3, 6 and 9 ns).
 =============== ====================================================================================
 
-Budgets at the pins: lane inputs 3.5 ns of the 7.757 ns period outside the block, the stream outputs and
-``m_axis_tready`` 3.9 ns, ring and BIST ports 20 ns, and every port 16 ns in the test modes. The block's
-timing models carry the rest.
+The budgets outside the block at each port are those of *Interface*, section Timing at the ports, and
+the block's timing models carry the rest.
 
 Test patterns
 -------------
@@ -63,9 +62,10 @@ Shift uses the four scan clocks with their 3 ns stagger, so that at most a quart
 any edge. ``scan_mode`` high selects the scan clocks at every root, bypasses the reset synchronizers
 (the reset pins then act directly) and holds every macro's clock gate off, so no macro is clocked in a
 test mode. The chains are ``scan_in[31:0]`` to ``scan_out[31:0]``, each within one shift group.
+``scan_en`` is high while shifting and both reset pins are held released, as the shift timing assumes.
 
 The shift groups are interleaved across the die, so most functional paths run from one group to another.
-Capture timing is signed off with the four clocks aligned and 50 ps of hold uncertainty, but the chip's
+Capture is timed with the four clocks aligned and 50 ps of hold uncertainty, but the chip's
 clock routing and the tester do not hold the four scan clock pins to that. Test patterns must therefore
 pulse only one group's capture clock in each capture cycle. A pattern that captures in several groups
 uses one capture cycle per group, in any order. With one clock pulsed, a path from another group starts
@@ -79,8 +79,7 @@ inside the block through two flops of its own clock, so the chip needs no synchr
 chip:
 
 * Release ``ring_rst_n`` no later than ``core_rst_n``. The lanes stay disabled after a core reset until
-  the ring side has sent the configuration, at most about four ring cycles after the later reset is
-  released.
+  the ring side has sent the configuration (*Interface*, section Resets).
 * A core reset alone may be applied at any time. The block ends the packet in progress on its output
   with the abort beat once the reset is released, and keeps its configuration.
 * A ring reset alone restores the register defaults (both lanes enabled), which reach the core and
@@ -100,7 +99,7 @@ counts from its taps to its cells and macros and is signed off from the taps as 
 two levels add, so the chip's grid must hold its own drop from the chip's supply to the taps within what
 its total budget leaves after the block's 2%, with both copies at their peak at once. The plan estimated
 the functional peak (both lanes at line rate with a correctable burst in every codeword) at about 80 mW a
-copy. The measured functional and shift peaks and the memory BIST's power are in the sign-off records.
+copy. The functional and shift peaks and the memory BIST's power have not been measured yet.
 
 Two copies
 ----------

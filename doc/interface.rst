@@ -2,9 +2,8 @@ Interface
 =========
 
 Demmin-RX takes two lanes of 80-bit words from the PHY, gives reassembled packets on a 256-bit
-AXI4-Stream master, and is configured over an 8-bit register ring. This chapter gives what is seen at the
-ports, fully enough to verify the block from them. The line format of the lanes is in *Specification*,
-section Line format.
+AXI4-Stream master, and is configured over an 8-bit register ring. The line format of the lanes is in
+*Specification*, section Line format.
 
 Ports
 -----
@@ -69,16 +68,20 @@ ignored.
 
 After a core reset:
 
-* the first beat offered is the abort beat, from the cycle after edge 3;
-* the lanes stay disabled until the configuration has arrived from the ring side, at most about four
-  ring cycles (200 ns, 26 core cycles) after the later of the two resets is released, and lane words
-  before then are ignored;
-* each enabled lane hunts from the first valid word it accepts, so a stream that starts a superframe with
-  that word locks at the end of its fourth superframe.
+* ``m_axis_tvalid`` rises after edge 3 with the abort beat, so edge 4 is the earliest that takes it.
+* The lanes stay disabled until the configuration has arrived from the ring side, at most 200 ns (four
+  ring cycles, 26 core cycles) after the later of the two resets is released. Lane words before then are
+  ignored.
+* Each enabled lane hunts from the first valid word it accepts. A stream that starts a superframe with
+  that word locks when the locator has judged its fourth superframe, before the fifth ends. The fifth
+  superframe is the first that the lane reads, so a lane marker in it can pair the lanes, and the pair
+  after the marker pair is the first delivered.
 
-A testbench that wants a lane stream accepted from its first word leaves the lanes' valid low for the
-first 100 cycles after the core reset and releases ``ring_rst_n`` no later than ``core_rst_n``. What each
-reset does inside the block is tabled in *Specification*, section Resets.
+The hunt and lock rule holds in the same way for a lane enabled by CONTROL, or enabled again when a
+memory BIST ends, counted from the first valid word that the lane accepts. A testbench that wants a lane stream accepted from its first word
+leaves the lanes' valid low for the first 100 cycles after the core reset and releases ``ring_rst_n`` no
+later than ``core_rst_n``. What each reset does inside the block is tabled in *Specification*, section
+Resets.
 
 Lane inputs
 -----------
@@ -98,9 +101,9 @@ Output stream
 The output follows AXI4-Stream. A beat is taken at a rising edge where ``m_axis_tvalid`` and
 ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata``,
 ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until the beat is taken.
-``m_axis_tready`` may stay low for any time. Backpressure stops both lanes' readouts together, and the
-frame buffers absorb about 118 cycles of stopped output at 600 ns of skew (more at less skew) before a
-superframe pair is dropped.
+``m_axis_tready`` may stay low for any time. Backpressure stops both lanes' readouts together. At 600 ns
+of skew a stop of up to 126 cycles drops nothing, and at less skew a longer one (*Specification*,
+section Reserve). A longer stop drops superframe pairs as under `Requests that meet`_.
 
 Beat format:
 
@@ -118,23 +121,29 @@ Beat format:
 ================================== ==================================================================
 Cause                              Detail
 ================================== ==================================================================
-FCS mismatch                       the CRC-32 over the packet does not match its last four bytes
-Bad block                          a block of the packet came from a superframe with an uncorrectable
-                                   codeword, or is the first block of a lane after such a superframe
-                                   or after any break in that lane's readout
+FCS mismatch                       the CRC-32 over the packet does not match its last four bytes, or
+                                   the terminate's bytes after the packet's last byte are not zero
+Bad block                          a start, data or terminate block of the packet came from a
+                                   superframe with an uncorrectable codeword, or is the first block of
+                                   a lane after such a superframe or after any break in that lane's
+                                   readout (a bad fill block does not count)
 Too short                          start followed directly by terminate
-Malformed                          a start, idle, lane marker or other control block inside the
-                                   packet, which ends the packet there
-Cut                                loss of lock in either lane, a dropped superframe pair while
-                                   paired, a marker mismatch, a memory BIST start
-Orphan run                         data blocks or a terminate without a start: one beat with
-                                   ``m_axis_tkeep`` zero
+Malformed                          a start, idle, lane marker, other control block or block with a
+                                   broken sync header inside the packet, which ends the packet there
+Cut                                loss of lock in either lane (a lane disabled by CONTROL included), a
+                                   dropped superframe pair while paired, a marker mismatch, a memory
+                                   BIST start
+Orphan run                         data blocks or a terminate outside a packet: one beat with
+                                   ``m_axis_tkeep`` zero once a terminate, start, fill block or cut
+                                   ends the run
 Abort beat                         the first beat after a core reset
 ================================== ==================================================================
 
-A packet that ends without its terminate (malformed or cut) carries every byte received for it except
-the last four. Which bytes arrived before a cut depends on timing, so a testbench checks that such a
-packet carries a prefix of the packet's bytes and ends with ``m_axis_tlast`` and ``m_axis_tuser``.
+Every packet leaves with its bytes less the last four, whichever way it ends. A packet that ends without
+its terminate (malformed or cut) thus carries every byte received for it except the last four. Which
+bytes arrived before a cut depends on timing, so a testbench checks that such a packet carries a prefix
+of the packet's bytes and ends with ``m_axis_tlast`` and ``m_axis_tuser``. A cut while no packet or
+orphan run is open produces no beat.
 
 The abort beat has ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` set and ``m_axis_tkeep`` and
 ``m_axis_tdata`` zero. It is offered once after every core reset, before any packet, and holds until
@@ -164,8 +173,12 @@ A node handles a frame as follows:
   register's value after the access. A write to a read-only or unmapped address changes nothing and
   returns the value read there. Unmapped addresses read 0.
 * A frame with the response bit set is forwarded unchanged.
-* A gap (``ring_in_valid`` low) inside a frame abandons it. The bytes already received are forwarded
-  as received and no access is made. The next valid byte starts a new frame.
+* A gap (``ring_in_valid`` low) inside a frame abandons it. No access is made and the response bit is
+  not set, since both need the data byte. A node forwards the hop byte before it knows whether the
+  frame goes on, so it decrements a nonzero hop once the address byte has followed the command byte
+  without a gap. A fragment of one or two bytes thus passes unchanged, and a fragment of three bytes
+  with its hop decremented. The next valid byte starts a new frame.
+* Frames may follow each other without a gap. The byte after a frame's data byte starts the next frame.
 
 The two copies on the chip run the same RTL and are told apart by the hop count alone.
 
@@ -249,12 +262,22 @@ Memory BIST
 -----------
 
 Writing BIST_CONTROL.run from 0 to 1 starts March C- on all sixteen macros, one bank of each lane at a
-time, in about 10,400 core cycles. While it runs, STATUS.bist_busy is 1, the lanes are disabled (each
-locked lane counts a loss of lock), a packet in progress ends with ``m_axis_tlast`` and ``m_axis_tuser``,
-and no packet leaves. When it ends, bist_done is set, bist_fail and the fail map show the result, and the
-lanes hunt again. The results hold until run is written 0, which clears them as read but does not stop a
-running test. Writing 1 while run is already 1 starts nothing. A core reset while run is 1 starts the test
-again once the configuration has been sent.
+time. The test takes 10,254 core cycles from its start in the core to done (*Specification*, section
+Memory BIST). At the pins, ``bist_done`` rises 10,400 core cycles after the ring write that sets run,
+within 4% (9,984 to 10,816 cycles), which covers the crossings both ways.
+
+While the test runs:
+
+* STATUS reads 0x18 once the write and a snapshot have crossed: bist_busy and core_ready set, both
+  lanes unlocked, not paired, bist_done and bist_fail clear.
+* The lanes are disabled, and each lane that was locked counts a loss of lock.
+* Each readout stops delivering at once, so no block read after the BIST took the banks reaches the
+  output. A packet in progress ends with ``m_axis_tlast`` and ``m_axis_tuser``, and no packet leaves.
+
+When it ends, bist_done is set, bist_fail and the fail map show the result, and the lanes hunt again. The
+results hold until run is written 0, which clears them as read but does not stop a running test. Writing
+1 while run is already 1 starts nothing. A core reset while run is 1 starts the test again once the
+configuration has been sent.
 
 Requests that meet
 ------------------
@@ -264,15 +287,24 @@ Case                                        Outcome
 =========================================== ============================================================
 Ring read of a counter or STATUS while      The value is the latest snapshot (at most ten ring cycles
 traffic changes it                          old). Whether an event in that window is included is free.
-Ring write to CONTROL during traffic        A lane disabled while paired drops its lock at once: the
+Ring write to CONTROL during traffic        A lane disabled while paired drops its lock and its readout
+                                            stops delivering as soon as the write reaches the core, so
+                                            no pair that it had not finished reaches the output. The
                                             lanes unpair, the packet in progress is cut, and the other
                                             lane's superframes are skipped until the disabled lane is
-                                            locked again. A lane enabled hunts from its first valid word.
+                                            locked again. A lane enabled hunts from its first valid
+                                            word.
 Two writes to one register in successive    They take effect in frame order. The core may or may not see
 frames                                      the first value before the second, and ends with the second.
 BIST start during traffic                   As under Memory BIST: cut, output idle, lanes hunt after the
                                             test. Write run 0 during the test: the test completes, then
                                             the results read as cleared.
+CONTROL written during a test               The register takes the value at once. The lanes stay
+                                            disabled until the test ends and then follow CONTROL.
+Run written 0 and then 1 during a test      If the core takes the 0 before the 1, the test starts again
+                                            from the beginning. If both writes fall within one transfer,
+                                            the core sees only the 1 and the test goes on. Which of the
+                                            two happens is free.
 Configuration write during a core reset     The register takes the value at once. The core receives the
                                             register values current when the transfer after its reset
                                             starts, and any later change follows.
@@ -291,9 +323,9 @@ Ring reset while frames pass the node       Bytes inside the node are lost and `
                                             until the reset ends.
 ``m_axis_tready`` low during the abort      The abort beat holds until taken. Packets queue behind it as
 beat                                        behind any beat.
-``m_axis_tready`` low beyond the reserve    The superframe that does not fit is dropped with its
-                                            partner. DROPPED counts the pair, and the packet in
-                                            progress is cut.
+``m_axis_tready`` low beyond the reserve    Each superframe that does not fit is dropped with its
+                                            partner. DROPPED counts each pair, and a packet open at the
+                                            drop is cut.
 Both lanes' superframes located in the      When paired, both readouts start in the same cycle. The
 same cycle                                  order of two unpaired readouts is free.
 Core reset and ring reset together          Each domain resets on its own, and the core receives the

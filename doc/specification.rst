@@ -196,7 +196,9 @@ codeword. The rules are:
 
 A wrong candidate thus needs four passes in a row. From reset the hunt passes at most 8,448 candidates
 of two superframe times each, so lock takes at most 1.78 million cycles (13.8 ms). When the stream
-starts on a boundary, lock comes with the fourth superframe.
+starts on a boundary, the lane locks as the locator's result for the fourth superframe arrives, before
+the fifth superframe ends. Only superframes that end while the lane is locked are queued, so the fifth
+is the first that the readout sees.
 
 Candidates off the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,8 +270,11 @@ locked. An uncommitted superframe's rows are overwritten by the next one. Row *r
 bank *r* mod 4 at address *r* div 4, and row pointers are 8-bit row numbers mod 256.
 
 A row waits in a two-row write buffer while the readout holds its bank. The two rows held lie in
-different banks, so when the older row's bank is taken the newer row is written, and no row waits two
-cycles because the readout never takes a bank two cycles running.
+different banks, so when the older row's bank is being read and both rows are held, the newer row is
+written. Writing the older row first would not do under backpressure: a readout that reads every other
+cycle meets the older row's bank at each read, and the rows would drain at half a row a cycle against
+the 0.625 that arrive. No row waits two cycles, because the readout never takes a bank two cycles
+running.
 
 Burst locator
 -------------
@@ -293,8 +298,8 @@ figures, not the design.
 
 A search takes a load cycle, whose window tests only *k* = 0, then ceil(2,111 / *W*) steps and a result
 register: ceil(2,112 / *W*) + 2 cycles, 98 at *W* = 22 and 68 at *W* = 32. Both are within the 105.6
-cycles of a superframe, so a search always ends before the next one starts. *W* may be set from 22 to 32
-to bring the cell count nearest 31,000, only among the values at which the latency table below closes.
+cycles of a superframe, so a search always ends before the next one starts. *W* is chosen for the cell
+count among the values at which the latency table closes (section `Size`_).
 
 Frame buffer
 ------------
@@ -306,17 +311,24 @@ the BIST comparator. A read issued in cycle *t* returns its row in cycle *t* + 4
 
 Reads win a bank. The frame buffer refuses a write (``wr_ready`` low) only when a read in the same cycle
 goes to the same bank. If writes won instead, the in-order reader would lock to the write rotation
-at 0.625 rows a cycle and a backlog would never drain.
+at 0.625 rows a cycle and a backlog would never drain. While the memory BIST holds the banks, functional
+writes are dropped and functional reads return rows without data.
 
 Reserve
 ~~~~~~~
 
-The later lane holds its located superframe (66 rows) and the next superframe's rows written in the
-109 cycles from the former's last word to the start of its readout, 0.625 rows a cycle: 66 + 68 = 134
-rows. The earlier lane holds up to 48 rows more for 600 ns of skew (77.3 cycles at 0.625 rows a cycle),
-182 rows in all. That leaves 74 rows. With the output stopped, rows keep arriving at 0.625 a cycle and
-none is released, so the buffer absorbs about 118 cycles of stopped output before the superframe being
-written finds no free row and is dropped.
+The readout of the later lane's located superframe starts 101 cycles after that superframe's last word
+(section `Latency`_). Until then the lane holds the located superframe (66 rows) and the 63 rows of the
+next one that arrive in those 101 cycles at 0.625 rows a cycle, 129 rows in all. The earlier lane holds
+up to 48 rows more for 600 ns of skew (77.3 cycles at 0.625 rows a cycle), 177 rows, which leaves 79 of
+its 256 rows free. With the readouts stopped no row is released while rows keep arriving, so the earlier
+lane absorbs 79 / 0.625 = 126 cycles of fully stopped output before a row finds no free row and its
+superframe is dropped. At less skew the reserve is larger.
+
+Measured on the RTL with the testbench's skew runs, the lanes peak at 177 and 128 to 129 rows, and a stop
+of ``m_axis_tready`` of up to 136 cycles drops nothing at any phase tried. The measured figure is larger
+because the splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls,
+while the derivation counts the stop at the readouts.
 
 Readout
 -------
@@ -340,6 +352,11 @@ Blocks are marked bad (``blk_bad``) as follows:
 The readout reports the first lane marker of a superframe (``marker_seen``, ``marker_slot``) with
 ``read_done``, only from blocks not marked bad and only for a superframe without an uncorrectable
 codeword. With ``sf_deliver`` low it reads the superframe without passing its blocks on.
+
+When the lane's enable falls (CONTROL, or a memory BIST start), the readout stops delivering in that
+cycle and reads the rest of the superframe without delivery, so that every row of it is released. A BIST
+takes the banks one cycle after the enable falls, and rows read from then on carry no data, so none of
+them may reach the splice.
 
 Aligner
 -------
@@ -375,31 +392,38 @@ Splice
 
 The splice takes up to two block pairs a cycle in stream order (lane 0 block, lane 1 block, lane 0 block,
 lane 1 block). Each block is decoded as data, start, terminate or fill. Fill is idle, a lane marker,
-any other control type, or a broken sync header.
+any other control type, or a block with a broken sync header, and all four are treated alike.
 
 ================== ================================= =============================================
 Block              Inside a packet                   Outside a packet
 ================== ================================= =============================================
 Start              ends the packet early, then       opens a packet with its seven bytes
                    opens a new one
-Data               appends eight bytes               opens an orphan run
-Terminate          appends *n* bytes and ends the    ends an orphan run, or stands as one
+Data               appends eight bytes               opens an orphan run, or extends one
+Terminate          appends *n* bytes and ends the    ends an orphan run, or forms one by itself
                    packet
-Fill               ends the packet early             dropped
+Fill               ends the packet early             dropped, or ends an orphan run
 ================== ================================= =============================================
 
 A packet that ends with a terminate leaves without its last four bytes (the FCS). Its last beat has
 ``tuser`` set when the FCS is wrong, when any of its blocks was marked bad, or when it had no data block.
+The FCS check covers the whole terminate block, so a terminate whose bytes after the packet's last byte
+are not zero fails it. A packet of a start and a terminate alone leaves with ``tuser`` and its bytes
+less four, like any other. Only a packet's start, data and terminate blocks carry its bad flag, so a
+fill block marked bad has no effect.
+
 A packet that ends early (a start or fill inside it, or a cut) leaves with every byte received except the
-last four, which might have been the FCS, and with ``tuser`` set. An orphan run (data blocks without a
-start, or a terminate without one) leaves as one beat with ``tkeep`` zero, ``tlast`` and ``tuser``. A cut
-while no packet is open produces nothing.
+last four, which might have been the FCS, and with ``tuser`` set. An orphan run (data blocks or a
+terminate outside a packet) leaves as one beat with ``tkeep`` zero, ``tlast`` and ``tuser`` when a
+terminate, start, fill or cut ends it. A cut while no packet or orphan run is open does nothing.
 
 Packets are packed into beats of 32 bytes, packet byte 32 *i* + *m* in byte *m* of beat *i*, with
 ``tkeep`` contiguous from byte 0 and bytes outside ``tkeep`` zero. Every packet starts a new beat.
 
-After a core reset the first beat is the abort beat (``tvalid``, ``tlast`` and ``tuser`` set, ``tkeep``
-and ``tdata`` zero), which ends any packet that a consumer saw begin before the reset.
+After a reset the splice's first beat is the abort beat (``tvalid``, ``tlast`` and ``tuser`` set,
+``tkeep`` and ``tdata`` zero), which ends any packet that a consumer saw begin before the reset. The skid
+buffer offers it from the first clock edge after the reset ends, so the second edge is the earliest that
+takes it.
 
 The output register is a two-entry skid buffer under the pins, so that ``m_axis_tready`` loads only its
 control. Backpressure reaches the readouts through ``pair_ready`` with three cycles of lag, which the
@@ -441,6 +465,21 @@ which lie in rows 0 and 1 of each lane, already in the read-ahead. The testbench
 ``FIGURE latency_cycles``, the largest value over the pairs whose lane 0 block 0 is a start or data block,
 in runs without backpressure, and its workload run measures the same 110 cycles on the RTL. At *W* = 32
 the locator row is 68 cycles and the total 80.
+
+The splice's three cycles hold for a packet that reaches an empty splice. A queue entry that ends two
+packets takes two passes, so a packet behind it can leave one cycle later, and the splice's unit
+testbench has seen at most two such cycles lost behind earlier input. The table counts the path without
+contention, as the requirement does.
+
+Size
+----
+
+The plan estimated about 31,000 cells with about 6,000 flops. Synthesis of the complete RTL at *W* = 22
+gives 67,173 cells with 12,445 flops (run record *CI run of cb09b2f*). Most of the flops beyond the
+estimate are in the splice, the readouts' row entries and windows, the bank channels' registers and the
+front ends, none of which depend on *W*. The locator's searchers grow with *W*, so the count is above
+the estimate at every accepted width, and ``SEARCH_WIDTH`` is 22, the smallest accepted value, which is
+also where the latency table has its largest margin.
 
 Clocks
 ------
@@ -498,10 +537,10 @@ Core reset alone       The output is idle (``m_axis_tvalid`` low) and lane words
                        registers keep their values and ring traffic continues. Status reads
                        return the last snapshot, and STATUS.core_ready reads 0.
 After a core reset     The abort beat is offered after edge 3. The ring side sees the core's
-                       ``loaded`` flag clear and sends the configuration again, which reaches
-                       the core at most about four ring cycles (200 ns) after the release. The lanes
-                       are enabled from then and hunt from the first valid word. A BIST run
-                       bit that is still set starts the test again.
+                       ``loaded`` flag clear and sends the configuration again (*Interface*,
+                       section Resets, gives the time). The lanes are enabled once it has
+                       arrived and hunt from the first valid word. A BIST run bit that is
+                       still set starts the test again.
 Ring reset alone       Registers return to their defaults (both lanes enabled, BIST run 0),
                        ``ring_out_valid`` is low, ring inputs are ignored, and the status copy
                        reads zero. Traffic continues with the core's copy of the
@@ -517,19 +556,21 @@ Scan
 
 Every flop is a scan flop. After the floorplan the flow assigns the flops to four shift groups of equal
 count, interleaved across the die, with a clock gate and its flops in one group. Each chain lies in one
-group, holds at most 400 flops, and the chains are within 5% of each other in length. ``SCAN_CHAINS`` in
-``demmin_pkg`` is the smallest multiple of four that keeps the chains at 400 flops or less: 32 for the
-12,445 flops of the first synthesis, 388 or 389 flops a chain. It is derived again when the flop count
-moves by more than a few hundred.
+group, holds at most 400 flops, and the chains are within 5% of each other in length. The plan's rule of
+16 chains up to 6,400 flops and 20 above cannot hold 12,445 flops at 400 a chain, so ``SCAN_CHAINS`` in
+``demmin_pkg`` is the smallest multiple of four that can: 32 chains of 388 or 389 flops. It is derived
+again when the flop count moves by more than a few hundred.
 
-The scan clock pins are staggered by 3 ns, so that after 0.6 ns of skew within a group and the spread between group trees the
-shift edges at the flops stay at least 2 ns apart and at most a quarter of the flops switch on any
-edge.
+The scan clock pins are staggered by 3 ns, so that after 0.6 ns of skew within a group and the spread
+between the group trees the shift edges at the flops stay at least 2 ns apart and at most a quarter of
+the flops switch on any edge.
 
-The kit's scan flops check setup and hold on D whatever their scan enable. In shift, the D checks of the
-scan flops and the enable checks of the clock gates are cut, found by query on the cells, because
-``scan_en`` deselects D and holds every gate open. The scan shift simulation through every chain checks
-this. The macros' clock gates are held off by ``scan_mode``, so no macro is clocked in a test mode.
+The kit's scan flops check setup and hold on D whatever their scan enable. In shift, ``scan_en`` deselects
+D and holds every clock gate open, so the D pins of the scan flops and the enable pins of the clock gates,
+found by query on the cells, are bounded to one scan period (40 ns) and have no hold check. A bound is
+kept rather than a false path so that no path between the staggered clocks is left untimed. The scan
+shift simulation through every chain checks that no flop takes D in shift. The resets are held released
+in shift. The macros' clock gates are held off by ``scan_mode``, so no macro is clocked in a test mode.
 Capture keeps every functional path timed with the four clocks aligned, and test patterns pulse one
 group's clock per capture cycle (*Integration*, section Test patterns).
 
@@ -537,48 +578,65 @@ Memory BIST
 -----------
 
 ``mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) through the macros'
-BIST ports on the core clock, on one bank of each lane at a time (four macros), in about 10,400 cycles.
-All sixteen at once would draw about 92 mW in the macros, above the functional peak that the grid is
-sized for, while four draw about 23 mW (plan estimates). Each bank's comparator checks the captured read
-data against the background, so only address, control, two background bits and one fail bit a macro
-cross between the channels and the sequencer. Bit masks and A_DLY are tied high.
+BIST ports on the core clock, on one bank of each lane at a time (four macros). Each bank is tested with
+four data backgrounds, all zeros, the two checkerboards and all ones, where bit *i* of a word at address
+*a* is background bit (*i* + *a*) mod 2. All sixteen macros at once would draw about 92 mW, above the
+functional peak that sizes the grid, while four draw about 23 mW (plan estimates). Each bank's
+comparator checks the captured read data against the background, so only address, control, two
+background bits and one fail bit a macro cross between the channels and the sequencer. Bit masks and
+A_DLY are tied high.
 
-The test starts when the core's copy of BIST_CONTROL.run changes from 0 to 1. While it runs the lanes are
-disabled, the aligner flushes both queues, the packet in progress is cut and the output carries no
-packets. When it ends the lanes are enabled and hunt again. Writing run to 0 does not stop a running
-test, but clears done, fail and the fail map as read. Fail map bit *lane* × 8 + *bank* × 2 + *half* is
-set when that macro failed (half 0 holds row bits 63:0).
+======================================= ==========================
+Step                                    Core cycles
+======================================= ==========================
+Lead-in, the macros idle around the     4
+change of A_BIST_EN
+March C-: 4 banks × 4 backgrounds ×     10,240
+640 operations (10 × 64)
+Drain, until the last read's fail bit   10
+is in the map
+Start to done                           10,254
+======================================= ==========================
+
+The test starts when the core's copy of BIST_CONTROL.run changes from 0 to 1, and a new change from 0
+to 1 during a test starts it again from the beginning. While it runs the lanes are disabled, the aligner
+flushes both queues, the packet in progress is cut and the output carries no packets. When it ends the
+lanes are enabled and hunt again. Writing run to 0 does not stop a running test, but clears done, fail
+and the fail map as read. Fail map bit *lane* × 8 + *bank* × 2 + *half* is set when that macro failed
+(half 0 holds row bits 63:0).
 
 Floorplan
 ---------
 
 The outline is an L: a box with the PHY's notch, a quarter of the box, at its lower left. It is 2,720 by
-2,040 um with a notch of 1,360 by 1,020 um, sized for 52% utilization at the first placement of the first
-synthesis, and is derived once more at RTL freeze when the cell count settles.
+2,040 um with a notch of 1,360 by 1,020 um. The plan sized a first outline from the estimated cell area,
+and the outline was derived again from the first synthesis, both for 52% starting utilization counted as
+cells and macros over the L-shaped core (run record *Outline from the first synthesis*). It is derived
+once more at RTL freeze, when the cell count settles.
 
 ================================ ========================================================================
-Quantity                         Derivation
+Step                             Derivation
 ================================ ========================================================================
-Macro                            784.48 by 64.36 um = 50,489 um\ :sup:`2`; sixteen take 0.808 mm\ :sup:`2`
-Bank                             two macros across an 80 um channel: 64.36 + 80 + 64.36 = 208.72 um high
-Stack (one lane)                 four banks 10 um apart: 4 × 208.72 + 3 × 10 = 864.9 um high, 784.5 um
-                                 wide
-Cells                            66,964 cells with 12,445 scan flops, 1.349 mm\ :sup:`2` after the scan
-                                 swap and the first placement
+Macros                           784.48 by 64.36 um = 50,489 um\ :sup:`2`; sixteen take 0.808 mm\ :sup:`2`
+Plan's cells                     about 31,000 cells with about 6,000 scan flops and hold buffers on most
+                                 of the 1,168 macro inputs, about 0.65 mm\ :sup:`2`
+First outline                    (0.65 + 0.808) / 0.52 = 2.8 mm\ :sup:`2` of L: 2,240 by 1,680 um with a
+                                 notch of 1,120 by 840 um, 2,240 × 1,680 - 1,120 × 840 =
+                                 2.822 mm\ :sup:`2`
+First synthesis                  1.349 mm\ :sup:`2` of cells after the scan swap and the first placement,
+                                 77.7% of the first outline's core
 Core needed                      (1.349 + 0.808) / 0.52 = 4.15 mm\ :sup:`2`
 Box                              0.75 × *W* × *H* = 4.15 mm\ :sup:`2` at 4:3 gives 2,720 by 2,040 um
-Core, the L                      4.102 mm\ :sup:`2` inside a 4.8 um margin, so 52.6% utilization
-Arm (one lane)                   1,360 by 1,020 um; beside the stack a band of 1,360 - 784.5 = 575.5 um
-                                 for the lane's logic, and 1,020 - 864.9 = 155 um along the notch edge
+Core, the L                      4.102 mm\ :sup:`2` inside a 4.8 um margin, so 52.6% utilization; the
+                                 floorplan check measures 52.7% on the current netlist
+Bank                             two macros across an 80 um channel: 64.36 + 80 + 64.36 = 208.72 um high
+Stack (one lane)                 four banks 10 um apart: 4 × 208.72 + 3 × 10 = 864.88 um high, 784.48 um
+                                 wide
+Arm (one lane)                   1,360 by 1,020 um; beside the stack a band about 570 um wide for the
+                                 lane's logic, and about 150 um between the stack and the notch edge
 Corner                           1,360 by 1,020 um = 1.39 mm\ :sup:`2` for the aligner, splice, output
                                  stage, ring and BIST
 ================================ ========================================================================
-
-The plan's first outline was 2,240 by 1,680 um with a notch of 1,120 by 840 um and 60 um channels: a
-stack of 784.5 by 785 um (4 × 188.72 + 3 × 10), an L of 2,240 × 1,680 - 1,120 × 840 = 2.822 mm\ :sup:`2`,
-and 52% utilization with the 0.65 mm\ :sup:`2` of cells estimated for about 31,000 cells. The first
-synthesis gave twice the cells, 77.7% on that outline, and the outline was derived again as above (run
-record *Outline from the first synthesis*).
 
 ================ ================================== =============================================================
 Region           Box (um)                           Contents
@@ -599,11 +657,20 @@ pin edges face the channel. The macros cannot be turned by 90 degrees, and the t
 at right angles, which is why the two lanes are laid out separately in one flat block. The macros have
 a 5 um halo.
 
+Bank channels
+~~~~~~~~~~~~~
+
 A channel carries its bank's 128 bits of write data, 128 bits of captured read data, the address, control
-and memory test lines, about 290 wires, all leaving through the channel's mouth toward the band. Inside
-the channel only Metal3 and Metal5 run horizontally (pitch 0.42 um). An 80 um channel gives 190 tracks on
-each, 380 against the 290 wires. At the plan's 60 um, 142 each left about 250 after the router's reserve,
-and the trial route overflowed over the stacks (run record *Channel height*).
+and memory test lines, about 290 nets, all leaving through the channel's mouth toward the band. Inside
+the channel only Metal3 and Metal5 run along it, at a pitch of 0.42 um. An 80 um channel gives 190
+tracks on each, 380 against the 290 nets before the router's reserve and the supply straps. The plan's
+60 um channels gave 285, fewer than the nets: the trial global route left 5% of the die short of tracks,
+up to 229% at a channel mouth, and spilled the nets over the macros, where only Metal5 and TopMetal1 are
+free. With 80 um channels no edge was short (run record *Channel height*). The stacks grow from 784.88 to
+864.88 um and still fit their arms.
+
+Pins
+~~~~
 
 Pins sit on the edges by interface:
 
@@ -624,21 +691,38 @@ Right edge (x = 2,720)               test (92)    ring, BIST and scan over the c
 Power grid and IR drop
 ----------------------
 
-Signals route on Metal1 to TopMetal1, and TopMetal2 belongs to the chip. The grid is Metal1 rails under a
-Metal5 and TopMetal1 mesh, with short Metal4 straps joining the rails to the mesh, and Metal5 straps over
-the macros crossing their Metal4 supply pins. Over the macros only Metal5 (horizontal) and TopMetal1
-(vertical) are free for signals. VDD and VSS (the macros' array supply on VDD) enter from the chip's
-TopMetal2 straps at five taps a rail, three on the top edge and two on the right edge, away from the
-notch. These TopMetal1 pins are the block's supply pins.
+The block uses Metal1 to TopMetal1: Metal1 for the rails and the cells' pins, Metal2 to TopMetal1 for
+signal routes. TopMetal2 belongs to the chip. VDD and VSS (the macros' array supply on VDD) enter from
+the chip's TopMetal2 straps at five taps a rail, three on the top edge and two on the right edge, away
+from the notch. These TopMetal1 pins are the block's supply pins.
+
+The grid is Metal1 rails under a Metal5 and TopMetal1 mesh. Metal1 and Metal5 run the same way, so the
+rails cannot reach Metal5 directly, and Metal4 straps under the TopMetal1 straps, outside the macros,
+join them to the mesh. Over the macros only Metal5 (horizontal) and TopMetal1 (vertical) are free, and
+Metal5 straps there cross the macros' Metal4 supply pins.
+
+=========== ================================== ==================== ===================================
+Layer       Shape                              Width, pitch (um)    Connects
+=========== ================================== ==================== ===================================
+Metal1      rails on the rows                  0.44                 Metal4
+Metal4      straps under TopMetal1, outside    1.2, 50.16           Metal1, Metal5
+            the macros
+Metal5      horizontal mesh                    2.0, 40.32           Metal4, TopMetal1
+Metal5      straps over each macro             2.0, 22.0            the macros' Metal4 pins, TopMetal1
+TopMetal1   vertical mesh                      3.2, 50.16           Metal5
+=========== ================================== ==================== ===================================
 
 The static drop limit is 2% of the 1.2 V supply (24 mV) per rail at 1.25 times the peak power of each
 mode, which is 1.6% at the peak itself. It is counted from the block's supply pins, and the chip's own
-drop to those pins comes on top (*Integration*, section Supply and IR drop). The functional peak (both lanes at line
-rate, random payload, a correctable burst in every codeword) and the shift peak (random data on every
-chain at 25 MHz with the stagger) are reported separately, and the memory BIST's power beside both. The
-plan estimated the functional peak at about 80 mW. The straps' widths and pitch are set for the measured
-peaks, and the worst point is expected at the notch edges, farthest from the taps. Figures that rest on
-the macros' abstract power model are estimates.
+drop to those pins comes on top (*Integration*, section Supply and IR drop). The functional peak (both
+lanes at line rate, random payload, a correctable burst in every codeword) and the shift peak (random
+data on every chain at 25 MHz with the stagger) are reported separately, and the memory BIST's power
+beside both. The worst point is expected at the notch edges, farthest from the taps.
+
+Neither peak has been measured yet. A first estimate on the placed design, with every input toggling at
+0.2 a cycle and no clock tree, gave 41.8 mW and 1.40% on VDD (1.22% on VSS). Scaled to 1.25 times the
+plan's functional peak of about 80 mW that is about 3.3%, so the straps will be widened once the peaks
+are measured. Figures that rest on the macros' abstract power model are estimates.
 
 Timing budget
 -------------
@@ -699,3 +783,50 @@ skew_markers   lane 0 later by 77 cycles, markers every other pair
 hunt_offset    lanes starting three and one bits before a boundary, so the hunt rejects the early
                candidates first
 ============== ==============================================================================
+
+Verification
+------------
+
+The self-checking testbench drives both lanes from its own transmitter and the ring from a byte-exact
+ring master. It checks every beat against the packets sent, the abort beat after every core reset,
+``m_axis_tvalid`` low during reset, every beat held while ``m_axis_tready`` is low, every ring byte, and
+the registers. Each run is selected by its ``+test=`` argument.
+
+=================== ===================================================================================
+Run                 Contents
+=================== ===================================================================================
+``workload``        lock from reset under a burst in every codeword, then packets that each span five
+                    superframe pairs at line rate; prints ``FIGURE latency_cycles`` and
+                    ``FIGURE superframe_cycles``
+``skew_late_lane1`` lane 1 (or lane 0) 77 cycles behind, valid gaps, repeated 100-cycle stops of
+``skew_late_lane0`` ``m_axis_tready`` that drop nothing, then 400-cycle stops that drop pairs, with the
+                    cut packet and DROPPED checked
+``bursts``          bursts at the ends of codewords, rows and superframes and across the interleave,
+                    every length, 44-bit line bursts, one to four uncorrectable codewords in a
+                    superframe, ``m_axis_tready`` high 70% of cycles; CORRECTED and UNCORRECTABLE
+                    checked exactly
+``uncorrectable``   the taint of a bad superframe and the next block, loss of lock after four bad
+                    superframes, and relock after a one-bit slip on the line
+``core_reset``      core reset alone in mid-traffic after no, one and several writes, and a one-cycle
+                    core reset
+``ring_reset``      ring reset alone in mid-traffic after no, one and two writes, with a frame sent
+                    during the reset
+``registers``       every address read and written, frames for other nodes, responses, frames back to
+                    back and frames broken by gaps, during traffic
+``bist``            the memory BIST started while the output is held and superframes wait in both
+                    queues; STATUS throughout, the test's duration, the results and their clearing
+``short_packets``   33-byte five-block packets back to back, then packets of 11 to 18 and of 11 to 100
+                    bytes
+``markers``         markers every other pair with lane 1 60 cycles behind, forced marker mismatches,
+                    an alarm while the output holds a long packet, and lane 1 disabled and relocked
+``cases``           the directed cases of the reference model, replayed word for word
+=================== ===================================================================================
+
+Unit testbenches cover the front end and locator, the frame buffer and BIST (with a stuck bit in
+chosen macros), the readout, aligner and lane, the splice, and the ring with its crossings. The
+project's own checks cover the scan shift simulation through every chain, the four-state check that no
+control output is unknown after each reset alone, the equivalence check of the placed netlist against
+the RTL, the constraints of every mode and the floorplan and scan rules on the placed design.
+
+Not yet run: timing sign-off at both corners in the three modes on a routed layout, the skew and stagger
+check on the final clock trees, static IR drop at the two peaks, and the BIST on the final netlist.
