@@ -169,13 +169,13 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.stamp
 	$(call run_stage,5_1_grt,flow/route.tcl,INPUT_DB=$(BUILD)/4_cts.odb $(BOTH_CORNERS))
 
 $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl,$(TOOL_VERSIONS) $(PNR_THREADS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl flow/parasitics.tcl,$(TOOL_VERSIONS) $(PNR_THREADS))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 	$(call run_stage,5_2_route,flow/detail_route.tcl,INPUT_DB=$(BUILD)/5_1_grt.odb $(BOTH_CORNERS))
 
 $(BUILD)/final.stamp: $(BUILD)/5_2_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl flow/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	$(call run_stage,6_final,flow/final.tcl,INPUT_DB=$(BUILD)/5_2_route.odb $(BOTH_CORNERS))
@@ -193,7 +193,7 @@ routed-picture: $(BUILD)/6_final.odb
 # skew within each clock and the stagger of the shift groups, on the final layout's parasitics
 check-clocks: $(BUILD)/6_final.odb
 	@for mode in func shift; do \
-	  SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef $(BOTH_CORNERS) $(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clocks_$$mode.log 2>&1 || { grep -h FAIL $(LOGS)/clocks_$$mode.log; exit 1; }; \
+	  SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb PARASITICS=$(BUILD)/6_final $(BOTH_CORNERS) $(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clocks_$$mode.log 2>&1 || { grep -h FAIL $(LOGS)/clocks_$$mode.log; exit 1; }; \
 	  cat $(REPORTS)/6_final_$${mode}_clock.rpt; \
 	done
 

@@ -49,3 +49,39 @@ set place_density 0.60
 # scan
 set scan_groups 4
 set max_chain_length 400
+
+# timing corners: the kit's cell and macro views, and the scale on extracted capacitance
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# clock tree; a leaf drives at most the kit's fanout limit, and its sinks lie in one channel (channels
+# stand 139 um apart across the macros), since leaves that spanned two channels were routed round the
+# stack and came up to 1 ns late; the trunks keep to the layers that cross the macros
+set clock_cluster_size 8
+set clock_cluster_diameter 120
+set clock_trunk_layers Metal4-TopMetal1
+set clock_root_pitch 6.0
+
+# the tree's own skew bound leaves room for routing within the limit of the core clock and of each shift
+# group, and the shift groups' edges at their flops stay apart by the stagger limit
+set clock_max_skew 0.5
+set clock_skew_limit 0.6
+set shift_stagger_limit 2.0
+
+# timing repair at both corners; hold into the macros' inputs needs the margin
+set setup_margin 0.1
+set hold_margin 0.1
+
+# global routing; the share of each layer's tracks that the global router leaves to the detailed one
+set route_layer_adjustment 0.3
+set route_repair_rounds 2
+set antenna_margin 10
+
+# detailed routing, stopped after this many seconds, then repaired on extracted wires and routed again;
+# fill cells alone, since the decap cells break M1.b
+set route_time_limit 5400
+set routed_repair_rounds 2
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

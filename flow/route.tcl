@@ -1,0 +1,33 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+source flow/reports.tcl
+
+# Metal1 serves the cells' pins alone
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+global_route -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing route_before_repair
+
+# repair on the global routes, which are updated where cells changed; a second round mends the nets
+# that the first round's buffers pushed onto longer routes
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_$round.rpt
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+
+# antennas, with diodes where bridges on upper layers do not serve
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_antennas -report_file $reports/route_antennas.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_stage_timing route
+report_clock_tree route
+save_stage 5_1_grt
