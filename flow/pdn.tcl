@@ -27,7 +27,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
-# supply pins where the chip's TopMetal2 straps land: three a rail on the top edge, two on the right
+# supply pins where the chip's TopMetal2 straps land: three a rail on the top edge, two on the right;
+# each tap's strap is widened clear of the stacks, since a 3.2 um strap alone carried a fifth of the
+# rail's current and most of the drop lay along it
 proc tm1_straps {net} {
   set straps {}
   foreach swire [$net getSWires] {
@@ -37,6 +39,37 @@ proc tm1_straps {net} {
     }
   }
   return $straps
+}
+
+proc widen_strap {box width stacks} {
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set half [expr {[ord::microns_to_dbu $width] / 2}]
+  set narrow [expr {[$box getDX] / 2}]
+  set swire [$box getSWire]
+  set layer [$box getTechLayer]
+  set shape [$box getWireShapeType]
+  set cuts [list [$box yMin] [$box yMax]]
+  if {[$box yMin] < $::notch_top - $::short_piece} { lappend cuts $::notch_top }
+  foreach stack $stacks {
+    lassign $stack x1 y1 x2 y2
+    if {$center + $half > $x1 && $center - $half < $x2} { lappend cuts $y1 $y2 }
+  }
+  set cuts [lsort -integer -unique [lmap y $cuts { expr {min(max($y, [$box yMin]), [$box yMax])} }]]
+  odb::dbSBox_destroy $box
+  set pieces {}
+  foreach y1 [lrange $cuts 0 end-1] y2 [lrange $cuts 1 end] {
+    set inside 0
+    foreach stack $stacks {
+      lassign $stack sx1 sy1 sx2 sy2
+      if {$center + $half > $sx1 && $center - $half < $sx2 && $y1 >= $sy1 && $y2 <= $sy2} { set inside 1 }
+    }
+    if {$y2 - $y1 < $::short_piece} { set inside 1 }
+    set w [expr {$inside ? $narrow : $half}]
+    set left [expr {$center - $w}]
+    if {$y2 <= $::notch_top} { set left [expr {max($left, $::notch_right)}] }
+    lappend pieces [odb::dbSBox_create $swire $layer $left $y1 [expr {$center + $w}] $y2 $shape]
+  }
+  return $pieces
 }
 
 proc supply_pin {net x1 y1 x2 y2} {
@@ -53,7 +86,29 @@ proc supply_pin {net x1 y1 x2 y2} {
   $pin setPlacementStatus FIRM
 }
 
+proc stack_boxes {block} {
+  set stacks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram} continue
+    set box [$inst getBBox]
+    set key [$box xMin]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $stacks $key]} {
+      lassign [dict get $stacks $key] x1 y1 x2 y2
+      set bounds [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+    dict set stacks $key $bounds
+  }
+  return [dict values $stacks]
+}
+
+# a widened strap keeps clear of the notch, and a piece shorter than a pin between a stack and the edge
+# stays narrow, so that each supply pin lies on metal of its own width
 set block [ord::get_db_block]
+set stacks [stack_boxes $block]
+set notch_top [ord::microns_to_dbu $core_notch_y]
+set notch_right [ord::microns_to_dbu $core_notch_x]
+set short_piece [ord::microns_to_dbu [expr {2 * $supply_pin_length}]]
 set die_box [$block getDieArea]
 set die_top [$die_box yMax]
 set pin_length [ord::microns_to_dbu $supply_pin_length]
@@ -68,11 +123,18 @@ foreach net_name {VDD VSS} {
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x)}]
       if {$best eq "" || $distance < $best_distance} { set best $box; set best_distance $distance }
     }
-    supply_pin $net [$best xMin] [expr {$die_top - $pin_length}] [$best xMax] $die_top
+    set straps [lsearch -all -inline -not -exact $straps $best]
+    set pieces [widen_strap $best $tap_strap_width $stacks]
+    set top [lindex $pieces end]
+    supply_pin $net [$top xMin] [expr {$die_top - $pin_length}] [$top xMax] $die_top
   }
 
   set outer [lindex [lsort -integer -decreasing -command {apply {{a b} { expr {[$a xMax] - [$b xMax]} }}} $straps] 0]
+  set pieces [widen_strap $outer $tap_strap_width $stacks]
   foreach y [lmap tap $right_taps { ord::microns_to_dbu $tap }] {
+    foreach piece $pieces {
+      if {[$piece yMin] <= $y && [$piece yMax] >= $y} { set outer $piece }
+    }
     supply_pin $net [$outer xMin] [expr {$y - $pin_length / 2}] [$outer xMax] [expr {$y + $pin_length / 2}]
   }
 }

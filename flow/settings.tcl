@@ -39,6 +39,7 @@ set m5_offset 10.0
 set tm1_width 3.2
 set tm1_pitch 50.16
 set tm1_offset 12.0
+set tap_strap_width 20.0
 set supply_pin_length 10.0
 set top_taps [list [expr {$die_width / 6.0}] $notch_x [expr {$die_width * 5 / 6.0}]]
 set right_taps [list [expr {$die_height / 4.0}] [expr {$die_height * 3 / 4.0}]]
@@ -85,3 +86,8 @@ set antenna_margin 10
 set route_time_limit 5400
 set routed_repair_rounds 2
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed design: hold in every mode at both corners, since the flow's own repair times only
+# the functional mode
+set eco_modes {func shift capture}
+set eco_hold_margin 0.05
