@@ -145,7 +145,7 @@ equivalence: $(NETLIST)
 	@$(EQUIVALENCE_RUN) $(NETLIST) $(BUILD)/equivalence
 
 # clock tree, routing and the final layout, repaired and timed at the slow and fast corners
-.PHONY: cts global-route route final gds routed-picture check-clocks
+.PHONY: cts global-route route eco final gds routed-picture check-clocks
 
 BOTH_CORNERS := CORNERS="slow fast"
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -153,6 +153,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 cts: $(BUILD)/4_cts.odb
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/final.gds
 
@@ -174,11 +175,17 @@ $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
 $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 	$(call run_stage,5_2_route,flow/detail_route.tcl,INPUT_DB=$(BUILD)/5_1_grt.odb $(BOTH_CORNERS))
 
-$(BUILD)/final.stamp: $(BUILD)/5_2_route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/eco.tcl flow/reports.tcl constraints/shift.sdc constraints/capture.sdc constraints/test_pins.sdc,$(TOOL_VERSIONS) $(PNR_THREADS))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
+	$(call run_stage,5_3_eco,flow/eco.tcl,INPUT_DB=$(BUILD)/5_2_route.odb)
+
+$(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
 	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl flow/parasitics.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
-	$(call run_stage,6_final,flow/final.tcl,INPUT_DB=$(BUILD)/5_2_route.odb $(BOTH_CORNERS))
+	$(call run_stage,6_final,flow/final.tcl,INPUT_DB=$(BUILD)/5_3_eco.odb $(BOTH_CORNERS))
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call content_stamp,$(BUILD)/6_final.def flow/gds.py,$(SRAM))
@@ -197,7 +204,15 @@ check-clocks: $(BUILD)/6_final.odb
 	  cat $(REPORTS)/6_final_$${mode}_clock.rpt; \
 	done
 
+# static drop at the shift peak on the final layout
+include flow/ir.mk
+
 # the checks of every landing, each counted by scripts/ci_checks.sh
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci_checks.sh
+
+# everything from a clean checkout to GDS, the whole sign-off and the project's own checks on the final
+# layout, each counted by scripts/signoff_checks.sh
+signoff:
+	scripts/signoff_checks.sh

@@ -1,27 +1,8 @@
 #!/usr/bin/env bash
 # the checks of every landing, each counted; a check that cannot run fails
 set -uo pipefail
-cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-check() {
-  local name="$1"
-  shift
-  local log="build/ci/$name.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name  ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
-    tail -15 "$log" | sed 's/^/      /'
-  fi
-}
+CHECK_LOGS=build/ci
+source "$(dirname "$0")/check_lib.sh"
 
 # reference model and unit benches
 check model tests/unit/model/run.sh
@@ -29,8 +10,8 @@ for unit in fec memory readout splice ring; do
   check "unit_$unit" tests/unit/$unit/run.sh
 done
 
-# sign-off of the sources: lock, design, bench and mutants
-check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,bench,mutants
+# sign-off of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
+check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,bench,mutants,coverage
 
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow
@@ -43,6 +24,4 @@ check four_state make four-state
 # constraints and taps of the placed design in every mode and corner
 check signoff_early signoff run signoff/demmin_rx.toml --early build/demmin_rx/3_place.def
 
-echo
-echo "${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+summary
