@@ -20,24 +20,27 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $platform/setRC.tcl
 
-# routed wires, extracted once and scaled for each corner as the sign-off does
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_input.spef
-foreach corner {slow fast} {
-  set in [open $build/5_3_eco_input.spef]
-  set out [open $build/5_3_eco_input_$corner.spef w]
-  while {[gets $in line] >= 0} {
-    if {[string match {[*]C_UNIT *} $line]} {
-      puts $out "*C_UNIT [dict get $corner_capacitance $corner] PF"
-      break
+# routed wires, extracted and scaled for each corner as the sign-off does
+proc read_routed_parasitics {stem} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $stem.spef
+  foreach corner {slow fast} {
+    set in [open $stem.spef]
+    set out [open ${stem}_$corner.spef w]
+    while {[gets $in line] >= 0} {
+      if {[string match {[*]C_UNIT *} $line]} {
+        puts $out "*C_UNIT [dict get $::corner_capacitance $corner] PF"
+        break
+      }
+      puts $out $line
     }
-    puts $out $line
+    fcopy $in $out
+    close $in
+    close $out
+    read_spef -name $corner ${stem}_$corner.spef
   }
-  fcopy $in $out
-  close $in
-  close $out
-  read_spef -name $corner $build/5_3_eco_input_$corner.spef
 }
+read_routed_parasitics $build/5_3_eco_input
 foreach mode $eco_modes {
   foreach corner {slow fast} {
     lassign [dict get $corner_views $corner] cells macros
@@ -46,20 +49,63 @@ foreach mode $eco_modes {
 }
 report_stage_timing eco_before_repair
 
-# slew on the extracted wires, then hold in the test modes and the reset's removal in capture, which
-# the functional repair never saw
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+# a macro input driven from outside its bank's channel is routed over the stack, where the sign-off's
+# extraction reads several times the flow's resistance, so each such net gets a buffer in the channel
+proc channel_buffers {reach} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      dict lappend nets [$net getName] $iterm
+    }
+  }
+  set added 0
+  dict for {name loads} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} continue
+    set ys [lmap iterm $loads { expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2} }]
+    set xs [lmap iterm $loads { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    if {$high - $low > 2 * $reach} continue
+    set y [expr {($low + $high) / 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set box [[$driver getInst] getBBox]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {abs($driver_y - $y) <= $reach} continue
+    set pins [lmap iterm $loads { string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name channel_buffer -net_name channel_net
+    incr added
+  }
+  puts "channel buffers: $added"
+}
 
+# slew on the extracted wires, then hold in the test modes and the reset's removal in capture, which
+# the functional repair never saw; a second round mends the slew of the new buffers' routed nets
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -output_drc $reports/eco_drc.rpt
-filler_placement $fill_cells
-global_connect
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {$round > 1} {
+    read_routed_parasitics $build/5_3_eco_round$round
+  }
+  remove_fillers
+  global_route -start_incremental
+  if {$round == 1} {
+    channel_buffers [ord::microns_to_dbu $eco_channel_reach]
+  }
+  repair_design -slew_margin $eco_slew_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -output_drc $reports/eco_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+}
 write_db $build/5_3_eco.odb
 write_def $build/5_3_eco.def

@@ -91,3 +91,11 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # the functional mode
 set eco_modes {func shift capture}
 set eco_hold_margin 0.05
+set eco_rounds 2
+
+# the sign-off's extraction gave a net from one bank channel to the next 3.6 times the resistance that
+# the flow's did, and 1.15 ns of slew at the macro's address pin against the flow's 0.41, so the ECO
+# repairs slew with a margin and buffers each macro input whose driver lies farther than this from the
+# middle of the bank's 80 um channel
+set eco_slew_margin 40
+set eco_channel_reach 45

@@ -6,10 +6,17 @@ patience = 3
 # them in a fixed order, so paths between the groups are synchronous there
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
+[vars]
+# the run whose activity gives power; the memory BIST's is read with -D workload=test=bist
+workload = "test=workload"
+
 [files]
 synth = "build/synth/demmin_rx.v"
 def = "build/demmin_rx/6_final.def"
 gds = "build/demmin_rx/final.gds"
+
+[power]
+workload = "$workload"
 
 # the kit's extra rules run on one core and take over an hour on this die; a release leaves them out too
 [decks]
