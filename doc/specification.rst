@@ -710,6 +710,8 @@ Metal4      straps under TopMetal1, outside    1.2, 50.16           Metal1, Meta
 Metal5      horizontal mesh                    2.0, 40.32           Metal4, TopMetal1
 Metal5      straps over each macro             2.0, 22.0            the macros' Metal4 pins, TopMetal1
 TopMetal1   vertical mesh                      3.2, 50.16           Metal5
+TopMetal1   the strap under each tap, clear    20, --               Metal5, the supply pin
+            of the stacks and the notch
 =========== ================================== ==================== ===================================
 
 The static drop limit is 2% of the 1.2 V supply (24 mV) per rail at 1.25 times the peak power of each
@@ -719,10 +721,13 @@ lanes at line rate, random payload, a correctable burst in every codeword) and t
 data on every chain at 25 MHz with the stagger) are reported separately, and the memory BIST's power
 beside both. The worst point is expected at the notch edges, farthest from the taps.
 
-Neither peak has been measured yet. A first estimate on the placed design, with every input toggling at
-0.2 a cycle and no clock tree, gave 41.8 mW and 1.40% on VDD (1.22% on VSS). Scaled to 1.25 times the
-plan's functional peak of about 80 mW that is about 3.3%, so the straps will be widened once the peaks
-are measured. Figures that rest on the macros' abstract power model are estimates.
+The sign-off measures the functional peak on the final netlist with the activity of the testbench's
+sustained workload: 121.7 mW, of which 29.2 mW in the clock trees and 5.6 mW in the macros (an
+estimate, from the macros' abstract power model). The plan's estimate was about 80 mW. With the plan's
+grid VSS dropped 1.66% at that power, so the straps under the taps were widened to 20 um clear of the
+stacks and of the notch, which gives 1.23%. The shift peak, computed by the project's own check from
+the five taps a rail with every scan flop toggling half the shift cycles, drops 1.06% at 1.25 times
+its power. The memory BIST's drop has not been measured.
 
 Timing budget
 -------------
@@ -828,5 +833,7 @@ project's own checks cover the scan shift simulation through every chain, the fo
 control output is unknown after each reset alone, the equivalence check of the placed netlist against
 the RTL, the constraints of every mode and the floorplan and scan rules on the placed design.
 
-Not yet run: timing sign-off at both corners in the three modes on a routed layout, the skew and stagger
-check on the final clock trees, static IR drop at the two peaks, and the BIST on the final netlist.
+The whole sign-off runs every testbench run on the synthesized and the final netlist, the memory BIST
+among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
+Not run: the memory BIST's drop, and current density.
+

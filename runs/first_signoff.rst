@@ -63,3 +63,20 @@ shorter than a pin.
 Not fixed here: the spread of ``core_clk`` over its flops is 0.82 ns at the slow corner on the final
 wires (``make check-clocks``), over the 0.6 ns limit. The late flops are lane 1's bank channel registers,
 behind a trunk net that the tree builder saw as 0.2 pF and that routed at 0.74 pF around the stack.
+
+Later runs
+----------
+
+The third run failed only electrical: the address pins of one lane 0 bank, driven from the next bank's
+channel over the stack, read 1.15 ns of slew at the slow corner, where the flow's own extraction read
+0.41 ns. A slew margin alone did not mend it (fourth run, 1.12 ns). The ECO stage now buffers each
+macro input whose driver lies outside its bank's channel (25 nets), and the fifth run, on the layout
+of commit 37fa304, gave::
+
+  SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.83 ns (func, slow), hold +0.067 ns (worst of every mode and corner), 121.7 mW and a drop
+of 1.23% on the workload. On the same layout the project's own checks gave: scan shift through all 32
+chains and the four-state check on the final netlist pass, the drop at 1.25 times the shift peak is
+1.06%, the shift groups spread at most 0.589 ns and stand at least 2.43 ns apart, and ``core_clk``
+spreads 0.617 ns over its flops at the slow corner, over the 0.6 ns limit (``signoff/pending``).

@@ -1,11 +1,15 @@
 Runs
 ====
 
-Runs of the flow through global placement. Slack is the functional mode's at the slow corner with
-ideal clocks, placement parasitics, scan flops and clock gates in place, 5% derates and 230 ps of
-setup uncertainty; hold is read before the clock tree and is not judged there. Overflow is that of a
-trial global route after placement. Area is the placed cells, macros included; utilization counts
-cells and macros over the L-shaped core at the first placement.
+Runs of the flow. Slack is the functional mode's at the slow corner with scan flops and clock gates
+in place, 5% derates and 230 ps of setup uncertainty. Up to placement the clocks are ideal, the
+parasitics are estimated from the placement, and hold is read before the clock tree and is not
+judged there. From the clock tree on the clocks are propagated, hold is the worse of the slow and the
+fast corner, and the wires are estimated from the placement (tree), taken from the global routes
+(global) or extracted (routed, with capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one). Overflow is that of a trial global route after placement, or of the flow's own
+global route. Area is the placed cells, macros included; utilization counts cells and macros over the
+L-shaped core at the first placement.
 
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  Hold     Overflow            DRC   Area (mm2)  Utilization
@@ -16,10 +20,20 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``placement``        2,720 x 2,040  80 um    16      placement  +1.07     0    -0.70    none short          --    2.184       52.6%
 ``scan_chains``      2,720 x 2,040  80 um    32      placement  +1.26     0    -0.70    none short          --    2.183       52.6%
 ``ci_cb09b2f``       2,720 x 2,040  80 um    32      placement  +1.29     0    -0.71    none short          --    2.188       52.7%
+``clock_tree``       2,720 x 2,040  80 um    32      tree       +1.18     0    +0.10    --                  --    2.271       52.7%
+``global_route``     2,720 x 2,040  80 um    32      global     +0.02     0    +0.08    none short          --    2.287       52.7%
+``signoff_1``        2,720 x 2,040  80 um    32      sign-off   +0.19     0    -0.15    none                0     2.316       52.7%
+``signoff_2``        2,720 x 2,040  80 um    32      sign-off   +0.62     0    +0.07    none                1     2.330       52.7%
+``signoff_3``        2,720 x 2,040  80 um    32      sign-off   +0.18     0    +0.07    none                0     2.318       52.7%
+``signoff_4``        2,720 x 2,040  80 um    32      sign-off   +0.84     0    +0.07    none                0     2.321       52.7%
+``signoff_5``        2,720 x 2,040  80 um    32      sign-off   +0.83     0    +0.07    none                0     2.321       52.7%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
-peak load there. No run was routed, so no DRC count exists yet.
+peak load there. The ``signoff_`` rows are whole sign-off runs on the GDS of ``make gds``: slack is the
+sign-off's on its own extraction, hold the worst of every mode and corner, and DRC the markers of its
+routing and DRC checks. Their record is ``first_signoff.rst``; ``signoff_5`` (commit 37fa304) gave
+SIGNOFF PASS. The ``global_route`` and ``clock_tree`` rows come from an earlier machine's runs.
 
-Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``
-and ``grid.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
+``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst`` and ``ir.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
