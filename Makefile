@@ -207,6 +207,9 @@ check-clocks: $(BUILD)/6_final.odb
 # static drop at the shift peak on the final layout
 include flow/ir.mk
 
+# hand-off views of the final layout
+include flow/views.mk
+
 # the checks of every landing, each counted by scripts/ci_checks.sh
 .PHONY: ci signoff
 ci:

@@ -16,5 +16,6 @@ check clocks make check-clocks
 check scan_shift make scan-shift SCAN_NETLIST=$final/6_final.v
 check four_state make four-state FOUR_STATE_NETLISTS=$final/6_final.v
 check ir_shift make ir
+check views make views
 
 summary
