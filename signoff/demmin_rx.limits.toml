@@ -74,3 +74,9 @@ max = 105.6
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 112
+
+# outline at RTL freeze: the cells and macros of the frozen RTL at 52% starting utilization of the L
+# need 4.157 mm2 of core, a bounding box of about 2,734 x 2,050 um with the notch counted
+[[goal]]
+figure = "die_area_um2"
+max = 5605000
