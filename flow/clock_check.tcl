@@ -10,7 +10,7 @@ if {[info exists ::env(PARASITICS)]} {
   estimate_parasitics -placement
 }
 
-# spread of each clock over its flops at each corner
+# spread of each clock over all its sinks, the macros' clock pins included, at each corner
 set latencies [report_clock_tree ${stage}_$mode]
 set failures {}
 dict for {clock corners} $latencies {
@@ -18,7 +18,7 @@ dict for {clock corners} $latencies {
     set values [lsort -real [dict values $times]]
     set spread [expr {[lindex $values end] - [lindex $values 0]}]
     if {$spread > $clock_skew_limit} {
-      lappend failures [format "%s at %s: flops %.3f ns apart, over %.1f" $clock $corner $spread $clock_skew_limit]
+      lappend failures [format "%s at %s: sinks %.3f ns apart, over %.1f" $clock $corner $spread $clock_skew_limit]
     }
   }
 }

@@ -35,12 +35,13 @@ proc clock_latencies {clock pins} {
   return $found
 }
 
-# spread of each clock's arrival over its flops, and where the macros' clock pins stand against them;
-# returns the flops' latencies as {clock {corner {pin seconds}}}
+# spread of each clock's arrival over its flops, where the macros' clock pins stand against them, and
+# the spread over every sink; returns the latencies of all sinks, macros included, as
+# {clock {corner {pin seconds}}}
 proc report_clock_tree {stage} {
   set found {}
   set out [open $::reports/${stage}_clock.rpt w]
-  puts $out [format "%-10s %-6s %8s %10s %10s %10s %12s %12s" clock corner flops "min (ns)" "max (ns)" "spread" "macros min" "macros max"]
+  puts $out [format "%-10s %-6s %8s %10s %10s %10s %12s %12s %12s" clock corner flops "min (ns)" "max (ns)" "spread" "macros min" "macros max" "all spread"]
   foreach clock [get_clocks *] {
     set flops {}
     set macros {}
@@ -52,16 +53,19 @@ proc report_clock_tree {stage} {
       }
     }
     set flop_times [clock_latencies $clock $flops]
-    dict set found [get_name $clock] $flop_times
     set macro_times [clock_latencies $clock $macros]
     dict for {corner times} $flop_times {
       set values [lsort -real [dict values $times]]
       set line [format "%-10s %-6s %8d %10.3f %10.3f %10.3f" [get_name $clock] $corner [llength $values] \
         [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
       if {[dict exists $macro_times $corner]} {
-        set values [lsort -real [dict values [dict get $macro_times $corner]]]
-        append line [format " %12.3f %12.3f" [lindex $values 0] [lindex $values end]]
+        set macro_values [lsort -real [dict values [dict get $macro_times $corner]]]
+        set times [dict merge $times [dict get $macro_times $corner]]
+        set values [lsort -real [dict values $times]]
+        append line [format " %12.3f %12.3f %12.3f" [lindex $macro_values 0] [lindex $macro_values end] \
+          [expr {[lindex $values end] - [lindex $values 0]}]]
       }
+      dict set found [get_name $clock] $corner $times
       puts $out $line
     }
   }
