@@ -195,8 +195,11 @@ class Splice:
             self.long = False
         elif kind in TERMINATE_TYPES:
             if self.state == "open":
-                self.frame += content[1:1 + TERMINATE_TYPES.index(kind)]
-                error = self.error or bad or not self.long or not fcs_good(self.frame)
+                count = TERMINATE_TYPES.index(kind)
+                self.frame += content[1:1 + count]
+                # the check covers the whole block, so bytes after the packet's end must be zero
+                padded = any(content[1 + count:])
+                error = self.error or bad or not self.long or padded or not fcs_good(self.frame)
                 self.emit(self.frame[:-4], error)
                 self.state = None
             else:
