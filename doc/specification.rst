@@ -787,7 +787,17 @@ min_packets    back-to-back three-block packets, lane 0 later by 12 cycles
 skew_markers   lane 0 later by 77 cycles, markers every other pair
 hunt_offset    lanes starting three and one bits before a boundary, so the hunt rejects the early
                candidates first
+malformed      220 block sequences, each after zero to three idle blocks so that every sequence
+               meets every slot of a splice queue entry: packets ended early by a start, idle,
+               other control, a marker type with the wrong byte 1, a lane marker pair or the end
+               of the data, with the packet's remaining blocks sometimes following as an orphan
+               run; orphan runs ended by fill, a start or a terminate; lone terminates; a start
+               followed by a terminate; wrong FCS and terminate bytes after the packet's end.
+               Lane 1 is 30 cycles later, and markers stand in the idle lead only
 ============== ==============================================================================
+
+The generator writes down each malformed sequence's outcome from the rules in section Splice and
+checks the model's packets against that list before it writes the case.
 
 Verification
 ------------

@@ -8,10 +8,12 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from line_code import BLOCK_BITS, BLOCKS, CODEWORD_BITS, CODEWORDS, MAX_BURST, SUPERFRAME_BITS  # noqa: E402
+from line_code import (BLOCK_BITS, BLOCKS, CODEWORD_BITS, CODEWORDS, IDLE_BLOCK, MARKER_BLOCK, MAX_BURST,  # noqa: E402
+                       SUPERFRAME_BITS, TERMINATE_TYPES, TYPE_MARKER, TYPE_START, control_block, data_block,
+                       packet_blocks)
 from receiver import Receiver, beat_line  # noqa: E402
 from transmitter import (PAIR_BLOCKS, WORD_BITS, BlockStream, LaneTransmitter, apply_errors,  # noqa: E402
-                         codeword_burst, hex_lines, lane_words, line_burst, random_pattern)
+                         codeword_burst, frame_of, hex_lines, lane_words, line_burst, random_pattern)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -34,6 +36,7 @@ class Case:
         self.bad = []
         self.start_bits = [0, 0]
         self.info = {}
+        self.outcomes = None
 
     def random_packets(self, count, shortest=15, longest=260, gap=8):
         for _ in range(count):
@@ -80,6 +83,12 @@ class Case:
 
     def check(self):
         got = self.receiver.splice.packets
+        if self.outcomes is not None:
+            # outcomes written down from the splice rules, independent of the receiver
+            assert len(got) == len(self.outcomes), (self.name, len(got), len(self.outcomes))
+            for n, (packet, outcome) in enumerate(zip(got, self.outcomes)):
+                assert packet == outcome, (self.name, n, packet, outcome)
+            return
         expected = self.expected_packets()
         assert len(got) == len(expected), (self.name, len(got), len(expected))
         for n, ((data, error), (payload, flagged)) in enumerate(zip(got, expected)):
@@ -255,7 +264,160 @@ def hunt_offset():
     return case.build()
 
 
-BUILDERS = [lock_and_packets, bursts_and_skew, uncorrectable_codeword, minimum_packets, maximum_skew, hunt_offset]
+class MalformedStream:
+    """malformed block sequences, each with the packets and orphan beats that the splice rules give"""
+
+    FILLS = ("idle", "control", "marker_type", "marker")
+
+    def __init__(self, case):
+        self.case = case
+        self.rng = case.rng
+        self.stream = case.stream
+        self.outcomes = []
+        self.counts = {}
+
+    def random_bytes(self, count):
+        return bytes(self.rng.getrandbits(8) for _ in range(count))
+
+    def frame(self, shortest=15, longest=120):
+        payload = self.random_bytes(self.rng.randint(shortest, longest) - 4)
+        return payload, frame_of(payload)
+
+    def fill_blocks(self, kind):
+        if kind == "idle":
+            return [IDLE_BLOCK]
+        if kind == "control":
+            return [control_block([self.rng.choice((0x2D, 0x33, 0x55, 0x66))] + list(self.random_bytes(7)))]
+        if kind == "marker_type":
+            # a marker's type with the wrong byte 1 is other control
+            return [control_block([TYPE_MARKER, 0x00] + list(self.random_bytes(6)))]
+        # a marker on both lanes in one slot, so the aligner sees the pair's first markers agree
+        if len(self.stream.blocks) % 2:
+            self.stream.idle(1)
+        return [MARKER_BLOCK, MARKER_BLOCK]
+
+    def note(self, name):
+        self.counts[name] = self.counts.get(name, 0) + 1
+
+    def cut_short(self, ending):
+        """a packet that ends before its terminate, at a start, a fill block or the end of the data"""
+        _, frame = self.frame()
+        blocks = packet_blocks(frame)
+        kept = self.rng.randint(1, len(blocks) - 1)
+        received = frame[:7 + 8 * (kept - 1)]
+        self.stream.extend(blocks[:kept])
+        self.outcomes.append((received[:-4], True))
+        if ending == "start":
+            payload, frame = self.frame()
+            self.stream.extend(packet_blocks(frame))
+            self.outcomes.append((payload, False))
+        else:
+            self.stream.extend(self.fill_blocks(ending))
+            if self.rng.random() < 0.5:
+                # the packet's remaining blocks follow as an orphan run, which its terminate ends
+                self.stream.extend(blocks[kept:])
+                self.outcomes.append((b"", True))
+        self.note("ended by " + ending)
+
+    def orphan_run(self):
+        """data blocks outside a packet, ended by a fill block, a start or a terminate"""
+        self.stream.extend([data_block(self.random_bytes(8)) for _ in range(self.rng.randint(1, 6))])
+        ending = self.rng.choice(("idle", "control", "start", "terminate"))
+        if ending == "start":
+            payload, frame = self.frame()
+            self.stream.extend(packet_blocks(frame))
+            self.outcomes += [(b"", True), (payload, False)]
+        elif ending == "terminate":
+            count = self.rng.randint(0, 7)
+            self.stream.extend([control_block([TERMINATE_TYPES[count]] + list(self.random_bytes(count))
+                                              + [0] * (7 - count))])
+            self.outcomes.append((b"", True))
+        else:
+            self.stream.extend(self.fill_blocks(ending))
+            self.outcomes.append((b"", True))
+        self.note("orphan run ended by " + ending)
+
+    def lone_terminate(self):
+        """a terminate outside a packet, after idle or straight after a good packet's terminate"""
+        if self.rng.random() < 0.5:
+            payload, frame = self.frame()
+            self.stream.extend(packet_blocks(frame))
+            self.outcomes.append((payload, False))
+        count = self.rng.randint(0, 7)
+        self.stream.extend([control_block([TERMINATE_TYPES[count]] + list(self.random_bytes(count))
+                                          + [0] * (7 - count))])
+        self.outcomes.append((b"", True))
+        self.note("lone terminate")
+
+    def too_short(self):
+        """a start followed directly by a terminate"""
+        count = self.rng.randint(0, 7)
+        received = self.random_bytes(7 + count)
+        self.stream.extend([control_block([TYPE_START] + list(received[:7])),
+                            control_block([TERMINATE_TYPES[count]] + list(received[7:]) + [0] * (7 - count))])
+        self.outcomes.append((received[:-4], True))
+        self.note("start then terminate")
+
+    def bad_check(self):
+        """a whole packet whose FCS is wrong, or whose terminate carries bytes after the packet's end"""
+        payload, frame = self.frame()
+        blocks = packet_blocks(frame)
+        tail = len(frame) - 7 - 8 * (len(blocks) - 2)
+        if tail < 7 and self.rng.random() < 0.5:
+            position = self.rng.randint(tail + 1, 7)
+            blocks[-1] |= self.rng.randint(1, 255) << (2 + 8 * position)
+            self.note("terminate byte after the end")
+        else:
+            blocks = packet_blocks(frame[:-1] + bytes([frame[-1] ^ (1 << self.rng.randint(0, 7))]))
+            self.note("FCS wrong")
+        self.stream.extend(blocks)
+        self.outcomes.append((payload, True))
+
+    def good(self):
+        payload, frame = self.frame(longest=200)
+        self.stream.extend(packet_blocks(frame))
+        self.outcomes.append((payload, False))
+
+    def add(self, count):
+        endings = ("start",) + self.FILLS + ("data end",)
+        for _ in range(count):
+            # zero to three idle blocks turn each sequence through the four slots of a splice entry
+            self.stream.idle(self.rng.randint(0, 3))
+            choice = self.rng.randrange(7)
+            if choice < 2:
+                ending = self.rng.choice(endings)
+                self.cut_short("idle" if ending == "data end" else ending)
+            elif choice == 2:
+                self.orphan_run()
+            elif choice == 3:
+                self.lone_terminate()
+            elif choice == 4:
+                self.too_short()
+            elif choice == 5:
+                self.bad_check()
+            else:
+                self.good()
+
+
+def malformed_input():
+    case = Case("malformed", 17, "")
+    case.stream.idle_pairs(LEAD_PAIRS)
+    case.stream.add_markers(case.rng, last_pair=LEAD_PAIRS - 1)
+    malformed = MalformedStream(case)
+    malformed.add(220)
+    case.stream.pad_to_pair()
+    case.stream.idle_pairs(2)
+    case.outcomes = malformed.outcomes
+    case.lead_cycles = [0, 30]
+    case.summary = "malformed block sequences in every slot of a splice entry, lane 1 later by 30 cycles, " \
+                   "markers in the idle lead only and, as malformed blocks, lane marker pairs inside packets"
+    case.info["malformed"] = ", ".join("%s %d" % item for item in sorted(malformed.counts.items()))
+    case.info["outcomes"] = "checked in model/make_cases.py against the splice rules, independent of the receiver"
+    return case.build()
+
+
+BUILDERS = [lock_and_packets, bursts_and_skew, uncorrectable_codeword, minimum_packets, maximum_skew, hunt_offset,
+            malformed_input]
 
 
 def main():

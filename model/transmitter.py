@@ -31,6 +31,9 @@ class BlockStream:
         self.blocks.extend(packet_blocks(frame))
         self.packets.append({"payload": bytes(payload), "first": first, "last": len(self.blocks) - 1})
 
+    def extend(self, blocks):
+        self.blocks.extend(blocks)
+
     def pad_to_pair(self):
         self.idle(-len(self.blocks) % PAIR_BLOCKS)
 

@@ -1372,7 +1372,8 @@ module demmin_rx_tb;
     string names[$];
     folder = "tests/cases";
     void'($value$plusargs("cases=%s", folder));
-    names = '{"lock_packets", "bursts_skew", "uncorrectable", "min_packets", "skew_markers", "hunt_offset"};
+    names = '{"lock_packets", "bursts_skew", "uncorrectable", "min_packets", "skew_markers", "hunt_offset",
+             "malformed"};
     ring_reset(2);
     replay_active = 1;
     foreach (names[i])
