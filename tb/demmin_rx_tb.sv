@@ -764,6 +764,7 @@ module demmin_rx_tb;
     int dropped;
     int cuts;
     int skipped;
+    int orphans;
     tx.burst_every_codeword = 1;
     tx.marker_slot = -1;
     gaps_enabled = 1;
@@ -811,14 +812,21 @@ module demmin_rx_tb;
     read_counter(DROPPED, dropped);
     cuts = score.cuts;
     skipped = score.skipped;
+    orphans = score.orphans;
     score.risk_open_packets();
+    // Block 0 of each lane after a skip is descrambled from unseen bits, so its type can read as a
+    // terminate, which leaves as an empty error beat.
+    score.orphans_allowed = 1;
     tx.risk_new_packets = 1;
     stop_output(400);
     wait_pairs(4);
     tx.risk_new_packets = 0;
     wait_pairs(8);
+    score.orphans_allowed = 0;
     if (score.cuts != cuts)
       fail($sformatf("the stop past the reserve cut %0d packets, expected none", score.cuts - cuts));
+    if (score.orphans - orphans > 2)
+      fail($sformatf("%0d empty error beats after one run of drops", score.orphans - orphans));
     if (score.skipped == skipped)
       fail("the stop past the reserve lost no packet");
     expect_count(DROPPED, dropped, score.skipped - skipped, "aligned packets past the reserve");
