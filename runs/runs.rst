@@ -36,4 +36,4 @@ routing and DRC checks. Their record is ``first_signoff.rst``; ``signoff_5`` (co
 SIGNOFF PASS. The ``global_route`` and ``clock_tree`` rows come from an earlier machine's runs.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
-``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst`` and ``ir.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst`` and ``mutants.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
