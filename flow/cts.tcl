@@ -39,6 +39,62 @@ foreach root $core_roots {
   set x [expr {$x + $clock_root_pitch}]
 }
 detailed_placement
+
+# each bank channel's sinks of a group hang on a buffer at the channel's mouth, so that the tree enters a
+# channel only from the logic band; a net that joined two channels was routed round the stack between
+# them and came up to 0.4 ns late
+source flow/channels.tcl
+set channels [bank_channels]
+
+# a flop behind a clock gate in a channel goes to that channel when the placer put it elsewhere
+set strays 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set channel [channel_of $gate $channels]
+  if {$channel eq ""} continue
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $gate || [[$inst getMaster] getType] eq "BLOCK" || [channel_of $inst $channels] eq $channel} continue
+    $inst setLocation {*}[$gate getLocation]
+    incr strays
+  }
+}
+detailed_placement
+puts "gated flops moved to their gate's channel: $strays"
+set taps {}
+for {set group 0} {$group < $scan_groups} {incr group} {
+  set root_net [[[$block findInst [lindex $core_roots $group]] findITerm X] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set channel [channel_of [$iterm getInst] $channels]
+    if {$channel ne ""} {
+      dict lappend loads $channel [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach channel $channels {
+    lassign $channel name x1 y1 x2 y2 mouth
+    if {![dict exists $loads $name]} continue
+    set x [expr {$mouth == $x2 ? $mouth - $clock_tap_inset : $mouth + $clock_tap_inset}]
+    set y [expr {($y1 + $y2) / 2 + ($group - ($scan_groups - 1) / 2.0) * $clock_tap_pitch}]
+    set pins [get_pins [dict get $loads $name]]
+    if {[llength $pins] != [llength [dict get $loads $name]]} {
+      error "$name: [llength $pins] of [llength [dict get $loads $name]] clock pins found"
+    }
+    set tap [insert_buffer -buffer_cell $clock_tap_cell -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_tap_${name}_$group -net_name clock_tap_${name}_$group]
+    lappend taps [get_full_name $tap]
+  }
+}
+set_dont_touch [get_cells $taps]
+if {[llength $taps] != $scan_groups * [llength $channels]} {
+  error "[llength $taps] channel taps, not [expr {$scan_groups * [llength $channels]}]"
+}
+detailed_placement
+foreach tap $taps {
+  [$block findInst $tap] setPlacementStatus FIRM
+}
+puts "channel taps: [llength $taps]"
 estimate_parasitics -placement
 
 # the tree sees every mode at once: with scan_mode free each root passes its scan clock as well, so each
@@ -54,6 +110,36 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 report_cts -out_file $reports/cts.rpt
+
+# the builder puts some cells of the upper levels into the channels, where the sinks' centre of gravity
+# falls; such a cell goes to the band just outside the mouth, so that no net runs along a channel to
+# reach the band
+set root_nets [lmap root $core_roots { [[$block findInst $root] findITerm X] getNet }]
+set below_taps [clock_network [lmap tap $taps { [[$block findInst $tap] findITerm X] getNet }]]
+set moved 0
+foreach net [clock_network $root_nets] {
+  if {$net in $below_taps} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set channel [lsearch -inline -index 0 $channels [channel_of $inst $channels]]
+    if {$channel eq "" || [$inst getName] in $taps} continue
+    lassign $channel name x1 y1 x2 y2 mouth
+    lassign [$inst getLocation] x y
+    set x [expr {$mouth == $x2 ? $mouth + $clock_tap_inset : $mouth - $clock_tap_inset - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+    $inst setLocation [ord::microns_to_dbu $x] $y
+    incr moved
+  }
+}
+detailed_placement
+puts "upper clock cells moved out of the channels: $moved"
+
+# no clock net may need to cross or go round a stack
+set across [nets_across_stacks [clock_network $root_nets] $channels $clock_tap_reach]
+if {[llength $across]} {
+  write_db $build/4_cts_failed.odb
+  error "[llength $across] clock nets reach across a macro stack, such as [lrange $across 0 4]"
+}
 
 # the scan clocks' trunks carry no clock in the functional mode, where repair would size them down and
 # undo the balance of the shift groups, so they keep the cells that the tree gave them

@@ -4,6 +4,26 @@ source flow/reports.tcl
 
 # Metal1 serves the cells' pins alone
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# clock nets route ahead of the signal nets, the trunks on the upper layers, and none may run much
+# longer than its pins' span, so that none goes round a macro stack
+source flow/channels.tcl
+set block [ord::get_db_block]
+set clock_nets [clock_network [lmap port [get_ports {core_clk ring_clk scan_clk*}] {
+  [$block findBTerm [get_name $port]] getNet
+}]]
+foreach net $clock_nets {
+  set box [$net getTermBBox]
+  set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+  set limit [expr {$clock_length_factor * $span + $clock_length_allowance}]
+  set leaf [expr {[llength [lsearch -all -inline -not -regexp [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] {^sg13g2_(buf|inv|slgcp|mux2)_}]] > 0}]
+  if {$leaf} {
+    set_net_routing -max_length $limit [get_nets [$net getName]]
+  } else {
+    set_net_routing -layers $clock_trunk_layers -max_length $limit [get_nets [$net getName]]
+  }
+}
+puts "clock nets ruled: [llength $clock_nets]"
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing

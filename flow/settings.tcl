@@ -66,9 +66,19 @@ set clock_cluster_diameter 120
 set clock_trunk_layers Metal4-TopMetal1
 set clock_root_pitch 6.0
 
+# channel taps, one a group at each bank channel's mouth, set in from the macros' edge
+set clock_tap_cell sg13g2_buf_8
+set clock_tap_inset 12.0
+set clock_tap_pitch 8.0
+set clock_tap_reach 100.0
+
+# longest route of a clock net against its pins' span (x plus y), in microns
+set clock_length_factor 1.3
+set clock_length_allowance 40.0
+
 # the tree's own skew bound leaves room for routing within the limit of the core clock and of each shift
 # group, and the shift groups' edges at their flops stay apart by the stagger limit
-set clock_max_skew 0.5
+set clock_max_skew 0.15
 set clock_skew_limit 0.6
 set shift_stagger_limit 2.0
 
