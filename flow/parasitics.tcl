@@ -1,9 +1,31 @@
-# wires extracted with the kit's rules, which give typical capacitance; the slow and fast corners read it
-# scaled by corner_capacitance, as the sign-off does
+# wires extracted with the kit's rules, which give typical values; the slow and fast corners read the
+# capacitance scaled by corner_capacitance and the resistance as it is, as the sign-off does
 proc extract_corners {stem} {
+  use_kit_via_resistance
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $stem.spef
   read_corner_parasitics $stem
+}
+
+# The platform's set_layer_rc gives every cut a tenth of the technology LEF's resistance, and the
+# extraction takes its via resistance from those values. On a net that climbs to Metal5 and TopMetal1
+# over the stacks the vias are most of the resistance, so the cuts get the LEF's values back first.
+proc use_kit_via_resistance {} {
+  set lef [open $::platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set cut 0
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set cut 0
+    }
+  }
+  close $lef
 }
 
 proc read_corner_parasitics {stem} {
