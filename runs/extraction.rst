@@ -1,0 +1,93 @@
+Extraction against the sign-off
+===============================
+
+The final layout of commit ``427a8e3`` (whole sign-off: SIGNOFF PASS) was extracted by the flow and
+by the sign-off, and the two were compared net by net and path by path. The flow had read a net from
+one bank channel to the next at a quarter of the sign-off's resistance (1.15 ns of slew at a macro
+address pin against 0.41 in the flow's timing, ``first_signoff.rst``), which the ECO covered with
+channel buffers and a 40% slew margin.
+
+Cause
+-----
+
+Both extractions use the same rules file, with typical values, and scale capacitance alone by 1.12
+at the slow corner and 0.88 at the fast one. The difference is in the vias. The platform's wire
+values, sourced by every stage, set each cut layer to a tenth of the technology LEF's resistance
+(2 ohm for Via1 to Via4 against 20, 0.4 ohm for TopVia1 against 4), the database keeps those values,
+and the flow's extraction takes its via resistance from them. The sign-off's extraction sets the cut
+layers back to the LEF's values before it runs. A net over the stacks climbs from Metal2 to Metal5 or
+TopMetal1 through single cuts at each pin, so there the vias carry most of its resistance.
+
+Over the 1,703 nets whose routes cross a macro, the sign-off's resistance was 2.47 times the flow's
+(median; 1.86 to 3.84 from the 10th to the 90th percentile), and 5.84 times on the other 87,616 nets,
+which are short and mostly vias. Capacitance agreed within 2.4% and 3.6% in total. Some sample nets,
+in ohm and fF at the slow corner:
+
+==========  ===================================  ==============  ================  =============
+Net         Route                                Flow before     Flow after        Sign-off
+==========  ===================================  ==============  ================  =============
+net24321    Metal2 to Metal4, 100 um, 6 vias     56 / 16.4       164 / 16.6        165 / 16.8
+net9349     TopMetal1 142 um, 22 vias            63 / 40.8       372 / 40.8        376 / 35.9
+_017573_    TopMetal1 and Metal5 225 um, 28 vias 99 / 53.4       315 / 53.4        322 / 45.6
+_007445_    Metal4 to TopMetal1 3 mm, 143 vias   1,372 / 613     3,428 / 613       3,452 / 589
+==========  ===================================  ==============  ================  =============
+
+Fix
+---
+
+``extract_corners`` in ``flow/parasitics.tcl`` now reads each cut layer's resistance from the
+technology LEF and sets it on the database before extracting. The extracted resistance then matches
+the sign-off's within 1% (median ratio 1.01 over the stacks and 1.00 elsewhere). The platform's
+values still stand for the estimates before routing, which were not examined here.
+
+Correlation
+-----------
+
+``flow/correlate.tcl`` times one mode at one corner on the final database with the flow's
+extraction, reading the SDC after the parasitics as the sign-off does, and writes every endpoint's
+slack and the slew at each macro input that is not tied off. It also times those pins on the
+sign-off's parasitics. ``scripts/correlate_timing.py`` sets the 100 worst register endpoints of each
+side against the sign-off's ``sta.tsv`` and fails beyond 25 ps, and fails a macro pin's slew beyond
+10% of its slew on the sign-off's wires. Largest and mean difference of the flow's figure from the
+sign-off's (positive: the flow is optimistic), before and after the fix:
+
+========  ======  ===================  ===================  ===================  ===================  =============  =============
+Mode      Corner  Setup before (ps)    Setup after (ps)     Hold before (ps)     Hold after (ps)      Slew before    Slew after
+========  ======  ===================  ===================  ===================  ===================  =============  =============
+func      slow    +413, mean -8        -228, mean -60       +65, mean +18        -39, mean +1         -20.8%         +7.5%
+func      fast    +466, mean +65       -70, mean -19        +59, mean +42        -9, mean +2          -27.7%         +6.1%
+shift     slow    +369, mean -7        -127, mean -59       +65, mean +22        -41, mean -8         -20.8%         +7.5%
+shift     fast    +437, mean +49       -34, mean -19        +59, mean +48        -16, mean -2         -27.7%         +6.1%
+capture   slow    +414, mean -22       -222, mean -72       +64, mean +24        -40, mean -5         -20.8%         +7.5%
+capture   fast    +452, mean +41       -36, mean -22        +65, mean +47        +16, mean -1         -27.7%         +6.1%
+========  ======  ===================  ===================  ===================  ===================  =============  =============
+
+Before the fix every row failed (18 of 18). After it the slews pass everywhere (from -3.1% to +7.5%
+at the slow corner, median +0.3%), and hold passes at the fast corner. Setup at both corners and
+hold at the slow one still fail (9 rows), with the flow now on the pessimistic side.
+
+The rest is capacitance. On the sign-off's parasitics the flow's timer gave the sign-off's slack
+within 7 ps on the paths checked (``bist_fail[1]`` of lane 1's bank 2: 0.954 ns against 0.954;
+``rd_data[114]``: 1.148 against 1.141), and on its own extraction 0.727 and 1.024. The flow's
+extractor reads about 0.025 fF/um more than the sign-off's on TopMetal1 and 6% more on short nets
+(median). A weak driver on a long TopMetal1 net magnifies it: ``_017573_``, driven by an
+``a221oi_1``, reads 53.4 fF against 45.6, and its slew 1.15 ns against 1.01. No option of the
+extraction (context depth, coupling reach, coupling threshold) moved TopMetal1 without moving every
+other layer, and a uniform scale of 0.965 on capacitance moved the func and shift rows from one side
+of 25 ps to the other (-108 to +91 ps).
+
+Paths from or to a port are listed apart and not judged. Their budgets count from the register whose
+clock arrives nearest the mean, which the constraints choose when they are read, and the two timers
+choose different registers (for ``m_axis_tdata[60]`` in shift, one 0.21 ns earlier), so these paths
+differ by up to 0.28 ns for a reason other than the wires. The order of reading counts too. With the
+SDC read before the parasitics, as the final stage and the ECO read it, the functional port paths at
+the slow corner came out 57 ps optimistic in setup and 52 ps pessimistic in hold (mean of the worst
+100), against -14 and +7 ps with the parasitics read first, and capture's hold at ports up to 134 ps
+optimistic.
+
+Not checked
+-----------
+
+The typical corner, the estimates before routing, and the ECO's own extraction, which sources the
+platform's wire values again, were not correlated. The flow was not rebuilt with the fix, so the
+slack of a layout repaired on the corrected wires is not known.
