@@ -13,9 +13,9 @@ export SRAM_LIB_DIR := $(BUILD)/views
 export SDC := constraints/func.sdc
 
 CONSTRAINTS := constraints/func.sdc constraints/electrical.sdc
-FLOW_COMMON := flow/config.mk flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/config.mk flow/setup.tcl flow/parasitics.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan grid scan place check-constraints check-floorplan checks picture ci-flow clean-flow FORCE
+.PHONY: synth floorplan grid scan place check-constraints check-floorplan checks picture ci-flow clean-flow correlate FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -170,7 +170,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.stamp
 	$(call run_stage,5_1_grt,flow/route.tcl,INPUT_DB=$(BUILD)/4_cts.odb $(BOTH_CORNERS))
 
 $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl flow/parasitics.tcl,$(TOOL_VERSIONS) $(PNR_THREADS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/detail_route.tcl,$(TOOL_VERSIONS) $(PNR_THREADS))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 	$(call run_stage,5_2_route,flow/detail_route.tcl,INPUT_DB=$(BUILD)/5_1_grt.odb $(BOTH_CORNERS))
@@ -182,7 +182,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	$(call run_stage,5_3_eco,flow/eco.tcl,INPUT_DB=$(BUILD)/5_2_route.odb)
 
 $(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl flow/parasitics.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	$(call run_stage,6_final,flow/final.tcl,INPUT_DB=$(BUILD)/5_3_eco.odb $(BOTH_CORNERS))
@@ -203,6 +203,20 @@ check-clocks: $(BUILD)/6_final.odb
 	  SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb PARASITICS=$(BUILD)/6_final $(BOTH_CORNERS) $(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clocks_$$mode.log 2>&1 || { grep -h FAIL $(LOGS)/clocks_$$mode.log; exit 1; }; \
 	  cat $(REPORTS)/6_final_$${mode}_clock.rpt; \
 	done
+
+# the flow's timing of the final layout against the sign-off's, every mode at both corners; needs a
+# whole sign-off run of the same layout in SIGNOFF_OUT
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+correlate: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/correlate
+	@for mode in $(MODES); do for corner in slow fast; do \
+	  CORNER=$$corner SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb CORRELATION=$(BUILD)/correlate/$${mode}_$$corner.tsv \
+	    SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/$$(if [ $$corner = slow ]; then echo $(SIGNOFF_CORNER_slow); else echo $(SIGNOFF_CORNER_fast); fi).spef $(PNR_RUN) flow/correlate.tcl > $(LOGS)/correlate_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(LOGS)/correlate_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/correlate_timing.py --flow $(BUILD)/correlate --signoff $(SIGNOFF_OUT)
 
 # static drop at the shift peak on the final layout
 include flow/ir.mk

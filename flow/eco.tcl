@@ -13,15 +13,17 @@ foreach corner {slow fast} {
   read_liberty $platform/lib/$cells.lib
   read_liberty $::env(SRAM_LIB_DIR)/${sram}_$macros.lib
 }
-foreach mode $eco_modes {
-  read_sdc -mode $mode constraints/$mode.sdc
-}
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $platform/setRC.tcl
+source flow/parasitics.tcl
+use_kit_via_resistance
 
-# routed wires, extracted and scaled for each corner as the sign-off does
+# routed wires, extracted and scaled for each corner as the sign-off does; the constraints follow them,
+# since each port's delay counts from the register whose clock arrives nearest the mean when the SDC is
+# read
 proc read_routed_parasitics {stem} {
+  use_kit_via_resistance
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $stem.spef
   foreach corner {slow fast} {
@@ -42,48 +44,15 @@ proc read_routed_parasitics {stem} {
 }
 read_routed_parasitics $build/5_3_eco_input
 foreach mode $eco_modes {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+foreach mode $eco_modes {
   foreach corner {slow fast} {
     lassign [dict get $corner_views $corner] cells macros
     define_scene ${mode}_$corner -mode $mode -liberty [list $cells ${sram}_$macros] -spef $corner
   }
 }
 report_stage_timing eco_before_repair
-
-# a macro input driven from outside its bank's channel is routed over the stack, where the sign-off's
-# extraction reads several times the flow's resistance, so each such net gets a buffer in the channel
-proc channel_buffers {reach} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::sram} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-      dict lappend nets [$net getName] $iterm
-    }
-  }
-  set added 0
-  dict for {name loads} $nets {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} continue
-    set ys [lmap iterm $loads { expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2} }]
-    set xs [lmap iterm $loads { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]
-    set low [tcl::mathfunc::min {*}$ys]
-    set high [tcl::mathfunc::max {*}$ys]
-    if {$high - $low > 2 * $reach} continue
-    set y [expr {($low + $high) / 2}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set box [[$driver getInst] getBBox]
-    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {abs($driver_y - $y) <= $reach} continue
-    set pins [lmap iterm $loads { string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name channel_buffer -net_name channel_net
-    incr added
-  }
-  puts "channel buffers: $added"
-}
 
 # slew on the extracted wires, then hold in the test modes and the reset's removal in capture, which
 # the functional repair never saw; a second round mends the slew of the new buffers' routed nets
@@ -94,9 +63,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
-  if {$round == 1} {
-    channel_buffers [ord::microns_to_dbu $eco_channel_reach]
-  }
   repair_design -slew_margin $eco_slew_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

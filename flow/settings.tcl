@@ -103,9 +103,6 @@ set eco_modes {func shift capture}
 set eco_hold_margin 0.05
 set eco_rounds 2
 
-# the sign-off's extraction gave a net from one bank channel to the next 3.6 times the resistance that
-# the flow's did, and 1.15 ns of slew at the macro's address pin against the flow's 0.41, so the ECO
-# repairs slew with a margin and buffers each macro input whose driver lies farther than this from the
-# middle of the bank's 80 um channel
-set eco_slew_margin 40
-set eco_channel_reach 45
+# with the kit's via resistance the flow's slews at the macros' inputs lie within -3% and +8% of the
+# sign-off's (runs/extraction.rst), so slew is repaired with a 10% margin
+set eco_slew_margin 10

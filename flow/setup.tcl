@@ -33,6 +33,8 @@ read_sdc $::env(SDC)
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
 source $platform/setRC.tcl
+source flow/parasitics.tcl
+use_kit_via_resistance
 
 proc save_stage {name} {
   write_db $::build/$name.odb
