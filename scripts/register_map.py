@@ -502,7 +502,7 @@ def main():
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
-        print(f"register map: {arguments.rtl} and {arguments.interface} disagree in {len(faults)} places")
+        print(f"register map: {arguments.rtl} and {arguments.interface} disagree, {len(faults)} faults listed")
         return 1
 
     if arguments.output:
