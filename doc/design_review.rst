@@ -24,8 +24,8 @@ R2   Configuration crossed on a toggle. After a reset serious   Request and ackn
      the core keeps a stale configuration.                      is clear.                                    testbench
 R3   The kit's scan flops check D whatever their scan serious   The shift constraints bound the scan flops'  ``make scan-shift`` (every chain, no flop takes D, no
      enable, so in shift every path between groups is           D pins and the clock gates' enables, found   macro clock edge); the early sign-off of the shift
-     timed in a 1.4 to 2 ns window and fails by about           by query, to one scan period with no hold    constraints; timing sign-off in mode shift at both
-     1 ns. The banks' gates would also clock the                check (row F7); the macros' gates are held   corners not yet run
+     timed in a 1.4 to 2 ns window and fails by about           by query, to one scan period with no hold    constraints; timing sign-off in mode shift at three
+     1 ns. The banks' gates would also clock the                check (row F7); the macros' gates are held   corners (runs ``signoff_5``, ``signoff_6``)
      macros in shift.                                           off by ``scan_mode``.
 R4   Writes won the bank. The in-order reader locked  serious   Reads win; a row waits at most one cycle in  ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
      to the write rotation at 0.625 rows a cycle, so            a two-row write buffer, and the reader gets  (repeated 100-cycle stops with no drop); front end unit
@@ -40,8 +40,8 @@ R6   Latency was measured to a pair's first beat,     serious   Latency is measu
      and the sustained workload had no markers, so              with a start or data block; the workload
      the lanes never paired.                                    begins with idle and markers.
 R7   March C- on all sixteen macros draws about 92    serious   One bank of each lane at a time (four        ``+test=bist`` and the memory unit testbench on the RTL;
-     mW, so the grid would drop about 2.7%.                     macros, about 23 mW); its power is reported  the BIST on the final netlist and its power in the IR
-                                                                beside both peaks.                           report not yet run
+     mW, so the grid would drop about 2.7%.                     macros, about 23 mW); its power is reported  ``make bist-netlist`` on the final netlist; its power
+                                                                beside both peaks.                           and drop beside both peaks in ``power_ir.rst``
 R8   The size limit of 62,000 cells lets synthesis    moderate  None in the plan: the count is an estimate   synthesized cell count in the run records (67,173 cells,
      reach three times the estimate.                            that settings alone move by half. The count  run record *CI run of cb09b2f*)
                                                                 is reported against 31,000 and
@@ -69,7 +69,7 @@ S4   A core reset in mid-packet joins the cut packet  serious   One abort beat (
 S5   Back-to-back packets of two blocks need more     serious   Packets span at least three blocks (11 bytes ``+test=short_packets`` (33-byte and 11- to 18-byte
      beats than there are cycles, so the buffers                out), which need 85.3 beats per pair;        packets back to back under bursts); case min_packets;
      overflow.                                                  shorter ones are flagged.                    splice unit testbench (minimum and sustained rates)
-S6   Capture relies on the four scan clock pins being moderate  Test patterns pulse one group's capture      timing sign-off in mode capture not yet run; the pattern
+S6   Capture relies on the four scan clock pins being moderate  Test patterns pulse one group's capture      timing sign-off in mode capture at three corners; the pattern
      aligned within 50 ps; a short path between                 clock per capture cycle (*Integration*, Test rule is for the test patterns, which this project does
      groups fails on silicon when they are not.                 patterns); the aligned capture check stays.  not generate
 F1   A superframe was written only with 66 rows free  serious   Rows are written while each lands on a free  ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
@@ -102,4 +102,10 @@ F7   Cutting the scan flops' D checks and the gates'  moderate  Those pins are b
      enable checks in shift with false paths left the           (40 ns) with no hold check, so every path    modes; ``make check-constraints``
      paths between the staggered scan clocks with no            between groups keeps a bound.
      bound, and the early sign-off failed.
+F8   The four group trees each spanned the die, and   serious   Each group's sinks in a bank channel hang on ``make check-clocks`` (every sink, macros included, and
+     upper levels joined two bank channels of one               a fixed buffer at the channel's mouth; the   each shift group, both corners); the clock tree stage,
+     stack. Routed round the stack, such a net came             tree stage stops if a clock net reaches      which stops on a clock net across a stack; the sign-off's
+     up to 0.4 ns late, and the tree spent its whole            across a stack; skew bound 0.15 ns; clock    clocks check and clock_skew (runs ``clock_channels``,
+     0.5 ns bound: 0.935 ns over every sink of                  nets route first (*Specification*, Clock     ``signoff_6``)
+     ``core_clk``, macros included.                             tree).
 ==== ================================================ ========= ============================================ ========================================================

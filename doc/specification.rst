@@ -688,6 +688,28 @@ Right edge (x = 2,720)               test (92)    ring, BIST and scan over the c
 
 ``core_clk`` thus enters near the middle of the L, where the four group roots sit.
 
+Clock tree
+----------
+
+The four group roots of ``core_clk`` stand at the notch's inner corner, and each group's tree reaches
+the whole L, since the groups are interleaved. A stack is a wall to a clock net: over the macros only
+Metal5 and TopMetal1 are free, and a net that joined two bank channels of one stack was routed round it.
+The tree is therefore built from the floorplan:
+
+- each group's sinks in a bank channel (flops and the channel's clock gates) hang on one fixed buffer at
+  the channel's mouth, 12 um inside it, so 32 taps in all; the tree enters a channel only there;
+- a flop behind a channel's clock gate is placed in that channel;
+- tree cells that the builder puts into a channel above the taps go to the band at its mouth, and the
+  clock tree stage stops if any clock net has pins deep in two channels, or deep in one and away from
+  its mouth;
+- the tree's own skew bound is 0.15 ns, so the macros' clock pins are balanced with the flops and get
+  no early clock for the read, which meets setup without one;
+- clock nets route ahead of the signal nets, the trunks on Metal4 to TopMetal1, each held to 1.3 times
+  its pins' span plus 40 um.
+
+The 0.6 ns skew limit holds over every sink of ``core_clk``, the macros' clock pins included, and over
+each shift group, at the slow and fast corners on the final extracted wires (``make check-clocks``).
+
 Power grid and IR drop
 ----------------------
 
