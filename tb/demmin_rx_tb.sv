@@ -126,6 +126,7 @@ module demmin_rx_tb;
   int errors = 0;
   longint watchdog_edges = 60000;
   bit finished = 0;
+  bit shifting = 0;
 
   function automatic void fail(string text);
     errors++;
@@ -377,7 +378,7 @@ module demmin_rx_tb;
         core_edge_one = next_edge;
       end
       replay_drive(next_edge);
-    end else if (tx != null && !finished) begin
+    end else if (tx != null && !finished && !shifting) begin
       drive_core_reset(next_edge);
       schedule_gaps(next_edge);
       drive_lane(0, next_edge);
@@ -468,7 +469,7 @@ module demmin_rx_tb;
   always @(negedge ring_clk) begin
     longint cycle;
     cycle = ring_edge_count;
-    if (tx != null && !finished) begin
+    if (tx != null && !finished && !shifting) begin
 
       // output of the node
       if (ring_expect.exists(cycle)) begin
@@ -1221,6 +1222,80 @@ module demmin_rx_tb;
     expect_register(STATUS, STATUS_LANES, 8'h0F, "after the BIST");
   endtask
 
+  // scan shift at the tester's 40 ns with the four groups 3 ns apart and random data into every chain,
+  // the shift peak for power. The RTL ties each scan_out to its scan_in, so every chain must pass the
+  // data on unchanged after one to 400 periods, inverted or not.
+  localparam realtime SCAN_PERIOD = 40.0;
+  localparam realtime SCAN_STAGGER = 3.0;
+  localparam int MAX_CHAIN = 400;
+  localparam int SHIFT_PERIODS = 3 * MAX_CHAIN;
+
+  logic [SCAN_CHAINS-1:0] scan_applied [SHIFT_PERIODS];
+  logic [SCAN_CHAINS-1:0] scan_observed [SHIFT_PERIODS];
+
+  function automatic int chain_delay(int chain, bit inverted);
+    for (int delay = 1; delay <= MAX_CHAIN; delay++) begin
+      bit same = 1;
+      for (int k = MAX_CHAIN + 1; k < SHIFT_PERIODS && same; k++)
+        same = scan_observed[k][chain] === (scan_applied[k - delay][chain] ^ inverted);
+      if (same)
+        return delay;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_shift_peak();
+    int longest;
+    shifting = 1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(SCAN_PERIOD);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #(SCAN_PERIOD);
+
+    // rising edges at 0, 3, 6 and 9 ns; scan_out sampled and scan_in changed at 30 ns
+    for (int k = 0; k < SHIFT_PERIODS; k++) begin
+      fork
+        begin
+          scan_clk0 = 1'b1;
+          #(SCAN_STAGGER) scan_clk1 = 1'b1;
+          #(SCAN_STAGGER) scan_clk2 = 1'b1;
+          #(SCAN_STAGGER) scan_clk3 = 1'b1;
+          #(SCAN_PERIOD / 2 - 3 * SCAN_STAGGER) scan_clk0 = 1'b0;
+          #(SCAN_STAGGER) scan_clk1 = 1'b0;
+          #(SCAN_STAGGER) scan_clk2 = 1'b0;
+          #(SCAN_STAGGER) scan_clk3 = 1'b0;
+        end
+        begin
+          #(SCAN_PERIOD * 3 / 4 - 1);
+          scan_observed[k] = scan_out;
+          #1;
+          scan_applied[k] = SCAN_CHAINS'(random32());
+          scan_in = scan_applied[k];
+        end
+      join
+      #(SCAN_PERIOD / 4);
+    end
+
+    longest = 0;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      int delay;
+      delay = chain_delay(chain, 0);
+      if (delay < 0)
+        delay = chain_delay(chain, 1);
+      if (delay < 0)
+        fail($sformatf("scan chain %0d passes its data on at no delay of 1 to %0d periods", chain, MAX_CHAIN));
+      else if (delay > longest)
+        longest = delay;
+    end
+    $display("%0d shift periods, longest chain %0d periods", SHIFT_PERIODS, longest);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+  endtask
+
   // five-block packets at 102.4 beats a pair, then minimum-length packets
   task automatic test_short_packets();
     tx.burst_every_codeword = 1;
@@ -1407,6 +1482,7 @@ module demmin_rx_tb;
       "short_packets": test_short_packets();
       "markers": test_markers();
       "cases": test_cases();
+      "shift_peak": test_shift_peak();
       default: fail({"no test named ", name});
     endcase
   endtask
