@@ -138,6 +138,18 @@ four-state: $(FOUR_STATE_NETLISTS)
 	  tail -12 $$log; [ $$status -eq 0 ] || exit $$status; \
 	done
 
+# the March BIST started from the ring, on the final netlist with the kit's cell and memory models
+.PHONY: bist-netlist
+
+BIST_NETLIST ?= $(BUILD)/6_final.v
+BIST_BENCH := $(CELL_MODELS) $(SRAM_MODELS) tb/line_pkg.sv tb/bench_pkg.sv $(BIST_NETLIST) tb/demmin_rx_tb.sv
+
+bist-netlist: $(BIST_NETLIST)
+	@mkdir -p $(LOGS)
+	@$(call sim_four_state,demmin_rx_tb,$(BIST_BENCH)) +test=bist > $(LOGS)/bist_netlist.log 2>&1; status=$$?; \
+	  grep -E '^(BIST done|edge|[0-9]+ cycles|BENCH)' $(LOGS)/bist_netlist.log | tail -8; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(LOGS)/bist_netlist.log
+
 # the placed netlist against the RTL, in functional mode
 .PHONY: equivalence
 

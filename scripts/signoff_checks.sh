@@ -17,6 +17,7 @@ check cell_kinds python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_
 check clocks make check-clocks
 check scan_shift make scan-shift SCAN_NETLIST=$final/6_final.v
 check four_state make four-state FOUR_STATE_NETLISTS=$final/6_final.v
+check bist_netlist make bist-netlist
 check ir_shift make ir
 check views make views
 
