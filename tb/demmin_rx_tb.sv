@@ -3,7 +3,7 @@ module demmin_rx_tb;
   import line_pkg::*;
   import bench_pkg::*;
 
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 32;
   localparam logic [7:0] CONTROL_MASK = 8'h03;
   localparam logic [7:0] BIST_MASK = 8'h01;
 
