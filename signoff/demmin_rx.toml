@@ -7,8 +7,10 @@ patience = 3
 related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [vars]
-# the run whose activity gives power; the memory BIST's is read with -D workload=test=bist
+# the run whose activity gives power, and the mode whose clocks and case analysis apply: the memory
+# BIST's is read with -D workload=test=bist, the shift peak with -D workload=+test=shift_peak -D power_mode=shift
 workload = "test=workload"
+power_mode = "func"
 
 [files]
 synth = "build/synth/demmin_rx.v"
@@ -17,6 +19,7 @@ gds = "build/demmin_rx/final.gds"
 
 [power]
 workload = "$workload"
+mode = "$power_mode"
 
 # the kit's extra rules run on one core and take over an hour on this die; a release leaves them out too
 [decks]
