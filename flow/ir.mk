@@ -1,6 +1,8 @@
-# static drop on each rail, fed at the taps as placed, at 1.25 times the power of each mode's peak; the
-# functional and memory test figures come from sign-off's own power and drop checks, and ir-func and
-# ir-bist repeat them only from a given activity file
+# static drop on each rail, fed at the taps as placed, at 1.25 times the power of each mode's peak. The
+# sign-off's own power and drop checks measure every peak from a run of the bench (the shift peak with
+# -D power_mode=shift -D workload=+test=shift_peak); make ir repeats the shift peak at the slow corner
+# with the activity set on the scan flops, and ir-func and ir-bist repeat the others from a given
+# activity file
 .PHONY: ir ir-shift ir-func ir-bist
 
 IR_DB ?= $(BUILD)/6_final.odb
