@@ -54,6 +54,32 @@ foreach mode $eco_modes {
 }
 report_stage_timing eco_before_repair
 
+# a macro input that repair leaves over its slew limit is driven from too far along its channel, where
+# a stronger driver does not help; such a net gets a buffer in the channel, at the middle of its pins
+proc channel_buffers {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $::sram} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    dict set nets [$net getName] $net
+  }
+  dict for {name net} $nets {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set xs [lmap iterm $loads { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]
+    set ys [lmap iterm $loads { expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2} }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set pins [lmap iterm $loads { string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name channel_buffer -net_name channel_net
+  }
+  puts "channel buffers: [dict size $nets]"
+  return [dict size $nets]
+}
+
 # slew on the extracted wires, then hold in the test modes and the reset's removal in capture, which
 # the functional repair never saw; a second round mends the slew of the new buffers' routed nets
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -64,6 +90,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
+  if {[channel_buffers]} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental

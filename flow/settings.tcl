@@ -106,3 +106,7 @@ set eco_rounds 2
 # with the kit's via resistance the flow's slews at the macros' inputs lie within -3% and +8% of the
 # sign-off's (runs/extraction.rst), so slew is repaired with a 10% margin
 set eco_slew_margin 10
+
+# setup is repaired again on the extracted wires, where a weak gate left on a long net after routing
+# had used up most of the margin
+set eco_setup_margin 0.3

@@ -8,8 +8,14 @@ final=build/demmin_rx
 check flow make gds routed-picture
 check floorplan make check-floorplan
 check constraints make check-constraints
-check signoff signoff run signoff/demmin_rx.toml --out build/signoff/demmin_rx
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures
+check signoff signoff run signoff/demmin_rx.toml --out build/signoff/demmin_rx ${SIGNOFF_RECORD:+--record}
 grep -E '^SIGNOFF' "$CHECK_LOGS/signoff.log"
+
+# power and drop at the shift peak and in the memory BIST, beside the functional peak of the whole run
+check drop_shift signoff run signoff/demmin_rx.toml --only power,ir -D workload=+test=shift_peak -D power_mode=shift \
+  --out build/signoff/shift_peak
+check drop_bist signoff run signoff/demmin_rx.toml --only power,ir -D workload=test=bist --out build/signoff/bist
 
 # the project's own checks on the final layout and netlist
 check correlation make correlate
