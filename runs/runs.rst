@@ -27,13 +27,22 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_3``        2,720 x 2,040  80 um    32      sign-off   +0.18     0    +0.07    none                0     2.318       52.7%
 ``signoff_4``        2,720 x 2,040  80 um    32      sign-off   +0.84     0    +0.07    none                0     2.321       52.7%
 ``signoff_5``        2,720 x 2,040  80 um    32      sign-off   +0.83     0    +0.07    none                0     2.321       52.7%
+``clock_channels``   2,720 x 2,040  80 um    32      sign-off   +0.78     0    +0.10    none                --    --          52.7%
+``signoff_6``        2,720 x 2,040  80 um    32      sign-off   +0.17     0    +0.11    none                0     2.316       52.7%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
 peak load there. The ``signoff_`` rows are whole sign-off runs on the GDS of ``make gds``: slack is the
 sign-off's on its own extraction, hold the worst of every mode and corner, and DRC the markers of its
 routing and DRC checks. Their record is ``first_signoff.rst``; ``signoff_5`` (commit 37fa304) gave
-SIGNOFF PASS. The ``global_route`` and ``clock_tree`` rows come from an earlier machine's runs.
+SIGNOFF PASS. ``clock_channels`` (commit af90295) is the clock tree by bank channel, timed by the
+sign-off's slack, clocks and electrical checks alone (``clock_channels.rst``). ``signoff_6`` (commit
+0a03668) took the kit's via resistance in every stage and dropped the channel buffers; it failed on
+two macro address pins over their slew limit and on the record of setup, which fell to +0.17 ns on one
+read-select path, and led to the ECO of 21cd5b5. The ``global_route`` and ``clock_tree`` rows come from
+an earlier machine's runs.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
-``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst`` and ``mutants.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
+``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
+``drc_full.rst``, ``views.rst`` and ``closing.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
