@@ -743,13 +743,16 @@ lanes at line rate, random payload, a correctable burst in every codeword) and t
 data on every chain at 25 MHz with the stagger) are reported separately, and the memory BIST's power
 beside both. The worst point is expected at the notch edges, farthest from the taps.
 
-The sign-off measures the functional peak on the final netlist with the activity of the testbench's
-sustained workload: 121.7 mW, of which 29.2 mW in the clock trees and 5.6 mW in the macros (an
-estimate, from the macros' abstract power model). The plan's estimate was about 80 mW. With the plan's
-grid VSS dropped 1.66% at that power, so the straps under the taps were widened to 20 um clear of the
-stacks and of the notch, which gives 1.23%. The shift peak, computed by the project's own check from
-the five taps a rail with every scan flop toggling half the shift cycles, drops 1.06% at 1.25 times
-its power. The memory BIST's drop has not been measured.
+The sign-off measures each peak on the final netlist with the activity of a testbench run: the
+sustained workload for the functional peak, ``+test=shift_peak`` in the shift mode for the shift peak,
+and ``+test=bist`` for the memory BIST. In run ``signoff_7`` the functional peak drew 121.0 mW, of which
+29.1 mW in the clock trees and 5.6 mW in the macros (an estimate, from the macros' abstract power model),
+against the plan's estimate of about 80 mW. With the plan's grid VSS dropped 1.66% at that power, so the
+straps under the taps were widened to 20 um clear of the stacks and of the notch, which gives 1.23%
+(1.54% at 1.25 times). The shift peak drew 50.4 mW and dropped 0.45% (0.56% at 1.25 times), and the
+memory BIST, one bank of each lane at a time, 99.7 mW and 0.96% (1.20% at 1.25 times). The project's
+own check of the shift peak (``make ir``, every scan flop toggling half the shift cycles at the slow
+corner) gives 1.05% at 1.25 times.
 
 Timing budget
 -------------

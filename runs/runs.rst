@@ -29,6 +29,7 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_5``        2,720 x 2,040  80 um    32      sign-off   +0.83     0    +0.07    none                0     2.321       52.7%
 ``clock_channels``   2,720 x 2,040  80 um    32      sign-off   +0.78     0    +0.10    none                --    --          52.7%
 ``signoff_6``        2,720 x 2,040  80 um    32      sign-off   +0.17     0    +0.11    none                0     2.316       52.7%
+``signoff_7``        2,720 x 2,040  80 um    32      sign-off   +0.50     0    +0.11    none                0     2.316       52.7%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -39,7 +40,8 @@ SIGNOFF PASS. ``clock_channels`` (commit af90295) is the clock tree by bank chan
 sign-off's slack, clocks and electrical checks alone (``clock_channels.rst``). ``signoff_6`` (commit
 0a03668) took the kit's via resistance in every stage and dropped the channel buffers; it failed on
 two macro address pins over their slew limit and on the record of setup, which fell to +0.17 ns on one
-read-select path, and led to the ECO of 21cd5b5. The ``global_route`` and ``clock_tree`` rows come from
+read-select path, and led to the ECO of 21cd5b5. ``signoff_7`` is the closing ``make signoff`` of
+21cd5b5 from a clean clone, SIGNOFF PASS, followed by the release run (``closing.rst``). The ``global_route`` and ``clock_tree`` rows come from
 an earlier machine's runs.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,

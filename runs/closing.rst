@@ -1,0 +1,129 @@
+Closing run
+===========
+
+Run ``signoff_7`` is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit 21cd5b5 with an empty
+build folder, on 15 cores with the flow at 8 threads. It rebuilt synthesis and every stage to GDS,
+ran the whole ``signoff run signoff/demmin_rx.toml`` (recording ``runs/signoff.csv``), the drop at the
+shift peak and in the memory BIST, and the project's own checks on the final layout and netlist.
+The lock check was not applicable in that clone, which has no lock folder beside it; CI compares the
+lock.
+
+::
+
+  pass  flow  (731 s)
+  pass  signoff  (1371 s)
+  SIGNOFF PASS demmin_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The flow's stages repeat exactly: the final DEF of this run is byte for byte that of the ECO trial on
+the same commit's route (``signoff_6`` layout with the new ECO).
+
+What changed since ``signoff_5``
+--------------------------------
+
+- The clock tree is built by bank channel (``clock_channels.rst``, af90295).
+- Every stage takes the technology LEF's via resistance, as the sign-off's extraction does
+  (``extraction.rst``), and the final stage and the ECO read the constraints after the parasitics.
+- The ECO no longer buffers macro inputs by distance and no longer repairs slew with a 40% margin.
+  On the corrected extraction it repairs slew with 10%, buffers the two address nets that repair could
+  not mend from their far driver (RSZ-9430), and repairs setup with 0.3 ns of margin.
+- The router's final check leaves out the notch blockage, and reports no marker
+  (``router_markers.rst``).
+
+Figures
+-------
+
+==========================================  =========================  =========================
+Figure                                      ``signoff_5`` (37fa304)    ``signoff_7`` (21cd5b5)
+==========================================  =========================  =========================
+Verdict                                     SIGNOFF PASS               SIGNOFF PASS
+Setup, func slow                            +0.829 ns                  +0.503 ns
+Setup, shift and capture slow               +12.3, +14.0 ns            +12.6, +15.2 ns
+Hold, worst mode and corner                 +0.067 ns                  +0.113 ns
+Sign-off clock_skew_ns                      0.696                      0.243
+core_clk over every sink, slow / fast       0.935 / 0.397 ns           0.239 / 0.133 ns
+Widest shift group, slow                    0.617 ns                   0.221 ns
+Nearest stagger, slow                       2.40 ns                    2.75 ns
+Power, functional workload                  121.7 mW                   121.0 mW
+Drop, functional peak                       1.23%                      1.23%
+Placed cells                                88,116                     87,735
+Router's own check, final                   164 markers                0
+==========================================  =========================  =========================
+
+Cells added after synthesis, by kind, from ``scripts/cell_kinds.py`` on the final DEF (the synthesized
+netlist has 67,157 cells; repair removed or replaced the rest of them):
+
+======================  =================  =================
+Kind                    427a8e3 (before)   21cd5b5 (after)
+======================  =================  =================
+Synthesized, kept       61,681             61,797
+Clock tree              2,950              3,352
+Hold repair             6,932              6,011
+Setup and slew repair   13,900             13,949
+Port buffers            545                545
+Channel buffers         25                 2
+Antenna diodes          35                 31
+Tie cells               2,064              2,064
+Placed                  88,132             87,751
+======================  =================  =================
+
+The clock tree grew by 402 cells (the 32 channel taps and the tighter skew bound). Hold buffers fell by
+921, since the macros' clock pins are no longer early against the flops' and the flow reads the
+sign-off's resistance.
+
+The margin left on each clock figure is 0.36 ns on ``core_clk`` (0.243 ns of 0.6 in the sign-off,
+0.239 in the project's check), 0.38 ns on the widest shift group, and 0.75 ns on the stagger, against
+the 50 ps aimed at.
+
+Project checks
+--------------
+
+The whole command took 72 minutes (wall) and counted 13 passed and 1 failed::
+
+  pass  flow  (731 s)
+  pass  floorplan  (9 s)
+  pass  constraints  (2 s)
+  pass  signoff  (1371 s)
+  pass  drop_shift  (998 s)
+  pass  drop_bist  (583 s)
+  FAIL  correlation  (141 s)
+  pass  cell_kinds  (1 s)
+  pass  clocks  (46 s)
+  pass  scan_shift  (7 s)
+  pass  four_state  (3 s)
+  pass  bist_netlist  (6 s)
+  pass  ir_shift  (4 s)
+  pass  views  (442 s)
+  13 passed, 1 failed: correlation
+
+=============================  ===================================================================
+Check                          Result on the final layout
+=============================  ===================================================================
+Drop, shift peak (sign-off)    50.4 mW, 0.45% (0.56% at 1.25 times), ``+test=shift_peak``, shift
+Drop, memory BIST (sign-off)   99.7 mW, 0.96% (1.20% at 1.25 times), ``test=bist``; clock 28.5,
+                               sequential 47.7, combinational 9.2, macros 14.3 mW
+Drop, shift peak (own)         VDD 0.84%, VSS 0.79% (1.05% and 0.99% at 1.25 times), slow corner
+Memory BIST, final netlist     ``BIST done after 10316 cycles``, BENCH PASS
+Scan shift, final netlist      32 chains, pass
+Four-state, final netlist      pass
+Views                          15 files; Liberty within 10 ps of the block on every port check
+                               but those that the models' dropped exceptions explain
+Correlation                    9 of 36 rows over 25 ps: setup at slow, flow pessimistic by up to
+                               268 ps on the worst 100 paths (62 ps on average); the worst path
+                               itself reads +0.455 ns in the flow and +0.503 ns in the sign-off
+=============================  ===================================================================
+
+Release run
+-----------
+
+``signoff run signoff/demmin_rx.toml --release`` then ran on the same build, in a clean clone of
+commit ea1d7f9 (21cd5b5 with the figures of this run recorded), in 21 minutes::
+
+  SIGNOFF PASS demmin_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Open
+----
+
+The flow's timing correlation (``make correlate``) misses 25 ps on the worst 100 register paths in
+some rows, with the flow pessimistic; it stands in ``signoff/pending`` with its figure and cause
+(``extraction.rst``). The kit's extra DRC rules were run once on the layout of 427a8e3 with no marker
+(``drc_full.rst``), not on this layout.
