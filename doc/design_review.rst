@@ -25,7 +25,7 @@ R2   Configuration crossed on a toggle. After a reset serious   Request and ackn
 R3   The kit's scan flops check D whatever their scan serious   The shift constraints bound the scan flops'  ``make scan-shift`` (every chain, no flop takes D, no
      enable, so in shift every path between groups is           D pins and the clock gates' enables, found   macro clock edge); the early sign-off of the shift
      timed in a 1.4 to 2 ns window and fails by about           by query, to one scan period with no hold    constraints; timing sign-off in mode shift at three
-     1 ns. The banks' gates would also clock the                check (row F7); the macros' gates are held   corners (runs ``signoff_5``, ``signoff_6``)
+     1 ns. The banks' gates would also clock the                check (row F7); the macros' gates are held   corners (runs ``signoff_5``, ``signoff_7``)
      macros in shift.                                           off by ``scan_mode``.
 R4   Writes won the bank. The in-order reader locked  serious   Reads win; a row waits at most one cycle in  ``+test=skew_late_lane1`` and ``+test=skew_late_lane0``
      to the write rotation at 0.625 rows a cycle, so            a two-row write buffer, and the reader gets  (repeated 100-cycle stops with no drop); front end unit
@@ -106,6 +106,6 @@ F8   The four group trees each spanned the die, and   serious   Each group's sin
      upper levels joined two bank channels of one               a fixed buffer at the channel's mouth; the   each shift group, both corners); the clock tree stage,
      stack. Routed round the stack, such a net came             tree stage stops if a clock net reaches      which stops on a clock net across a stack; the sign-off's
      up to 0.4 ns late, and the tree spent its whole            across a stack; skew bound 0.15 ns; clock    clocks check and clock_skew (runs ``clock_channels``,
-     0.5 ns bound: 0.935 ns over every sink of                  nets route first (*Specification*, Clock     ``signoff_6``)
+     0.5 ns bound: 0.935 ns over every sink of                  nets route first (*Specification*, Clock     ``signoff_7``)
      ``core_clk``, macros included.                             tree).
 ==== ================================================ ========= ============================================ ========================================================

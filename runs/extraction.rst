@@ -85,9 +85,36 @@ the slow corner came out 57 ps optimistic in setup and 52 ps pessimistic in hold
 100), against -14 and +7 ps with the parasitics read first, and capture's hold at ports up to 134 ps
 optimistic.
 
+Rebuilt with the fix
+--------------------
+
+Commit 0a03668 took the LEF's via resistance in every stage (estimates, the flow's and the ECO's
+extraction) and read the constraints after the parasitics in the final stage and the ECO. On the
+closing layout (run ``signoff_7``, ``closing.rst``), ``make correlate`` gave, for the register paths
+(slack in ns, differences in ps, flow minus sign-off)::
+
+  mode     corner check       count  sign-off      flow  largest    mean  result
+  func     slow   setup         100     0.503     0.455   -268.0   -62.3  FAIL
+  func     slow   hold          100     0.327     0.344     31.5     7.1  FAIL
+  func     fast   setup         100     4.875     4.828    -64.2   -26.1  FAIL
+  func     fast   hold          100     0.135     0.135     -3.6    -0.0  pass
+  shift    slow   setup         100    32.992    32.946   -254.8   -71.2  FAIL
+  shift    slow   hold          100     0.335     0.317    -32.5    -6.0  FAIL
+  shift    fast   setup         100    36.772    36.767    -71.0   -21.2  FAIL
+  shift    fast   hold          100     0.120     0.126      8.8     0.6  pass
+  capture  slow   setup         100    31.957    31.892   -268.0   -67.8  FAIL
+  capture  slow   hold          100     0.330     0.317    -32.6    -1.7  FAIL
+  capture  fast   setup         100    36.330    36.281    -58.0   -24.7  FAIL
+  capture  fast   hold          100     0.120     0.126     12.6     1.0  pass
+
+Slews at the macros' inputs agreed within 7% in every mode and corner. The two address pins of lane 0
+bank 2 that the sign-off of 0a03668 found over their limit (0.648 ns against 0.595) read 0.651 ns in
+the flow too, so the corrected flow saw them; repair could not mend them from a driver far along the
+channel, and the ECO of 21cd5b5 buffers such nets among their pins. Three attempts at the remaining
+capacitance difference (the via resistance, a uniform capacitance scale and the extractor's older
+engines) left it over 25 ps, so the row stands in ``signoff/pending``.
+
 Not checked
 -----------
 
-The typical corner, the estimates before routing, and the ECO's own extraction, which sources the
-platform's wire values again, were not correlated. The flow was not rebuilt with the fix, so the
-slack of a layout repaired on the corrected wires is not known.
+The typical corner and the estimates before routing were not correlated.
