@@ -28,7 +28,7 @@ Net         Route                                Flow before     Flow after     
 ==========  ===================================  ==============  ================  =============
 net24321    Metal2 to Metal4, 100 um, 6 vias     56 / 16.4       164 / 16.6        165 / 16.8
 net9349     TopMetal1 142 um, 22 vias            63 / 40.8       372 / 40.8        376 / 35.9
-_017573_    TopMetal1 and Metal5 225 um, 28 vias 99 / 53.4       315 / 53.4        322 / 45.6
+_017573_    TopMetal1, Metal5, 225 um, 28 vias   99 / 53.4       315 / 53.4        322 / 45.6
 _007445_    Metal4 to TopMetal1 3 mm, 143 vias   1,372 / 613     3,428 / 613       3,452 / 589
 ==========  ===================================  ==============  ================  =============
 
@@ -37,8 +37,9 @@ Fix
 
 ``extract_corners`` in ``flow/parasitics.tcl`` now reads each cut layer's resistance from the
 technology LEF and sets it on the database before extracting. The extracted resistance then matches
-the sign-off's within 1% (median ratio 1.01 over the stacks and 1.00 elsewhere). The platform's
-values still stand for the estimates before routing, which were not examined here.
+the sign-off's within 1% (median ratio 1.01 over the stacks and 1.00 elsewhere). At first the
+platform's values still stood for the estimates before routing; commit 0a03668 sets the LEF's values
+in every stage.
 
 Correlation
 -----------
