@@ -10,3 +10,6 @@ SIM_RANDOM_START = +verilator+rand+reset+2 +verilator+seed+1
 
 # $(call sim_four_state,TOP,FILES)
 sim_four_state = $(SIM) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --top $(1) $(2)
+
+# a random start state from a chosen seed, for scripts that put the seed in place of {seed}
+SIM_RANDOM_START_SEEDED = +verilator+rand+reset+2 +verilator+seed+{seed}
