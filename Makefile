@@ -150,6 +150,20 @@ bist-netlist: $(BIST_NETLIST)
 	  grep -E '^(BIST done|edge|[0-9]+ cycles|BENCH)' $(LOGS)/bist_netlist.log | tail -8; \
 	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(LOGS)/bist_netlist.log
 
+# every run of the top-level bench over more seeds, each from a random start state
+.PHONY: bench-seeds
+
+BENCH_DIR := build/bench
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+BENCH_JOBS ?= 6
+BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+bench-seeds:
+	@mkdir -p $(BENCH_DIR)
+	@$(call sim_two_state,$(BENCH_DIR)/obj,demmin_rx_tb,tb/models/*.sv $(SRAM_MODELS) $(BENCH_FILES)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	python3 scripts/bench_seeds.py --binary $(call sim_two_state_binary,$(BENCH_DIR)/obj,demmin_rx_tb) --seeds $(BENCH_SEEDS) \
+	  --start '$(SIM_RANDOM_START_SEEDED)' --period 7.757 --jobs $(BENCH_JOBS) --logs $(BENCH_DIR)/logs
+
 # the placed netlist against the RTL, in functional mode
 .PHONY: equivalence
 

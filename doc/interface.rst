@@ -90,9 +90,10 @@ A word is taken at a rising edge of ``core_clk`` when its valid is high, the cor
 lane is enabled (CONTROL bit set and no memory BIST running). A word with valid low carries no bits, and
 its data is ignored. Valid may be low in any cycle, for example while the PHY's receive buffer refills.
 
-The two lanes may be skewed by up to 600 ns (77.3 cycles) in either direction. The aligner pairs
-superframes whose end times differ by at most 78 cycles and whose first lane markers stand in the same
-slot, so the transmitter must send markers under the rules in *Specification*, section Striping and
+The two lanes may be skewed by up to 600 ns (77.3 cycles) in either direction. The skew is counted
+between the cycles that carry the same bits of the two lanes, so valid gaps that hold back the later lane
+add to it. The aligner pairs superframes whose end times differ by at most 78 cycles and whose first lane
+markers stand in the same slot, so the transmitter must send markers under the rules in *Specification*, section Striping and
 lane markers. Until the lanes are paired no packet is delivered.
 
 Output stream

@@ -838,9 +838,10 @@ Run                 Contents
 ``workload``        lock from reset under a burst in every codeword, then packets that each span five
                     superframe pairs at line rate; prints ``FIGURE latency_cycles`` and
                     ``FIGURE superframe_cycles``
-``skew_late_lane1`` lane 1 (or lane 0) 77 cycles behind, valid gaps, repeated 100-cycle stops of
-``skew_late_lane0`` ``m_axis_tready`` that drop nothing, then 400-cycle stops that drop pairs, with the
-                    cut packet and DROPPED checked
+``skew_late_lane1`` lane 1 (or lane 0) 77 cycles behind, valid gaps that come 77 to 89 cycles later
+``skew_late_lane0`` in the later lane, so the skew stays between 74 and 77 cycles, repeated 100-cycle
+                    stops of ``m_axis_tready`` that drop nothing, then 400-cycle stops that drop pairs,
+                    with the cut packet and DROPPED checked
 ``bursts``          bursts at the ends of codewords, rows and superframes and across the interleave,
                     every length, 44-bit line bursts, one to four uncorrectable codewords in a
                     superframe, ``m_axis_tready`` high 70% of cycles; CORRECTED and UNCORRECTABLE

@@ -116,6 +116,6 @@ multi-cycle invariant that the check's proof does not reach in its time. Survivo
 no input of the block can select, which also holds for the single-pair muxes in the splice queue and the
 broken sync header term of the block decoder, since the transcode bit always restores a valid header.
 
-The skew runs with ``+seed=9`` fail in the two-state build (STATUS reads 0x0B after the short stops,
-so the lanes are not paired), and a run from a random start (``+verilator+rand+reset+2`` with
-``+verilator+seed+5``) stops on an assertion in ``burst_locator`` at 4 ns. Neither was looked into.
+The skew runs with ``+seed=9`` failed in the two-state build (STATUS read 0x0B after the short stops,
+so the lanes were not paired), and runs from some random starts stopped on an assertion in
+``burst_locator`` at 4 ns. Both were faults of the bench and are fixed in ``runs/bench_seeds.rst``.

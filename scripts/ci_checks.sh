@@ -10,6 +10,9 @@ for unit in fec memory readout splice ring; do
   check "unit_$unit" tests/unit/$unit/run.sh
 done
 
+# every bench run over twelve seeds from random start states
+check bench_seeds make bench-seeds
+
 # sign-off of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
 check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,bench,mutants,coverage
 

@@ -32,7 +32,7 @@ module demmin_rx_tb;
   // ports
 
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic [79:0] lane0_data = '0;
   logic lane0_valid = 1'b0;
   logic [79:0] lane1_data = '0;
@@ -44,7 +44,7 @@ module demmin_rx_tb;
   wire m_axis_tvalid;
   logic m_axis_tready = 1'b0;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [7:0] ring_in_data = '0;
   logic ring_in_valid = 1'b0;
   wire [7:0] ring_out_data;
@@ -95,6 +95,14 @@ module demmin_rx_tb;
 
   real core_period = 7.757;
   real ring_period = 50.0;
+
+  // Both resets fall 100 ps in rather than start low, so that the asynchronous resets see an edge and act
+  // before the first clock edge also from a random start state.
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+  end
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -207,13 +215,20 @@ module demmin_rx_tb;
   task automatic schedule_gaps(longint next_edge);
     int first;
     int length;
+    int shift;
     if (!gaps_enabled || next_edge < next_gap_edge)
       return;
     first = lane_delay[0] == lane_delay[1] ? random_range(0, 1) : earlier_lane();
     length = random_range(1, 3);
     gap_from[first] = next_edge;
     gap_until[first] = next_edge + length;
-    gap_from[1-first] = next_edge + random_range(0, 12);
+    // Gaps that fall at about the same time in both lanes add their length to the skew, because the later
+    // lane is then held back on data that the earlier lane sent long before. Where it fits before the next
+    // gap time, the later lane's gap comes the skew later, so that the skew never exceeds the lane delay.
+    shift = lane_delay[1-first] - lane_delay[first];
+    if (shift + 15 > gap_spacing)
+      shift = 0;
+    gap_from[1-first] = next_edge + shift + random_range(0, 12);
     gap_until[1-first] = gap_from[1-first] + length;
     next_gap_edge = next_edge + random_range(gap_spacing, 2 * gap_spacing);
   endtask
