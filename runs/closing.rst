@@ -112,18 +112,49 @@ Correlation                    9 of 36 rows over 25 ps: setup at slow, flow pess
                                itself reads +0.455 ns in the flow and +0.503 ns in the sign-off
 =============================  ===================================================================
 
+Repeat on the release commit
+----------------------------
+
+Run ``signoff_8`` is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit 62d8fee with an empty
+build folder, on a replaced machine of the same kind. Since 21cd5b5 only the top-level bench changed
+(``bench_seeds.rst``), with records and documents; the flow's files are the same. The run rebuilt the
+layout and repeated every figure of ``signoff_7``: ``runs/signoff.csv`` was written again unchanged
+(setup +0.503 ns, hold +0.113 ns, 121.0 mW), and the project's checks gave the same results, with the
+same single miss::
+
+  pass  flow  (1102 s)
+  pass  signoff  (1471 s)
+  SIGNOFF PASS demmin_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  pass  drop_shift  (914 s)
+  pass  drop_bist  (767 s)
+  FAIL  correlation  (192 s)
+  ...
+  pass  bist_netlist  (16 s)
+  pass  views  (550 s)
+  13 passed, 1 failed: correlation
+
+The shift peak drew 50.411 mW and the BIST 99.676 mW, ``make ir`` read 0.84% on VDD and 0.79% on VSS,
+and the BIST on the final netlist was done after 10,316 cycles, as in ``signoff_7``. The whole command
+took 85 minutes (wall), the flow 18 and the sign-off 25; the flow took half as long again as in
+``signoff_7``. The final GDS has SHA-256 2730aac2...38ccb8bb.
+
 Release run
 -----------
 
-``signoff run signoff/demmin_rx.toml --release`` then ran on the same build, in a clean clone of
-commit ea1d7f9 (21cd5b5 with the figures of this run recorded), in 21 minutes::
+``signoff run signoff/demmin_rx.toml --release --out build/signoff_release`` then ran on the same
+build, in the clone of 62d8fee, in 27 minutes::
 
+  PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS demmin_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The release run of ``signoff_7``'s layout, in a clean clone of commit ea1d7f9, had given the same
+verdict in 21 minutes. Neither clone had the lock folder beside it, so the lock check was not
+applicable there; CI compares the lock.
 
 Open
 ----
 
 The flow's timing correlation (``make correlate``) misses 25 ps on the worst 100 register paths in
 some rows, with the flow pessimistic; it stands in ``signoff/pending`` with its figure and cause
-(``extraction.rst``). The kit's extra DRC rules were run once on the layout of 427a8e3 with no marker
-(``drc_full.rst``), not on this layout.
+(``extraction.rst``). The kit's extra DRC rules ran on the GDS of ``signoff_8`` with no marker
+(``drc_full.rst``).

@@ -3,23 +3,27 @@ DRC with the kit's extra rules
 
 The sign-off configuration sets ``[decks] extra_rules = false``, because the kit's extra rules run on
 one core and take over an hour on this die, and a release of over 10,000 cells leaves them out as
-well. To see whether the layout breaks any of them, the drc check was run once with the extra rules
+well. To see whether the layout breaks any of them, the drc check was run with the extra rules
 on, from a copy of ``signoff/demmin_rx.toml`` that differed only in that key and was not committed::
 
   signoff run build/full_drc.toml --only drc --out build/signoff_drc_full
 
-The layout was the final GDS of commit 427a8e3, the same file (by its checksum in the report) that the
-whole sign-off run on that commit checked with the main rules alone.
+It ran twice: on the final GDS of commit 427a8e3, and on the closing layout, the final GDS of run
+``signoff_8`` (commit 62d8fee, ``closing.rst``), whose SHA-256 2730aac2...38ccb8bb is the same in that
+run's report and in this one. The second run went alongside the sign-off of ``signoff_8`` and its
+release run, from a copy of the configuration in that clone's build folder.
 
 Result
 ------
 
-No marker. The run took 5,402 s, of which 4,954 s went to the largest part of the extra rules on one
-core::
+No marker on either layout. On the closing layout the run took 4,994 s, most of it in the largest part
+of the extra rules on one core (5,402 s on 427a8e3)::
 
-  PASS  drc          3 of 3 items passed, 5402 s
+  PASS  drc          3 of 3 items passed, 4994 s
           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
           note: density was not checked
+
+The marker databases of the closing layout, by part of the deck:
 
 ======================================================  =====  =======
 Part of the deck                                        Rules  Markers
@@ -38,5 +42,5 @@ Not checked
 -----------
 
 The macros are black boxes to the deck, as in every sign-off run. Density was not checked, since the
-layout has no metal fill. The extra rules stay off in the sign-off configuration, so a later layout
-is not checked against them unless this run is repeated.
+layout has no metal fill. The extra rules stay off in the sign-off configuration, so a layout after
+62d8fee is not checked against them unless this run is repeated.
