@@ -13,7 +13,7 @@ export SRAM_LIB_DIR := $(BUILD)/views
 export SDC := constraints/func.sdc
 
 CONSTRAINTS := constraints/func.sdc constraints/electrical.sdc
-FLOW_COMMON := flow/config.mk flow/setup.tcl flow/parasitics.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/config.mk flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/settings.tcl $(CONSTRAINTS)
 
 .PHONY: synth floorplan grid scan place check-constraints check-floorplan checks picture ci-flow clean-flow correlate FORCE
 

@@ -19,9 +19,7 @@ source $platform/setRC.tcl
 
 # the constraints come after the wires, since each port's delay counts from the register whose clock
 # arrives nearest the mean, and that is chosen when the SDC is read
-set stem $build/correlate/${mode}_$corner
-file mkdir [file dirname $stem]
-extract_corners $stem
+read_spef -corner $corner $build/6_final_$corner.spef
 read_sdc $::env(SDC)
 
 proc macro_inputs {} {

@@ -23,9 +23,7 @@ use_kit_via_resistance
 # since each port's delay counts from the register whose clock arrives nearest the mean when the SDC is
 # read
 proc read_routed_parasitics {stem} {
-  use_kit_via_resistance
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $stem.spef
+  extract_routed $stem
   foreach corner {slow fast} {
     set in [open $stem.spef]
     set out [open ${stem}_$corner.spef w]

@@ -1,10 +1,25 @@
 # wires extracted with the kit's rules, which give typical values; the slow and fast corners read the
 # capacitance scaled by corner_capacitance and the resistance as it is, as the sign-off does
 proc extract_corners {stem} {
-  use_kit_via_resistance
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $stem.spef
+  extract_routed $stem
   read_corner_parasitics $stem
+}
+
+# With the same rules and via resistance, the router's own extractor read 3.5% more capacitance than
+# OpenROAD's (6% on the median net), and the flow's slack came out up to 0.27 ns below the sign-off's.
+# The routed layout therefore goes out as DEF to OpenROAD, whose extraction is the sign-off's.
+proc extract_routed {stem} {
+  set ::env(EXTRACT_DEF) $stem.extract.def
+  set ::env(EXTRACT_SPEF) $stem.spef
+  write_def $::env(EXTRACT_DEF)
+  file delete -force $::env(EXTRACT_SPEF)
+  if {[catch {exec openroad -no_init -exit flow/extract.tcl > $stem.extract.log 2>@1} message]} {
+    error "extraction of $stem failed, see $stem.extract.log: $message"
+  }
+  if {![file size $::env(EXTRACT_SPEF)]} {
+    error "extraction of $stem wrote no parasitics"
+  }
+  file delete $::env(EXTRACT_DEF)
 }
 
 # The platform's set_layer_rc gives every cut a tenth of the technology LEF's resistance, and the
