@@ -8,18 +8,19 @@ on, from a copy of ``signoff/demmin_rx.toml`` that differed only in that key and
 
   signoff run build/full_drc.toml --only drc --out build/signoff_drc_full
 
-It ran twice: on the final GDS of commit 427a8e3, and on the closing layout, the final GDS of run
-``signoff_8`` (commit 62d8fee, ``closing.rst``), whose SHA-256 2730aac2...38ccb8bb is the same in that
-run's report and in this one. The second run went alongside the sign-off of ``signoff_8`` and its
-release run, from a copy of the configuration in that clone's build folder.
+It ran three times: on the final GDS of commit 427a8e3, on that of run ``signoff_8`` (commit 62d8fee,
+SHA-256 2730aac2...38ccb8bb), and on the closing layout, the final GDS of run ``signoff_9`` (commit
+9916f35, ``closing.rst``), whose SHA-256 1fb187eb...4a4902fc is the same in that run's report and in
+this one. The last two went alongside the sign-off runs of those layouts, from a copy of the
+configuration in each clone's build folder.
 
 Result
 ------
 
-No marker on either layout. On the closing layout the run took 4,994 s, most of it in the largest part
-of the extra rules on one core (5,402 s on 427a8e3)::
+No marker on any of the three layouts. On the closing layout the run took 4,800 s, most of it in the
+largest part of the extra rules on one core (4,994 s on 62d8fee, 5,402 s on 427a8e3)::
 
-  PASS  drc          3 of 3 items passed, 4994 s
+  PASS  drc          3 of 3 items passed, 4800 s
           note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
           note: density was not checked
 
@@ -43,4 +44,4 @@ Not checked
 
 The macros are black boxes to the deck, as in every sign-off run. Density was not checked, since the
 layout has no metal fill. The extra rules stay off in the sign-off configuration, so a layout after
-62d8fee is not checked against them unless this run is repeated.
+9916f35 is not checked against them unless this run is repeated.

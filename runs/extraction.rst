@@ -113,7 +113,45 @@ bank 2 that the sign-off of 0a03668 found over their limit (0.648 ns against 0.5
 the flow too, so the corrected flow saw them; repair could not mend them from a driver far along the
 channel, and the ECO of 21cd5b5 buffers such nets among their pins. Three attempts at the remaining
 capacitance difference (the via resistance, a uniform capacitance scale and the extractor's older
-engines) left it over 25 ps, so the row stands in ``signoff/pending``.
+engines) left it over 25 ps, and the row stood in ``signoff/pending`` until the fourth, below.
+
+The extractor itself
+--------------------
+
+The sign-off's parasitics check runs OpenROAD on its own database of the final DEF, with the same
+rules file, the LEF's via resistance and one process corner, and writes the typical SPEF that it
+scales by corner. The flow ran the same command in the router. OpenROAD, given the final DEF of run
+``signoff_8`` and those settings, wrote the sign-off's SPEF net for net (963.10 pF over 88,942 nets in
+both), while the router's own extractor had read 996.84 pF (median net 6.2% more). The settings were
+never the difference: the router's extractor is a different program under the same command.
+
+Commit 9916f35 writes each routed layout as DEF and has OpenROAD extract it (``flow/extract.tcl``), in
+the repair rounds after detailed routing, in the ECO and in the final stage; ``make correlate`` now
+times the final stage's parasitics rather than extracting again. Timed on OpenROAD's extraction of the
+``signoff_8`` layout, before any rebuild, every register row passed::
+
+  mode     corner check       count  sign-off      flow  largest    mean  result
+  func     slow   setup         100     0.503     0.502    -12.0     3.2  pass
+  func     slow   hold          100     0.327     0.333      6.9     3.3  pass
+  func     fast   setup         100     4.875     4.876      1.7     0.8  pass
+  func     fast   hold          100     0.135     0.135     -0.3    -0.1  pass
+  shift    slow   setup         100    32.992    32.991     -5.8    -0.9  pass
+  shift    slow   hold          100     0.335     0.342      7.4     2.6  pass
+  shift    fast   setup         100    36.772    36.772     -0.7    -0.2  pass
+  shift    fast   hold          100     0.120     0.121      1.9     0.2  pass
+  capture  slow   setup         100    31.957    31.959      6.7     3.8  pass
+  capture  slow   hold          100     0.330     0.335      6.9     5.4  pass
+  capture  fast   setup         100    36.330    36.331      1.5     0.8  pass
+  capture  fast   hold          100     0.120     0.121      1.9     0.3  pass
+
+The slews at the macros' inputs are the same to 0.1%. What remains is the two timers, within 12 ps.
+The shift mode's port paths still differ by up to 0.21 ns, for the reason given above, and are listed
+apart as before.
+
+Run ``signoff_9`` rebuilt the layout with this extraction from a clean clone of 9916f35, so that the
+ECO repaired on the sign-off's parasitics. ``make correlate`` passed every row there too, within
+12.1 ps (``closing.rst``), and the row left ``signoff/pending`` in 633b9e1. Setup at the slow corner
+came out +0.395 ns in the sign-off and +0.394 ns in the flow, against +0.503 and +0.455 before.
 
 Not checked
 -----------

@@ -31,6 +31,7 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_6``        2,720 x 2,040  80 um    32      sign-off   +0.17     0    +0.11    none                0     2.316       52.7%
 ``signoff_7``        2,720 x 2,040  80 um    32      sign-off   +0.50     0    +0.11    none                0     2.316       52.7%
 ``signoff_8``        2,720 x 2,040  80 um    32      sign-off   +0.50     0    +0.11    none                0     2.316       52.7%
+``signoff_9``        2,720 x 2,040  80 um    32      sign-off   +0.39     0    +0.11    none                0     2.316       52.7%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -43,7 +44,8 @@ sign-off's slack, clocks and electrical checks alone (``clock_channels.rst``). `
 two macro address pins over their slew limit and on the record of setup, which fell to +0.17 ns on one
 read-select path, and led to the ECO of 21cd5b5. ``signoff_7`` is the closing ``make signoff`` of
 21cd5b5 from a clean clone, SIGNOFF PASS, followed by the release run (``closing.rst``). ``signoff_8``
-repeats it on the release commit 62d8fee, with the same figures. The ``global_route`` and ``clock_tree``
+repeats it on 62d8fee, with the same figures. ``signoff_9`` is the closing ``make signoff`` of 9916f35,
+whose flow extracts with OpenROAD as the sign-off does: SIGNOFF PASS and every project check passing. The ``global_route`` and ``clock_tree``
 rows come from an earlier machine's runs.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
