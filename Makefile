@@ -259,3 +259,33 @@ ci:
 # layout, each counted by scripts/signoff_checks.sh
 signoff:
 	scripts/signoff_checks.sh
+
+# clock gating: enable duties on the functional workload, the estimate from release 1.0, and the share of
+# flops behind a gate in the final netlist
+.PHONY: duty-1-0 duty-gates gating-estimate gating-share
+
+POWER_DIR := build/power
+RELEASE_1_0 := 633b9e1
+# the 1.0 sign-off's power report and final netlist, from a build of release 1.0
+POWER_1_0 ?= $(POWER_DIR)/release_1_0
+
+duty-1-0:
+	@rm -rf $(POWER_DIR)/rtl_1_0 && mkdir -p $(POWER_DIR)/rtl_1_0
+	git archive $(RELEASE_1_0) rtl tb design.json | tar -x -C $(POWER_DIR)/rtl_1_0
+	@files=$$(cd $(POWER_DIR)/rtl_1_0 && python3 -c "import json; d = json.load(open('design.json')); print(' '.join('$(POWER_DIR)/rtl_1_0/' + f for f in d['files'] + d['bench']['files']))"); \
+	  $(call sim_two_state,$(POWER_DIR)/duty_1_0,demmin_rx_tb,$(POWER_DIR)/rtl_1_0/tb/models/*.sv $(SRAM_MODELS) $$files tests/power/duty_1_0.sv) > $(POWER_DIR)/duty_1_0_build.log 2>&1 || { tail -20 $(POWER_DIR)/duty_1_0_build.log; exit 1; }
+	$(call sim_two_state_binary,$(POWER_DIR)/duty_1_0,demmin_rx_tb) +test=workload +seed=1 +period_ns=7.757 > $(POWER_DIR)/duty_1_0.log
+	grep -q '^BENCH PASS' $(POWER_DIR)/duty_1_0.log
+
+gating-estimate: duty-1-0
+	python3 scripts/gating_estimate.py $(POWER_DIR)/duty_1_0.log $(POWER_1_0)/instances.tsv $(POWER_1_0)/6_final.v --command "make gating-estimate" --output runs/gating_estimate.rst
+
+duty-gates:
+	@mkdir -p $(POWER_DIR)
+	@$(call sim_two_state,$(POWER_DIR)/duty_gates,demmin_rx_tb,tb/models/*.sv $(SRAM_MODELS) $(BENCH_FILES) tests/power/duty_gates.sv) > $(POWER_DIR)/duty_gates_build.log 2>&1 || { tail -20 $(POWER_DIR)/duty_gates_build.log; exit 1; }
+	$(call sim_two_state_binary,$(POWER_DIR)/duty_gates,demmin_rx_tb) +test=workload +seed=1 +period_ns=7.757 > $(POWER_DIR)/duty_gates.log
+	grep -q '^BENCH PASS' $(POWER_DIR)/duty_gates.log
+
+gating-share: $(BUILD)/6_final.odb
+	python3 scripts/gating_share.py $(BUILD)/6_final.v --activity build/signoff/demmin_rx/activity/activity.tcl
+	tests/power/gate_removed.sh $(BUILD)/6_final.v build/signoff/demmin_rx/activity/activity.tcl $(POWER_DIR)/gate_removed

@@ -574,6 +574,29 @@ in shift. The macros' clock gates are held off by ``scan_mode``, so no macro is 
 Capture keeps every functional path timed with the four clocks aligned, and test patterns pulse one
 group's clock per capture cycle (*Integration*, section Test patterns).
 
+Clock gating
+------------
+
+A register group of eight or more flops that share one load enable is clocked through a
+``clock_gate``, with the group's load condition as the gate's enable, and its flops load on every edge
+of the gated clock. A group whose enable is high in more than 0.9 of the cycles at the functional peak
+(the bench's ``workload`` run) stays ungated, and its duty is listed in the run record *Clock gating
+estimate*. Groups under eight flops keep their load enable as a multiplexer. A group that loads in every
+cycle is gated only where a qualifier already in the logic (a valid or a read strobe) ensures that the
+value loaded while the qualifier is low is never read.
+
+A gate's enable must not depend only on flops behind that gate, because a closed gate would then never
+open again. The memory BIST sequencer, for example, is gated by its start pulse or its busy flag, not by
+its own ``bist_enable``.
+
+In shift, ``scan_en`` on the gate's test enable holds every gate open. In capture the functional enables
+apply. The macros' gates in the bank channels are the exception: their test enable is tied low and
+``scan_mode`` forces their enable low, so no macro is clocked in a test mode.
+
+Each gate is placed at the centre of the flops it clocks, and the tree below it stops when it closes.
+A gate and its flops belong to one shift group. The enable is timed at the gate against the gate's
+own clock, which arrives earlier than the flops' clock.
+
 Memory BIST
 -----------
 

@@ -28,6 +28,11 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# release 1.1: the functional peak, measured on the sign-off's functional workload
+[[goal]]
+figure = "power_mw"
+max = 100
+
 # modes
 
 [[mode]]
