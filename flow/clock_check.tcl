@@ -18,7 +18,7 @@ dict for {clock corners} $latencies {
     set values [lsort -real [dict values $times]]
     set spread [expr {[lindex $values end] - [lindex $values 0]}]
     if {$spread > $clock_skew_limit} {
-      lappend failures [format "%s at %s: sinks %.3f ns apart, over %.1f" $clock $corner $spread $clock_skew_limit]
+      lappend failures [format "%s at %s: sinks %.3f ns apart, over %.2f" $clock $corner $spread $clock_skew_limit]
     }
   }
 }
@@ -39,7 +39,7 @@ if {$mode eq "shift"} {
       set apart [expr {[lindex $early 1 0] - [lindex $early 0 1]}]
       puts $out [format "%-22s %-6s %12.3f" "scan_clk$group, scan_clk[expr {$group + 1}]" $corner $apart]
       if {$apart < $shift_stagger_limit} {
-        lappend failures [format "scan_clk%d and scan_clk%d at %s: edges %.3f ns apart, under %.1f" $group [expr {$group + 1}] $corner $apart $shift_stagger_limit]
+        lappend failures [format "scan_clk%d and scan_clk%d at %s: edges %.3f ns apart, under %.2f" $group [expr {$group + 1}] $corner $apart $shift_stagger_limit]
       }
     }
   }

@@ -67,7 +67,11 @@ def main(def_file, output):
     for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         cell.prune_cell()
 
-    layout.write(output)
+    # no build time in the library and structure headers, so that one DEF always gives the same GDS
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(output, save)
     print(f"wrote {output}: top cell {top.name}, {len(masters)} masters, {len(labelled)} labelled ports")
 
 

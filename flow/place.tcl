@@ -1,14 +1,45 @@
 source flow/setup.tcl
 
-# first placement, then shift groups and chains by location
-global_placement -timing_driven -density $place_density -random_seed 1
+# first placement, then shift groups and chains by location; the placer's own repair is taken back,
+# since it ran on a half-spread placement and kept about 12,000 buffers and inverters, 2,650 of them on
+# one tie-high net that repair after placement splits into tie cells
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 save_stage 3_1_gplace
 source flow/scan_stitch.tcl
 global_connect
 save_stage 3_2_stitch
 
 # placement with the chains, buffers at the ports and the first repair
-global_placement -incremental -timing_driven -density $place_density -random_seed 1
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
+
+# a clock gate goes to the centre of the pins that it clocks, so that the tree below it starts among
+# them; the placer leaves it where its enable and the root pull, often some hundreds of microns off. A
+# gate of flops in a bank channel stays, since the clock tree stage brings its flops into the channel,
+# and the macros' gate goes between its macros' clock pins, inside its own channel
+source flow/channels.tcl
+set channels [bank_channels]
+set gates_moved 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+  set x 0
+  set y 0
+  set count 0
+  set macros 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} { incr macros }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    incr count
+  }
+  if {!$count || (!$macros && [channel_of $gate $channels] ne "")} continue
+  set master [$gate getMaster]
+  $gate setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+  incr gates_moved
+}
+puts "clock gates moved to their loads: $gates_moved"
+
 buffer_ports
 estimate_parasitics -placement
 repair_design

@@ -79,8 +79,8 @@ set clock_length_allowance 40.0
 # the tree's own skew bound leaves room for routing within the limit of the core clock and of each shift
 # group, and the shift groups' edges at their flops stay apart by the stagger limit
 set clock_max_skew 0.15
-set clock_skew_limit 0.6
-set shift_stagger_limit 2.0
+set clock_skew_limit 0.55
+set shift_stagger_limit 2.05
 
 # timing repair at both corners; hold into the macros' inputs needs the margin
 set setup_margin 0.1
