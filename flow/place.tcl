@@ -40,6 +40,87 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates moved to their loads: $gates_moved"
 
+# reset trees, cut into groups of at most the fanout limit by halving along the wider side
+proc reset_groups {items size} {
+  set count [llength $items]
+  if {$count <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set items [lsort -real -index $index $items]
+  set groups [expr {($count + $size - 1) / $size}]
+  set lower [expr {round(double($count) * ($groups / 2) / $groups)}]
+  concat [reset_groups [lrange $items 0 $lower-1] $size] [reset_groups [lrange $items $lower end] $size]
+}
+
+# pin name, place in microns and bank channel
+proc reset_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [channel_at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $::channels]
+}
+
+# a reset net of many loads gets a tree of the kit's fanout limit before repair, since repair alone chained
+# the core reset's 647 loads through 9 buffers at placement and 13 after the clock tree. The tree and its
+# nets are kept by dont_touch, so later repair leaves them as built. A buffer that falls in a bank channel
+# but drives loads outside it goes to the mouth, so that no reset net goes round a stack
+set reset_tree_min_loads 64
+set reset_tree_fanout 8
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_nets {}
+foreach net [$block getNets] {
+  set loads 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr loads }
+  }
+  if {!$tied && $loads >= $reset_tree_min_loads} { lappend reset_nets $net }
+}
+set reset_buffers {}
+set reset_tree_nets {}
+foreach net $reset_nets {
+  set items [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : [reset_item $iterm]} }]
+  set load_count [llength $items]
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  lappend reset_tree_nets [$net getName]
+  set level 0
+  while {[llength $items] > 1} {
+    set cell [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells] - 1)}]]
+    set parents {}
+    foreach group [reset_groups $items $reset_tree_fanout] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      if {[llength $items] <= $reset_tree_fanout} {
+        lassign [$driver getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+      }
+      set channel [lsearch -inline -index 0 $channels [channel_at $x $y $channels]]
+      if {$channel ne "" && [lsort -unique [lmap item $group { lindex $item 3 }]] ne [lindex $channel 0]} {
+        lassign $channel name x1 y1 x2 y2 mouth
+        set x [expr {$mouth == $x2 ? $mouth + $clock_tap_inset : $mouth - $clock_tap_inset}]
+      }
+      set name reset_tree_[llength $reset_buffers]
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap item $group { lindex $item 0 }]] \
+        -location [list $x $y] -buffer_name $name -net_name $name]
+      lappend reset_buffers [get_full_name $buffer]
+      lappend reset_tree_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
+      lappend parents [reset_item [[$block findInst [get_full_name $buffer]] findITerm A]]
+    }
+    set items $parents
+    incr level
+  }
+  puts "reset tree of [$net getName]: $load_count loads, $level levels"
+}
+if {[llength $reset_buffers]} {
+  set_dont_touch [get_cells $reset_buffers]
+  set_dont_touch [get_nets $reset_tree_nets]
+}
+puts "reset tree buffers: [llength $reset_buffers]"
+
 buffer_ports
 estimate_parasitics -placement
 repair_design
