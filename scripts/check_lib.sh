@@ -26,3 +26,49 @@ summary() {
   echo "${passed} passed, ${failed} failed${failures[*]:+: ${failures[*]}}"
   [ "$failed" -eq 0 ]
 }
+
+# a serial group of checks in the background, each counted once collect has waited for it
+background() {
+  local group="$1"
+  shift
+  (
+    for name in "$@"; do
+      local log="$CHECK_LOGS/$name.log"
+      local start=$SECONDS
+      ( eval "${commands[$name]}" ) > "$log" 2>&1
+      echo "$? $((SECONDS - start))" > "$CHECK_LOGS/$name.status"
+    done
+  ) &
+  groups+=("$!")
+  queued+=("$@")
+}
+
+collect() {
+  local job name status seconds
+  for job in "${groups[@]}"; do
+    wait "$job"
+  done
+  for name in "${queued[@]}"; do
+    if [ ! -f "$CHECK_LOGS/$name.status" ]; then
+      status=1
+      seconds=0
+    else
+      read -r status seconds < "$CHECK_LOGS/$name.status"
+    fi
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      echo "pass  $name  ($seconds s)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "FAIL  $name  ($seconds s), last lines of $CHECK_LOGS/$name.log:"
+      tail -15 "$CHECK_LOGS/$name.log" | sed 's/^/      /'
+    fi
+  done
+  groups=()
+  queued=()
+}
+
+declare -A commands
+groups=()
+queued=()
