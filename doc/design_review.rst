@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Each row is a fault shown by such a case. Rows R1 to R9 come from that review and S1 to S6
-from a second reading of the plan. Rows F1 to F7 are faults of the plan that running the design showed
+from a second reading of the plan. Rows G1 and G2 come from the review of the clock gating change of
+release 1.1. Rows F1 to F7 are faults of the plan that running the design showed
 later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
 where the table gives the reason for none.
 
@@ -108,4 +109,14 @@ F8   The four group trees each spanned the die, and   serious   Each group's sin
      up to 0.4 ns late, and the tree spent its whole            across a stack; skew bound 0.15 ns; clock    clocks check and clock_skew (runs ``clock_channels``,
      0.5 ns bound: 0.935 ns over every sink of                  nets route first (*Specification*, Clock     ``signoff_7``)
      ``core_clk``, macros included.                             tree).
+G1   Gating the memory BIST by ``bist_enable``, one   serious   The sequencer's gate opens on ``start`` or   ``+test=bist`` on the RTL (the BIST run from the ring,
+     of its own registers, loses the start pulse (the           ``busy`` (or reset), so no gate's enable     then traffic); ``make bist-netlist`` on the final
+     state stays idle, ``bist_done`` never rises) and,          comes only from flops behind it              netlist; the design rule of *Specification*, Clock
+     mended at the start, stops the run's end at                (*Specification*, Clock gating).             gating, that no enable comes only from flops behind
+     ``wait_count`` 5, so ``busy`` stays high and both                                                       its gate (checked by reading each unit's gates)
+     lanes stay in hunt.
+G2   The plan's saving came to about 15 mW, short of  moderate  Groups were added until the estimate, with   ``make gating-estimate`` (run record *Clock gating
+     the 21 mW needed to bring the functional peak to           the tree below closed gates, reached 31.7 mW estimate, 31.7 mW over 107 groups); the sign-off's power
+     100 mW.                                                    over 107 groups.                             goal of 100 mW; the release record's table of groups,
+                                                                                                             estimated against measured
 ==== ================================================ ========= ============================================ ========================================================

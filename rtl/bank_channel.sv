@@ -2,6 +2,7 @@ module bank_channel (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         men,
   input  logic         wen,
   input  logic         ren,
@@ -23,7 +24,7 @@ module bank_channel (
   logic         wen_q;
   logic         ren_q;
   logic [5:0]   addr_q;
-  logic [127:0] din_q;
+  logic [1:0][63:0] din_q;
   logic         bist_en_q;
   logic         bist_men_q;
   logic         bist_wen_q;
@@ -39,6 +40,8 @@ module bank_channel (
   logic         bank_enable;
   logic         bank_clk;
   logic         capture_clk;
+  logic         address_clk;
+  logic         bist_clk;
   logic [63:0]  bist_data;
   logic [63:0]  expected;
   logic [63:0]  half0_dout;
@@ -54,15 +57,37 @@ module bank_channel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the macro samples wen_q and ren_q only with men_q, so they load with the address
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (men),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     wen_q <= wen;
     ren_q <= ren;
-    if (men) begin
-      addr_q <= addr;
+    addr_q <= addr;
+  end
+
+  // one gate a half, each placed by the macro it feeds
+  for (genvar half = 0; half < 2; half++) begin : g_write
+    logic        write_clk;
+    logic [63:0] data;
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (wen),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      data <= din[64*half +: 64];
     end
-    if (wen) begin
-      din_q <= din;
-    end
+
+    assign din_q[half] = data;
   end
 
   // bist input register
@@ -79,8 +104,16 @@ module bank_channel (
   end
 
   // a background word has bit i = bist_background[i[0] ^ addr[0]], so only its even and odd bits
-  // are registered, and they fan out to the pins with no logic between
-  always_ff @(posedge clk) begin
+  // are registered, and they fan out to the pins with no logic between. Every one of these is used
+  // only with bist_men_q, so they load with bist_men.
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_men),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     bist_wen_q <= bist_wen;
     bist_ren_q <= bist_ren;
     bist_addr_q <= bist_addr;
@@ -107,7 +140,7 @@ module bank_channel (
     .wen       (wen_q),
     .ren       (ren_q),
     .addr      (addr_q),
-    .din       (din_q[63:0]),
+    .din       (din_q[0]),
     .dout      (half0_dout),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),
@@ -123,7 +156,7 @@ module bank_channel (
     .wen       (wen_q),
     .ren       (ren_q),
     .addr      (addr_q),
-    .din       (din_q[127:64]),
+    .din       (din_q[1]),
     .dout      (half1_dout),
     .bist_en   (bist_en_q),
     .bist_men  (bist_men_q),

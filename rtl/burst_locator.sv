@@ -5,6 +5,7 @@ module burst_locator
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             syn_valid,
   input  logic [3:0][31:0] syn,
   output logic             loc_done,
@@ -26,6 +27,7 @@ module burst_locator
   logic        first_window;
   logic        next_to_last_window;
   logic        last_window;
+  logic        window_clk;
 
   logic [SEARCH_WIDTH-1:0][10:0] test_mask;
 
@@ -43,14 +45,21 @@ module burst_locator
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (syn_valid || busy),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (syn_valid) begin
       window <= '0;
       window_base <= 12'(1 - SEARCH_WIDTH);
       first_window <= 1'b1;
       next_to_last_window <= 1'b0;
       last_window <= 1'b0;
-    end else if (busy) begin
+    end else begin
       window <= window + 7'd1;
       window_base <= window_base + 12'(SEARCH_WIDTH);
       first_window <= 1'b0;
@@ -74,6 +83,7 @@ module burst_locator
       .SEARCH_WIDTH(SEARCH_WIDTH)
     ) u_searcher (
       .clk,
+      .scan_en,
       .load(syn_valid),
       .search(busy),
       .syndrome(syn[c]),

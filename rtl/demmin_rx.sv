@@ -86,6 +86,7 @@ module demmin_rx
   logic [1:0][1:0]        blk_bad_q;
   logic                   pair_ready;
   logic                   pair_ready_q;
+  logic [1:0]             blk_clk;
 
   logic [1:0][2:0]  ev_corrected;
   logic [1:0][2:0]  ev_uncorrectable;
@@ -226,6 +227,7 @@ module demmin_rx
   lane_aligner u_aligner (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .now             (now),
     .locked0         (locked[0]),
     .locked1         (locked[1]),
@@ -265,9 +267,19 @@ module demmin_rx
     else
       blk_valid_q <= blk_valid;
 
-  always_ff @(posedge clk) begin
-    blk_data_q <= blk_data;
-    blk_bad_q <= blk_bad;
+  // the splice reads a block only beside its valid bit, so a lane's blocks load only when valid
+  for (genvar lane = 0; lane < 2; lane++) begin : g_blk
+    clock_gate u_blk_gate (
+      .clk         (clk),
+      .enable      (|blk_valid[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (blk_clk[lane])
+    );
+
+    always_ff @(posedge blk_clk[lane]) begin
+      blk_data_q[lane] <= blk_data[lane];
+      blk_bad_q[lane] <= blk_bad[lane];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -279,6 +291,7 @@ module demmin_rx
   splice u_splice (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .pair_valid      (blk_valid_q[0] & blk_valid_q[1]),
     .lane0_blk       (blk_data_q[0]),
     .lane1_blk       (blk_data_q[1]),
@@ -300,6 +313,7 @@ module demmin_rx
   mbist u_mbist (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (bist_start),
     .busy            (bist_busy),
     .done            (bist_done_core),
@@ -322,6 +336,7 @@ module demmin_rx
   event_counters u_event_counters (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .corrected     (ev_corrected),
     .uncorrectable (ev_uncorrectable),
     .lock_loss     (ev_lock_loss),
@@ -344,6 +359,7 @@ module demmin_rx
   status_sync u_status_sync (
     .core_clk    (clk),
     .core_rst_n  (rst_n),
+    .scan_en     (scan_en),
     .core_status (core_status),
     .ring_clk    (ring_clk_root),
     .ring_rst_n  (ring_rst_sync_n),
@@ -365,6 +381,7 @@ module demmin_rx
   ring_node u_ring_node (
     .clk            (ring_clk_root),
     .rst_n          (ring_rst_sync_n),
+    .scan_en        (scan_en),
     .in_data        (ring_in_data),
     .in_valid       (ring_in_valid),
     .out_data       (ring_out_data),

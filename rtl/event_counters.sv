@@ -3,6 +3,7 @@ module event_counters
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [1:0][2:0]          corrected,
   input  logic [1:0][2:0]          uncorrectable,
@@ -37,11 +38,25 @@ module event_counters
     else
       increment_q <= increment;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      count <= '0;
-    else
-      for (int i = 0; i < COUNTERS; i++)
-        count[i] <= count[i] + 8'(increment_q[i]);
+  // open in reset too, because a simulation that starts with rst_n already low sees no reset edge
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic       count_clk;
+    logic [7:0] value;
+
+    clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (increment_q[i] != 3'd0 || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n)
+      if (!rst_n)
+        value <= 8'd0;
+      else
+        value <= value + 8'(increment_q[i]);
+
+    assign count[i] = value;
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module fec_searcher
   parameter int SEARCH_WIDTH = 22
 ) (
   input  logic                          clk,
+  input  logic                          scan_en,
   input  logic                          load,
   input  logic                          search,
   input  logic [31:0]                   syndrome,
@@ -22,6 +23,7 @@ module fec_searcher
   logic [31:0]             state;
   logic [SEARCH_WIDTH-2:0] tail;
   logic [WINDOW_BITS-1:0]  feedback;
+  logic                    state_clk;
 
   logic [WINDOW_BITS-1:2]  low_taps;
   logic [WINDOW_BITS-1:11] mid_taps;
@@ -36,16 +38,25 @@ module fec_searcher
 
   logic [11:0] found_base;
   logic [4:0]  found_index;
+  logic        result_load;
+  logic        result_clk;
 
   // feedback register
   // the state holds f(base+W-1) to f(base+W+30) and the tail the W-1 bits below it, so that
   // every test of the window sees its 32 bits. The tail is cleared on load because the
   // first window only tests k = 0.
-  always_ff @(posedge clk) begin
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (load || search),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (load) begin
       state <= multiply(LOAD, syndrome);
       tail <= '0;
-    end else if (search) begin
+    end else begin
       state <= multiply(STEP, state);
       tail <= state[SEARCH_WIDTH-1:1];
     end
@@ -91,11 +102,25 @@ module fec_searcher
   always_ff @(posedge clk) begin
     if (load) begin
       zero <= syndrome == '0;
+    end
+  end
+
+  assign result_load = load || (search && !found && hit != '0);
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (load) begin
       found <= 1'b0;
       found_base <= '0;
       found_index <= '0;
       pattern <= '0;
-    end else if (search && !found && hit != '0) begin
+    end else begin
       found <= 1'b1;
       found_base <= window_base;
       found_index <= first_index;

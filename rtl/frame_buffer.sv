@@ -2,6 +2,7 @@ module frame_buffer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_mode,
+  input  logic         scan_en,
   input  logic         wr_valid,
   input  logic [7:0]   wr_row,
   input  logic [127:0] wr_data,
@@ -33,6 +34,7 @@ module frame_buffer (
   logic [1:0]         bist_background_q;
   logic               bist_compare_q;
   logic               bist_clear_q;
+  logic               bist_clk;
   logic               functional_off;
   logic               read_on;
   logic               write_on;
@@ -42,6 +44,7 @@ module frame_buffer (
   logic [3:0][127:0]  bank_dout;
   logic [3:0][1:0]    bank_fail;
   logic [127:0]       read_data;
+  logic               data_clk;
 
   // bist input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -62,7 +65,15 @@ module frame_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the banks use these only with bist_men_q
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_men),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
+  always_ff @(posedge bist_clk) begin
     bist_bank_q <= bist_bank;
     bist_wen_q <= bist_wen;
     bist_ren_q <= bist_ren;
@@ -92,6 +103,7 @@ module frame_buffer (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_mode       (scan_mode),
+      .scan_en         (scan_en),
       .men             (bank_read || bank_write),
       .wen             (bank_write),
       .ren             (bank_read),
@@ -130,12 +142,20 @@ module frame_buffer (
   always_comb begin
     read_data = '0;
     for (int b = 0; b < 4; b++) begin
-      bank_select[b] = read_q[2] && read_bank_q[2] == 2'(b);
+      bank_select[b] = read_bank_q[2] == 2'(b);
       read_data = read_data | (bank_dout[b] & {128{bank_select[b]}});
     end
   end
 
-  always_ff @(posedge clk) begin
+  // rd_data is read only with rd_data_valid, so it holds between reads
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_q[2]),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     rd_data <= read_data;
   end
 

@@ -1,6 +1,7 @@
 module lane_aligner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic [11:0] now,
 
   input  logic        locked0,
@@ -203,21 +204,62 @@ module lane_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (start[lane]) begin
-        current_time[lane] <= time_in[lane];
-        current_bad[lane] <= bad_in[lane];
-      end
-      if (done[lane]) begin
-        result_seen[lane] <= seen[lane];
-        result_slot[lane] <= slot[lane];
-      end
-      if (new_wait[lane]) begin
-        wait_time[lane] <= current_time[lane];
-        wait_slot[lane] <= result_slot[lane];
-      end
+  for (genvar lane = 0; lane < 2; lane++) begin : g_hold
+    logic        current_clk;
+    logic        result_clk;
+    logic        wait_clk;
+    logic [11:0] lane_current_time;
+    logic        lane_current_bad;
+    logic        lane_result_seen;
+    logic [6:0]  lane_result_slot;
+    logic [11:0] lane_wait_time;
+    logic [6:0]  lane_wait_slot;
+
+    // superframe being read
+    clock_gate u_current_gate (
+      .clk         (clk),
+      .enable      (start[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+      lane_current_time <= time_in[lane];
+      lane_current_bad <= bad_in[lane];
     end
+
+    // marker result
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (done[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      lane_result_seen <= seen[lane];
+      lane_result_slot <= slot[lane];
+    end
+
+    // waiting marker
+    clock_gate u_wait_gate (
+      .clk         (clk),
+      .enable      (new_wait[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (wait_clk)
+    );
+
+    always_ff @(posedge wait_clk) begin
+      lane_wait_time <= lane_current_time;
+      lane_wait_slot <= lane_result_slot;
+    end
+
+    assign current_time[lane] = lane_current_time;
+    assign current_bad[lane] = lane_current_bad;
+    assign result_seen[lane] = lane_result_seen;
+    assign result_slot[lane] = lane_result_slot;
+    assign wait_time[lane] = lane_wait_time;
+    assign wait_slot[lane] = lane_wait_slot;
   end
 
 endmodule

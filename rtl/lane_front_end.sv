@@ -3,6 +3,7 @@ module lane_front_end
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [79:0]      lane_data,
   input  logic             lane_valid,
   input  logic             enable,
@@ -55,6 +56,7 @@ module lane_front_end
   logic         row_first;
   logic         row_last;
   logic         row_broken;
+  logic         row_clk;
 
   logic [57:0]  pn_state;
   logic [57:0]  pn_start;
@@ -62,6 +64,7 @@ module lane_front_end
   logic [31:0]  pn_reversed;
   logic [127:0] clean_row;
   logic [3:0][31:0] row_part;
+  logic             syndrome_clk;
 
   logic [8:0] committed;
   logic [8:0] rows_ahead;
@@ -70,6 +73,9 @@ module lane_front_end
   logic       row_fits;
   logic       write_row;
   logic       superframe_end;
+  logic       commit;
+  logic       commit_clk;
+  logic       descriptor_clk;
 
   logic       expect_result;
   logic       judge;
@@ -80,12 +86,20 @@ module lane_front_end
   logic [1:0]        buffer_count;
   logic [1:0][7:0]   buffer_row;
   logic [1:0][127:0] buffer_data;
+  logic [7:0]        older_row;
+  logic [127:0]      older_data;
+  logic [7:0]        newer_row;
+  logic [127:0]      newer_data;
   logic              push;
   logic              pop;
   logic              push_slot;
   logic              older_blocked;
   logic              take_newer;
   logic              older_waited;
+  logic              older_load;
+  logic              older_clk;
+  logic              newer_load;
+  logic              newer_clk;
 
   // input register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -111,6 +125,7 @@ module lane_front_end
   assign merged = (fill == '0 ? 128'd0 : hold) | placed[127:0];
   assign row_done = word_valid && enable && total[7];
 
+  // loads with nearly every lane word at the functional peak (duty 0.98), so it stays ungated
   always_ff @(posedge clk) begin
     if (word_valid) begin
       hold <= row_done ? {48'd0, placed[207:128]} : merged;
@@ -153,14 +168,19 @@ module lane_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      row <= merged;
-      row_index <= row_count;
-      row_first <= row_count == '0;
-      row_last <= row_count == LAST_ROW;
-      row_broken <= broken || slip_breaks;
-    end
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_done),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= merged;
+    row_index <= row_count;
+    row_first <= row_count == '0;
+    row_last <= row_count == LAST_ROW;
+    row_broken <= broken || slip_breaks;
   end
 
   // pn-2112 removal
@@ -175,10 +195,15 @@ module lane_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      pn_state <= {pn_start[25:0], pn_reversed};
-    end
+  clock_gate u_syndrome_gate (
+    .clk         (clk),
+    .enable      (row_valid),
+    .test_enable (scan_en),
+    .gated_clk   (syndrome_clk)
+  );
+
+  always_ff @(posedge syndrome_clk) begin
+    pn_state <= {pn_start[25:0], pn_reversed};
   end
 
   always_comb begin
@@ -191,11 +216,9 @@ module lane_front_end
   end
 
   // syndromes
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        syn[c] <= (row_first ? 32'd0 : multiply(ROW_SHIFT, syn[c])) ^ row_part[c];
-      end
+  always_ff @(posedge syndrome_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      syn[c] <= (row_first ? 32'd0 : multiply(ROW_SHIFT, syn[c])) ^ row_part[c];
     end
   end
 
@@ -208,34 +231,50 @@ module lane_front_end
   assign write_row = row_valid && row_fits;
   assign superframe_end = row_valid && row_last && !row_broken && enable;
 
-  always_ff @(posedge clk) begin
-    if (row_valid) begin
-      fits <= row_fits;
+  always_ff @(posedge syndrome_clk) begin
+    fits <= row_fits;
+  end
+
+  assign commit = superframe_end && locked && row_fits;
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed <= '0;
+    end else begin
+      committed <= committed + 9'(SUPERFRAME_ROWS);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      committed <= '0;
       syn_valid <= 1'b0;
       ev_dropped <= 1'b0;
     end else begin
-      if (superframe_end && locked && row_fits) begin
-        committed <= committed + 9'(SUPERFRAME_ROWS);
-      end
       syn_valid <= superframe_end;
       ev_dropped <= superframe_end && locked && !row_fits;
     end
   end
 
   // descriptor
-  always_ff @(posedge clk) begin
-    if (superframe_end) begin
-      desc_start_row <= committed[7:0];
-      desc_time <= now;
-      desc_dropped <= !row_fits;
-      desc_locked <= locked;
-    end
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (superframe_end),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    desc_start_row <= committed[7:0];
+    desc_time <= now;
+    desc_dropped <= !row_fits;
+    desc_locked <= locked;
   end
 
   assign desc_valid = syn_valid;
@@ -297,16 +336,42 @@ module lane_front_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && !take_newer) begin
-      buffer_row[0] <= buffer_row[1];
-      buffer_data[0] <= buffer_data[1];
-    end
-    if (push) begin
-      buffer_row[push_slot] <= committed[7:0] + 8'(row_index);
-      buffer_data[push_slot] <= clean_row;
+  // the older slot takes a pushed row, or the newer row when the older one leaves. With one row
+  // buffered, a pop leaves the older slot as it is, because an empty slot is never read.
+  assign older_load = (push && !push_slot) || (pop && !take_newer && buffer_count[1]);
+  assign newer_load = push && push_slot;
+
+  clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (older_load),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    if (push && !push_slot) begin
+      older_row <= committed[7:0] + 8'(row_index);
+      older_data <= clean_row;
+    end else begin
+      older_row <= newer_row;
+      older_data <= newer_data;
     end
   end
+
+  clock_gate u_newer_gate (
+    .clk         (clk),
+    .enable      (newer_load),
+    .test_enable (scan_en),
+    .gated_clk   (newer_clk)
+  );
+
+  always_ff @(posedge newer_clk) begin
+    newer_row <= committed[7:0] + 8'(row_index);
+    newer_data <= clean_row;
+  end
+
+  assign buffer_row = {newer_row, older_row};
+  assign buffer_data = {newer_data, older_data};
 
   assign wr_valid = buffer_count != '0;
   assign wr_row = take_newer ? buffer_row[1] : buffer_row[0];

@@ -1,6 +1,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   output logic        busy,
   output logic        done,
@@ -50,6 +51,9 @@ module mbist (
   logic        descending;
   logic        element_end;
   logic        march_end;
+  logic        run_end;
+  logic        sequence_clk;
+  logic        result_clk;
 
   // March C- elements
   // 0 up w0, 1 up (r0,w1), 2 up (r1,w0), 3 down (r0,w1), 4 down (r1,w0), 5 up r0
@@ -67,8 +71,20 @@ module mbist (
     end
   end
 
+  // sequencer clock
+  // The gate is opened by start and busy rather than by bist_enable or the state, which sit behind
+  // the gate. A gate held only by its own flops misses the start pulse and closes before the run ends.
+  // Both gates also stay open in reset, because a simulation that starts with rst_n already low sees
+  // no reset edge and resets these flops only at the clock.
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (start || busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
   // sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 4'd0;
@@ -103,7 +119,7 @@ module mbist (
   end
 
   // address and element counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank <= 2'd0;
       background <= 2'd0;
@@ -136,7 +152,7 @@ module mbist (
   end
 
   // bus output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_enable <= 1'b0;
       bist_men <= 1'b0;
@@ -150,7 +166,7 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     bist_bank <= bank;
     bist_wen <= write_step;
     bist_ren <= !write_step;
@@ -163,7 +179,7 @@ module mbist (
   end
 
   // results
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_in <= 16'h0000;
     end else begin
@@ -171,7 +187,16 @@ module mbist (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign run_end = state == FINISH && wait_count == FAIL_WAIT;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (start || run_end || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -182,7 +207,7 @@ module mbist (
       done <= 1'b0;
       fail <= 1'b0;
       fail_map <= 16'h0000;
-    end else if (state == FINISH && wait_count == FAIL_WAIT) begin
+    end else begin
       busy <= 1'b0;
       done <= 1'b1;
       fail <= |fail_in;

@@ -1,6 +1,7 @@
 module ring_node (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic [7:0] in_data,
   input  logic       in_valid,
@@ -27,6 +28,10 @@ module ring_node (
   logic       decrement_hop;
   logic       respond;
   logic [7:0] forward_data;
+  logic       stage1_clk;
+  logic       stage2_clk;
+  logic       address_clk;
+  logic       out_clk;
 
   // input stage
   always_ff @(posedge clk or negedge rst_n)
@@ -37,8 +42,19 @@ module ring_node (
 
   // a gap ends the frame, so the next byte is a hop byte
   always_ff @(posedge clk) begin
-    stage1_data <= in_data;
     stage1_position <= (stage1_valid && stage1_position != 2'd3) ? stage1_position + 2'd1 : 2'd0;
+  end
+
+  // the data bytes are read only beside their valid bits, so they load only with them
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_data <= in_data;
   end
 
   // second stage
@@ -49,8 +65,18 @@ module ring_node (
       stage2_valid <= stage1_valid;
 
   always_ff @(posedge clk) begin
-    stage2_data <= stage1_data;
     stage2_position <= stage1_position;
+  end
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_data <= stage1_data;
   end
 
   // frame fields
@@ -64,9 +90,15 @@ module ring_node (
       write <= stage1_data[0];
     end
 
-  always_ff @(posedge clk)
-    if (stage1_valid && stage1_position == 2'd2)
-      address <= stage1_data;
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (stage1_valid && stage1_position == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk)
+    address <= stage1_data;
 
   assign command_byte = stage1_valid && stage1_position == 2'd1;
 
@@ -95,10 +127,18 @@ module ring_node (
     else
       out_valid <= stage2_valid;
 
-  always_ff @(posedge clk or negedge rst_n)
+  // open in reset too, because a simulation that starts with rst_n already low sees no reset edge
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (stage2_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n)
     if (!rst_n)
       out_data <= 8'd0;
-    else if (stage2_valid)
+    else
       out_data <= forward_data;
 
 endmodule

@@ -85,6 +85,7 @@ module rx_lane #(
   lane_front_end u_front_end (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .lane_data       (lane_data),
     .lane_valid      (lane_valid),
     .enable          (enable),
@@ -115,6 +116,7 @@ module rx_lane #(
   ) u_locator (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .syn_valid       (syn_valid),
     .syn             (syn),
     .loc_done        (loc_done),
@@ -128,6 +130,7 @@ module rx_lane #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .wr_valid        (wr_valid),
     .wr_row          (wr_row),
     .wr_data         (wr_data),

@@ -65,6 +65,7 @@ module sf_queue (
   logic [DEPTH-1:0]       entry_clk;
   logic [7:0]             tail_drops;
   logic [7:0]             tail_after_pop;
+  logic                   tail_clk;
   logic [1:0]             read_pointer;
   logic [1:0]             write_pointer;
   logic [2:0]             count;
@@ -162,8 +163,6 @@ module sf_queue (
       read_pointer <= 2'd0;
       write_pointer <= 2'd0;
       count <= 3'd0;
-      tail_drops <= 8'd0;
-      drops_before <= '0;
     end else begin
       if (pop_entry) begin
         read_pointer <= read_pointer + 2'd1;
@@ -172,29 +171,42 @@ module sf_queue (
         write_pointer <= write_pointer + 2'd1;
       end
       count <= count + 3'(arrival_kept) - 3'(pop_entry);
-      if (arrival_kept) begin
-        tail_drops <= 8'd0;
-      end else if (arrival_dropped && tail_after_pop != 8'hFF) begin
-        tail_drops <= tail_after_pop + 8'd1;
-      end else begin
-        tail_drops <= tail_after_pop;
-      end
-      for (int e = 0; e < DEPTH; e++) begin
-        if (arrival_kept && write_pointer == 2'(e)) begin
-          drops_before[e] <= tail_after_pop;
-        end else if (pop && stored && head_drop_count && read_pointer == 2'(e)) begin
-          drops_before[e] <= drops_before[e] - 8'd1;
-        end
-      end
+    end
+  end
+
+  // the tail count changes only on an arrival or on a pop from the tail
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (arrival || pop_tail || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_drops <= 8'd0;
+    end else if (arrival_kept) begin
+      tail_drops <= 8'd0;
+    end else if (arrival_dropped && tail_after_pop != 8'hFF) begin
+      tail_drops <= tail_after_pop + 8'd1;
+    end else begin
+      tail_drops <= tail_after_pop;
     end
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    entry_t stored_entry;
+    entry_t     stored_entry;
+    logic       push_entry;
+    logic       drop_taken;
+    logic [7:0] drops;
+    logic       drops_clk;
+
+    assign push_entry = arrival_kept && write_pointer == 2'(e);
+    assign drop_taken = pop && stored && head_drop_count && read_pointer == 2'(e);
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (arrival_kept && write_pointer == 2'(e)),
+      .enable      (push_entry),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
@@ -203,7 +215,25 @@ module sf_queue (
       stored_entry <= arriving;
     end
 
+    clock_gate u_drops_gate (
+      .clk         (clk),
+      .enable      (push_entry || drop_taken || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (drops_clk)
+    );
+
+    always_ff @(posedge drops_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drops <= 8'd0;
+      end else if (push_entry) begin
+        drops <= tail_after_pop;
+      end else begin
+        drops <= drops - 8'd1;
+      end
+    end
+
     assign entry[e] = stored_entry;
+    assign drops_before[e] = drops;
   end
 
   // codeword events

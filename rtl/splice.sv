@@ -1,6 +1,7 @@
 module splice (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       pair_valid,
   input  logic [1:0][65:0] lane0_blk,
   input  logic [1:0][65:0] lane1_blk,
@@ -49,6 +50,7 @@ module splice (
   splice_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .lane0_blk    (lane0_blk),
     .lane1_blk    (lane1_blk),
@@ -71,6 +73,7 @@ module splice (
   splice_pack u_pack (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .head_valid   (head_valid),
     .head_payload (head_payload),
     .head_data    (head_data),
@@ -95,6 +98,7 @@ module splice (
   splice_emit u_emit (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_ready   (beat_ready),
     .beat_group   (beat_group),
@@ -117,6 +121,7 @@ module splice (
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (emit_valid),
     .in_ready  (emit_ready),
     .in_data   ({emit_user, emit_last, emit_keep, emit_data}),

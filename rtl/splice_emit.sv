@@ -1,6 +1,7 @@
 module splice_emit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             beat_valid,
   output logic             beat_ready,
   input  logic [255:0]     beat_group,
@@ -32,6 +33,8 @@ module splice_emit (
   logic           release_held;
   logic [5:0]     keep_count;
   logic [255:0]   data_raw;
+  logic           held_load;
+  logic           held_clk;
 
   // The group beat is the group shifted down one byte, because the start block
   // brings seven bytes. Its last byte is the first byte of the following block.
@@ -71,16 +74,30 @@ module splice_emit (
   always_ff @(posedge clk) begin
     if (beat_ready) begin
       held_second <= 1'b0;
-      held_group <= beat_group[255:8];
-      held_rotated <= beat_rotated[223:0];
-      held_a_last <= beat_a_last;
-      held_b_valid <= beat_b_valid;
-      held_keep <= beat_keep;
-      held_error <= beat_error;
-      held_check <= beat_check;
     end else if (fire & ~abort_pending) begin
       held_second <= 1'b1;
     end
+  end
+
+  // The held beat is read only while held_valid is set, so the gate also waits
+  // for beat_valid and the beat stays put while the emitter is empty.
+  assign held_load = beat_ready & beat_valid;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_group <= beat_group[255:8];
+    held_rotated <= beat_rotated[223:0];
+    held_a_last <= beat_a_last;
+    held_b_valid <= beat_b_valid;
+    held_keep <= beat_keep;
+    held_error <= beat_error;
+    held_check <= beat_check;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module splice_pack (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             head_valid,
   input  logic [3:0][63:0] head_payload,
   input  logic [3:0]       head_data,
@@ -100,6 +101,7 @@ module splice_pack (
   logic             short_tail;
   logic             beat_any;
   logic             proceed;
+  logic             pass_clk;
 
   logic [3:0][31:0] terms;
   logic [31:0]      advanced_full;
@@ -308,24 +310,29 @@ module splice_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (proceed) begin
-      resume_slot <= high;
-      if (pass_close) begin
-        packet_orphan <= ~|(lead2 & head_start);
-        packet_long <= |(member2 & head_data);
-        packet_bad <= |(member2 & head_bad);
-        packet_index <= count2[1:0];
-        crc_state <= crc2;
-        group <= rotated2;
-      end else begin
-        packet_orphan <= orphan1;
-        packet_long <= long1;
-        packet_bad <= bad1;
-        packet_index <= next_index1;
-        crc_state <= crc1;
-        group <= completion ? rotated : merged;
-      end
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (proceed),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    resume_slot <= high;
+    if (pass_close) begin
+      packet_orphan <= ~|(lead2 & head_start);
+      packet_long <= |(member2 & head_data);
+      packet_bad <= |(member2 & head_bad);
+      packet_index <= count2[1:0];
+      crc_state <= crc2;
+      group <= rotated2;
+    end else begin
+      packet_orphan <= orphan1;
+      packet_long <= long1;
+      packet_bad <= bad1;
+      packet_index <= next_index1;
+      crc_state <= crc1;
+      group <= completion ? rotated : merged;
     end
   end
 

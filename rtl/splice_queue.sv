@@ -1,6 +1,7 @@
 module splice_queue (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [1:0]       pair_valid,
   input  logic [1:0][65:0] lane0_blk,
   input  logic [1:0][65:0] lane1_blk,
@@ -34,6 +35,10 @@ module splice_queue (
   logic [3:0][SLOT_WIDTH-1:0]   head_entry;
   logic [3:0][3:0][SLOT_WIDTH-1:0] store_entry;
   logic [3:0]                   store_cut;
+  logic [3:0]                   store_clk;
+  logic                         store_load;
+  logic                         head_load;
+  logic                         head_clk;
   logic [1:0]                   read_pointer;
   logic [1:0]                   write_pointer;
   logic [2:0]                   stored;
@@ -125,24 +130,56 @@ module splice_queue (
     end
   end
 
+  assign head_load = from_store | to_head;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= from_store ? store_entry[read_pointer] : incoming;
+  end
+
   always_ff @(posedge clk) begin
     if (from_store) begin
-      head_entry <= store_entry[read_pointer];
       head_cut <= store_cut[read_pointer] | mark_loaded;
     end else if (to_head) begin
-      head_entry <= incoming;
       head_cut <= cut;
     end else if (mark_head) begin
       head_cut <= 1'b1;
     end
   end
 
-  // Every arriving pair is written at the write pointer, which the credits keep
-  // free or being read into the head, so that the store enable does not wait for
-  // the pass. Only the pointer follows to_store.
+  // An entry is clocked only for a pair that stays in the store. A pair that goes
+  // straight to the head leaves the entry at the write pointer free, so skipping
+  // its write is never seen.
+  assign store_load = pairs_in & ~to_head;
+
+  for (genvar e = 0; e < 4; e++) begin : g_store
+    logic [3:0][SLOT_WIDTH-1:0] entry;
+
+    clock_gate u_store_gate (
+      .clk         (clk),
+      .enable      (store_load && write_pointer == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[e])
+    );
+
+    always_ff @(posedge store_clk[e]) begin
+      entry <= incoming;
+    end
+
+    assign store_entry[e] = entry;
+  end
+
+  // The cut flag is still written for every arriving pair, at the write pointer,
+  // which the credits keep free or being read into the head, so that its enable
+  // does not wait for the pass. Only the pointer follows to_store.
   always_ff @(posedge clk) begin
     if (pairs_in) begin
-      store_entry[write_pointer] <= incoming;
       store_cut[write_pointer] <= cut;
     end
     if (mark_store) begin

@@ -3,6 +3,7 @@ module status_sync
 (
   input  logic    core_clk,
   input  logic    core_rst_n,
+  input  logic    scan_en,
   input  status_t core_status,
 
   input  logic    ring_clk,
@@ -15,6 +16,10 @@ module status_sync
   logic    request_seen;
   logic    acknowledge;
   logic    acknowledge_seen;
+  logic    status_load;
+  logic    status_clk;
+  logic    hold_load;
+  logic    hold_clk;
 
   // ring side asks for a new snapshot as soon as the last one is in
   sync_cell u_acknowledge_sync (.clk(ring_clk), .d(acknowledge), .q(acknowledge_seen));
@@ -27,10 +32,20 @@ module status_sync
     else if (acknowledge_seen)
       request <= 1'b0;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n)
+  // open in reset too, because a simulation that starts with ring_rst_n already low sees no reset edge
+  assign status_load = (request && acknowledge_seen) || !ring_rst_n;
+
+  clock_gate u_status_gate (
+    .clk         (ring_clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge ring_rst_n)
     if (!ring_rst_n)
       ring_status <= '0;
-    else if (request && acknowledge_seen)
+    else
       ring_status <= hold;
 
   // core side
@@ -42,8 +57,16 @@ module status_sync
     else
       acknowledge <= request_seen;
 
-  always_ff @(posedge core_clk)
-    if (request_seen && !acknowledge)
-      hold <= core_status;
+  assign hold_load = request_seen && !acknowledge;
+
+  clock_gate u_hold_gate (
+    .clk         (core_clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk)
+    hold <= core_status;
 
 endmodule

@@ -148,6 +148,7 @@ module burst_locator_tb;
     ) dut (
       .clk,
       .rst_n,
+      .scan_en(1'b0),
       .syn_valid,
       .syn,
       .loc_done,

@@ -49,6 +49,7 @@ module lane_front_end_tb;
   lane_front_end dut (
     .clk,
     .rst_n,
+    .scan_en(1'b0),
     .lane_data,
     .lane_valid,
     .enable,
@@ -79,6 +80,7 @@ module lane_front_end_tb;
   ) u_locator (
     .clk,
     .rst_n,
+    .scan_en(1'b0),
     .syn_valid,
     .syn,
     .loc_done,

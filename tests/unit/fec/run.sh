@@ -11,6 +11,7 @@ compile() {
   top=$1
   shift
   verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal --top-module "$top" -Mdir "$build/$top" -o "$top" \
+    "$root/tb/models/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" \
     "$root/rtl/fec_pkg.sv" "$root/rtl/fec_searcher.sv" "$root/rtl/burst_locator.sv" "$@" \
     "$root/tests/unit/fec/fec_reference_pkg.sv" \
     "$root/tests/unit/fec/$top.sv" > "$build/$top.build.log" 2>&1 || { tail -30 "$build/$top.build.log"; exit 1; }

@@ -5,6 +5,7 @@ module memory_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
   logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
 
   always #3.8785 clk = !clk;
 
@@ -55,6 +56,7 @@ module memory_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .wr_valid        (wr_valid[0]),
     .wr_row          (wr_row[0]),
     .wr_data         (wr_data[0]),
@@ -79,6 +81,7 @@ module memory_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_mode       (scan_mode),
+    .scan_en         (scan_en),
     .wr_valid        (wr_valid[1]),
     .wr_row          (wr_row[1]),
     .wr_data         (wr_data[1]),
@@ -452,25 +455,39 @@ module memory_tb;
     bus_data_q <= {bus_data_q[0], bist_background};
   end
 
-  // macro and capture clock edges
+  // macro, capture and register gate clock edges
   logic [1:0][3:0] bank_clk;
   logic [1:0][3:0] capture_clk;
+  logic [1:0][3:0][3:0] register_clk;
+  logic [1:0][1:0] buffer_clk;
   int              bank_edges = 0;
   int              capture_edges = 0;
+  int              register_edges = 0;
 
   for (genvar b = 0; b < 4; b++) begin : g_clocks
     assign bank_clk[0][b] = u_lane0.g_bank[b].u_bank.bank_clk;
     assign bank_clk[1][b] = u_lane1.g_bank[b].u_bank.bank_clk;
     assign capture_clk[0][b] = u_lane0.g_bank[b].u_bank.capture_clk;
     assign capture_clk[1][b] = u_lane1.g_bank[b].u_bank.capture_clk;
+    assign register_clk[0][b] = {u_lane0.g_bank[b].u_bank.address_clk, u_lane0.g_bank[b].u_bank.bist_clk,
+                                 u_lane0.g_bank[b].u_bank.g_write[1].write_clk,
+                                 u_lane0.g_bank[b].u_bank.g_write[0].write_clk};
+    assign register_clk[1][b] = {u_lane1.g_bank[b].u_bank.address_clk, u_lane1.g_bank[b].u_bank.bist_clk,
+                                 u_lane1.g_bank[b].u_bank.g_write[1].write_clk,
+                                 u_lane1.g_bank[b].u_bank.g_write[0].write_clk};
   end
+
+  assign buffer_clk[0] = {u_lane0.bist_clk, u_lane0.data_clk};
+  assign buffer_clk[1] = {u_lane1.bist_clk, u_lane1.data_clk};
 
   always @(posedge clk) begin
     #1;
     for (int lane = 0; lane < 2; lane++) begin
+      register_edges += $countones(buffer_clk[lane]);
       for (int b = 0; b < 4; b++) begin
         bank_edges += int'(bank_clk[lane][b]);
         capture_edges += int'(capture_clk[lane][b]);
+        register_edges += $countones(register_clk[lane][b]);
       end
     end
   end
@@ -643,23 +660,26 @@ module memory_tb;
       run_bist(16'h0000, 1'b0, test_cycles);
       run_cycles(500);
     end else if (test == "scan") begin
-      // no macro is clocked in a test mode, and the capture flops are clocked in every cycle
+      // no macro is clocked in a test mode, and in shift every register gate is open
       traffic_on = 1'b1;
       run_cycles(100);
       @(negedge clk);
       scan_mode = 1'b1;
+      scan_en = !$test$plusargs("break=shift");
       trust_data = 1'b0;
       clear_model();
       @(posedge clk);
       bank_edges = 0;
       capture_edges = 0;
+      register_edges = 0;
       run_cycles(1000);
-      if (bank_edges != 0 || capture_edges != 8 * 1000) begin
-        fail_check($sformatf("scan mode: %0d macro clock edges, %0d capture clock edges", bank_edges,
-                             capture_edges));
+      if (bank_edges != 0 || capture_edges != 8 * 1000 || register_edges != 36 * 1000) begin
+        fail_check($sformatf("scan mode: %0d macro clock edges, %0d capture clock edges, %0d register clock edges",
+                             bank_edges, capture_edges, register_edges));
       end
       @(negedge clk);
       scan_mode = 1'b0;
+      scan_en = 1'b0;
       run_cycles(4);
       trust_data = 1'b1;
       run_cycles(cycles);

@@ -48,4 +48,13 @@ run fault_1_2_1 +test=fault +seed=6 +fault_lane=1 +fault_bank=2 +fault_half=1 +f
 run fault_1_3_0 +test=fault +seed=7 +fault_lane=1 +fault_bank=3 +fault_half=0 +fault_addr=63 +fault_bit=63 +fault_value=1
 run fault_late +test=fault +seed=8 +fault_lane=1 +fault_bank=3 +fault_half=1 +fault_addr=63 +fault_bit=7 +fault_value=0 +fault_late=1
 
+# shift with scan_en held low must fail the scan check
+"$build/obj/memory_tb" +test=scan +seed=9 +cycles=2000 +break=shift > "$build/break_shift.log" 2>&1 || true
+if [ "$(grep '^BENCH' "$build/break_shift.log" | tail -n 1)" = "BENCH PASS" ]; then
+  echo "WRONG break_shift  (see $build/break_shift.log)"
+  failed=1
+else
+  echo "fails as it must  break_shift  $(grep -h '^ERROR' "$build/break_shift.log" | head -n 1)"
+fi
+
 exit $failed

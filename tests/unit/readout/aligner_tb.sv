@@ -48,6 +48,7 @@ module aligner_tb;
   lane_aligner u_aligner (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .now             (now),
     .locked0         (locked[0]),
     .locked1         (locked[1]),

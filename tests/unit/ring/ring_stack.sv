@@ -49,6 +49,7 @@ module ring_stack
   ring_node u_ring_node (
     .clk            (ring_clk),
     .rst_n          (ring_rst_sync_n),
+    .scan_en        (1'b0),
     .in_data        (in_data),
     .in_valid       (in_valid),
     .out_data       (out_data),
@@ -85,6 +86,7 @@ module ring_stack
   event_counters u_event_counters (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (1'b0),
     .corrected     (corrected),
     .uncorrectable (uncorrectable),
     .lock_loss     (lock_loss),
@@ -106,6 +108,7 @@ module ring_stack
   status_sync u_status_sync (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_sync_n),
+    .scan_en     (1'b0),
     .core_status (core_status),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_sync_n),

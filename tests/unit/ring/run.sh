@@ -7,6 +7,8 @@ mkdir -p "$work"
 
 verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
   --top-module ring_tb --Mdir "$work/obj" -o ring_tb \
+  "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/clock_gate.sv" \
   "$root/rtl/demmin_pkg.sv" \
   "$root/rtl/sync_cell.sv" \
   "$root/rtl/reset_sync.sv" \

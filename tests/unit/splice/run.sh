@@ -4,8 +4,10 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/splice}
 mkdir -p "$build"
 
-verilator --binary --timing -j 3 -Wno-fatal \
+verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal \
   --top-module splice_tb --Mdir "$build" -o splice_tb \
+  "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/clock_gate.sv" \
   "$root/rtl/crc32_pkg.sv" \
   "$root/rtl/crc32_block_term.sv" \
   "$root/rtl/crc32_advance.sv" \

@@ -43,6 +43,7 @@ module splice_tb;
   splice dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .pair_valid      (pair_valid),
     .lane0_blk       (lane0_blk),
     .lane1_blk       (lane1_blk),
