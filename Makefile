@@ -289,3 +289,11 @@ duty-gates:
 gating-share: $(BUILD)/6_final.odb
 	python3 scripts/gating_share.py $(BUILD)/6_final.v --activity build/signoff/demmin_rx/activity/activity.tcl
 	tests/power/gate_removed.sh $(BUILD)/6_final.v build/signoff/demmin_rx/activity/activity.tcl $(POWER_DIR)/gate_removed
+
+# no clock gate's enable may come only from flops behind that gate; the case in tests/cases must fail
+.PHONY: gate-enables
+
+gate-enables: $(SYNTH_NETLIST)
+	python3 scripts/gate_enables.py $(SYNTH_NETLIST)
+	@if python3 scripts/gate_enables.py tests/cases/gate_enables/held.v > /dev/null; then \
+	  echo "gate-enables: the held gate in tests/cases/gate_enables/held.v was not found"; exit 1; fi
