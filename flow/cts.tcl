@@ -87,8 +87,12 @@ for {set group 0} {$group < $scan_groups} {incr group} {
   }
 }
 set_dont_touch [get_cells $taps]
-if {[llength $taps] != $scan_groups * [llength $channels]} {
-  error "[llength $taps] channel taps, not [expr {$scan_groups * [llength $channels]}]"
+# most of a channel's flops are behind its gates, so a group may have no sink of its own in a channel
+foreach channel $channels {
+  set name [lindex $channel 0]
+  if {![llength [lsearch -all -glob $taps clock_tap_${name}_*]]} {
+    error "channel $name has no clock tap"
+  }
 }
 detailed_placement
 foreach tap $taps {

@@ -14,31 +14,52 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 
 # a clock gate goes to the centre of the pins that it clocks, so that the tree below it starts among
 # them; the placer leaves it where its enable and the root pull, often some hundreds of microns off. A
-# gate of flops in a bank channel stays, since the clock tree stage brings its flops into the channel,
-# and the macros' gate goes between its macros' clock pins, inside its own channel
+# gate of a bank channel goes into its own bank's channel, at its flops' centre along the channel, and
+# its flops follow it there: the centre of flops that the placer spread over the band can fall into the
+# next channel, and flops drawn into the wrong channel reach their macros round the stack
 source flow/channels.tcl
 set channels [bank_channels]
 set gates_moved 0
+set flops_moved 0
 foreach gate [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
   set x 0
   set y 0
   set count 0
-  set macros 0
+  set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} { incr macros }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
+    set x [expr {$x + [ord::dbu_to_microns $pin_x]}]
+    set y [expr {$y + [ord::dbu_to_microns $pin_y]}]
     incr count
+    if {![[[$iterm getInst] getMaster] isBlock]} { lappend loads [$iterm getInst] }
   }
-  if {!$count || (!$macros && [channel_of $gate $channels] ne "")} continue
+  if {!$count} continue
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set own ""
+  if {[regexp {u_lane(\d)\.u_buffer\.g_bank\\?\[(\d)\\?\]\.u_bank\.} [$gate getName] -> lane bank]} {
+    set own [lsearch -inline -index 0 $channels lane${lane}_bank$bank]
+  }
   set master [$gate getMaster]
-  $gate setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+  if {$own ne ""} {
+    lassign $own name x1 y1 x2 y2
+    set x [expr {min(max($x, $x1 + 10), $x2 - 10)}]
+    set y [expr {($y1 + $y2) / 2}]
+  }
+  set gate_x [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]]
+  set gate_y [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
+  $gate setLocation $gate_x $gate_y
   incr gates_moved
+  if {$own eq ""} continue
+  foreach inst $loads {
+    if {[channel_of $inst $channels] eq [lindex $own 0]} continue
+    $inst setLocation $gate_x $gate_y
+    incr flops_moved
+  }
 }
-puts "clock gates moved to their loads: $gates_moved"
+puts "clock gates moved to their loads: $gates_moved, flops moved into their bank's channel: $flops_moved"
 
 # reset trees, cut into groups of at most the fanout limit by halving along the wider side
 proc reset_groups {items size} {
