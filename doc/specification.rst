@@ -720,8 +720,10 @@ Metal5 and TopMetal1 are free, and a net that joined two bank channels of one st
 The tree is therefore built from the floorplan:
 
 - each group's sinks in a bank channel (flops and the channel's clock gates) hang on one fixed buffer at
-  the channel's mouth, 12 um inside it, so 32 taps in all; the tree enters a channel only there;
-- a flop behind a channel's clock gate is placed in that channel;
+  the channel's mouth, 12 um inside it, so at most 32 taps (a group with no sink of its own in a channel
+  has none there); the tree enters a channel only there;
+- the band's logic is kept out of the channels while it is placed, and each bank channel's cells, its
+  clock gates and the flops behind them are then placed in their own channel;
 - tree cells that the builder puts into a channel above the taps go to the band at its mouth, and the
   clock tree stage stops if any clock net has pins deep in two channels, or deep in one and away from
   its mouth;
@@ -732,6 +734,7 @@ The tree is therefore built from the floorplan:
 
 The 0.6 ns skew limit holds over every sink of ``core_clk``, the macros' clock pins included, and over
 each shift group, at the slow and fast corners on the final extracted wires (``make check-clocks``).
+Release 1.1 holds both to 0.55 ns and the stagger between the shift groups to 2.05 ns.
 
 Power grid and IR drop
 ----------------------

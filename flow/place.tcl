@@ -1,4 +1,18 @@
 source flow/setup.tcl
+source flow/channels.tcl
+set block [ord::get_db_block]
+set channels [bank_channels]
+
+# soft blockages keep the band's logic out of the bank channels while the placer spreads it; the
+# channels' own cells go in after placement
+set channel_blockages {}
+foreach channel $channels {
+  lassign $channel name x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $blockage setSoft
+  lappend channel_blockages $blockage
+}
 
 # first placement, then shift groups and chains by location; the placer's own repair is taken back,
 # since it ran on a half-spread placement and kept about 12,000 buffers and inverters, 2,650 of them on
@@ -17,8 +31,26 @@ global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -dens
 # gate of a bank channel goes into its own bank's channel, at its flops' centre along the channel, and
 # its flops follow it there: the centre of flops that the placer spread over the band can fall into the
 # next channel, and flops drawn into the wrong channel reach their macros round the stack
-source flow/channels.tcl
-set channels [bank_channels]
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+
+# each bank channel's cells go into their own channel, the nearest place to where the placer left them
+set bank_cells_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane(\d)\.u_buffer\.g_bank\\?\[(\d)\\?\]\.u_bank\.} [$inst getName] -> lane bank]} continue
+  if {[[$inst getMaster] isBlock]} continue
+  set own [lsearch -inline -index 0 $channels lane${lane}_bank$bank]
+  if {[channel_of $inst $channels] eq [lindex $own 0]} continue
+  lassign $own name x1 y1 x2 y2
+  lassign [$inst getLocation] x y
+  set x [expr {min(max([ord::dbu_to_microns $x], $x1 + 2), $x2 - 10)}]
+  set y [expr {min(max([ord::dbu_to_microns $y], $y1 + 2), $y2 - 6)}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  incr bank_cells_moved
+}
+puts "bank channel cells moved into their channel: $bank_cells_moved"
+
 set gates_moved 0
 set flops_moved 0
 foreach gate [$block getInsts] {
