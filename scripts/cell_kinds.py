@@ -11,6 +11,7 @@ KINDS = [
     ("setup and slew repair", r"^(rebuffer|load_slew|fanout|split|max_cap|max_length|wire|gate_clone|clone_|place\d)"),
     ("port buffers", r"^(input\d|output\d|port_)"),
     ("channel buffers", r"^channel_"),
+    ("reset tree", r"^reset_tree_"),
     ("antenna diodes", r"^ANTENNA"),
 ]
 SKIPPED = r"^(FILLER|TAP|PHY_)"
