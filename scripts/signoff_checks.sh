@@ -13,7 +13,6 @@ check constraints make check-constraints
 rm -f "$CHECK_LOGS"/*.status
 commands[drop_shift]="signoff run signoff/demmin_rx.toml --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/shift_peak"
 commands[drop_bist]="signoff run signoff/demmin_rx.toml --only power,ir -D workload=test=bist --out build/signoff/bist"
-commands[correlation]="make correlate"
 commands[cell_kinds]="python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_final.def"
 commands[clocks]="make check-clocks"
 commands[scan_shift]="make scan-shift SCAN_NETLIST=$final/6_final.v"
@@ -23,14 +22,16 @@ commands[ir_shift]="make ir"
 commands[views]="make views"
 background shift drop_shift
 background bist drop_bist
-background project correlation cell_kinds clocks scan_shift four_state bist_netlist ir_shift views
+background project cell_kinds clocks scan_shift four_state bist_netlist ir_shift views
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures
 check signoff signoff run signoff/demmin_rx.toml --out build/signoff/demmin_rx ${SIGNOFF_RECORD:+--record}
 grep -E '^SIGNOFF' "$CHECK_LOGS/signoff.log"
 collect
 
-# the share of flops behind a gate reads the sign-off's activity
+# the flow's timing against the sign-off's extraction, and the share of flops behind a gate against its
+# activity, once the sign-off has written them
+check correlation make correlate
 check gating_share make gating-share
 
 summary
