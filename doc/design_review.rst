@@ -111,12 +111,12 @@ F8   The four group trees each spanned the die, and   serious   Each group's sin
      ``core_clk``, macros included.                             tree).
 G1   Gating the memory BIST by ``bist_enable``, one   serious   The sequencer's gate opens on ``start`` or   ``+test=bist`` on the RTL (the BIST run from the ring,
      of its own registers, loses the start pulse (the           ``busy`` (or reset), so no gate's enable     then traffic); ``make bist-netlist`` on the final
-     state stays idle, ``bist_done`` never rises) and,          comes only from flops behind it              netlist; ``make gate-enables``, which finds no gate
-     mended at the start, stops the run's end at                (*Specification*, Clock gating).             held only by its own flops and was seen to find the
-     ``wait_count`` 5, so ``busy`` stays high and both                                                       sequencer gated by ``bist_enable``
-     lanes stay in hunt.
+     state stays idle, ``bist_done`` never rises)               comes only from flops behind it              netlist; ``make gate-enables``, which finds no gate
+     and, mended at the start, stops the run's end at           (*Specification*, Clock gating).             held only by its own flops and was seen to find the
+     ``wait_count`` 5, so ``busy`` stays high and                                                            sequencer gated by ``bist_enable``
+     both lanes stay in hunt.
 G2   The plan's saving came to about 15 mW, short of  moderate  Groups were added until the estimate, with   ``make gating-estimate`` (run record *Clock gating
-     the 21 mW needed to bring the functional peak to           the tree below closed gates, reached 31.7 mW estimate, 31.7 mW over 107 groups); the sign-off's power
-     100 mW.                                                    over 107 groups.                             goal of 100 mW; the release record's table of groups,
-                                                                                                             estimated against measured
+     the 21 mW needed to bring the functional peak to           the tree below closed gates, reached 31.7 mW estimate*, 31.7 mW over 107 groups); the sign-off's
+     100 mW.                                                    over 107 groups.                             power goal of 100 mW; the release record's table of
+                                                                                                             groups, estimated against measured
 ==== ================================================ ========= ============================================ ========================================================

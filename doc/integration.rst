@@ -69,10 +69,10 @@ The block's static IR-drop limit, 2% per rail (24 mV at 1.2 V) at 1.25 times eac
 counts from its taps to its cells and macros and is signed off from the taps as placed. The drops of the
 two levels add, so the chip's grid must hold its own drop from the chip's supply to the taps within what
 its total budget leaves after the block's 2%, with both copies at their peak at once. The sign-off
-measured, in run ``signoff_7``, the functional peak (both lanes at line rate with a correctable burst
-in every codeword) at 121.0 mW a copy with a drop of 1.54% at 1.25 times that power, the shift peak at
-50.4 mW with 0.56%, and the memory BIST at 99.7 mW with 1.20% (*Specification*, section Power grid and
-IR drop).
+measured, for release 1.1 in run ``signoff_11``, the functional peak (both lanes at line rate with a
+correctable burst in every codeword) at 86.4 mW a copy with a drop of 1.16% at 1.25 times that power, the
+shift peak at 46.8 mW with 0.51%, and the memory BIST at 42.0 mW with 0.63% (*Specification*, section
+Power grid and IR drop). Release 1.0 drew 121.0 mW at the functional peak.
 
 Clocks
 ------

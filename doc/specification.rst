@@ -778,7 +778,10 @@ straps under the taps were widened to 20 um clear of the stacks and of the notch
 (1.54% at 1.25 times). The shift peak drew 50.4 mW and dropped 0.45% (0.56% at 1.25 times), and the
 memory BIST, one bank of each lane at a time, 99.7 mW and 0.96% (1.20% at 1.25 times). The project's
 own check of the shift peak (``make ir``, every scan flop toggling half the shift cycles at the slow
-corner) gives 1.05% at 1.25 times.
+corner) gives 1.05% at 1.25 times. With the clock gating of release 1.1 (run ``signoff_11``) the functional
+peak draws 86.4 mW, of which 14.5 mW in the clock trees and 9.0 mW in the macros, and drops 0.93% (1.16%
+at 1.25 times); the shift peak draws 46.8 mW (0.51% at 1.25 times) and the memory BIST 42.0 mW (0.63%
+at 1.25 times).
 
 Timing budget
 -------------

@@ -32,6 +32,11 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_7``        2,720 x 2,040  80 um    32      sign-off   +0.50     0    +0.11    none                0     2.316       52.7%
 ``signoff_8``        2,720 x 2,040  80 um    32      sign-off   +0.50     0    +0.11    none                0     2.316       52.7%
 ``signoff_9``        2,720 x 2,040  80 um    32      sign-off   +0.39     0    +0.11    none                0     2.316       52.7%
+``gating_1``         2,720 x 2,040  80 um    32      global     --        --   --       11% short, 341%     --    --          49.4%
+``gating_2``         2,720 x 2,040  80 um    32      tree       --        --   --       --                  --    --          49.4%
+``work_10``          2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
+``signoff_10``       2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
+``signoff_11``       2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -46,9 +51,17 @@ read-select path, and led to the ECO of 21cd5b5. ``signoff_7`` is the closing ``
 21cd5b5 from a clean clone, SIGNOFF PASS, followed by the release run (``closing.rst``). ``signoff_8``
 repeats it on 62d8fee, with the same figures. ``signoff_9`` is the closing ``make signoff`` of 9916f35,
 whose flow extracts with OpenROAD as the sign-off does: SIGNOFF PASS and every project check passing. The ``global_route`` and ``clock_tree``
-rows come from an earlier machine's runs.
+rows come from an earlier machine's runs. The runs of release 1.1 are in ``release_1_1.rst``:
+``gating_1`` (commit a62ea82) put the bank channels' write-data gates at their flops' centre, which
+fell into the next channel, and global routing stopped with 11% of the die short; ``gating_2`` (commit
+99f616f) stopped at the clock tree, where front-end cells filled a channel and ten clock nets below the
+gates reached across a stack; ``work_10`` (commit 8e81238, working build) passed the sign-off.
+``signoff_10`` (commit 140526c, clean clone) gave SIGNOFF PASS with one project check failing, the
+correlation, which ran beside the sign-off before its extraction existed; ``signoff_11`` (commit
+7639d50) is the closing run.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
-``drc_full.rst``, ``views.rst``, ``bench_seeds.rst`` and ``closing.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst`` and
+``release_1_1.rst``. The tools' own lines behind them are in ``tools/logs.rst``.

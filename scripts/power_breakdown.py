@@ -16,6 +16,7 @@ PARTS = [
     ("delay cells", lambda name, cell: re.match(r"hold\d", name)),
     ("repair buffers", lambda name, cell: re.match(
         r"(rebuffer|load_slew|fanout|split|max_cap|max_length|wire\d|gate_clone|clone_|place\d)", name)),
+    ("reset tree", lambda name, cell: name.startswith("reset_tree_")),
     ("port and channel buffers", lambda name, cell: re.match(r"(input\d|output\d|port_|channel_)", name)),
     ("fill and antenna", lambda name, cell: re.match(r"(FILLER|TAP|ANTENNA|PHY_)", name)),
     ("synthesized logic", lambda name, cell: True),
