@@ -231,7 +231,31 @@ release run compare the lock.
 
 ::
 
-  (the run had not ended when this record was written)
+  pass  flow  (2951 s)
+  pass  floorplan  (8 s)
+  pass  constraints  (4 s)
+  pass  signoff  (1807 s)
+  SIGNOFF PASS demmin_rx: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  pass  drop_shift  (1408 s)
+  pass  drop_bist  (1166 s)
+  pass  cell_kinds  (1 s)
+  pass  clocks  (128 s)
+  pass  scan_shift  (22 s)
+  pass  four_state  (8 s)
+  pass  bist_netlist  (17 s)
+  pass  ir_shift  (10 s)
+  pass  views  (1233 s)
+  pass  correlation  (182 s)
+  pass  gating_share  (11 s)
+
+  15 passed, 0 failed
+
+The whole command took 83 minutes (wall), the flow 49 of them, while other runs shared the cores. Its
+``runs/signoff.csv`` equals the one committed in 0286e84, and every figure of its report equals that of
+``work_10`` but the simulator's run time. Among its checks: ``make check-clocks`` gave core_clk 0.355 ns
+slow and 0.118 ns fast, scan_clk0 0.401 ns, and 2.569 ns between the nearest groups; ``make
+bist-netlist`` BIST done after 10,316 cycles; ``make ir`` 1.00% at 1.25 times the shift power;
+``make correlate`` no row missed, every register row within 12.5 ps; ``make views`` 15 files.
 
 The run before it, ``signoff_10`` on 140526c, gave the same sign-off verdict (``SIGNOFF PASS
 demmin_rx: 28 passed``) and 14 of 15 project checks: the correlation had been moved beside the
