@@ -285,7 +285,17 @@ project's own, with keys that name no check, and left the release run nothing op
 Extra-rule DRC
 --------------
 
-The drc check with the kit's extra rules on the 1.1 GDS had not ended when this record was written.
+The drc check was run with the kit's extra rules on the 1.1 GDS (SHA-256 936ccd37...ad737583f, the
+GDS of ``work_10``, ``signoff_10`` and ``signoff_11``), from a copy of ``signoff/demmin_rx.toml`` with
+``extra_rules = true`` in the build folder, as for 1.0 (``drc_full.rst``)::
+
+  signoff run build/full_drc.toml --only drc --out build/signoff_drc_full
+  PASS  drc          3 of 3 items passed, 7025 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The deck ran 862 rules and found no marker. Since the GDS no longer carries a date, its SHA-256 is the
+one that the closing and release runs read.
 
 Not done, and weaknesses
 ------------------------
