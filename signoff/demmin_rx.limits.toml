@@ -75,8 +75,9 @@ max = 105.6
 figure = "bench_max_latency_cycles"
 max = 112
 
-# outline at RTL freeze: the cells and macros of the frozen RTL at 52% starting utilization of the L
-# need 4.157 mm2 of core, a bounding box of about 2,734 x 2,050 um with the notch counted
+# outline of release 1.2: the cells and macros of the 1.1 netlist at 52% starting utilization of the L
+# need 3.90 mm2 of core, a bounding box of about 2,652 x 1,989 um with the notch counted; the bound
+# holds utilization at 51.4% or more
 [[goal]]
 figure = "die_area_um2"
-max = 5605000
+max = 5330000
