@@ -15,7 +15,7 @@ export SDC := constraints/func.sdc
 CONSTRAINTS := constraints/func.sdc constraints/electrical.sdc
 FLOW_COMMON := flow/config.mk flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/settings.tcl $(CONSTRAINTS)
 
-.PHONY: synth floorplan grid scan place check-constraints check-floorplan checks picture ci-flow clean-flow correlate FORCE
+.PHONY: synth floorplan grid scan place check-constraints check-floorplan floorplan-faults checks picture ci-flow clean-flow correlate FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -84,6 +84,14 @@ check-constraints: $(BUILD)/3_place.odb
 # the floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --first $(BUILD)/3_1_gplace.def --settings flow/settings.tcl --platform $(PLATFORM_DIR) --sram $(SRAM)
+
+# each planted fault must fail the floorplan check
+floorplan-faults: $(BUILD)/3_place.odb
+	@for fault in macro_orientation pin_edge halo chain_length layer utilization outline_1_1 flat_box; do \
+	  if python3 scripts/check_floorplan.py --def $(BUILD)/3_place.def --first $(BUILD)/3_1_gplace.def --settings flow/settings.tcl --platform $(PLATFORM_DIR) --sram $(SRAM) --break $$fault > $(LOGS)/floorplan_fault_$$fault.log; then \
+	    echo "fault $$fault passed the floorplan check"; exit 1; \
+	  else grep FAIL $(LOGS)/floorplan_fault_$$fault.log | head -3 | sed "s/^/$$fault: /"; fi; \
+	done
 
 checks: check-constraints check-floorplan
 
@@ -171,7 +179,7 @@ equivalence: $(NETLIST)
 	@$(EQUIVALENCE_RUN) $(NETLIST) $(BUILD)/equivalence
 
 # clock tree, routing and the final layout, repaired and timed at the slow and fast corners
-.PHONY: cts global-route route eco final gds routed-picture check-clocks
+.PHONY: cts global-route route eco final gds routed-picture check-clocks hold-classes
 
 BOTH_CORNERS := CORNERS="slow fast"
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -224,6 +232,11 @@ routed-picture: $(BUILD)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(BUILD)/routed.png openroad -no_init -exit flow/picture.tcl > $(LOGS)/routed_picture.log 2>&1
 
 # skew within each clock and the stagger of the shift groups, on the final layout's parasitics
+# hold repair cells of the final layout by class, binding mode and corner, and the stage that added them
+hold-classes: $(BUILD)/6_final.odb
+	PNR_RUN="$(PNR) -no_init -no_splash -exit -threads 2" python3 scripts/hold_classes.py $(BUILD) > $(LOGS)/hold_classes.log 2>&1 || { tail -5 $(LOGS)/hold_classes.log; exit 1; }
+	@sed -n '1,/^$$/p' $(REPORTS)/hold_classes/hold_classes.rpt
+
 check-clocks: $(BUILD)/6_final.odb
 	@for mode in func shift; do \
 	  SDC=constraints/$$mode.sdc INPUT_DB=$(BUILD)/6_final.odb PARASITICS=$(BUILD)/6_final $(BOTH_CORNERS) $(PNR_RUN) flow/clock_check.tcl > $(LOGS)/clocks_$$mode.log 2>&1 || { grep -h FAIL $(LOGS)/clocks_$$mode.log; exit 1; }; \

@@ -1,7 +1,7 @@
 # floorplan: a box with the PHY's notch, a quarter of it, at the lower left; sized for 52% utilization at
-# the first placement of the first synthesis, as runs/outline.rst derives
-set die_width 2720
-set die_height 2040
+# the first placement of the 1.1 netlist, as the specification's floorplan section derives
+set die_width 2652
+set die_height 1988
 set core_margin 4.8
 set site_width 0.48
 set row_height 3.78

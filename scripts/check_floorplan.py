@@ -10,18 +10,25 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 5.0
+UTILIZATION_TOLERANCE = 1.0
 EDGE_TOLERANCE = 1.5
 CORNER_REACH = 40.0
 LENGTH_SPREAD = 1.05
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_TAPS = {"top": 3, "right": 2}
-FAULTS = ["macro_orientation", "pin_edge", "halo", "chain_length", "layer", "utilization"]
+FAULTS = ["macro_orientation", "pin_edge", "halo", "chain_length", "layer", "utilization", "outline_1_1", "flat_box"]
+# the outlines that two of the planted faults put in place of the flow's: release 1.1's box, and a box of
+# the same area whose arms are too short for a stack
+FAULT_OUTLINES = {"outline_1_1": (2720, 2040), "flat_box": (3037, 1735)}
 
 
-def read_settings(path):
-    """The flow's settings, as Tcl works them out."""
-    script = f"source {{{path}}}\nforeach name [lsort [info vars]] {{ if {{![array exists $name]}} {{ puts \"$name\\t[set $name]\" }} }}\n"
+def read_settings(path, outline=None):
+    """The flow's settings, as Tcl works them out, on another outline if one is given."""
+    text = Path(path).read_text()
+    if outline:
+        text = re.sub(r"^set die_width .*$", f"set die_width {outline[0]}", text, flags=re.M)
+        text = re.sub(r"^set die_height .*$", f"set die_height {outline[1]}", text, flags=re.M)
+    script = text + "\nforeach name [lsort [info vars]] { if {![array exists $name]} { puts \"$name\\t[set $name]\" } }\n"
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in text.splitlines():
@@ -228,6 +235,25 @@ def check_macros(design, cells, settings, sram, report):
     return macros
 
 
+def check_arms(cells, settings, sram, report):
+    """Each arm holds its lane's stack and keep-out: lane 0's above the notch, lane 1's beside it."""
+    width, height = cells[sram]["size"]
+    halo = settings["macro_halo"]
+    stack = 4 * (2 * height + settings["macro_channel"] + settings["bank_gap"]) - settings["bank_gap"]
+    core = settings["core_polygon"]
+    left, right, bottom, top = min(core[0::2]), max(core[0::2]), min(core[1::2]), max(core[1::2])
+    notch_x, notch_y = settings["core_notch_x"], settings["core_notch_y"]
+    arms = {
+        0: (notch_x - left, top - notch_y),
+        1: (right - notch_x, notch_y - bottom),
+    }
+    for lane, (arm_width, arm_height) in arms.items():
+        report.check(arm_height >= stack + halo and arm_width >= width + halo,
+                     f"lane {lane} arm {arm_width:.1f} by {arm_height:.1f} um holds its stack of {width:g} by "
+                     f"{stack:.2f} um and the {halo:g} um keep-out ({arm_height - stack - halo:.1f} um to spare "
+                     f"in height)")
+
+
 def check_outline(design, settings, report):
     die = settings["die_polygon"]
     wanted = set(zip(die[0::2], die[1::2]))
@@ -295,7 +321,9 @@ def check_pins(design, settings, report):
         for layer, x, y in shapes:
             if layer == "TopMetal1":
                 xs, ys = [p[0] for p in design["die"]], [p[1] for p in design["die"]]
-                counts["top" if max(ys) - y < 20 else "right" if max(xs) - x < settings["tm1_pitch"] else "elsewhere"] += 1
+                # a right-edge pin stands on its net's outermost strap, within a strap pitch of the core's edge
+                core_right = max(settings["core_polygon"][0::2])
+                counts["top" if max(ys) - y < 20 else "right" if core_right - x < settings["tm1_pitch"] else "elsewhere"] += 1
         report.check(dict(counts) == SUPPLY_TAPS, f"{net} pins on TopMetal1: {dict(counts)} (want {SUPPLY_TAPS})")
 
 
@@ -435,7 +463,7 @@ def check_chains(design, cells, settings, report):
     return chains
 
 
-def break_design(design, settings, fault):
+def break_design(design, settings, fault, settings_path):
     """Plants one known fault, to show that the check catches it."""
     if fault == "macro_orientation":
         name = next(n for n, c in design["components"].items() if c["halo"] and c["orient"] == "FS")
@@ -452,6 +480,9 @@ def break_design(design, settings, fault):
         design["signal_layers"].add("TopMetal2")
     elif fault == "utilization":
         settings["core_polygon"] = [2 * v for v in settings["core_polygon"]]
+    elif fault in FAULT_OUTLINES:
+        settings.clear()
+        settings.update(read_settings(settings_path, FAULT_OUTLINES[fault]))
 
 
 def main():
@@ -469,12 +500,13 @@ def main():
     cells = read_lef([platform / "lef/sg13g2_stdcell.lef", platform / f"lef/{args.sram}.lef"])
     design = read_def(args.def_file)
     if args.fault:
-        break_design(design, settings, args.fault)
+        break_design(design, settings, args.fault, args.settings)
     report = Report()
 
     core_area = check_outline(design, settings, report)
     first = read_def(args.first) if args.first else design
     check_utilization(first, cells, core_area, report, "the first placement" if args.first else "placement")
+    check_arms(cells, settings, args.sram, report)
     check_macros(design, cells, settings, args.sram, report)
     check_pins(design, settings, report)
     check_layers(design, settings, report)
