@@ -19,7 +19,7 @@ for {set round 1} {$round <= $routed_repair_rounds} {incr round} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route {*}$route_options

@@ -93,19 +93,22 @@ foreach gate [$block getInsts] {
 }
 puts "clock gates moved to their loads: $gates_moved, flops moved into their bank's channel: $flops_moved"
 
-# reset trees, cut into groups of at most the fanout limit by halving along the wider side
-proc reset_groups {items size} {
+# loads cut into groups of at most the fanout limit, and of at most the reach across, by halving along
+# the wider side
+proc load_groups {items size {reach 1e9}} {
   set count [llength $items]
-  if {$count <= $size} {
-    return [list $items]
-  }
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && max($dx, $dy) <= $reach)} {
+    return [list $items]
+  }
+  set index [expr {$dx >= $dy ? 1 : 2}]
   set items [lsort -real -index $index $items]
-  set groups [expr {($count + $size - 1) / $size}]
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
   set lower [expr {round(double($count) * ($groups / 2) / $groups)}]
-  concat [reset_groups [lrange $items 0 $lower-1] $size] [reset_groups [lrange $items $lower end] $size]
+  concat [load_groups [lrange $items 0 $lower-1] $size $reach] [load_groups [lrange $items $lower end] $size $reach]
 }
 
 # pin name, place in microns and bank channel
@@ -143,7 +146,7 @@ foreach net $reset_nets {
   while {[llength $items] > 1} {
     set cell [lindex $reset_tree_cells [expr {min($level, [llength $reset_tree_cells] - 1)}]]
     set parents {}
-    foreach group [reset_groups $items $reset_tree_fanout] {
+    foreach group [load_groups $items $reset_tree_fanout] {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
       if {[llength $items] <= $reset_tree_fanout} {
@@ -177,6 +180,56 @@ puts "reset tree buffers: [llength $reset_buffers]"
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# repair shares a tie cell among up to eight flops, but gives each tied pin of a macro (the bit masks
+# and the delay select, 129 a macro) a tie cell of its own; neighbouring pins of a macro share one
+# here, up to the fanout limit, and dont_touch keeps later repair from parting them again
+set tie_fanout 8
+set tie_reach 50.0
+set macro_ties_before 0
+set macro_ties_after 0
+foreach {master output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  set ties {}
+  set items {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    set loads [lmap iterm [[[$inst findITerm $output] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+    }]
+    if {![llength $loads] || [lsearch -exact [lmap iterm $loads { [[$iterm getInst] getMaster] isBlock }] 0] >= 0} continue
+    lappend ties $inst
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  if {![llength $ties]} continue
+  set kept 0
+  foreach group [load_groups $items $tie_fanout $tie_reach] {
+    set tie [lindex $ties $kept]
+    incr kept
+    set net [[$tie findITerm $output] getNet]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+    $tie setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+  foreach tie [lrange $ties $kept end] {
+    set net [[$tie findITerm $output] getNet]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  set_dont_touch [get_cells [lmap tie [lrange $ties 0 $kept-1] { $tie getName }]]
+  incr macro_ties_before [llength $ties]
+  incr macro_ties_after $kept
+}
+puts "tie cells on macro pins: $macro_ties_before before, $macro_ties_after after"
 detailed_placement
 check_placement -verbose
 global_connect

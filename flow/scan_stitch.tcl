@@ -29,6 +29,19 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# where a flop will stand once placement is done: a bank channel's flops wait at the channel's mouth
+# while the soft blockages keep them out, and go into their own channel after it, so they are ordered
+# at the middle line of that channel, which each chain then enters once
+proc scan_place {inst} {
+  lassign [centre $inst] x y
+  if {![regexp {^u_lane(\d)\.u_buffer\.g_bank\\?\[(\d)\\?\]\.u_bank\.} [$inst getName] -> lane bank]} {
+    return [list $x $y]
+  }
+  lassign [lsearch -inline -index 0 $::channels lane${lane}_bank$bank] name x1 y1 x2 y2
+  set x [expr {min(max($x, [ord::microns_to_dbu $x1]), [ord::microns_to_dbu $x2])}]
+  list $x [ord::microns_to_dbu [expr {($y1 + $y2) / 2.0}]]
+}
+
 # serpentine order: bands of rows from the bottom, left to right in even bands and back in odd ones
 proc serpentine_key {xy} {
   lassign $xy x y
@@ -197,17 +210,25 @@ for {set g 0} {$g < $scan_groups} {incr g} {
     lassign $item group unit
     if {$group != $g} continue
     set flops [dict get $unit flops]
-    if {[dict exists $unit ordered]} {
-      lappend order [list [dict get $unit where] $flops]
-    } else {
-      foreach flop $flops { lappend order [list [centre $flop] [list $flop]] }
+    if {[dict exists $unit ordered] || ![llength $flops]} {
+      lappend order [list [dict get $unit where] $flops 1]
+      continue
     }
+
+    # the flops below one gate stay together in the chain, in serpentine order among themselves, so
+    # that neighbours in a chain share a subtree and its insertion delay; the unit goes in at the
+    # centre of its flops, where its gate is placed
+    set places [lmap flop $flops { list [scan_place $flop] $flop }]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $places { lindex $item 0 0 }]] / [llength $places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $places { lindex $item 0 1 }]] / [llength $places]}]
+    lappend order [list [list $x $y] [lmap item [serpentine_sort $places] { lindex $item 1 }] 0]
   }
   set sequence {}
   set keep_next {}
   foreach item [serpentine_sort $order] {
-    set flops [lindex $item 1]
+    lassign $item where flops whole
     lappend sequence {*}$flops
+    if {!$whole} continue
     foreach flop [lrange $flops 0 end-1] { dict set keep_next [$flop getName] 1 }
   }
   set count [llength $sequence]

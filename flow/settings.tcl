@@ -95,6 +95,11 @@ set antenna_margin 10
 # fill cells alone, since the decap cells break M1.b
 set route_time_limit 5400
 set routed_repair_rounds 2
+
+# on extracted wires the flow's hold slack lies within 3.2 ps of the sign-off's (1.1's correlation), so
+# the routed repair keeps the ECO's margin; with the placement margin it had padded some 3,300 ends that
+# already met hold, most of them by more than 0.1 ns at the end
+set routed_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed design: hold in every mode at both corners, since the flow's own repair times only
