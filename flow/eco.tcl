@@ -101,5 +101,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   filler_placement $fill_cells
   global_connect
 }
+
+# nets that the sign-off's routing check marked on a finished layout, each with the run and the fault;
+# they are routed again here, since the router's own check passes them
+set eco_reroute_nets {
+  {u_lane0.u_buffer.g_bank[0].u_bank.dout[81]} signoff_12
+  {a Metal5 patch of 0.21 by 0.01 um at (513.7, 1188.9) um too close to the net's own wire}
+}
+
+if {[llength $eco_reroute_nets]} {
+  set block [ord::get_db_block]
+  remove_fillers
+  global_route -start_incremental
+  foreach {name run reason} $eco_reroute_nets {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+      error "net $name to route again is not in the design"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -output_drc $reports/eco_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+  puts "nets routed again: [expr {[llength $eco_reroute_nets] / 3}]"
+}
 write_db $build/5_3_eco.odb
 write_def $build/5_3_eco.def

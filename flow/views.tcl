@@ -433,7 +433,8 @@ if {$view eq "check_abstract"} {
         }
         top { set ok $on_top }
         right { set ok $on_right }
-        outer { set ok [expr {$top > $die_height - $tm1_pitch || $right > $die_width - $tm1_pitch}] }
+        # a supply pin stands on its rail's outermost strap, within a strap pitch of the core's edge
+        outer { set ok [expr {$top > $core_top - $tm1_pitch || $right > $core_right - $tm1_pitch}] }
       }
       if {!$ok} {
         lappend faults [format "%s: shape at (%.2f %.2f %.2f %.2f) is not on the %s edge" $name $left $bottom $right $top $side]

@@ -18,6 +18,7 @@ check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,ben
 
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow
+check floorplan_faults make floorplan-faults
 check gate_enables make gate-enables
 
 # the placed netlist against the RTL, and the project's own scan and reset checks on it
