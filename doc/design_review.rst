@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Each row is a fault shown by such a case. Rows R1 to R9 come from that review and S1 to S6
 from a second reading of the plan. Rows G1 and G2 come from the review of the clock gating change of
-release 1.1. Rows F1 to F7 are faults of the plan that running the design showed
+release 1.1, and rows A1 to A3 from the review of the outline of release 1.2. Rows F1 to F7 are faults of the plan that running the design showed
 later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
 where the table gives the reason for none.
 
@@ -119,4 +119,25 @@ G2   The plan's saving came to about 15 mW, short of  moderate  Groups were adde
      the 21 mW needed to bring the functional peak to           the tree below closed gates, reached 31.7 mW estimate*, 31.7 mW over 107 groups); the sign-off's
      100 mW.                                                    over 107 groups.                             power goal of 100 mW; the release record's table of
                                                                                                              groups, estimated against measured
+A1   The plan checked the arms against a 784.5 by 785 moderate  The plan states the real stack, the box      ``make check-floorplan`` (109.1 and 124.3 um to spare on
+     um stack, the size with 60 um channels. With 80            stays at 1,775 um high or more               2,652 by 1,988 um); ``make floorplan-faults``, where a
+     um channels the stack is 784.48 by 864.88 um               (*Specification*, Floorplan), and the        3,037 by 1,735 um box fails the arm test; the floorplan
+     plus a 5 um keep-out: at 4:3 lane 0's arm keeps            floorplan check tests each arm's height and  stage, which stops on a macro outside the core
+     109 um, not about 189, under it, and at an                 width against its stack and keep-out.
+     aspect of 1.75 (3,037 by 1,735 um) the arm has
+     854 um of core height, so the lowest macro falls
+     into the notch.
+A2   The plan took the rise in routing demand as the  moderate  Demand by region estimated from 1.1's routes ``scripts/route_demand.py``; the trial global route on
+     core's 5%. The stacks keep their area, so each             against 1.2's regions (+8%, +8% and +5% per  the chosen outline and the overflow by region in run
+     arm's logic space shrinks by about 10% and its             area over the logic space with the           record *Release 1.2*
+     demand per area rises by about 11%, and lane 1's           channels), density kept at 0.60 in all
+     arm, where every overflow peak of the earlier              three, and the die fixed only after a trial
+     trial routes lay, was not estimated.                       global route with no more short edges than
+                                                                1.1's one. That route showed the channels'
+                                                                scan links as the cause of the first
+                                                                overflow, and the chains now enter each
+                                                                channel once.
+A3   The plan gave the test pins' pitch as about 10.7 minor     Derived again (*Specification*, Pins);       ``make check-floorplan`` (pin edges); the pin table of
+     um, 1.1's figure; on the shorter right edge the            harmless on the Metal3 grid.                 *Integration* from the final layout
+     92 pins over 954 um stand about 10.5 um apart.
 ==== ================================================ ========= ============================================ ========================================================

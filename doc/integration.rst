@@ -9,9 +9,10 @@ sits, and the register ring tells them apart by hop count.
 Outline
 -------
 
-The bounding box is 2,720 by 2,040 um and the notch 1,360 by 1,020 um, so the block covers
-4.16 mm\ :sup:`2`. The outline is derived once more at RTL freeze, and the PHY's notch must suit the
-chip at that size. The abstract describes the L as two rectangles on the OVERLAP layer and leaves the
+The bounding box is 2,652 by 1,988 um and the notch 1,326 by 994 um, so the block covers
+3.95 mm\ :sup:`2` of the chip. Release 1.2 derived the outline again from the 1.1 netlist for 52%
+starting utilization; releases 1.0 and 1.1 had a 2,720 by 2,040 um box with a 1,360 by 1,020 um notch,
+so a chip floorplan made for them must move the PHY's notch edges 34 um left and 26 um down. The abstract describes the L as two rectangles on the OVERLAP layer and leaves the
 notch free on every layer, so the chip's placer can put the PHY there and its router can reach the lane
 pins across it.
 
@@ -28,16 +29,16 @@ vertical ones.
 ==================================== ============================== ======= =============================
 Edge                                 Ports                          Layer   Placement (um)
 ==================================== ============================== ======= =============================
-Notch, top inner edge (y = 1,020)    ``lane0_data``,                Metal2  x = 800 to 1,340, under lane
+Notch, top inner edge (y = 994)      ``lane0_data``,                Metal2  x = 799 to 1,306, under lane
                                      ``lane0_valid``                        0's logic band
-Notch, right inner edge (x = 1,360)  ``lane1_data``,                Metal3  y = 153 to 867, beside lane
+Notch, right inner edge (x = 1,326)  ``lane1_data``,                Metal3  y = 149 to 845, beside lane
                                      ``lane1_valid``                        1's logic band
-Notch, inner corner                  ``core_clk``, ``core_rst_n``   Metal2, at (1,350, 1,020) and
-                                                                    Metal3  (1,360, 1,010)
-Top edge (y = 2,040)                 ``m_axis_*``                   Metal2  x = 1,375 to 2,705, each
+Notch, inner corner                  ``core_clk``, ``core_rst_n``   Metal2, at (1,316, 994) and
+                                                                    Metal3  (1,326, 984)
+Top edge (y = 1,988)                 ``m_axis_*``                   Metal2  x = 1,341 to 2,637, each
                                                                             keep bit beside its byte,
                                                                             control in the middle
-Right edge (x = 2,720)               ring, ``bist_done``,           Metal3  y = 1,040 to 2,020
+Right edge (x = 2,652)               ring, ``bist_done``,           Metal3  y = 1,014 to 1,968
                                      ``bist_fail``, scan
 ==================================== ============================== ======= =============================
 
@@ -50,29 +51,29 @@ Supply and IR drop
 
 VDD and VSS, with the macros' array supply on VDD, enter from the chip's TopMetal2 straps at five taps a
 rail. The taps are the block's TopMetal1 supply pins, 10 um long, each on the TopMetal1 strap nearest its
-planned point: three on the top edge at x = 453, 1,360 and 2,267 um and two near the right edge at
-y = 510 and 1,530 um. The chip's TopMetal2 straps must land on all ten.
+planned point: three on the top edge at x = 442, 1,326 and 2,210 um and two near the right edge at
+y = 497 and 1,491 um. The chip's TopMetal2 straps must land on all ten.
 
 ====== ============================== ============================== ============================
 Rail   Top edge taps, x (um)          Right edge taps, x (um)        Right edge taps, y (um)
 ====== ============================== ============================== ============================
-VDD    466.6 to 469.8, 1,361.1 to     2,673.7 to 2,676.9, 2,665.3    505 to 515, 1,525 to 1,535
-       1,381.1, 2,264.0 to 2,284.0    to 2,685.3
-VSS    441.6 to 444.8, 1,336.0 to     2,698.8 to 2,702.0, 2,690.4    505 to 515, 1,525 to 1,535
-       1,356.0, 2,238.9 to 2,258.9    to 2,710.4
+VDD    416.5 to 419.7, 1,311.0 to     2,623.5 to 2,626.7, 2,615.1    492 to 502, 1,486 to 1,496
+       1,331.0, 2,213.8 to 2,233.8    to 2,635.1
+VSS    441.6 to 444.8, 1,336.0 to     2,598.4 to 2,601.6, 2,590.0    492 to 502, 1,486 to 1,496
+       1,356.0, 2,188.8 to 2,208.8    to 2,610.0
 ====== ============================== ============================== ============================
 
-The top edge taps reach from y = 2,030 um to the edge. The figures are those of the abstract of the
+The top edge taps reach from y = 1,978 um to the edge. The figures are those of the abstract of the
 current layout.
 
 The block's static IR-drop limit, 2% per rail (24 mV at 1.2 V) at 1.25 times each mode's peak power,
 counts from its taps to its cells and macros and is signed off from the taps as placed. The drops of the
 two levels add, so the chip's grid must hold its own drop from the chip's supply to the taps within what
 its total budget leaves after the block's 2%, with both copies at their peak at once. The sign-off
-measured, for release 1.1 in run ``signoff_11``, the functional peak (both lanes at line rate with a
-correctable burst in every codeword) at 86.4 mW a copy with a drop of 1.16% at 1.25 times that power, the
-shift peak at 46.8 mW with 0.51%, and the memory BIST at 42.0 mW with 0.63% (*Specification*, section
-Power grid and IR drop). Release 1.0 drew 121.0 mW at the functional peak.
+measured, for release 1.2 in run ``signoff_13``, the functional peak (both lanes at line rate with a
+correctable burst in every codeword) at 83.9 mW a copy with a drop of 1.18% at 1.25 times that power, the
+shift peak at 45.6 mW with 0.51%, and the memory BIST at 40.5 mW with 0.64% (*Specification*, section
+Power grid and IR drop). Release 1.1 drew 86.4 mW and release 1.0 121.0 mW at the functional peak.
 
 Clocks
 ------
@@ -89,8 +90,8 @@ Clock           Source and requirements
 to ``3``        block pins staggered by 3 ns (rising at 0, 3, 6 and 9 ns).
 =============== ====================================================================================
 
-Inside the block each clock reaches its flops about 1.4 to 2.3 ns (``core_clk``) and 1.2 ns
-(``ring_clk``) after its pin at the slow corner, and 0.5 to 0.9 ns and 0.5 ns at the fast corner. These
+Inside the block each clock reaches its flops about 1.6 to 1.9 ns (``core_clk``) and 1.1 ns
+(``ring_clk``) after its pin at the slow corner, and 0.7 to 0.8 ns and 0.5 ns at the fast corner. These
 insertion delays are in the timing models. The budgets outside the block at each port are those of
 *Interface*, section Timing at the ports.
 

@@ -561,6 +561,15 @@ group, holds at most 400 flops, and the chains are within 5% of each other in le
 ``demmin_pkg`` is the smallest multiple of four that can: 32 chains of 388 or 389 flops. It is derived
 again when the flop count moves by more than a few hundred.
 
+The chains are stitched by location after the first placement, in a serpentine of 40 um bands. The
+flops behind one clock gate form one run of a chain, so that neighbours in a chain share a subtree of
+the clock tree and its insertion delay, and each run enters the serpentine at the centre of its flops,
+where the gate is placed. A bank channel's flops are ordered at the channel's middle line, where they
+are placed once the band's logic is in place, so each chain enters a channel once. In release 1.1 the
+chains ran in and out of the channels with the band's flops, a third of the nets across a channel's
+mouth were scan links, and 823 of the 855 hold cells on scan links sat between different gated
+subtrees.
+
 The scan clock pins are staggered by 3 ns, so that after 0.6 ns of skew within a group and the spread
 between the group trees the shift edges at the flops stay at least 2 ns apart and at most a quarter of
 the flops switch on any edge.
@@ -631,54 +640,104 @@ and the fail map as read. Fail map bit *lane* × 8 + *bank* × 2 + *half* is set
 Floorplan
 ---------
 
-The outline is an L: a box with the PHY's notch, a quarter of the box, at its lower left. It is 2,720 by
-2,040 um with a notch of 1,360 by 1,020 um. The plan sized a first outline from the estimated cell area,
-and the outline was derived again from the first synthesis, both for 52% starting utilization counted as
-cells and macros over the L-shaped core (run record *Outline from the first synthesis*). It is derived
-once more at RTL freeze, when the cell count settles.
+The outline is an L: a box with the PHY's notch, a quarter of the box, at its lower left. It is 2,652 by
+1,988 um with a notch of 1,326 by 994 um. The outline is sized for 52% starting utilization, counted as
+the cells and macros of the first placement over the L-shaped core, which lies 4.8 um inside the
+outline, on the site and row grids. It was sized three times: from the plan's estimate, from the first
+synthesis (release 1.0, frozen with the RTL), and from the netlist of release 1.1, whose clock gates
+took 11,700 cells out of synthesis and left 1.0's outline 49.4% full.
+
+==================== ================== ================== ==================
+Figure               Plan               1.0 and 1.1        1.2
+==================== ================== ================== ==================
+Cells and macros     1.46 mm\ :sup:`2`  2.162 mm\ :sup:`2` 2.028 mm\ :sup:`2`
+                     (estimate)         (1.0)
+Box (um)             2,240 by 1,680     2,720 by 2,040     2,652 by 1,988
+Notch (um)           1,120 by 840       1,360 by 1,020     1,326 by 994
+Die area             3.76 mm\ :sup:`2`  5.549 mm\ :sup:`2` 5.272 mm\ :sup:`2`
+Core of the L        2.82 mm\ :sup:`2`  4.102 mm\ :sup:`2` 3.895 mm\ :sup:`2`
+First placement      --                 52.7% (1.0),       52.1%
+                                        49.4% (1.1)
+==================== ================== ================== ==================
+
+The outline of release 1.2 is derived from the 1.1 netlist as follows.
 
 ================================ ========================================================================
 Step                             Derivation
 ================================ ========================================================================
 Macros                           784.48 by 64.36 um = 50,489 um\ :sup:`2`; sixteen take 0.808 mm\ :sup:`2`
-Plan's cells                     about 31,000 cells with about 6,000 scan flops and hold buffers on most
-                                 of the 1,168 macro inputs, about 0.65 mm\ :sup:`2`
-First outline                    (0.65 + 0.808) / 0.52 = 2.8 mm\ :sup:`2` of L: 2,240 by 1,680 um with a
-                                 notch of 1,120 by 840 um, 2,240 × 1,680 - 1,120 × 840 =
-                                 2.822 mm\ :sup:`2`
-First synthesis                  1.349 mm\ :sup:`2` of cells after the scan swap and the first placement,
-                                 77.7% of the first outline's core
-Core needed                      (1.349 + 0.808) / 0.52 = 4.15 mm\ :sup:`2`
-Box                              0.75 × *W* × *H* = 4.15 mm\ :sup:`2` at 4:3 gives 2,720 by 2,040 um
-Core, the L                      4.102 mm\ :sup:`2` inside a 4.8 um margin, so 52.6% utilization; the
-                                 floorplan check measures 52.7% on the current netlist
+Cells                            1.220 mm\ :sup:`2` at the first placement of the 1.1 netlist (55,469
+                                 cells with the scan flops), so 2.028 mm\ :sup:`2` with the macros
+Core needed                      2.028 / 0.52 = 3.90 mm\ :sup:`2` of L
+Box                              with the notch a quarter of the box and the 4.8 um margin, about
+                                 5.27 mm\ :sup:`2`; at 4:3, 2,652 by 1,988 um (5,272,176 um\ :sup:`2`)
+Core, the L                      3.895 mm\ :sup:`2` on the site and row grids, so 52.05%; the floorplan
+                                 check measures 52.1% and holds it within one point of 52%
 Bank                             two macros across an 80 um channel: 64.36 + 80 + 64.36 = 208.72 um high
 Stack (one lane)                 four banks 10 um apart: 4 × 208.72 + 3 × 10 = 864.88 um high, 784.48 um
-                                 wide
-Arm (one lane)                   1,360 by 1,020 um; beside the stack a band about 570 um wide for the
-                                 lane's logic, and about 150 um between the stack and the notch edge
-Corner                           1,360 by 1,020 um = 1.39 mm\ :sup:`2` for the aligner, splice, output
+                                 wide, and a 5 um keep-out round each macro
+Lane 0 arm                       core of 1,326.2 by 979.0 um; under the stack's keep-out 109.1 um remain
+                                 above the notch (136 um in 1.1), and the band beside the stack is 537 um
+                                 wide (566 um in 1.1)
+Lane 1 arm                       core of 1,316.2 by 994.1 um; above the stack's keep-out 124.3 um remain
+                                 below the corner, and the band is 527 um wide (560 um in 1.1)
+Box height                       the lane 0 arm must hold 864.88 + 5 um of stack inside 4.8 um of margin
+                                 on each side, which needs a box of about 1,760 um; the box is kept at
+                                 1,775 um or more (an aspect of at most about 1.65 at this area)
+Corner                           1,326 by 994 um = 1.32 mm\ :sup:`2` for the aligner, splice, output
                                  stage, ring and BIST
 ================================ ========================================================================
+
+The aspect stays at 4:3. A flatter box would shorten both arms toward the height of a stack, and a
+taller one would narrow the bands against the data flow, which runs along each band between its
+stack's channels and the lane's pins. The lock bounds the die area at 5,330,000 um\ :sup:`2` (51.4% at
+1.1's cell area).
 
 ================ ================================== =============================================================
 Region           Box (um)                           Contents
 ================ ================================== =============================================================
-Notch            0 to 1,360 by 0 to 1,020           the PHY
-Lane 0 arm       0 to 1,360 by 1,020 to 2,040       lane 0 stack against the left and top edges, channels open to
+Notch            0 to 1,326 by 0 to 994             the PHY
+Lane 0 arm       0 to 1,326 by 994 to 1,988         lane 0 stack against the left and top edges, channels open to
                                                     the right; logic band on the right, front end at its foot
                                                     next to the lane 0 pins
-Lane 1 arm       1,360 to 2,720 by 0 to 1,020       lane 1 stack against the right and bottom edges, channels
+Lane 1 arm       1,326 to 2,652 by 0 to 994         lane 1 stack against the right and bottom edges, channels
                                                     open to the left; logic band on the left next to the lane 1
                                                     pins
-Corner           1,360 to 2,720 by 1,020 to 2,040   aligner and splice between the readouts, output stage under
+Corner           1,326 to 2,652 by 994 to 1,988     aligner and splice between the readouts, output stage under
                                                     the top edge, ring, BIST sequencer and scan at the right edge
 ================ ================================== =============================================================
 
 In a bank the lower macro is mirrored about x (pins up) and the upper one unrotated (pins down), so both
 pin edges face the channel. The macros cannot be turned by 90 degrees, and the two arms meet the notch
-at right angles, which is why the two lanes are laid out separately in one flat block. The macros have
-a 5 um halo.
+at right angles, which is why the two lanes are laid out separately in one flat block.
+
+Routing demand by region
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stacks keep their area on the smaller outline, so the space for logic in each region shrinks
+faster than the core. ``scripts/route_demand.py`` sets the routed wire length of 1.1 in each region
+against the tracks that the region's logic space (outside the macros and their keep-outs, channels
+included) offers on Metal2 to Metal4, and against the Metal5 and TopMetal1 tracks over the whole region.
+The same wires on 1.2's regions give the estimate.
+
+============ ==================== ==================== ============= ============= ============
+Region       Logic space, 1.1     Logic space, 1.2     M2 to M4,     M2 to M4,     M5, 1.2
+             (mm\ :sup:`2`)       (mm\ :sup:`2`)       1.1           1.2 estimate  estimate
+============ ==================== ==================== ============= ============= ============
+Lane 0 arm   0.902                0.833                22.7%         24.5%         20.8%
+Lane 1 arm   0.912                0.843                25.5%         27.5%         21.0%
+Corner       1.357                1.289                18.3%         19.2%         16.0%
+============ ==================== ==================== ============= ============= ============
+
+The average use stays low in every region. What 1.1's global route found short lay at the bank
+channels' mouths, where every net of a channel must leave through 80 um of Metal3 and Metal5. No region
+is far enough above the others to need a placement density of its own, so the density stays at 0.60
+in all three, and the outline was fixed only after the trial global route on it. That route first
+stopped at lane 0's bank 1 channel (580 nets across its mouth against 433 tracks). A third of those
+nets were scan links, since the chains were stitched while the channel's flops still waited at the
+mouth, so each chain entered and left the channel with the band's flops many times. Chains now enter
+each channel once (section Scan), and the trial route ended with no gcell edge short (1.1: one) and no
+region over what detailed routing can fill.
 
 Bank channels
 ~~~~~~~~~~~~~
@@ -700,14 +759,18 @@ Pins sit on the edges by interface:
 ==================================== ============ ============================================================
 Edge                                 Pins         Span and pitch
 ==================================== ============ ============================================================
-Notch, top inner edge (y = 1,020)    lane 0 (81)  from the band's left side to 20 um short of the corner,
-                                                  about 6.7 um
-Notch, right inner edge (x = 1,360)  lane 1 (81)  the middle 70% of the edge, about 8.9 um
+Notch, top inner edge (y = 994)      lane 0 (81)  from 10 um inside the band's left side to 20 um short of the
+                                                  corner, x = 799 to 1,306, about 6.3 um
+Notch, right inner edge (x = 1,326)  lane 1 (81)  the middle 70% of the edge, y = 149 to 845, about 8.7 um
 Notch, inner corner                  2            ``core_clk`` and ``core_rst_n``, 10 um from the corner
-Top edge (y = 2,040)                 stream (292) over the corner region, about 4.6 um, each keep bit beside
-                                                  its byte and the control pins in the middle
-Right edge (x = 2,720)               test (92)    ring, BIST and scan over the corner region, about 10.7 um
+Top edge (y = 1,988)                 stream (292) over the corner region, x = 1,341 to 2,637, about 4.45 um,
+                                                  each keep bit beside its byte and the control pins in the
+                                                  middle
+Right edge (x = 2,652)               test (92)    ring, BIST and scan over the corner region, y = 1,014 to
+                                                  1,968, about 10.5 um
 ==================================== ============ ============================================================
+
+Every pitch stays above the Metal2 and Metal3 track pitch (0.48 and 0.42 um) many times over.
 
 ``core_clk`` thus enters near the middle of the L, where the four group roots sit.
 
@@ -742,7 +805,10 @@ Power grid and IR drop
 The block uses Metal1 to TopMetal1: Metal1 for the rails and the cells' pins, Metal2 to TopMetal1 for
 signal routes. TopMetal2 belongs to the chip. VDD and VSS (the macros' array supply on VDD) enter from
 the chip's TopMetal2 straps at five taps a rail, three on the top edge and two on the right edge, away
-from the notch. These TopMetal1 pins are the block's supply pins.
+from the notch. These TopMetal1 pins are the block's supply pins. Each stands on the TopMetal1 strap of
+its rail nearest its planned point, at a sixth, a half and five sixths of the top edge (x = 442, 1,326
+and 2,210 um) and at a quarter and three quarters of the right edge (y = 497 and 1,491 um), the same
+fractions as in 1.1.
 
 The grid is Metal1 rails under a Metal5 and TopMetal1 mesh. Metal1 and Metal5 run the same way, so the
 rails cannot reach Metal5 directly, and Metal4 straps under the TopMetal1 straps, outside the macros,

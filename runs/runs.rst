@@ -37,6 +37,10 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``work_10``          2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
 ``signoff_10``       2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
 ``signoff_11``       2,720 x 2,040  80 um    32      sign-off   +0.68     0    +0.10    none                0     2.223       49.4%
+``area_1``           2,652 x 1,988  80 um    32      global     --        --   --       300 edges short     --    --          52.1%
+``area_2``           2,652 x 1,988  80 um    32      global     +0.97     0    +0.08    none short          --    2.170       52.1%
+``signoff_12``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                1     2.187       52.1%
+``signoff_13``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.187       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -58,10 +62,14 @@ fell into the next channel, and global routing stopped with 11% of the die short
 gates reached across a stack; ``work_10`` (commit 8e81238, working build) passed the sign-off.
 ``signoff_10`` (commit 140526c, clean clone) gave SIGNOFF PASS with one project check failing, the
 correlation, which ran beside the sign-off before its extraction existed; ``signoff_11`` (commit
-7639d50) is the closing run.
+7639d50) is the closing run. The runs of release 1.2 are in ``release_1_2.rst``: ``area_1`` (commit
+1d32f37) stopped at global route on the new outline, ``area_2`` (commit b8185af, working build) with
+the chains entering each channel once reached global route with no edge short, ``signoff_12`` (clean
+clone of b8185af) failed on one routing marker and the abstract's supply pin check, and ``signoff_13``
+(commit b54762f) is the closing run.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
-``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst`` and
-``release_1_1.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
+``release_1_1.rst`` and ``release_1_2.rst``. The tools' own lines behind them are in ``tools/logs.rst``.

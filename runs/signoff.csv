@@ -1,16 +1,16 @@
 name,figure,value
 demmin_rx,bench_latency_cycles,110
 demmin_rx,bench_superframe_cycles,105.6
-demmin_rx,cell_area_um2,1.41471e+06
-demmin_rx,core_area_um2,5.49084e+06
-demmin_rx,die_area_um2,5.5488e+06
-demmin_rx,excepted_endpoints,23408
+demmin_rx,cell_area_um2,1.37876e+06
+demmin_rx,core_area_um2,5.21388e+06
+demmin_rx,die_area_um2,5.27218e+06
+demmin_rx,excepted_endpoints,23384
 demmin_rx,exceptions,17
-demmin_rx,hold_slack_ns,0.103164
+demmin_rx,hold_slack_ns,0.086354
 demmin_rx,max_delays_ns,47.757
 demmin_rx,period_ns,7.757
-demmin_rx,power_mw,86.4304
-demmin_rx,setup_slack_ns,0.68112
+demmin_rx,power_mw,83.9323
+demmin_rx,setup_slack_ns,0.778963
 demmin_rx,synth_cells,55469
 demmin_rx,timed_endpoints,90429
-demmin_rx,wire_length_um,6.56091e+06
+demmin_rx,wire_length_um,6.08065e+06
