@@ -43,5 +43,21 @@ Not checked
 -----------
 
 The macros are black boxes to the deck, as in every sign-off run. Density was not checked, since the
-layout has no metal fill. The extra rules stay off in the sign-off configuration, so a layout after
-9916f35 is not checked against them unless this run is repeated.
+layout has no metal fill. The extra rules stay off in the sign-off configuration, so a layout is
+checked against them only where this run is repeated: on 1.1's (``release_1_1.rst``) and on 1.2's
+below.
+
+Release 1.2
+-----------
+
+The same command ran on the final GDS of run ``signoff_14`` (clean clone of a132370, SHA-256
+17458f82...b1ce52fba, the same in that run's report and in this one), from a copy of the configuration
+in the clone's build folder that differed only in ``extra_rules = true``::
+
+  PASS  drc          3 of 3 items passed, 2732 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The ``deck`` item ran 862 rules, and none of the nine marker databases (the main rules' front end,
+wells and back end, and the six parts of the extra rules) holds a marker. The macros stay black
+boxes and density was not checked, as above.

@@ -196,12 +196,31 @@ readout (``rd_row[1]``) to the write data of lane 0's bank 3 (+0.681 ns). Hold f
 17 ps to +0.086 ns in capture at the fast corner, since the routed repair no longer pads functional
 ends by 0.1 ns and the ECO holds every mode to 0.05 ns.
 
+Rebuild, release run and CI
+---------------------------
+
+Run ``signoff_14`` repeated the closing run on the release record's commit a132370 (``SIGNOFF_RECORD=1
+make signoff`` on a clean clone beside the lock folder, empty build folder, 26 minutes, 8 threads):
+**SIGNOFF PASS**, 29 passed, and 15 of 15 project checks. Its recorded figures equal ``signoff_13``'s
+(``runs/signoff.csv`` came out unchanged), and its final GDS has SHA-256 17458f82...b1ce52fba. On that
+layout ``signoff run signoff/demmin_rx.toml --release --out build/signoff_release`` gave::
+
+    SIGNOFF PASS demmin_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the lock, the goals (die area and power) and the record among the 30; it took 940 s.
+
+``.ci/run`` on another clean clone of a132370, started with ``env -i`` (an empty ``HOME`` and only a
+default ``PATH``) and a plain empty build folder, passed in 9 minutes 49 seconds::
+
+    15 passed, 0 failed
+
+The drc check with the kit's extra rules (``drc_full.rst``) ran on the GDS of ``signoff_14``: 862
+rules, no marker, 2,732 s. LVS passes in every sign-off run above.
+
 Not done or not checked
 -----------------------
 
 * The macros' data-input hold cells and capture's cross-group hold cells keep their cause (above).
 * The routing marker was fixed by listing its net. A new layout can leave such a patch on another
   net, which only the sign-off's routing check finds.
-* The kit's extra DRC rules were not run on the 1.2 GDS in this release (they took 7,025 s on 1.1's).
-* A CI rehearsal with an empty HOME was not run on the 1.2 release commit in this session.
 * Release 1.0 and 1.1 were not rebuilt. Their sign-off is against the limits of their own release.

@@ -41,6 +41,7 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``area_2``           2,652 x 1,988  80 um    32      global     +0.97     0    +0.08    none short          --    2.170       52.1%
 ``signoff_12``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                1     2.187       52.1%
 ``signoff_13``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.187       52.1%
+``signoff_14``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.187       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -66,7 +67,8 @@ correlation, which ran beside the sign-off before its extraction existed; ``sign
 1d32f37) stopped at global route on the new outline, ``area_2`` (commit b8185af, working build) with
 the chains entering each channel once reached global route with no edge short, ``signoff_12`` (clean
 clone of b8185af) failed on one routing marker and the abstract's supply pin check, and ``signoff_13``
-(commit b54762f) is the closing run.
+(commit b54762f) is the closing run. ``signoff_14`` repeated it on a clean clone of a132370, the
+release record's commit, with the same figures, and the release run on its layout passed.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
