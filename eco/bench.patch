@@ -1,6 +1,6 @@
 --- a/tb/demmin_rx_tb.sv
 +++ b/tb/demmin_rx_tb.sv
-@@ -847,6 +847,92 @@
+@@ -847,6 +847,137 @@
        fail("the stop past the reserve lost no packet");
      expect_count(DROPPED, dropped, score.skipped - skipped, "aligned packets past the reserve");
      drain();
@@ -90,6 +90,59 @@
 +    expect_count(MARKER_ALARMS, alarms, 1, phase);
 +    expect_count(DROPPED, dropped, 0, phase);
 +    expect_register(STATUS, STATUS_LANES, 8'h0F, phase);
++  endtask
++
++  // One stop of m_axis_tready at the widest skew that pairs, 77 cycles of lane delay and 8 gap cycles in
++  // the later lane, starting a chosen number of cycles after a superframe of the later lane ends. The
++  // stop search runs it outside the sign-off's runs.
++  task automatic test_stop();
++    int late_lane;
++    int gap_cycles;
++    int stop_cycles;
++    int phase;
++    int early;
++    int pair;
++    int skew;
++    int dropped;
++    late_lane = 1;
++    gap_cycles = 8;
++    stop_cycles = 100;
++    phase = 0;
++    void'($value$plusargs("late_lane=%d", late_lane));
++    void'($value$plusargs("gap_cycles=%d", gap_cycles));
++    void'($value$plusargs("stop_cycles=%d", stop_cycles));
++    void'($value$plusargs("stop_phase=%d", phase));
++    tx.burst_every_codeword = 1;
++    tx.marker_slot = -1;
++    bring_up(late_lane == 1 ? 0 : 77, late_lane == 1 ? 77 : 0, 11, 1500, 0);
++    gap_from[late_lane] = lane_start_edge[late_lane] + 10;
++    gap_until[late_lane] = gap_from[late_lane] + gap_cycles;
++    wait_pairs(14);
++    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stop");
++    read_counter(DROPPED, dropped);
++
++    early = 1 - late_lane;
++    pair = tx.reported_frames[late_lane];
++    while (!tx.frame_end_edge[late_lane].exists(pair))
++      @(negedge core_clk);
++    skew = int'(tx.frame_end_edge[late_lane][pair] - tx.frame_end_edge[early][pair]);
++    if (skew != 77 + gap_cycles)
++      fail($sformatf("superframes of pair %0d ended %0d cycles apart, expected %0d", pair, skew, 77 + gap_cycles));
++    wait_cycles(phase);
++    stop_output(stop_cycles);
++    wait_pairs(6);
++    drain();
++    $display("stop of %0d cycles, %0d cycles after superframe %0d of lane %0d ended, at %0d cycles of skew",
++             stop_cycles, phase, pair, late_lane, skew);
++    expect_count(DROPPED, dropped, 0, "stop");
    endtask
  
    // bursts at the edges of codewords, rows, frames and the interleave
+@@ -1498,6 +1629,7 @@
+       "markers": test_markers();
+       "cases": test_cases();
+       "shift_peak": test_shift_peak();
++      "stop": test_stop();
+       default: fail({"no test named ", name});
+     endcase
+   endtask

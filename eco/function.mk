@@ -1,4 +1,5 @@
-# the ECO's bench and unit benches against the release RTL and the ECO's, and the seed sweep
+# the ECO's bench and unit benches against the release RTL and the ECO's, the seed sweep, and the search
+# for the longest output stop at the widest skew
 .PHONY: eco-bench-proof eco-unit eco-bench-seeds
 
 ECO_SRC ?= build/eco/src
@@ -80,3 +81,10 @@ eco-unit: eco-sources $(ECO_START)/design.json
 eco-bench-seeds: $(ECO_FUNCTION)/eco_bench/Vdemmin_rx_tb
 	python3 scripts/bench_seeds.py --binary $< --design $(ECO_SRC)/design.json --seeds $(BENCH_SEEDS) \
 	  --start '$(SIM_RANDOM_START_SEEDED)' --period $(ECO_PERIOD) --jobs $(BENCH_JOBS) --logs $(ECO_FUNCTION)/seeds
+
+# the longest m_axis_tready stop that loses nothing at 85 cycles of skew, over the stop's phase; the
+# specification derives 117 cycles at the window of 86
+.PHONY: eco-stop-search
+
+eco-stop-search: $(ECO_FUNCTION)/eco_bench/Vdemmin_rx_tb
+	python3 scripts/stop_search.py --binary $< --period $(ECO_PERIOD) --require 117 --jobs $(BENCH_JOBS) --logs $(ECO_FUNCTION)/stops
