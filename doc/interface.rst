@@ -332,3 +332,37 @@ same cycle                                  order of two unpaired readouts is fr
 Core reset and ring reset together          Each domain resets on its own, and the core receives the
                                             default configuration when both are out of reset.
 =========================================== ============================================================
+
+Release 1.3: lane skew with gaps
+--------------------------------
+
+Release 1.3 changes only what the lanes may do. Ports, their timing, the output stream, the register
+ring, the register map, STATUS and the counters are as above.
+
+The skew is counted as in `Lane inputs`_, between the cycles that carry the same bits of the two lanes,
+with the valid gaps that hold back the later lane. It may be up to 86 cycles (667 ns) in either
+direction, so 600 ns of lane skew leaves room for 8 cycles of such gaps. The aligner pairs marker
+superframes whose end times differ by at most 86 cycles and whose first lane markers stand in the same
+slot, and the transmitter must keep to the marker rules of *Specification*, section Striping and lane
+markers.
+
+================================================== ================ ================
+Figure                                             Release 1.2      Release 1.3
+================================================== ================ ================
+Pairing window, superframe end times (cycles)      78               86
+Skew with gaps that always pairs (cycles)          up to 78         up to 86
+Gap cycles that fit beside 600 ns of skew          0                8
+Skew with gaps that never pairs (cycles)           79 or more       87 or more
+``m_axis_tready`` stop that drops nothing, at the  126 cycles       117 cycles
+widest skew (derived)
+================================================== ================ ================
+
+A superframe's end time is a whole cycle count, so between 86 and 87 cycles of skew with gaps whether a
+marker pair pairs depends on where the superframes end within their last words, and is free. Lanes that
+do not pair read on and pair on a later marker pair within the window. While no marker pair fits, STATUS
+reads paired 0, no packet is delivered and no marker alarm is counted.
+
+At the widest skew a stop of ``m_axis_tready`` of up to 117 cycles drops nothing. Each cycle of skew
+less adds one cycle to that figure, so at 600 ns without gaps it is 126 cycles, as in release 1.2
+(*Specification*, section Reserve at the new window). A longer stop drops superframe pairs as under
+`Requests that meet`_.

@@ -968,3 +968,122 @@ The whole sign-off runs every testbench run on the synthesized and the final net
 among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
 Not run: the memory BIST's drop, and current density.
 
+
+Release 1.3: pairing window
+---------------------------
+
+Release 1.3 widens the aligner's pairing window from 78 to 86 cycles, so that the lanes pair at 600 ns
+of skew with valid gaps that hold back the later lane. The PHY's receive buffer drops and inserts words
+for clock compensation. A gap in the later lane adds its length to the skew unless the earlier lane has
+a gap of the same length at the same point of the data. Gaps at about the same time in both lanes hold
+the later lane back on bits that the earlier lane sent up to 77 cycles before, so for those bits the
+skew grows by the gap. The release is an ECO on the routed layout of release 1.2: the sources of release
+1.2 stay as they are, and the aligner, model and testbench changes are patches in ``eco/`` that the
+build applies to a copy.
+
+Window
+~~~~~~
+
+A superframe's time is a whole cycle count, so two superframes sent together whose ends lie *S* cycles
+apart get times that differ by *S* rounded down or up. The window *W* must therefore be at least the
+largest skew, gaps included, rounded up.
+
+=========================================== =============== =============== ==============================
+Figure (cycles)                             Release 1.2     Release 1.3     Derivation
+=========================================== =============== =============== ==============================
+Lane skew                                   77.3            77.3            600 ns / 7.757 ns
+Valid gaps held back on the later lane      0               8               whole cycles
+Skew with gaps                              77.3            85.3
+Window *W*                                  78              86              the skew with gaps, rounded up
+Margin over 600 ns                          0.7             8.7             *W* - 77.3
+=========================================== =============== =============== ==============================
+
+The same *W* is used in the give-up rule: a waiting lane gives up its marker when the other lane has
+read a superframe without a marker that ended more than 86 cycles after it. The other rules of section
+`Aligner`_ are unchanged, among them the 1,024-cycle give-up and the 12-bit signed time differences,
+which a wait of less than 1,024 cycles keeps unambiguous. The window reaches only the aligner's
+``paired`` register and the two lanes' ``waiting`` registers.
+
+The argument of section `Striping and lane markers`_ holds for any *W* below 105.6 cycles. At a skew of
+*S* cycles a marker superframe's neighbour in the other lane ends 105.6 - *S* cycles away (19.6 at 86),
+inside the window, but carries no marker. The next marker superframe of the other lane ends at least
+211.2 - *S* cycles away (125.2 at 86), beyond the window. For the give-up rule, the other lane's
+superframe before the partner ends 105.6 - *S* cycles before this marker, so a superframe without a
+marker that ends more than *W* cycles after it can only come after the partner, which was then read
+without its marker.
+
+Reserve at the new window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation of section `Reserve`_ is repeated with the skew at *W*. The later lane still holds its
+located superframe and the 63 rows that arrive in the 101 cycles before its readout starts, 129 rows.
+The earlier lane holds 0.625 *W* rows more.
+
+================================================ ============ ============
+Figure                                           Release 1.2  Release 1.3
+================================================ ============ ============
+Skew of the derivation (cycles)                  77.3         86
+Rows held by the later lane                      129          129
+Rows held by the earlier lane                    177          183
+Rows free in the earlier lane                    79           73
+Fully stopped output absorbed (cycles)           126          117
+Longest stop without loss, measured (cycles)     136 at 77    128 at 85
+================================================ ============ ============
+
+The measured stops come from the stop search (``make eco-stop-search``) on the release 1.3 RTL. It
+stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's superframe, with
+either lane later, after the lanes have paired 77 cycles apart with 8 gap cycles in the later lane
+only. At 77 cycles of skew the release 1.2 and release 1.3 RTL both give 136 cycles. As in release 1.2,
+the measured stop is longer than the derived one because the splice's queue and output stages take
+blocks for some cycles after ``m_axis_tready`` falls.
+
+Throughput (105.6 cycles a superframe pair), latency (at most 112 cycles from the later lane's last
+word, 110 measured), the register map and the counters are unchanged.
+
+Verification of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 testbench is the release 1.2 testbench with two phases added at the end of each skew
+run. The design description allows twelve runs, all in use, so the run list is unchanged. Each phase
+first lets the lanes pair on a marker pair at the lane delay, so that it does not depend on the phase
+before, then parts them with a marker mismatch, and then sends two marker pairs whose superframes end
+further apart than the lane delay because of valid gaps in both lanes. The lanes must pair on them
+(STATUS 0x0F), the packets that follow must arrive whole, MARKER_ALARMS must step by one and DROPPED by
+none.
+
+=================== ========================================================== =========== ===========
+Phase               Gaps                                                       Skew with   Window 78
+                                                                               gaps
+=================== ========================================================== =========== ===========
+old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to  80 and 79   no pairing
+                    12 cycles after the earlier lane's, both after the earlier             (0x0B)
+                    lane's marker superframe ends
+8 gap cycles        gaps of 3, 3 and 2 cycles in both lanes inside the 77      85 and 85   no pairing
+                    cycles before the later lane's marker superframe ends                  (0x0B)
+=================== ========================================================== =========== ===========
+
+The first phase is the placement that failed seed 9 of the seed sweep on release 1.2, and gives the
+same marker superframe distances in every seed. The bench prints ``FIGURE paired_skew_cycles``, the
+smallest skew of the marker pairs of a phase that paired, taken over the phases (85 cycles), which the
+release 1.3 sign-off holds to at least 85. The bench also has a run ``+test=stop`` for the stop search,
+which the sign-off does not run.
+
+==================================================== ========================== ==========================
+Check                                                Release 1.2, window 78     Release 1.3, window 86
+==================================================== ========================== ==========================
+``skew_late_lane1`` and ``skew_late_lane0``          fail in the new phases     pass, paired at 85
+(``make eco-bench-proof``)                           only
+The twelve runs of the sign-off's bench              the two skew runs fail     pass
+The twelve runs, seeds 1 to 12, random starts        not run                    144 of 144
+(``make eco-bench-seeds``)
+Aligner unit bench: pairing, alarm, drop and loss    fail (8 runs)              pass
+of lock at -86 and +86
+Aligner unit bench: lanes 87 cycles apart in either  pass                       pass
+direction never pair (``+test=apart``)
+Model self-test: 77 cycles with 8 gap cycles, -86    fail                       pass
+and +86 pair, -87 and +87 do not
+==================================================== ========================== ==========================
+
+The sign-off's bench takes 2.1 s for the twelve runs on the release 1.3 RTL (1.9 s for release 1.2),
+against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
+beside the unit benches of the copy and the failing cases on the release 1.2 RTL.
