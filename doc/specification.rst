@@ -1084,6 +1084,6 @@ Model self-test: 77 cycles with 8 gap cycles, -86    fail                       
 and +86 pair, -87 and +87 do not
 ==================================================== ========================== ==========================
 
-The sign-off's bench takes 2.1 s for the twelve runs on the release 1.3 RTL (1.9 s for release 1.2),
-against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
+The twelve runs of the sign-off's bench took 2.1 and 2.4 s in two sign-off runs on the release 1.3
+RTL (1.9 s on release 1.2), against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
 beside the unit benches of the copy and the failing cases on the release 1.2 RTL.
