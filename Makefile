@@ -150,7 +150,8 @@ four-state: $(FOUR_STATE_NETLISTS)
 .PHONY: bist-netlist
 
 BIST_NETLIST ?= $(BUILD)/6_final.v
-BIST_BENCH := $(CELL_MODELS) $(SRAM_MODELS) tb/line_pkg.sv tb/bench_pkg.sv $(BIST_NETLIST) tb/demmin_rx_tb.sv
+BENCH_SOURCES ?= .
+BIST_BENCH := $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_SOURCES)/tb/line_pkg.sv $(BENCH_SOURCES)/tb/bench_pkg.sv $(BIST_NETLIST) $(BENCH_SOURCES)/tb/demmin_rx_tb.sv
 
 bist-netlist: $(BIST_NETLIST)
 	@mkdir -p $(LOGS)
@@ -300,8 +301,8 @@ duty-gates:
 	grep -q '^BENCH PASS' $(POWER_DIR)/duty_gates.log
 
 gating-share: $(BUILD)/6_final.odb
-	python3 scripts/gating_share.py $(BUILD)/6_final.v --activity build/signoff/demmin_rx/activity/activity.tcl
-	tests/power/gate_removed.sh $(BUILD)/6_final.v build/signoff/demmin_rx/activity/activity.tcl $(POWER_DIR)/gate_removed
+	python3 scripts/gating_share.py $(BUILD)/6_final.v --activity $(SIGNOFF_OUT)/activity/activity.tcl
+	tests/power/gate_removed.sh $(BUILD)/6_final.v $(SIGNOFF_OUT)/activity/activity.tcl $(POWER_DIR)/gate_removed
 
 # no clock gate's enable may come only from flops behind that gate; the case in tests/cases must fail
 .PHONY: gate-enables
@@ -310,3 +311,9 @@ gate-enables: $(SYNTH_NETLIST)
 	python3 scripts/gate_enables.py $(SYNTH_NETLIST)
 	@if python3 scripts/gate_enables.py tests/cases/gate_enables/held.v > /dev/null; then \
 	  echo "gate-enables: the held gate in tests/cases/gate_enables/held.v was not found"; exit 1; fi
+
+# release 1.3, an ECO on the start's final layout; BUILT_LAYOUT=1 is the mode in which eco/eco.mk runs
+# the project's checks on the ECO's folder
+ifeq ($(BUILT_LAYOUT),)
+include eco/eco.mk
+endif
