@@ -235,7 +235,7 @@ routed-picture: $(BUILD)/6_final.odb
 # skew within each clock and the stagger of the shift groups, on the final layout's parasitics
 # hold repair cells of the final layout by class, binding mode and corner, and the stage that added them
 hold-classes: $(BUILD)/6_final.odb
-	PNR_RUN="$(PNR) -no_init -no_splash -exit -threads 2" python3 scripts/hold_classes.py $(BUILD) > $(LOGS)/hold_classes.log 2>&1 || { tail -5 $(LOGS)/hold_classes.log; exit 1; }
+	PNR_RUN="$(PNR) -no_init -no_splash -exit -threads 2" python3 scripts/hold_classes.py $(BUILD) $(if $(HOLD_START),--start $(HOLD_START)) > $(LOGS)/hold_classes.log 2>&1 || { tail -5 $(LOGS)/hold_classes.log; exit 1; }
 	@sed -n '1,/^$$/p' $(REPORTS)/hold_classes/hold_classes.rpt
 
 check-clocks: $(BUILD)/6_final.odb

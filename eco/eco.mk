@@ -16,14 +16,26 @@ eco-sources: $(ECO_SRC)/design.json
 $(ECO_DIR)/sources.stamp: FORCE
 	$(call content_stamp,$(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | sort) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_COPIED))
 
+# $(call apply_patches,FOLDER): a patch that is rejected, needs fuzz or looks applied already fails
+apply_patches = for patch in $(ECO_PATCHES); do \
+  echo "$(1): $$patch"; \
+  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $(1) -i $(CURDIR)/$$patch || { echo "$$patch does not apply to $(1)"; exit 1; }; \
+done
+
 $(ECO_SRC)/design.json: $(ECO_DIR)/sources.stamp
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	@rsync -a --relative --exclude __pycache__ $(ECO_COPIED) $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-sources: $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) -i $(CURDIR)/$$patch || { echo "eco-sources: $$patch does not apply"; rm -rf $(ECO_SRC); exit 1; }; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_SRC)/design.json
+	@$(call apply_patches,$(ECO_SRC)) || { rm -rf $(ECO_SRC); exit 1; }
+	python3 scripts/eco_design.py $(ECO_SRC) $(ECO_SRC)/design.json || { rm -rf $(ECO_SRC); exit 1; }
+
+.PHONY: eco-patch-fault
+
+# the patches applied a second time, to the patched copy, must fail
+eco-patch-fault: $(ECO_SRC)/design.json
+	@rm -rf $(ECO_DIR)/twice && cp -r $(ECO_SRC) $(ECO_DIR)/twice
+	@if ( $(call apply_patches,$(ECO_DIR)/twice) ) > $(ECO_DIR)/twice.log 2>&1; then \
+	  echo "eco-patch-fault: the patches applied twice"; exit 1; fi
+	@grep -h 'does not apply' $(ECO_DIR)/twice.log
 
 # synthesis of the copy, with the main synthesis' script and settings
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
@@ -77,7 +89,7 @@ ECO_CHECKS := check-clocks scan-shift four-state bist-netlist ir views correlate
 ECO_CHECKS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BUILT_LAYOUT=1 $(addprefix -o ,$(ECO_FINAL)) \
   SYNTH_DIR=$(ECO_SYNTH_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR) RTL_FILES='$(ECO_RTL_FILES)' BENCH_SOURCES=$(ECO_SRC) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_DIR=$(ECO_DIR)/power SCAN_NETLIST=$(ECO_BUILD)/6_final.v \
-  FOUR_STATE_NETLISTS=$(ECO_BUILD)/6_final.v
+  FOUR_STATE_NETLISTS=$(ECO_BUILD)/6_final.v HOLD_START=$(BUILD)
 
 .PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-cell-kinds
 
@@ -85,5 +97,6 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_BUILD)/final.gds $(SRAM_LIBS) $(EC
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@$(ECO_CHECKS_MAKE) $*
 
+# the start's netlist is read as built, since the start's checks beside this one may be reading its stamps
 eco-cell-kinds: $(ECO_BUILD)/final.gds $(ECO_SYNTH_NETLIST)
-	python3 scripts/cell_kinds.py $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/6_final.def
+	python3 scripts/cell_kinds.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/6_final.def

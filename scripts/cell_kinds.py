@@ -39,12 +39,15 @@ def components(def_file):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: cell_kinds.py SYNTH_NETLIST DEF")
-    names = synthesized(sys.argv[1])
+    if len(sys.argv) < 3:
+        sys.exit("usage: cell_kinds.py SYNTH_NETLIST... DEF")
+    # an ECO's layout holds cells of the start's synthesis and of its own
+    names = set()
+    for netlist in sys.argv[1:-1]:
+        names |= synthesized(netlist)
     counts = Counter()
     unknown = Counter()
-    for name, master in components(sys.argv[2]):
+    for name, master in components(sys.argv[-1]):
         if re.match(SKIPPED, name):
             continue
         if name in names:

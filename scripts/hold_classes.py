@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import glob
 import os
 import re
 import shlex
@@ -22,6 +23,14 @@ class Failure(Exception):
 
 def fail(message):
     raise Failure(message)
+
+
+def stage_defs(build, start):
+    if not start:
+        return [(stage, os.path.join(build, stage_def)) for stage, stage_def in STAGES]
+    # an ECO's layout: the start's stages, then the ECO's own
+    late = sorted(glob.glob(os.path.join(build, '7_*.def')))
+    return [(stage, os.path.join(start, stage_def)) for stage, stage_def in STAGES] + [('1.3', path) for path in late]
 
 
 def hold_names(path):
@@ -261,10 +270,10 @@ def run_scenes(args, build, out):
         if not os.environ.get(name):
             fail(f'{name} is not set')
     sram = os.environ['SRAM']
-    views = os.path.join(build, 'views')
+    views = os.path.abspath(os.environ.get('SRAM_LIB_DIR') or os.path.join(build, 'views'))
     needed = [os.path.join(build, '6_final.odb')]
     needed += [os.path.join(build, f'6_final_{corner}.spef') for corner in CORNERS]
-    needed += [os.path.join(build, stage_def) for stage, stage_def in STAGES]
+    needed += [path for stage, path in stage_defs(build, args.start)]
     needed += [os.path.join(views, f'{sram}_{macros}.lib') for macros in ('slow_1p08V_125C', 'fast_1p32V_m55C')]
     needed += [os.path.join(args.repo, f'constraints/{mode}.sdc') for mode in MODES]
     for path in needed:
@@ -303,27 +312,31 @@ def main():
     parser.add_argument('--out', help='folder for the reports (default BUILD/reports/hold_classes)')
     parser.add_argument('--repo', default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
                         help='checkout whose flow and constraints time the layout')
+    parser.add_argument('--start', help='build folder of the start whose stage DEFs an ECO layout keeps')
     parser.add_argument('--reuse', action='store_true', help='merge the reports already in the folder')
     args = parser.parse_args()
     build = os.path.abspath(args.build)
+    if args.start:
+        args.start = os.path.abspath(args.start)
     out = os.path.abspath(args.out or os.path.join(build, 'reports', 'hold_classes'))
     os.makedirs(out, exist_ok=True)
 
     try:
         if not args.reuse:
             run_scenes(args, build, out)
-        report(build, out)
+        report(build, out, args.start)
     except Failure as error:
         print(f'hold_classes: {error}', file=sys.stderr)
         return 1
     return 0
 
 
-def report(build, out):
+def report(build, out, start=None):
     # stage that added each cell
     stage_of = {}
-    for stage, stage_def in STAGES:
-        for name in hold_names(os.path.join(build, stage_def)):
+    stages = stage_defs(build, start)
+    for stage, path in stages:
+        for name in hold_names(path):
             stage_of.setdefault(name, stage)
 
     loads = None
@@ -384,7 +397,7 @@ def report(build, out):
 
     spare_cells(cells)
     write_cells(os.path.join(out, 'hold_cells.tsv'), cells)
-    text = summary(cells)
+    text = summary(cells, list(dict.fromkeys(stage for stage, path in stages)))
     with open(os.path.join(out, 'hold_classes.rpt'), 'w') as handle:
         handle.write(text)
     print(text, end='')
@@ -441,9 +454,8 @@ def row_text(label, scene, values):
     return f'{label:<12} {scene:<22}' + ''.join(f'{value:>7}' for value in values) + f'{sum(values):>8}'
 
 
-def summary(cells):
+def summary(cells, stages):
     lines = []
-    stages = [stage for stage, stage_def in STAGES]
     scenes = sorted({cell['scene'] for cell in cells}, key=lambda scene: (scene == 'none', scene.split('_')[-1], scene))
 
     lines.append('hold cells by class, binding scene and stage')
