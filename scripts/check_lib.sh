@@ -10,6 +10,7 @@ check() {
   shift
   local log="$CHECK_LOGS/$name.log"
   local start=$SECONDS
+  counted+=("$name")
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
     echo "pass  $name  ($((SECONDS - start)) s)"
@@ -25,6 +26,23 @@ summary() {
   echo
   echo "${passed} passed, ${failed} failed${failures[*]:+: ${failures[*]}}"
   [ "$failed" -eq 0 ]
+}
+
+# the counts of each design whose checks are named DESIGN_CHECK
+design_summary() {
+  local design name total
+  local missed=()
+  for design in "$@"; do
+    total=0
+    missed=()
+    for name in "${counted[@]}"; do
+      [[ $name == "$design"_* ]] && total=$((total + 1))
+    done
+    for name in "${failures[@]}"; do
+      [[ $name == "$design"_* ]] && missed+=("$name")
+    done
+    echo "$design: $((total - ${#missed[@]})) passed, ${#missed[@]} failed${missed[*]:+: ${missed[*]}}"
+  done
 }
 
 # a serial group of checks in the background, each counted once collect has waited for it
@@ -49,6 +67,7 @@ collect() {
     wait "$job"
   done
   for name in "${queued[@]}"; do
+    counted+=("$name")
     if [ ! -f "$CHECK_LOGS/$name.status" ]; then
       status=1
       seconds=0
@@ -70,5 +89,6 @@ collect() {
 }
 
 declare -A commands
+counted=()
 groups=()
 queued=()

@@ -1,37 +1,80 @@
 #!/usr/bin/env bash
-# the whole flow to GDS, the sign-off command and the project's own checks on the final layout
+# the whole flow to GDS, the sign-off command and the project's own checks on the final layout, for the
+# release 1.2 start and for the ECO of release 1.3 built on it
 set -uo pipefail
 CHECK_LOGS=build/signoff_checks
 source "$(dirname "$0")/check_lib.sh"
 final=build/demmin_rx
+eco=build/eco/demmin_rx
+cores=${SIGNOFF_CORES:-5}
+record=${SIGNOFF_RECORD:+--record}
 
-check flow make gds routed-picture
-check floorplan make check-floorplan
-check constraints make check-constraints
-# the sign-off, with its power and drop at the shift peak and in the memory BIST, and the project's own
-# checks on the final layout and netlist, side by side
+# start
+check start_flow make gds routed-picture
+check start_floorplan make check-floorplan
+check start_constraints make check-constraints
+
+# ECO sources, synthesis and the start's GDS
+check eco_start make eco-start
+check eco_sources make eco-sources
+check eco_synth make eco-synth
+
+# From here on the built layouts are taken as they are (make -o), so that no later call redoes a
+# stage or rewrites a stamp that another call beside it is reading. The layout threads may then
+# change too, which the route stamps would otherwise count as a change of the stage.
+start_taken="-o $final/6_final.odb -o $final/final.gds"
+eco_taken="-o $eco/6_final.odb -o $eco/final.gds"
+project="make $start_taken PNR_THREADS=4"
+eco_project="make $start_taken $eco_taken PNR_THREADS=4"
+
+# the start's sign-off with its power and drop at the shift peak and in the memory BIST, beside the
+# ECO's layout stages, which need only the start's database
 rm -f "$CHECK_LOGS"/*.status
-commands[drop_shift]="signoff run signoff/demmin_rx.toml --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/shift_peak"
-commands[drop_bist]="signoff run signoff/demmin_rx.toml --only power,ir -D workload=test=bist --out build/signoff/bist"
-commands[cell_kinds]="python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_final.def"
-commands[clocks]="make check-clocks"
-commands[scan_shift]="make scan-shift SCAN_NETLIST=$final/6_final.v"
-commands[four_state]="make four-state FOUR_STATE_NETLISTS=$final/6_final.v"
-commands[bist_netlist]="make bist-netlist"
-commands[ir_shift]="make ir"
-commands[views]="make views"
-background shift drop_shift
-background bist drop_bist
-background project cell_kinds clocks scan_shift four_state bist_netlist ir_shift views
+commands[start_drop_shift]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/shift_peak"
+commands[start_drop_bist]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/bist"
+commands[eco_layout]="make $start_taken eco-layout"
+background start_drops start_drop_shift start_drop_bist
+background eco_layout eco_layout
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures
-check signoff signoff run signoff/demmin_rx.toml --out build/signoff/demmin_rx ${SIGNOFF_RECORD:+--record}
-grep -E '^SIGNOFF' "$CHECK_LOGS/signoff.log"
+check start_signoff signoff run signoff/demmin_rx.toml -j "$cores" --out build/signoff/demmin_rx $record
+grep -E '^SIGNOFF' "$CHECK_LOGS/start_signoff.log"
 collect
 
-# the flow's timing against the sign-off's extraction, and the share of flops behind a gate against its
-# activity, once the sign-off has written them
-check correlation make correlate
-check gating_share make gating-share
+# the ECO's sign-off, its power and drop runs, and the project's checks on both final layouts
+commands[eco_drop_shift]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/eco_shift_peak"
+commands[eco_drop_bist]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/eco_bist"
+commands[start_cell_kinds]="python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_final.def"
+commands[start_clocks]="$project check-clocks"
+commands[start_scan_shift]="$project scan-shift SCAN_NETLIST=$final/6_final.v"
+commands[start_four_state]="$project four-state FOUR_STATE_NETLISTS=$final/6_final.v"
+commands[start_bist_netlist]="$project bist-netlist"
+commands[start_ir_shift]="$project ir"
+commands[start_views]="$project views"
+commands[eco_cell_kinds]="$eco_project eco-cell-kinds"
+commands[eco_clocks]="$eco_project eco-check-clocks"
+commands[eco_scan_shift]="$eco_project eco-scan-shift"
+commands[eco_four_state]="$eco_project eco-four-state"
+commands[eco_bist_netlist]="$eco_project eco-bist-netlist"
+commands[eco_ir_shift]="$eco_project eco-ir"
+commands[eco_views]="$eco_project eco-views"
+background eco_drops eco_drop_shift eco_drop_bist
+background start_project start_cell_kinds start_clocks start_scan_shift start_four_state start_bist_netlist start_ir_shift start_views
+background eco_project eco_cell_kinds eco_clocks eco_scan_shift eco_four_state eco_bist_netlist eco_ir_shift eco_views
 
+check eco_signoff signoff run signoff/demmin_rx_eco.toml -j "$cores" --out build/signoff/demmin_rx-eco $record
+grep -E '^SIGNOFF' "$CHECK_LOGS/eco_signoff.log"
+collect
+
+# once each sign-off has written them: the flow's timing against the sign-off's extraction, the share
+# of flops behind a gate against its activity, and the hold cells by class, whose six timing sessions
+# take the machine to themselves
+check start_correlation make $start_taken correlate
+check start_gating_share make $start_taken gating-share
+check start_hold_classes make $start_taken hold-classes
+check eco_correlation make $start_taken $eco_taken eco-correlate
+check eco_gating_share make $start_taken $eco_taken eco-gating-share
+check eco_hold_classes make $start_taken $eco_taken eco-hold-classes
+
+design_summary start eco
 summary
