@@ -84,18 +84,24 @@ eco-layout: $(ECO_BUILD)/final.gds
 # the project's checks on the ECO layout: the main targets with BUILD moved to the ECO's folder, whose
 # final files carry the main flow's names and are taken as built, so that no flow stage runs there
 ECO_FINAL := $(addprefix $(ECO_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef final.gds)
-ECO_CHECKS := check-clocks scan-shift four-state bist-netlist ir views correlate gating-share hold-classes
+ECO_CHECKS := check-clocks scan-shift four-state bist-netlist ir correlate gating-share hold-classes
 
 ECO_CHECKS_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BUILT_LAYOUT=1 $(addprefix -o ,$(ECO_FINAL)) \
   SYNTH_DIR=$(ECO_SYNTH_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR) RTL_FILES='$(ECO_RTL_FILES)' BENCH_SOURCES=$(ECO_SRC) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) POWER_DIR=$(ECO_DIR)/power SCAN_NETLIST=$(ECO_BUILD)/6_final.v \
   FOUR_STATE_NETLISTS=$(ECO_BUILD)/6_final.v HOLD_START=$(BUILD)
 
-.PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-cell-kinds
+.PHONY: $(addprefix eco-,$(ECO_CHECKS)) eco-views eco-cell-kinds
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	@$(ECO_CHECKS_MAKE) $*
+
+# taken as built, the final files look older than anything made from them, so the views are written afresh
+eco-views: $(ECO_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
+	@rm -rf $(ECO_BUILD)/views_out $(ECO_BUILD)/views_work
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@$(ECO_CHECKS_MAKE) views
 
 # the start's netlist is read as built, since the start's checks beside this one may be reading its stamps
 eco-cell-kinds: $(ECO_BUILD)/final.gds $(ECO_SYNTH_NETLIST)

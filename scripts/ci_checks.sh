@@ -16,10 +16,12 @@ check bench_seeds make bench-seeds
 # sign-off of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
 check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,bench,mutants,coverage
 
-# the ECO's patched sources and their sign-off; the start check must fail on a wrong GDS
+# the ECO's patched sources and their sign-off; the start check must fail on a wrong GDS, and the
+# patches on a copy that has them already
 check eco_sources make eco-sources
 check eco_function signoff run signoff/demmin_rx_eco.toml --only lock,design,bench --out build/signoff/eco_function
 check eco_start_fault make eco-start-fault
+check eco_patch_fault make eco-patch-fault
 
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow

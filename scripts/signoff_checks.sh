@@ -19,12 +19,12 @@ check eco_start make eco-start
 check eco_sources make eco-sources
 check eco_synth make eco-synth
 
-# From here on the built layouts are taken as they are (make -o), so that no later call redoes a
-# stage or rewrites a stamp that another call beside it is reading. The layout threads may then
-# change too, which the route stamps would otherwise count as a change of the stage.
+# From here on the ECO's make calls take the built layouts as they are (make -o), so that none of
+# them redoes a stage or rewrites a stamp that the start's checks beside them are reading. The layout
+# threads of those calls may then change too, which the route stamps would otherwise count as a change
+# of the stage.
 start_taken="-o $final/6_final.odb -o $final/final.gds"
 eco_taken="-o $eco/6_final.odb -o $eco/final.gds"
-project="make $start_taken PNR_THREADS=4"
 eco_project="make $start_taken $eco_taken PNR_THREADS=4"
 
 # the start's sign-off with its power and drop at the shift peak and in the memory BIST, beside the
@@ -45,12 +45,12 @@ collect
 commands[eco_drop_shift]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/eco_shift_peak"
 commands[eco_drop_bist]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/eco_bist"
 commands[start_cell_kinds]="python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_final.def"
-commands[start_clocks]="$project check-clocks"
-commands[start_scan_shift]="$project scan-shift SCAN_NETLIST=$final/6_final.v"
-commands[start_four_state]="$project four-state FOUR_STATE_NETLISTS=$final/6_final.v"
-commands[start_bist_netlist]="$project bist-netlist"
-commands[start_ir_shift]="$project ir"
-commands[start_views]="$project views"
+commands[start_clocks]="make check-clocks"
+commands[start_scan_shift]="make scan-shift SCAN_NETLIST=$final/6_final.v"
+commands[start_four_state]="make four-state FOUR_STATE_NETLISTS=$final/6_final.v"
+commands[start_bist_netlist]="make bist-netlist"
+commands[start_ir_shift]="make ir"
+commands[start_views]="make views"
 commands[eco_cell_kinds]="$eco_project eco-cell-kinds"
 commands[eco_clocks]="$eco_project eco-check-clocks"
 commands[eco_scan_shift]="$eco_project eco-scan-shift"
@@ -69,9 +69,9 @@ collect
 # once each sign-off has written them: the flow's timing against the sign-off's extraction, the share
 # of flops behind a gate against its activity, and the hold cells by class, whose six timing sessions
 # take the machine to themselves
-check start_correlation make $start_taken correlate
-check start_gating_share make $start_taken gating-share
-check start_hold_classes make $start_taken hold-classes
+check start_correlation make correlate
+check start_gating_share make gating-share
+check start_hold_classes make hold-classes
 check eco_correlation make $start_taken $eco_taken eco-correlate
 check eco_gating_share make $start_taken $eco_taken eco-gating-share
 check eco_hold_classes make $start_taken $eco_taken eco-hold-classes
