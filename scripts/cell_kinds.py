@@ -15,6 +15,9 @@ KINDS = [
     ("antenna diodes", r"^ANTENNA"),
 ]
 SKIPPED = r"^(FILLER|TAP|PHY_)"
+# spare gates, flops and their tie cells, placed for a later metal-only change; their tie cells count
+# here and not among the tie cells
+SPARE = ("spare cells", r"^spare_", "for a later metal-only change, inputs tied")
 
 
 def synthesized(netlist):
@@ -50,6 +53,9 @@ def main():
         if name in names:
             counts["synthesized"] += 1
             continue
+        if re.match(SPARE[1], name):
+            counts[SPARE[0]] += 1
+            continue
         if master.startswith("sg13g2_tie"):
             counts["tie cells"] += 1
             continue
@@ -65,6 +71,8 @@ def main():
         sys.exit("cells of no known kind: " + ", ".join(f"{k}* {v}" for k, v in unknown.most_common(8)))
     for kind in ["synthesized"] + [kind for kind, _ in KINDS] + ["tie cells"]:
         print(f"{kind:24s} {counts[kind]:8d}")
+    if counts[SPARE[0]]:
+        print(f"{SPARE[0]:24s} {counts[SPARE[0]]:8d}  {SPARE[2]}")
     print(f"{'placed':24s} {sum(counts.values()):8d}")
 
 

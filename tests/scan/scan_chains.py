@@ -7,6 +7,10 @@ import sys
 from pathlib import Path
 
 LENGTH_SPREAD = 1.05
+# spare cells stand by for a later metal-only change with their inputs tied low, so a spare scan flop
+# sits in no chain until that change wires it in; every spare carries this prefix
+SPARE_PREFIX = "spare_"
+SPARE_REASON = "spare cells for a later metal-only change, inputs tied, in no chain"
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*$")
@@ -74,7 +78,8 @@ def main():
         for pin, net in pins.items():
             if pin in outputs[cell]:
                 driver[net] = (name, pin)
-    flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins}
+    flops = {name for name, (cell, pins) in instances.items() if "SCD" in pins and not name.startswith(SPARE_PREFIX)}
+    spares = {name for name, (cell, pins) in instances.items() if "SCD" in pins and name.startswith(SPARE_PREFIX)}
     plain = [name for name, (cell, pins) in instances.items() if re.match(r"sg13g2_(df|dl[hl])", cell)]
 
     # back through buffers and inverters to a flop output, a port or another gate
@@ -87,7 +92,7 @@ def main():
                 return ("open", net, inverted)
             name, pin = driver[net]
             cell = instances[name][0]
-            if name in flops:
+            if name in flops or name in spares:
                 return ("flop", name, inverted)
             if re.match(r"sg13g2_(buf|dlygate)", cell):
                 net = instances[name][1]["A"]
@@ -134,12 +139,18 @@ def main():
         members[chain] = sequence[::-1]
         inversion[chain] = inverted
 
-    if len(owner) != len(flops):
-        problems.append(f"{len(flops) - len(owner)} of {len(flops)} scan flops in no chain")
+    stitched = sorted(name for name in owner if name in spares)
+    if stitched:
+        problems.append(f"{len(stitched)} spare scan flops in a chain, {stitched[0]} in chain {owner[stitched[0]]} first")
+    chained = len(owner) - len(stitched)
+    if chained != len(flops):
+        problems.append(f"{len(flops) - chained} of {len(flops)} scan flops in no chain")
 
     lengths = [len(sequence) for sequence in members.values()]
     if lengths:
         print(f"scan chains: {len(lengths)}, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
+    if spares:
+        print(f"spare scan flops: {len(spares)} ({SPARE_PREFIX}*), {SPARE_REASON}")
         if max(lengths) > max_length:
             problems.append(f"longest chain {max(lengths)} flops, more than {max_length}")
         if max(lengths) > LENGTH_SPREAD * min(lengths):
