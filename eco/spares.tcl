@@ -220,7 +220,7 @@ proc take_place {inst x y orient removed} {
 
 proc input_pins {master} {
   lmap mterm [$master getMTerms] {
-    expr {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" ? [$mterm getName] : [continue]}
+    expr {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" ? [$mterm getName] : [continue]}
   }
 }
 proc output_pin {master} {
@@ -309,6 +309,12 @@ foreach {prefix region px py cells} [concat {*}$clusters] {
       set iterm [$inst findITerm $net]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
         error "[$inst getName]: $net not connected"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/[$mterm getName] is not tied"
       }
     }
   }
