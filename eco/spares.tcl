@@ -36,6 +36,9 @@ set start_cells 0
 set start_fillers 0
 set start_area 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    error "the input database already holds spare cells ([$inst getName])"
+  }
   set master [$inst getMaster]
   set box [$inst getBBox]
   lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] x1 x2 y1 y2
