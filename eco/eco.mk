@@ -79,6 +79,9 @@ eco-start-fault:
 include eco/layout.mk
 include eco/spares.mk
 
+# the ECO's bench against the release RTL and its own, the seed sweep and the stop search
+include eco/function.mk
+
 eco-layout: $(ECO_BUILD)/final.gds
 
 # the project's checks on the ECO layout: the main targets with BUILD moved to the ECO's folder, whose

@@ -22,6 +22,10 @@ check eco_sources make eco-sources
 check eco_function signoff run signoff/demmin_rx_eco.toml --only lock,design,bench --out build/signoff/eco_function
 check eco_start_fault make eco-start-fault
 check eco_patch_fault make eco-patch-fault
+check eco_bench_proof make eco-bench-proof
+check eco_unit make eco-unit
+check eco_bench_seeds make eco-bench-seeds
+check spare_cases make spare-cases
 
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow
