@@ -1,0 +1,271 @@
+"""Fan-in cones of the changed registers in the ECO's netlist, as Tcl data for eco/patch.tcl.
+
+Registers, macros, clock gates and ports are the leaves, and registers keep their names in every
+netlist. A gate of a cone that computes what a net of the start's final netlist computes from the same
+leaves, by structure, is not copied, and that net is used instead.
+"""
+
+import argparse
+import re
+import sys
+
+sys.setrecursionlimit(200000)
+
+CELL_RE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION_RE = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+PORT_RE = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
+
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
+
+
+def read_liberty(paths):
+    """Output pins of each cell, and which cells are combinational."""
+    outputs, combinational = {}, set()
+    for path in paths:
+        cell, pin, sequential = None, None, False
+        with open(path) as text:
+            for line in text:
+                found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if found:
+                    if cell and not sequential and cell.startswith("sg13g2_"):
+                        combinational.add(cell)
+                    cell, pin, sequential = found.group(1), None, False
+                    outputs[cell] = set()
+                    continue
+                found = re.match(r"\s*(pin|bus)\s*\(\s*\"?([\w]+)", line)
+                if found and cell:
+                    pin = found.group(2)
+                    continue
+                if cell and re.match(r"\s*(ff|latch|statetable)\s*\(", line):
+                    sequential = True
+                if cell and re.search(r"clock_gating_integrated_cell", line):
+                    sequential = True
+                if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+                    outputs[cell].add(pin)
+        if cell and not sequential and cell.startswith("sg13g2_"):
+            combinational.add(cell)
+    return outputs, combinational
+
+
+def unescape(name):
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+class Netlist:
+    def __init__(self, path, outputs, combinational):
+        with open(path) as text:
+            source = text.read()
+        module = source[source.index(");", source.index("module ")) + 2:]
+        self.inputs, self.outputs = [], []
+        for direction, _, msb, lsb, names in PORT_RE.findall(module):
+            if direction == "inout":
+                continue
+            for name in names.split(","):
+                name = name.strip()
+                if not name or not re.fullmatch(r"[\w$]+", name):
+                    continue
+                bits = [name] if msb == "" else [f"{name}[{i}]" for i in range(int(lsb), int(msb) + 1)]
+                (self.inputs if direction == "input" else self.outputs).extend(bits)
+        self.inputs = list(dict.fromkeys(self.inputs))
+        self.outputs = list(dict.fromkeys(self.outputs))
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        for cell_type, name, body in CELL_RE.findall(module):
+            if cell_type in ("module", "input", "output", "wire", "endmodule", "assign", "inout"):
+                continue
+            if cell_type not in outputs:
+                continue
+            name = unescape(name)
+            pins = {}
+            for pin, net in CONNECTION_RE.findall(body):
+                if net.startswith("{"):
+                    bits = [unescape(bit) for bit in net[1:-1].split(",")]
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                elif net:
+                    pins[pin] = unescape(net)
+            self.cells[name] = (cell_type, pins)
+            for pin, net in pins.items():
+                if pin.split("[")[0] in outputs[cell_type]:
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        for port in self.inputs:
+            self.driver.setdefault(port, ("", port))
+        self.output_pins = outputs
+        self.combinational = combinational
+
+    def is_gate(self, name):
+        return self.cells[name][0] in self.combinational
+
+    def inputs_of(self, name):
+        cell_type, pins = self.cells[name]
+        return {pin: net for pin, net in pins.items() if pin.split("[")[0] not in self.output_pins[cell_type]}
+
+
+class Signatures:
+    """Structural signatures of nets, shared by every netlist so that equal cones get equal numbers."""
+
+    def __init__(self):
+        self.table = {}
+        self.inverted = {}
+
+    def intern(self, key):
+        return self.table.setdefault(key, len(self.table))
+
+    def of(self, netlist, net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = None
+        if net in ("1'b0", "1'b1"):
+            key = ("const", net)
+        elif net not in netlist.driver:
+            key = ("undriven", net)
+        else:
+            name, pin = netlist.driver[net]
+            if name == "":
+                key = ("port", pin)
+            elif not netlist.is_gate(name):
+                key = ("leaf", name, pin)
+            else:
+                cell_type = netlist.cells[name][0]
+                inputs = netlist.inputs_of(name)
+                if BUFFERS.fullmatch(cell_type):
+                    memo[net] = self.of(netlist, next(iter(inputs.values())), memo)
+                    return memo[net]
+                base = re.sub(r"_\d+$", "", cell_type)
+                children = tuple(sorted((pin, self.of(netlist, child, memo)) for pin, child in inputs.items()))
+                if INVERTER.fullmatch(cell_type):
+                    inner = self.inverted.get(children[0][1])
+                    if inner is not None:
+                        memo[net] = inner
+                        return inner
+                key = (base, pin) + children
+        value = self.intern(key)
+        if key[0] == "sg13g2_inv" and len(key) == 3:
+            self.inverted.setdefault(value, key[2][1])
+        memo[net] = value
+        return value
+
+
+def endpoints(netlist):
+    """Every register, macro and clock gate input, and every output port, as {(instance, pin): net}."""
+    found = {}
+    for name, (cell_type, pins) in netlist.cells.items():
+        if netlist.is_gate(name):
+            continue
+        for pin, net in netlist.inputs_of(name).items():
+            found[(name, pin)] = net
+    for port in netlist.outputs:
+        found[("", port)] = port
+    return found
+
+
+def tcl_word(text):
+    return "{" + text + "}" if re.search(r"[\s\[\]$\\;{}\"]", text) else text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--start", required=True, help="start's synthesized netlist")
+    parser.add_argument("--eco", required=True, help="ECO's synthesized netlist")
+    parser.add_argument("--final", required=True, help="start's final netlist, written from its database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--registers", nargs="+", required=True, help="the changed registers, by the RTL's names")
+    args = parser.parse_args()
+
+    outputs, combinational = read_liberty(args.liberty)
+    start = Netlist(args.start, outputs, combinational)
+    eco = Netlist(args.eco, outputs, combinational)
+    final = Netlist(args.final, outputs, combinational)
+    signatures = Signatures()
+    start_memo, eco_memo, final_memo = {}, {}, {}
+
+    # the registers whose next state the change alters; synthesis restructures logic far from the
+    # change, so the cones are named here and the equivalence of the final netlist with the ECO's
+    # synthesis shows that no other register changed
+    start_ends = endpoints(start)
+    eco_ends = endpoints(eco)
+    changed = []
+    for register in args.registers:
+        ends = [end for end in eco_ends if end[1] == "D" and end[0].split("$")[0] == register]
+        if len(ends) != 1 or ends[0] not in start_ends or ends[0][0] not in final.cells:
+            sys.exit(f"register {register} is not in every netlist, or not once")
+        changed.append(ends[0])
+
+    # nets of the final netlist by signature; a net driven by logic wins over a buffered copy of it
+    reuse = {}
+    for net, (name, pin) in final.driver.items():
+        if name != "" and final.cells[name][0].startswith("sg13g2_tie"):
+            continue
+        value = signatures.of(final, net, final_memo)
+        buffered = name == "" or BUFFERS.fullmatch(final.cells[name][0]) is not None
+        rank = (buffered, name == "")
+        if value not in reuse or rank < reuse[value][0]:
+            reuse[value] = (rank, net)
+    reuse = {value: net for value, (rank, net) in reuse.items()}
+
+    # the changed cones, copied from the ECO netlist down to nets that the final netlist already has
+    copied = {}
+    new_nets = {}
+    boundary = {}
+
+    def net_for(net):
+        value = signatures.of(eco, net, eco_memo)
+        if value in reuse and net not in new_nets:
+            boundary[net] = reuse[value]
+            return ("start", reuse[value])
+        if net not in new_nets:
+            new_nets[net] = f"{args.prefix}net_{len(new_nets)}"
+            name, pin = eco.driver[net]
+            if name == "" or not eco.is_gate(name):
+                sys.exit(f"cone net {net} reaches {name or 'port'}/{pin}, which the final netlist lacks")
+            copy = f"{args.prefix}{name.strip('_')}"
+            cell_type, pins = eco.cells[name]
+            connections = []
+            copied[copy] = (cell_type, connections, name)
+            for cell_pin, cell_net in sorted(pins.items()):
+                if cell_net == net:
+                    connections.append((cell_pin, "new", new_nets[net]))
+                else:
+                    connections.append((cell_pin,) + net_for(cell_net))
+        return ("new", new_nets[net])
+
+    registers = []
+    for name, pin in changed:
+        kind, target = net_for(eco_ends[(name, pin)])
+        old = final.cells[name][1].get(pin)
+        registers.append((name, pin, kind, target, old))
+
+    with open(args.output, "w") as out:
+        out.write("set eco_registers {\n")
+        for name, pin, kind, target, old in registers:
+            out.write(f"  {tcl_word(name)} {pin} {kind} {tcl_word(target)}\n")
+        out.write("}\nset eco_cells {\n")
+        for copy, (cell_type, connections, source) in copied.items():
+            words = " ".join(f"{pin} {kind} {tcl_word(net)}" for pin, kind, net in connections)
+            out.write(f"  {tcl_word(copy)} {cell_type} {{{words}}}\n")
+        out.write("}\n")
+
+    with open(args.report, "w") as out:
+        out.write(f"registers patched: {len(changed)}\n")
+        for name, pin, kind, target, old in registers:
+            out.write(f"  {name}/{pin}: start net {old}, new net {target}\n")
+        out.write(f"cells copied from the ECO netlist: {len(copied)}\n")
+        for copy, (cell_type, connections, source) in copied.items():
+            out.write(f"  {copy} {cell_type} (ECO netlist {source})\n")
+        out.write(f"start nets the cones connect to: {len(set(boundary.values()))}\n")
+        for net, target in sorted(boundary.items(), key=lambda item: item[1]):
+            out.write(f"  {target} (ECO netlist {net})\n")
+    print(f"changed endpoints: {' '.join(f'{name}/{pin}' for name, pin in changed)}")
+    print(f"cells to copy: {len(copied)}, start nets reused: {len(set(boundary.values()))}")
+
+
+if __name__ == "__main__":
+    main()
