@@ -87,7 +87,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 
 # the ECO layout with the new cells and the spares marked
 eco-picture: $(ECO_BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE=$(ECO_BUILD)/eco.png openroad -no_init -exit eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE=$(ECO_BUILD)/eco.png openroad -gui -no_init eco/picture.tcl > $(ECO_LOGS)/picture.log 2>&1
 
 # the changed registers' worst paths on the start and on the ECO layout, slow corner, extracted wires
 eco-paths: $(ECO_BUILD)/6_final.odb
