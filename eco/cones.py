@@ -6,7 +6,9 @@ leaves, by structure, is not copied, and that net is used instead.
 """
 
 import argparse
+import os
 import re
+import subprocess
 import sys
 
 sys.setrecursionlimit(200000)
@@ -164,6 +166,107 @@ def endpoints(netlist):
     return found
 
 
+def write_cut(netlist, module, ends, leaves, out):
+    """The cones of the endpoints as a combinational module whose inputs are the leaves."""
+    cells, seen, stack, used = [], set(), list(ends.values()), set()
+    while stack:
+        net = stack.pop()
+        if net in seen or net in ("1'b0", "1'b1") or net not in netlist.driver:
+            continue
+        seen.add(net)
+        name, pin = netlist.driver[net]
+        if name == "" or not netlist.is_gate(name):
+            used.add(net)
+            continue
+        cells.append(name)
+        stack.extend(netlist.inputs_of(name).values())
+
+    # internal names carry the module's name, so that only leaves and endpoints pair up
+    def wire(net):
+        if net in ("1'b0", "1'b1"):
+            return net
+        if net in used:
+            return leaf_name(netlist, net)
+        return f"\\{module}:{net} "
+
+    outputs = [f"\\end:{name}/{pin} " for name, pin in ends]
+    out.write(f"module {module} ({', '.join(sorted(leaves) + outputs)});\n")
+    out.writelines(f"  input {leaf};\n" for leaf in sorted(leaves))
+    out.writelines(f"  output {output};\n" for output in outputs)
+    out.writelines(f"  wire {wire(net)};\n" for net in sorted(seen - used))
+    for index, name in enumerate(cells):
+        cell_type, pins = netlist.cells[name]
+        connections = ", ".join(f".{pin}({wire(net)})" for pin, net in pins.items())
+        out.write(f"  {cell_type} {module}_{index} ({connections});\n")
+    for output, net in zip(outputs, ends.values()):
+        out.write(f"  assign {output} = {wire(net)};\n")
+    out.write("endmodule\n")
+
+
+def leaf_name(netlist, net):
+    name, pin = netlist.driver[net]
+    return "\\leaf:" + (f"{name}/{pin}" if name else pin) + " "
+
+
+def cone_leaves(netlist, ends):
+    found, seen, stack = set(), set(), list(ends.values())
+    while stack:
+        net = stack.pop()
+        if net in seen or net in ("1'b0", "1'b1") or net not in netlist.driver:
+            continue
+        seen.add(net)
+        name, pin = netlist.driver[net]
+        if name == "" or not netlist.is_gate(name):
+            found.add(leaf_name(netlist, net))
+        else:
+            stack.extend(netlist.inputs_of(name).values())
+    return found
+
+
+def changed_endpoints(start, eco, signatures, liberty, work, jobs):
+    """Endpoints whose function differs, with registers as cut points: those whose cones differ in
+    structure are proved with Yosys, one proof each."""
+    start_ends, eco_ends = endpoints(start), endpoints(eco)
+    if set(start_ends) != set(eco_ends):
+        sys.exit(f"endpoints in only one netlist: {len(set(start_ends) ^ set(eco_ends))}")
+    start_memo, eco_memo = {}, {}
+    candidates = [end for end in sorted(eco_ends)
+                  if signatures.of(eco, eco_ends[end], eco_memo) != signatures.of(start, start_ends[end], start_memo)]
+    print(f"endpoints: {len(eco_ends)}, different in structure: {len(candidates)}")
+    # the proofs run in parallel folders, a share of the endpoints each
+    runs = []
+    for part in range(jobs):
+        share = candidates[part::jobs]
+        folder = os.path.join(work, f"part{part}")
+        os.makedirs(folder, exist_ok=True)
+        start_cut = {end: start_ends[end] for end in share}
+        eco_cut = {end: eco_ends[end] for end in share}
+        leaves = cone_leaves(start, start_cut) | cone_leaves(eco, eco_cut)
+        with open(os.path.join(folder, "cut.v"), "w") as out:
+            write_cut(start, "start", start_cut, leaves, out)
+            write_cut(eco, "eco", eco_cut, leaves, out)
+        with open(os.path.join(folder, "prove.ys"), "w") as out:
+            out.write(f"read_liberty -ignore_miss_func {liberty}\nread_verilog cut.v\nflatten\n")
+            out.write("equiv_make start eco equiv\nhierarchy -top equiv\nequiv_simple\n")
+            out.write("tee -o status.txt equiv_status\n")
+        process = subprocess.Popen(["yosys", "-q", "-l", "prove.log", "prove.ys"], cwd=folder,
+                                   env=dict(os.environ, TMPDIR="/tmp"), stdout=subprocess.DEVNULL)
+        runs.append((folder, share, process))
+
+    unproven = set()
+    for folder, share, process in runs:
+        status_path = os.path.join(folder, "status.txt")
+        if process.wait() != 0 or not os.path.exists(status_path):
+            sys.exit(f"the proof did not run, see {folder}/prove.log")
+        with open(status_path) as text:
+            status = text.read()
+        found = re.search(r"Found (\d+) \$equiv cells", status)
+        if not found or int(found.group(1)) != len(share):
+            sys.exit(f"the proof in {folder} holds {found.group(1) if found else 'no'} of {len(share)} endpoints")
+        unproven |= set(re.findall(r"\\end:(\S+)/(\w+)_gold", status))
+    return [end for end in candidates if end in unproven], len(eco_ends)
+
+
 def tcl_word(text):
     return "{" + text + "}" if re.search(r"[\s\[\]$\\;{}\"]", text) else text
 
@@ -173,11 +276,13 @@ def main():
     parser.add_argument("--start", required=True, help="start's synthesized netlist")
     parser.add_argument("--eco", required=True, help="ECO's synthesized netlist")
     parser.add_argument("--final", required=True, help="start's final netlist, written from its database")
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty first, then the macros'")
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--registers", nargs="+", required=True, help="the changed registers, by the RTL's names")
+    parser.add_argument("--proof", help="folder in which to prove that only these registers changed")
+    parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
 
     outputs, combinational = read_liberty(args.liberty)
@@ -187,9 +292,14 @@ def main():
     signatures = Signatures()
     start_memo, eco_memo, final_memo = {}, {}, {}
 
-    # the registers whose next state the change alters; synthesis restructures logic far from the
-    # change, so the cones are named here and the equivalence of the final netlist with the ECO's
-    # synthesis shows that no other register changed
+    # the registers whose next state the change alters must be exactly those named
+    if args.proof:
+        proved, proof_count = changed_endpoints(start, eco, signatures, args.liberty[0], args.proof, args.jobs)
+        found = sorted({name.split("$")[0] for name, pin in proved})
+        print(f"endpoints whose function differs: {' '.join(f'{name}/{pin}' for name, pin in proved)}")
+        if found != sorted(args.registers) or any(pin != "D" for name, pin in proved):
+            sys.exit(f"the changed registers are {' '.join(found)}, not {' '.join(sorted(args.registers))}")
+
     start_ends = endpoints(start)
     eco_ends = endpoints(eco)
     changed = []
@@ -254,6 +364,8 @@ def main():
         out.write("}\n")
 
     with open(args.report, "w") as out:
+        if args.proof:
+            out.write(f"endpoints proved: {proof_count}, whose function differs: {len(proved)}\n")
         out.write(f"registers patched: {len(changed)}\n")
         for name, pin, kind, target, old in registers:
             out.write(f"  {name}/{pin}: start net {old}, new net {target}\n")

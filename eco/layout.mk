@@ -27,16 +27,19 @@ eco-fill: $(ECO_BUILD)/7_5_fill.odb
 eco-final: $(ECO_BUILD)/6_final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 
-# the changed cones, from the ECO's synthesis, and the start nets that they join
+# the changed cones, from the ECO's synthesis, and the start nets that they join; the proof that no
+# other register changed takes some minutes
 $(ECO_BUILD)/cones.stamp: $(BUILD)/6_final.odb $(ECO_SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/6_final.v eco/cones.py,$(ECO_REGISTERS))
 
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.stamp
-	@mkdir -p $(ECO_REPORTS)
+	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)
 	@echo "eco cones"
 	@python3 eco/cones.py --start $(SYNTH_NETLIST) --eco $(ECO_SYNTH_NETLIST) --final $(BUILD)/6_final.v \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib \
-	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --output $@ --report $(ECO_REPORTS)/cones.rpt
+	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --proof $(ECO_BUILD)/proof --jobs $(PNR_THREADS) \
+	  --output $@ --report $(ECO_REPORTS)/cones.rpt > $(ECO_LOGS)/cones.log 2>&1 || { tail -5 $(ECO_LOGS)/cones.log; exit 1; }
+	@tail -2 $(ECO_LOGS)/cones.log
 
 # cones copied in, dead gates swept, new cells placed with every start cell locked
 $(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/cones.tcl FORCE
