@@ -1,8 +1,9 @@
 """Fan-in cones of the changed registers in the ECO's netlist, as Tcl data for eco/patch.tcl.
 
 Registers, macros, clock gates and ports are the leaves, and registers keep their names in every
-netlist. A gate of a cone that computes what a net of the start's final netlist computes from the same
-leaves, by structure, is not copied, and that net is used instead.
+netlist. With --proof, every endpoint of the two syntheses is compared by function first, and the named
+registers must be exactly those that differ. A gate of a cone that computes what a net of the start's
+final netlist computes from the same leaves, by structure, is not copied, and that net is used instead.
 """
 
 import argparse
@@ -74,7 +75,6 @@ class Netlist:
         self.outputs = list(dict.fromkeys(self.outputs))
         self.cells = {}
         self.driver = {}
-        self.loads = {}
         for cell_type, name, body in CELL_RE.findall(module):
             if cell_type in ("module", "input", "output", "wire", "endmodule", "assign", "inout"):
                 continue
@@ -93,8 +93,6 @@ class Netlist:
             for pin, net in pins.items():
                 if pin.split("[")[0] in outputs[cell_type]:
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
         for port in self.inputs:
             self.driver.setdefault(port, ("", port))
         self.output_pins = outputs
@@ -290,7 +288,7 @@ def main():
     eco = Netlist(args.eco, outputs, combinational)
     final = Netlist(args.final, outputs, combinational)
     signatures = Signatures()
-    start_memo, eco_memo, final_memo = {}, {}, {}
+    eco_memo, final_memo = {}, {}
 
     # the registers whose next state the change alters must be exactly those named
     if args.proof:
