@@ -29,7 +29,7 @@ eco-gds: $(ECO_BUILD)/final.gds
 
 # the changed cones, from the ECO's synthesis, and the start nets that they join; the proof that no
 # other register changed takes some minutes
-$(ECO_BUILD)/cones.stamp: $(BUILD)/6_final.odb $(ECO_SYNTH_NETLIST) FORCE
+$(ECO_BUILD)/cones.stamp: $(ECO_START) $(BUILD)/6_final.odb $(ECO_SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/6_final.v eco/cones.py,$(ECO_REGISTERS))
 
 $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.stamp
@@ -42,7 +42,7 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.stamp
 	@tail -2 $(ECO_LOGS)/cones.log
 
 # cones copied in, dead gates swept, new cells placed with every start cell locked
-$(ECO_BUILD)/patch.stamp: $(ECO_BUILD)/cones.tcl FORCE
+$(ECO_BUILD)/patch.stamp: $(ECO_START) $(ECO_BUILD)/cones.tcl FORCE
 	$(call content_stamp,$(BUILD)/6_final.odb $< $(ECO_COMMON) eco/patch.tcl,$(TOOL_VERSIONS))
 
 $(ECO_BUILD)/7_1_patch.odb: $(ECO_BUILD)/patch.stamp

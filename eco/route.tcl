@@ -31,9 +31,14 @@ dict for {name _} $names {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # a spare's tie cell is dont_touch, which forbids the reconnection: lifted for that moment only
   set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $held
   incr count
 }
 global_route -end_incremental -congestion_report_file $reports/7_3_route_congestion.rpt

@@ -1,16 +1,5 @@
-# spare-cell clusters on the database after the functional patch
-.PHONY: spares spares-picture spare-cases
-
-ECO_BUILD ?= build/eco/$(TOP)
-
-spares: $(ECO_BUILD)/7_2_spares.odb
-
-$(ECO_BUILD)/7_2_spares.odb: $(ECO_BUILD)/7_1_patch.odb eco/spares.tcl flow/settings.tcl flow/channels.tcl
-	@mkdir -p $(ECO_BUILD)/reports $(ECO_BUILD)/logs
-	@echo 7_2_spares
-	@BUILD=$(ECO_BUILD) REPORTS=$(ECO_BUILD)/reports INPUT_DB=$< $(PNR_RUN) eco/spares.tcl > $(ECO_BUILD)/logs/7_2_spares.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/logs/7_2_spares.log; exit 1; }
-	@sed -n '1,/^$$/p' $(ECO_BUILD)/reports/spares.rpt
+# spare-cell clusters: the map, and the scripts' cases
+.PHONY: spares-picture spare-cases
 
 # the map draws the macros, the pins and the spares alone
 spares-picture: $(ECO_BUILD)/7_2_spares.odb

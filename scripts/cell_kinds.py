@@ -18,6 +18,8 @@ SKIPPED = r"^(FILLER|TAP|PHY_)"
 # spare gates, flops and their tie cells, placed for a later metal-only change; their tie cells count
 # here and not among the tie cells
 SPARE = ("spare cells", r"^spare_", "for a later metal-only change, inputs tied")
+# an ECO's cells copied from its own synthesis under new names, since the start's gate names repeat there
+PATCH = ("ECO patch", r"^eco_", "fan-in cones copied by the ECO, and their buffers")
 
 
 def synthesized(netlist):
@@ -59,6 +61,9 @@ def main():
         if re.match(SPARE[1], name):
             counts[SPARE[0]] += 1
             continue
+        if re.match(PATCH[1], name):
+            counts[PATCH[0]] += 1
+            continue
         if master.startswith("sg13g2_tie"):
             counts["tie cells"] += 1
             continue
@@ -74,8 +79,9 @@ def main():
         sys.exit("cells of no known kind: " + ", ".join(f"{k}* {v}" for k, v in unknown.most_common(8)))
     for kind in ["synthesized"] + [kind for kind, _ in KINDS] + ["tie cells"]:
         print(f"{kind:24s} {counts[kind]:8d}")
-    if counts[SPARE[0]]:
-        print(f"{SPARE[0]:24s} {counts[SPARE[0]]:8d}  {SPARE[2]}")
+    for kind, _, reason in (PATCH, SPARE):
+        if counts[kind]:
+            print(f"{kind:24s} {counts[kind]:8d}  {reason}")
     print(f"{'placed':24s} {sum(counts.values()):8d}")
 
 
