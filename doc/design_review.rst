@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases
 through it. Each row is a fault shown by such a case. Rows R1 to R9 come from that review and S1 to S6
 from a second reading of the plan. Rows G1 and G2 come from the review of the clock gating change of
-release 1.1, and rows A1 to A3 from the review of the outline of release 1.2. Rows F1 to F7 are faults of the plan that running the design showed
+release 1.1, rows A1 to A3 from the review of the outline of release 1.2, and rows E1 to E3 from the
+review of the ECO of release 1.3. Rows F1 to F7 are faults of the plan that running the design showed
 later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
 where the table gives the reason for none.
 
@@ -140,4 +141,25 @@ A2   The plan took the rise in routing demand as the  moderate  Demand by region
 A3   The plan gave the test pins' pitch as about 10.7 minor     Derived again (*Specification*, Pins);       ``make check-floorplan`` (pin edges); the pin table of
      um, 1.1's figure; on the shorter right edge the            harmless on the Metal3 grid.                 *Integration* from the final layout
      92 pins over 954 um stand about 10.5 um apart.
+E1   A window of 86 written into rtl/ changes the     serious   The sources, constraints and flow stay at    ``make eco-start`` (the start's GDS against the 1.2
+     synthesis stamp, so the floorplan stamp and                1.2; the aligner, model and bench changes    SHA-256 in ``eco/start.sha256``) and ``make
+     every later stage are redone, the "1.2 start"              are patches in ``eco/`` applied to a copy    eco-start-fault``; the main configuration's sign-off on
+     is a new layout whose GDS is not 1.2's, and                (``make eco-sources``) and synthesized in a  the start; the ECO configuration's equiv, rtl and
+     [frozen] compares against the wrong start. The             folder of their own; the ECO has its own     [frozen]; ``make eco-patch-fault``
+     new bench cases in tb/ with rtl/ at 1.2 fail               configuration, ``demmin_rx-eco``, naming
+     CI's bench (STATUS 0x0B) and the lock.                     the copy's design description and the ECO
+                                                                synthesis as ``files.synth``.
+E2   About 110 spare scan flops fail the scan-chain   moderate  Every spare carries the prefix ``spare_``;   ``make eco-scan-shift`` and ``make eco-cell-kinds`` on
+     script ("scan flops in no chain"), and the                 both scripts count it as a kind of its own   the ECO layout; ``make spare-cases``, in which an
+     cell-kind script stops on cells of no known                with the reason, every other scan flop must  unprefixed spare flop, a spare flop in a chain and an
+     kind.                                                      still sit in a chain, and a spare flop in a  unprefixed spare gate each fail; the spare flops under
+                                                                chain fails. [frozen] clock_tree reports     [frozen] except
+                                                                the spare flops as added sinks, so they are
+                                                                listed under except with the reason.
+E3   The design description already holds twelve      moderate  The new cases are phases of the two skew     ``make eco-bench-proof`` (both skew runs fail in the new
+     runs in 40 s. Two more runs make 13 or 14, a               runs, the 8 gap cycles inside the 77 cycles  phases on the 1.2 RTL, pass on the ECO's with a paired
+     search over stop lengths does not fit, and gaps            before the later lane's marker superframe    skew of 85 cycles); ``make eco-bench-seeds``; ``make
+     placed anywhere but in the 77 cycles before the            ends; seed 9's old placement is a phase of   eco-unit``; ``make eco-stop-search`` and run record
+     later lane's marker superframe ends pass at a              its own; the stop search is a script         *Stop search*; the ECO sign-off's bench time
+     window of 78 too.                                          outside the sign-off's bench.
 ==== ================================================ ========= ============================================ ========================================================

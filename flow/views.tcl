@@ -232,9 +232,18 @@ if {$view eq "port_timing"} {
   read_verilog $::env(NETLIST)
   link_design $design
   read_spef -corner $corner $::env(PARASITICS)
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    puts $annotation
+  # a driver without a net, such as a spare cell's output kept free for a later change, has nothing
+  # to annotate; every driver of a net must be
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set bare {}
+  foreach line [split $annotation \n] {
+    if {[regexp {^ (\S+)$} $line -> name] && [[get_pins $name] net] ne "NULL"} {
+      lappend bare $name
+    }
+  }
+  if {$bare ne {} || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    puts [lrange $bare 0 19]
+    puts [lsearch -all -inline -regexp [split $annotation \n] {^Found}]
     error "$::env(PARASITICS) leaves nets of $::env(NETLIST) without parasitics"
   }
   set ::clock_tree_built 1

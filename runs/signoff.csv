@@ -14,3 +14,19 @@ demmin_rx,setup_slack_ns,0.778963
 demmin_rx,synth_cells,55469
 demmin_rx,timed_endpoints,90429
 demmin_rx,wire_length_um,6.08065e+06
+demmin_rx-eco,bench_latency_cycles,110
+demmin_rx-eco,bench_paired_skew_cycles,85
+demmin_rx-eco,bench_superframe_cycles,105.6
+demmin_rx-eco,cell_area_um2,1.39785e+06
+demmin_rx-eco,core_area_um2,5.21388e+06
+demmin_rx-eco,die_area_um2,5.27218e+06
+demmin_rx-eco,excepted_endpoints,23384
+demmin_rx-eco,exceptions,17
+demmin_rx-eco,hold_slack_ns,0.085965
+demmin_rx-eco,max_delays_ns,47.757
+demmin_rx-eco,period_ns,7.757
+demmin_rx-eco,power_mw,83.9435
+demmin_rx-eco,setup_slack_ns,0.7762
+demmin_rx-eco,synth_cells,55386
+demmin_rx-eco,timed_endpoints,90429
+demmin_rx-eco,wire_length_um,6.09519e+06

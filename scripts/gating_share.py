@@ -159,6 +159,14 @@ def main():
         print(f"GATING FAIL {error}")
         return 1
 
+    # spare flops for a later metal-only change take their clock from their own tie cell and are
+    # counted apart; any other flop must trace to an input port
+    spares = [name for name, (roots, _) in flops.items()
+              if name.startswith("spare_") and all(root.startswith("spare_") for root in roots)]
+    for name in spares:
+        del flops[name]
+    if spares:
+        print(f"spare flops, clock tied low, not counted: {len(spares)}")
     untraced = [name for name, (roots, _) in flops.items() if not roots <= ports]
     counted = {name: gates for name, (roots, gates) in flops.items() if args.clock in roots}
     if untraced:
