@@ -61,3 +61,18 @@ in the clone's build folder that differed only in ``extra_rules = true``::
 The ``deck`` item ran 862 rules, and none of the nine marker databases (the main rules' front end,
 wells and back end, and the six parts of the extra rules) holds a marker. The macros stay black
 boxes and density was not checked, as above.
+
+Release 1.3
+-----------
+
+The same command ran on the ECO's final GDS of run ``eco_1`` (working build of 956abb9, SHA-256
+06eea385...09b4daeb18f4fb3bc902a78a9ef7088, the GDS that ``signoff_15`` and ``signoff_16`` built on a
+clean clone), from a copy of the ECO configuration and its shared part in the build folder that
+differed only in ``extra_rules = true``::
+
+  PASS  drc          3 of 3 items passed, 2866 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The ``deck`` item ran 862 rules with no marker. The macros stay black boxes and density was not
+checked, as above.

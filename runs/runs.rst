@@ -42,6 +42,9 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_12``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                1     2.187       52.1%
 ``signoff_13``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.187       52.1%
 ``signoff_14``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.187       52.1%
+``eco_1``            2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
+``signoff_15``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
+``signoff_16``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -68,10 +71,14 @@ correlation, which ran beside the sign-off before its extraction existed; ``sign
 the chains entering each channel once reached global route with no edge short, ``signoff_12`` (clean
 clone of b8185af) failed on one routing marker and the abstract's supply pin check, and ``signoff_13``
 (commit b54762f) is the closing run. ``signoff_14`` repeated it on a clean clone of a132370, the
-release record's commit, with the same figures, and the release run on its layout passed.
+release record's commit, with the same figures, and the release run on its layout passed. The runs of
+release 1.3, the ECO, are in ``release_1_3.rst``, whose rows give the ECO layout: ``eco_1`` (commit
+956abb9, working build) passed every check of the ECO's sign-off but record, ``signoff_15`` (clean clone
+of 956abb9) passed both sign-offs and failed two project checks on the spares, and ``signoff_16`` (the
+same clone at 7b84448) is the closing run.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
-``release_1_1.rst`` and ``release_1_2.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst`` and ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
