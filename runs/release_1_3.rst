@@ -141,6 +141,15 @@ on the netlist, DRC with the extra rules, the views) are in the README's table o
 The ECO layout with the patch's cells (green) and the spares (yellow) marked is ``eco_1_3.png``;
 ``eco_patch.png`` shows the patch cluster.
 
+Release run and CI
+------------------
+
+``signoff run signoff/demmin_rx_eco.toml --release`` on the clean clone at 7b84448, beside the lock
+folder and on the ECO layout of ``signoff_15``, gave SIGNOFF PASS with 31 checks, lock, goals, frozen
+and record among them. The extra rules of the DRC deck ran on the ECO's GDS with no marker
+(``drc_full.rst``). ``.ci/run`` with an empty ``HOME`` on a clean clone of 3cd6d26 passed 23 of 23
+checks in 13 minutes, the ECO's among them.
+
 What failed or went unchecked
 -----------------------------
 
