@@ -98,6 +98,11 @@ flops and the 120 spare flops in none, and ``make eco-cell-kinds`` counts 1,320 
 patch cells apart. ``make spare-cases`` plants an unprefixed spare flop, a spare flop in a chain and an
 unprefixed spare gate, and each fails its script.
 
+In ``signoff_16`` the start's sign-off gave SIGNOFF PASS (29 checks), the ECO's SIGNOFF PASS (30
+checks) with the same figures as ``signoff_15``, so ``runs/signoff.csv`` did not change, and all 33
+project checks passed, 16 on the start and 17 on the ECO layout, the views (15 files on each layout)
+and the gated-flop share (the 120 spare flops counted apart) among them.
+
 Frozen
 ------
 
