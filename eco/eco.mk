@@ -109,3 +109,6 @@ eco-views: $(ECO_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
 # the start's netlist is read as built, since the start's checks beside this one may be reading its stamps
 eco-cell-kinds: $(ECO_BUILD)/final.gds $(ECO_SYNTH_NETLIST)
 	python3 scripts/cell_kinds.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/6_final.def
+
+# release 1.4, a metal-only ECO on this one's final layout
+include eco/metal/metal.mk
