@@ -38,7 +38,7 @@ except = [
 figure = "cells_moved"
 max = 0
 
-# 600 ns of skew and 8 cycles of valid gaps held back on the later lane
+# 600 ns of skew and 8 cycles of valid gaps held back on the later lane, in each skew run
 [[goal]]
-figure = "bench_max_paired_skew_cycles"
+figure = "bench_min_paired_skew_cycles"
 min = 85
