@@ -1,9 +1,10 @@
 """Fan-in cones of the changed registers in the ECO's netlist, as Tcl data for eco/patch.tcl.
 
 Registers, macros, clock gates and ports are the leaves, and registers keep their names in every
-netlist. With --proof, every endpoint of the two syntheses is compared by function first, and the named
-registers must be exactly those that differ. A gate of a cone that computes what a net of the start's
-final netlist computes from the same leaves, by structure, is not copied, and that net is used instead.
+netlist. With --proof, the endpoints of the two syntheses are compared first, and the named registers must
+be exactly those proved to differ, with no endpoint left unproved. A gate of a cone that computes what a
+net of the start's final netlist computes from the same leaves, by structure, is not copied, and that net
+is used instead.
 """
 
 import argparse
@@ -221,48 +222,113 @@ def cone_leaves(netlist, ends):
     return found
 
 
-def changed_endpoints(start, eco, signatures, liberty, work, jobs):
-    """Endpoints whose function differs, with registers as cut points: those whose cones differ in
-    structure are proved with Yosys, one proof each."""
+def read_functions(path):
+    """Boolean function of each combinational output pin, as a Python expression on 0 and 1."""
+    functions, cell, pin = {}, None, None
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+            if found:
+                cell, pin = found.group(1), None
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?([\w]+)", line)
+            if found and cell:
+                pin = found.group(1)
+                continue
+            found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+            if found and cell and pin:
+                expression = found.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                functions[(cell, pin)] = compile(f"({expression}) & 1", f"{cell}/{pin}", "eval")
+    return functions
+
+
+def evaluate(netlist, functions, net, leaves, memo):
+    """Value of a net of a cut for given leaf values; a leaf that is not given is taken as 0."""
+    if net in memo:
+        return memo[net]
+    if net in ("1'b0", "1'b1"):
+        return int(net[-1])
+    if net not in netlist.driver:
+        sys.exit(f"net {net} has no driver, so no counterexample can be replayed on it")
+    name, pin = netlist.driver[net]
+    if name == "" or not netlist.is_gate(name):
+        value = leaves.get(leaf_name(netlist, net)[1:-1], 0)
+    else:
+        cell_type = netlist.cells[name][0]
+        inputs = {input_pin: evaluate(netlist, functions, child, leaves, memo)
+                  for input_pin, child in netlist.inputs_of(name).items()}
+        value = eval(functions[(cell_type, pin)], {}, inputs)
+    memo[net] = value
+    return value
+
+
+def compare_endpoints(start, eco, signatures, liberty, work, jobs, prover, budget):
+    """Endpoints of the two syntheses by what was proved of them, with registers, macros and ports as cut
+    points: equal by structure, proved equal, proved to differ (with a counterexample) or not proved either
+    way. Endpoints whose cones differ in structure go to the equivalence check, and those that it finds to
+    differ are taken out and the rest checked again, until it proves the rest equal."""
     start_ends, eco_ends = endpoints(start), endpoints(eco)
     if set(start_ends) != set(eco_ends):
         sys.exit(f"endpoints in only one netlist: {len(set(start_ends) ^ set(eco_ends))}")
     start_memo, eco_memo = {}, {}
     candidates = [end for end in sorted(eco_ends)
                   if signatures.of(eco, eco_ends[end], eco_memo) != signatures.of(start, start_ends[end], start_memo)]
-    print(f"endpoints: {len(eco_ends)}, different in structure: {len(candidates)}")
-    # the proofs run in parallel folders, a share of the endpoints each
-    runs = []
-    for part in range(jobs):
-        share = candidates[part::jobs]
-        folder = os.path.join(work, f"part{part}")
-        os.makedirs(folder, exist_ok=True)
-        start_cut = {end: start_ends[end] for end in share}
-        eco_cut = {end: eco_ends[end] for end in share}
-        leaves = cone_leaves(start, start_cut) | cone_leaves(eco, eco_cut)
-        with open(os.path.join(folder, "cut.v"), "w") as out:
-            write_cut(start, "start", start_cut, leaves, out)
-            write_cut(eco, "eco", eco_cut, leaves, out)
-        with open(os.path.join(folder, "prove.ys"), "w") as out:
-            out.write(f"read_liberty -ignore_miss_func {liberty}\nread_verilog cut.v\nflatten\n")
-            out.write("equiv_make start eco equiv\nhierarchy -top equiv\nequiv_simple\n")
-            out.write("tee -o status.txt equiv_status\n")
-        process = subprocess.Popen(["yosys", "-q", "-l", "prove.log", "prove.ys"], cwd=folder,
-                                   env=dict(os.environ, TMPDIR="/tmp"), stdout=subprocess.DEVNULL)
-        runs.append((folder, share, process))
+    print(f"endpoints: {len(eco_ends)}, equal in structure: {len(eco_ends) - len(candidates)},"
+          f" compared by function: {len(candidates)}")
+    functions = read_functions(liberty)
 
-    unproven = set()
-    for folder, share, process in runs:
-        status_path = os.path.join(folder, "status.txt")
-        if process.wait() != 0 or not os.path.exists(status_path):
-            sys.exit(f"the proof did not run, see {folder}/prove.log")
-        with open(status_path) as text:
-            status = text.read()
-        found = re.search(r"Found (\d+) \$equiv cells", status)
-        if not found or int(found.group(1)) != len(share):
-            sys.exit(f"the proof in {folder} holds {found.group(1) if found else 'no'} of {len(share)} endpoints")
-        unproven |= set(re.findall(r"\\end:(\S+)/(\w+)_gold", status))
-    return [end for end in candidates if end in unproven], len(eco_ends)
+    remaining, differ = list(candidates), {}
+    for check in range(1, 11):
+        folder = os.path.join(work, f"check{check}")
+        os.makedirs(folder, exist_ok=True)
+        start_cut = {end: start_ends[end] for end in remaining}
+        eco_cut = {end: eco_ends[end] for end in remaining}
+        leaves = cone_leaves(start, start_cut) | cone_leaves(eco, eco_cut)
+        for netlist, module, cut in ((start, "start", start_cut), (eco, "eco", eco_cut)):
+            with open(os.path.join(folder, f"{module}.v"), "w") as out:
+                write_cut(netlist, module, cut, leaves, out)
+        result = os.path.join(folder, "result.tsv")
+        command = [sys.executable, prover, os.path.join(folder, "start.v"), os.path.join(folder, "eco.v"), result,
+                   "--golden-top", "start", "--candidate-top", "eco", "--outputs", str(len(remaining)),
+                   "--liberty", liberty, "--threads", str(jobs), "--budget", str(budget)]
+        if subprocess.run(command).returncode != 0 or not os.path.exists(result):
+            sys.exit(f"the equivalence check did not run, see {folder}")
+        with open(result) as text:
+            lines = [line.rstrip("\n").split("\t") for line in text if line.strip()]
+        verdict = lines[0][1] if lines and lines[0][0] == "verdict" else None
+        print(f"check {check}: {len(remaining)} endpoints, {verdict}")
+        if verdict == "equal":
+            return candidates, remaining, differ, len(eco_ends)
+        if verdict == "undecided":
+            open_ends = [line[1] for line in lines[1:]] or [f"{name}/{pin}" for name, pin in remaining]
+            print(f"endpoints not proved either way: {len(open_ends)}")
+            print("".join(f"  {name}\n" for name in open_ends), end="")
+            sys.exit("endpoints were left undecided")
+        if verdict != "differ":
+            sys.exit(f"no verdict in {result}")
+
+        # a difference counts only once its counterexample gives the two cuts different values here
+        by_output = {f"end:{name}/{pin}": (name, pin) for name, pin in remaining}
+        for line in lines[1:]:
+            if line[0] != "differ" or line[1] not in by_output:
+                sys.exit(f"unknown line in {result}: {' '.join(line)}")
+            end = by_output[line[1]]
+            example = dict(word.rsplit("=", 1) for word in line[2].split()) if len(line) > 2 else {}
+            if any(value not in ("0", "1") for value in example.values()):
+                sys.exit(f"the counterexample of {line[1]} is not binary: {line[2]}")
+            example = {leaf: int(value) for leaf, value in example.items()}
+            values = (evaluate(start, functions, start_ends[end], example, {}),
+                      evaluate(eco, functions, eco_ends[end], example, {}))
+            if values[0] == values[1]:
+                sys.exit(f"the counterexample of {line[1]} gives {values[0]} in both cuts")
+            differ[end] = (example, values)
+        remaining = [end for end in remaining if end not in differ]
+    sys.exit("the equivalence check found new differences ten times")
+
+
+def counterexample(example):
+    ones = sorted(re.sub(r"^leaf:|\$\w+/Q$", "", leaf) for leaf, value in example.items() if value)
+    return f"{' '.join(ones)} = 1, the other leaves 0" if ones else "every leaf 0"
 
 
 def tcl_word(text):
@@ -280,7 +346,10 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--registers", nargs="+", required=True, help="the changed registers, by the RTL's names")
     parser.add_argument("--proof", help="folder in which to prove that only these registers changed")
-    parser.add_argument("--jobs", type=int, default=8)
+    parser.add_argument("--jobs", type=int, default=8, help="threads of the equivalence check")
+    parser.add_argument("--prover", default="tools/cut_equivalence.py",
+                        help="equivalence check of two cuts, which writes what it proved of each output")
+    parser.add_argument("--budget", type=int, default=600, help="seconds for each equivalence check")
     args = parser.parse_args()
 
     outputs, combinational = read_liberty(args.liberty)
@@ -292,11 +361,15 @@ def main():
 
     # the registers whose next state the change alters must be exactly those named
     if args.proof:
-        proved, proof_count = changed_endpoints(start, eco, signatures, args.liberty[0], args.proof, args.jobs)
-        found = sorted({name.split("$")[0] for name, pin in proved})
-        print(f"endpoints whose function differs: {' '.join(f'{name}/{pin}' for name, pin in proved)}")
-        if found != sorted(args.registers) or any(pin != "D" for name, pin in proved):
-            sys.exit(f"the changed registers are {' '.join(found)}, not {' '.join(sorted(args.registers))}")
+        compared, equal, differ, proof_count = compare_endpoints(start, eco, signatures, args.liberty[0], args.proof,
+                                                                 args.jobs, args.prover, args.budget)
+        print(f"endpoints proved equal by function: {len(equal)}")
+        print(f"endpoints proved to differ: {len(differ)}")
+        for (name, pin), (example, values) in sorted(differ.items()):
+            print(f"  {name}/{pin}: start {values[0]}, ECO {values[1]} at {counterexample(example)}")
+        found = sorted({name.split("$")[0] for name, pin in differ})
+        if found != sorted(args.registers) or any(pin != "D" for name, pin in differ):
+            sys.exit(f"the registers proved to differ are {' '.join(found)}, not {' '.join(sorted(args.registers))}")
 
     start_ends = endpoints(start)
     eco_ends = endpoints(eco)
@@ -363,7 +436,11 @@ def main():
 
     with open(args.report, "w") as out:
         if args.proof:
-            out.write(f"endpoints proved: {proof_count}, whose function differs: {len(proved)}\n")
+            out.write(f"endpoints: {proof_count}, equal in structure: {proof_count - len(compared)},"
+                      f" proved equal by function: {len(equal)}, proved to differ: {len(differ)},"
+                      f" not proved either way: 0\n")
+            for (name, pin), (example, values) in sorted(differ.items()):
+                out.write(f"  {name}/{pin} differs: start {values[0]}, ECO {values[1]} at {counterexample(example)}\n")
         out.write(f"registers patched: {len(changed)}\n")
         for name, pin, kind, target, old in registers:
             out.write(f"  {name}/{pin}: start net {old}, new net {target}\n")
