@@ -42,13 +42,26 @@ Patch
 -----
 
 The synthesis of the patched RTL differs in structure at 7,671 of the 42,582 register, macro and output
-endpoints, because the mapper restructures logic far from the aligner. ``eco/cones.py`` therefore
-proves each endpoint by function, with the registers as cut points, and finds exactly three whose next
-state changes: ``u_aligner.paired``, ``u_aligner.waiting[0]`` and ``u_aligner.waiting[1]``, as the plan
-says. Their fan-in cones are copied from the ECO netlist into the start database by register name down
-to register outputs, and 134 start nets that compute the same function from the same registers are
-reused. The patch stage rewires the three D pins, sweeps the start gates that nothing reads any more
-and places the new cells with every start cell locked.
+endpoints, because the mapper restructures logic far from the aligner. ``eco/cones.py`` compares these
+by function with the equivalence check, with registers, macros, clock gates and ports as cut points.
+The other 34,911 endpoints are equal in structure.
+
+=========================================== ==========================================================
+Endpoints                                   Count
+=========================================== ==========================================================
+equal in structure                          34,911
+proved equal by function                    7,668
+proved to differ, with a counterexample     3, the D pins of ``u_aligner.paired``,
+                                            ``u_aligner.waiting[0]`` and ``u_aligner.waiting[1]``
+not proved either way                       0
+=========================================== ==========================================================
+
+The script replays each counterexample on both netlists before it counts the endpoint as different, and
+stops if any endpoint is left unproved or if the registers proved to differ are not exactly those that
+it is given. The three are those that the plan names. Their fan-in cones are copied from the ECO netlist
+into the start database by register name down to register outputs, and 134 start nets that compute the
+same function from the same registers are reused. The patch stage rewires the three D pins, sweeps the
+start gates that nothing reads any more and places the new cells with every start cell locked.
 
 =========================================== ==========================================================
 Item                                        Figure
@@ -120,14 +133,41 @@ nets_rerouted       1,266
 
 Ports, pins, pin order, outline, clock tree and placement show no change beyond the listed names.
 
+nets_rerouted equals the number of nets whose wires differ between the start's and the ECO's final DEF,
+with the nets that only one of them has, compared net by net. The route stage destroyed the wires of 693
+of them and routed them again (``nets routed again: 693`` in its log), and its detailed router moved 399
+neighbours. The patch and the repair account for the rest:
+
+=========================================================== ======== =================================
+Nets                                                        Count    Changed by
+=========================================================== ======== =================================
+spares' tie nets (new)                                      360      route stage
+nets of the copied cones (new, ``eco_net_*``)               186      route stage
+start nets whose pins the patch changed                     147      route stage
+nets of the three repair buffers (new)                      3        repair stage
+start nets removed with the 171 swept gates                 171      patch stage
+start nets with the same pins and moved wires               399      route stage, detailed router
+Total                                                       1,266
+=========================================================== ======== =================================
+
+Of the 147 start nets whose pins changed, 134 now feed the copied cones (117 of them also lost loads of
+swept gates, and ``u_aligner.paired`` and ``u_aligner.result_valid[1]`` gave loads to the repair
+buffers), and 13 only lost loads of swept gates. The 399 nets with moved wires are neighbours that the
+route stage's detailed router shifted while it cleared the 549 shorts and spacing faults of its first
+pass over the new wires, and all were already moved in ``7_3_route.def``. Every changed piece of them
+lies within 10.6 um of a new cell (388 within 5 um). 383 of them lie beside spare clusters, whose tie
+nets are most of the new wiring, and 16 beside the patch. 18 are leaf nets of the clock tree (16 beside
+spares, 2 beside the patch), which keep their pins and buffers. The moved wires grew by 343 um in all,
+and by 0.96 um on the median net.
+
 Targets against 1.2
 -------------------
 
 =================================== =================== =================== ===========================
 Target                              1.2, ``signoff_13`` 1.3, ``signoff_15`` From
 =================================== =================== =================== ===========================
-Widest paired skew, gaps included   --                  85 cycles (goal 85) bench ``FIGURE
-                                                                            paired_skew_cycles``
+Paired skew, gaps included, in      --                  85 cycles (goal 85) bench ``FIGURE
+each skew run                                                               paired_skew_cycles``
 Power at the functional peak        83.9 mW             83.9 mW             sign-off power
 Setup, func, slow                   +0.779 ns           +0.776 ns           sign-off
 Hold, every mode, both corners      +0.086 ns           +0.086 ns           sign-off
@@ -169,6 +209,17 @@ What failed or went unchecked
   held in each lane were not measured.
 - The spare flops' clocks are tied low, so a later change that uses one must give it a clock from a
   tree tap and route its clock pin in metal.
-- The cone proof runs the equivalence of structure-different netlists with the open synthesis tool,
-  with the registers as cut points; the sign-off's equiv then proved all 12,453 register next states of
-  the ECO layout equal to the ECO's synthesis.
+- The cone proof of the runs above used the open synthesis tool's equivalence, which lists the
+  endpoints that it could not prove equal and gives no counterexample, and this record called those
+  three endpoints different in function. In release 1.4 the proof moved to the project's equivalence
+  check, which gave the counts above on the same syntheses in 16 s on 4 threads, where the open tool
+  took 2 minutes, and ``build/eco/demmin_rx/cones.tcl`` came out byte for byte the same (SHA-256
+  ae9ed4818b3ce31298178d335fdba4ebe644b5cb5073283193a5f58975cf6053), so the ECO's GDS kept its hash. In the
+  runs above, the sign-off's equiv proved all 12,453 register next states of the ECO layout equal to
+  the ECO's synthesis.
+- The paired-skew goal of these runs took the largest figure over the bench's runs
+  (``bench_max_paired_skew_cycles``), so one skew run could have paired short of 85 cycles unseen. It now
+  takes the smallest (``bench_min_paired_skew_cycles``). In release 1.4, ``signoff run
+  signoff/demmin_rx_eco.toml --only lock,design,bench,goals`` gave ``FIGURE paired_skew_cycles 85`` in
+  both ``skew_late_lane0`` and ``skew_late_lane1`` and passed the goal, and a copy of the configuration
+  with the goal at 86 failed it (``85 (at least 86)``).
