@@ -1064,8 +1064,9 @@ old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to  8
 
 The first phase is the placement that failed seed 9 of the seed sweep on release 1.2, and gives the
 same marker superframe distances in every seed. The bench prints ``FIGURE paired_skew_cycles``, the
-smallest skew of the marker pairs of a phase that paired, taken over the phases (85 cycles), which the
-release 1.3 sign-off holds to at least 85. The bench also has a run ``+test=stop`` for the stop search,
+smallest skew of the marker pairs of a phase that paired, taken over the phases (85 cycles). The
+release 1.3 sign-off takes the smaller of the two skew runs' figures (``bench_min_paired_skew_cycles``)
+and holds it to at least 85, so that each run must pair at 85 cycles. The bench also has a run ``+test=stop`` for the stop search,
 which the sign-off does not run.
 
 ==================================================== ========================== ==========================

@@ -27,8 +27,8 @@ eco-fill: $(ECO_BUILD)/7_5_fill.odb
 eco-final: $(ECO_BUILD)/6_final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 
-# the changed cones, from the ECO's synthesis, and the start nets that they join; the proof that no
-# other register changed takes some minutes
+# the changed cones, from the ECO's synthesis, and the start nets that they join, with the proof that
+# no other register changed
 $(ECO_BUILD)/cones.stamp: $(ECO_START) $(BUILD)/6_final.odb $(ECO_SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/6_final.v eco/cones.py,$(ECO_REGISTERS))
 
@@ -40,6 +40,18 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/cones.stamp
 	  --registers $(foreach register,$(ECO_REGISTERS),'$(register)') --proof $(ECO_BUILD)/proof --jobs $(PNR_THREADS) \
 	  --output $@ --report $(ECO_REPORTS)/cones.rpt > $(ECO_LOGS)/cones.log 2>&1 || { tail -5 $(ECO_LOGS)/cones.log; exit 1; }
 	@tail -2 $(ECO_LOGS)/cones.log
+
+# the proof must stop when a register that changed is left out of the list
+.PHONY: eco-cones-fault
+eco-cones-fault: $(ECO_BUILD)/cones.tcl
+	@mkdir -p $(ECO_DIR)/cones_fault
+	@if python3 eco/cones.py --start $(SYNTH_NETLIST) --eco $(ECO_SYNTH_NETLIST) --final $(BUILD)/6_final.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib \
+	  --registers 'u_aligner.paired' 'u_aligner.waiting[0]' --proof $(ECO_DIR)/cones_fault/proof --jobs 4 \
+	  --output $(ECO_DIR)/cones_fault/cones.tcl --report $(ECO_DIR)/cones_fault/cones.rpt > $(ECO_DIR)/cones_fault/cones.log 2>&1; then \
+	  echo "eco-cones-fault: the proof passed without u_aligner.waiting[1]"; exit 1; fi
+	@grep -q 'registers proved to differ are' $(ECO_DIR)/cones_fault/cones.log || { echo "eco-cones-fault: failed for another reason"; tail -3 $(ECO_DIR)/cones_fault/cones.log; exit 1; }
+	@echo "eco-cones-fault: $$(grep -m1 'registers proved to differ are' $(ECO_DIR)/cones_fault/cones.log)"
 
 # cones copied in, dead gates swept, new cells placed with every start cell locked
 $(ECO_BUILD)/patch.stamp: $(ECO_START) $(ECO_BUILD)/cones.tcl FORCE
