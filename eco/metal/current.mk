@@ -31,7 +31,7 @@ define current_check
 	  --title "$(3)" --report $(2)/current.rpt
 endef
 
-metal-current-start metal-current metal-current-fault: PNR_THREADS := $(CURRENT_THREADS)
+metal-current-start metal-current current-fault-run: private PNR_THREADS := $(CURRENT_THREADS)
 
 metal-current-start: $(LAYOUT_start)/final.gds $(SRAM_LIBS)
 	$(call current_check,$(LAYOUT_start),$(METAL_ANALYSIS)/start/current,$(LAYOUT_start)/6_final.def,$(CURRENT_RUNS_start))
@@ -58,6 +58,6 @@ metal-current-fault: $(LAYOUT_start)/final.gds $(SRAM_LIBS)
 	  || { echo "metal-current-fault: $(CURRENT_FAULT_NET) is not over its limit"; exit 1; }
 
 .PHONY: current-fault-run
-current-fault-run: PNR_THREADS := $(CURRENT_THREADS)
+
 current-fault-run:
 	$(call current_check,$(LAYOUT_start),$(CURRENT_FAULT_DIR),$(CURRENT_FAULT_DIR)/narrow.def,$(CURRENT_RUNS_start))

@@ -597,7 +597,7 @@ def signal_currents(args, layers, routing, vias, units, sections, macros, tally)
                 limit = layers[layer]["density"] * width * 1e-3
                 place_text = pin
                 what = "driver pin"
-                counts[f"driver pins of {kind_of_net} nets"] += 1
+                counts[f"driver pin accesses of {kind_of_net} nets"] += 1
                 size = f"{width:.3f} um"
             tally.add({"net": name, "kind": kind_of_net, "what": what, "layer": layer, "size": size,
                          "place": place_text, "average": average, "rms": rms, "peak": peak,
@@ -759,6 +759,8 @@ def report(tally, counts, layers, out, title):
     lines.append("limits: " + ", ".join(
         f"{name} {values['density']:g} mA {'per um of width' if values['type'] == 'ROUTING' else CUT_UNIT}"
         for name, values in layers.items() if values["density"] is not None))
+    lines.append("the limits hold for 11 years at 105 C and are applied unchanged at 125 C; RMS is held to the "
+                 "average limit")
     lines.append("")
     lines.append(f"{'kind':12} {'layer':10} {'judged':>8} {'over':>6} {'worst':>7}  worst net")
     for (kind, layer), entry in sorted(by_layer.items()):
