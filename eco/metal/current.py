@@ -336,25 +336,21 @@ def read_edges(paths):
 
 
 def read_spef_totals(path):
+    """Total capacitance of each net, in farads."""
     totals = {}
     names = {}
     scale = None
-    in_map = False
     for line in open(path):
         if line.startswith("*C_UNIT"):
             value, unit = line.split()[1:3]
             scale = float(value) * {"PF": 1e-12, "FF": 1e-15}[unit.upper()]
-        elif line.startswith("*NAME_MAP"):
-            in_map = True
-        elif in_map and line.startswith("*") and not line.startswith("*D_NET"):
-            parts = line.split()
-            if len(parts) == 2 and parts[0][1:].isdigit():
-                names[parts[0]] = parts[1]
-            elif parts and parts[0] not in ("*PORTS",):
-                in_map = not line.startswith("*PORTS")
         elif line.startswith("*D_NET"):
             _, name, total = line.split()[:3]
             totals[clean(names.get(name, name))] = float(total)
+        elif not totals:
+            match = re.match(r"^(\*\d+)\s+(\S+)\s*$", line)
+            if match:
+                names[match.group(1)] = match.group(2)
     if scale is None or not totals:
         fail(f"{path}: no C_UNIT or no nets")
     return {name: value * scale for name, value in totals.items()}
@@ -600,8 +596,8 @@ def signal_currents(args, layers, routing, vias, units, sections, macros, tally)
                 counts[f"driver pin accesses of {kind_of_net} nets"] += 1
                 size = f"{width:.3f} um"
             tally.add({"net": name, "kind": kind_of_net, "what": what, "layer": layer, "size": size,
-                         "place": place_text, "average": average, "rms": rms, "peak": peak,
-                         "limit": limit, "ratio": rms / limit})
+                       "place": place_text, "average": average, "rms": rms, "peak": peak,
+                       "limit": limit, "ratio": rms / limit})
     return counts
 
 
