@@ -752,7 +752,7 @@ def report(tally, counts, layers, out, title):
     by_layer = tally.groups
     over = sorted(tally.over, key=lambda row: -row["ratio"])
     lines = [f"current density, {title}", ""]
-    lines.append("limits: " + ", ".join(
+    lines.append("limits (technology LEF, units from SG13G2 Process Specification section 2.15): " + ", ".join(
         f"{name} {values['density']:g} mA {'per um of width' if values['type'] == 'ROUTING' else CUT_UNIT}"
         for name, values in layers.items() if values["density"] is not None))
     lines.append("the limits hold for 11 years at 105 C and are applied unchanged at 125 C; RMS is held to the "
