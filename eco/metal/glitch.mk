@@ -5,20 +5,20 @@ GLITCH_CORNERS := slow fast
 GLITCH_SCRIPT = python3 eco/metal/glitch.py --platform $(PLATFORM_DIR) --sram $(SRAM) --sram-views $(SRAM_LIB_DIR) \
   $(addprefix --watch ,$(GLITCH_WATCH))
 
-# the sign-off's own extraction where a sign-off run of the layout left one, else the layout's
 SIGNOFF_OUT_start := $(ECO_SIGNOFF_OUT)
 SIGNOFF_OUT_metal := build/signoff/$(TOP)-metal
-THRESHOLD_FAULT := 5
+
+# the dumps run at 4 threads; a target-specific PNR_THREADS would reach the layout stages' stamps
+GLITCH_PNR_RUN = $(subst -threads $(PNR_THREADS),-threads 4,$(PNR_RUN))
 
 define metal_glitch
-$(METAL_ANALYSIS)/$(1)/glitch/timing/done: PNR_THREADS := 4
 $(METAL_ANALYSIS)/$(1)/glitch/timing/done: $(LAYOUT_$(1))/final.gds $(SRAM_LIBS) eco/metal/glitch_timing.tcl flow/settings.tcl $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))
 	@mkdir -p $$(@D) && rm -f $$@
 	@echo "slews of $(1) in every mode at both corners"
 	@for mode in $(MODES); do for corner in $(GLITCH_CORNERS); do \
 	  env LAYOUT=$(LAYOUT_$(1)) CORNER=$$$$corner SDC=constraints/$$$$mode.sdc SLEWS=$$(@D)/slews_$$$${mode}_$$$$corner.tsv \
 	    $$$$([ $$$$mode.$$$$corner = func.slow ] && echo NETS=$$(@D)/nets.tsv) \
-	    $$(PNR_RUN) eco/metal/glitch_timing.tcl > $$(@D)/$$$${mode}_$$$$corner.log 2>&1 \
+	    $$(GLITCH_PNR_RUN) eco/metal/glitch_timing.tcl > $$(@D)/$$$${mode}_$$$$corner.log 2>&1 \
 	    || { tail -5 $$(@D)/$$$${mode}_$$$$corner.log; exit 1; }; \
 	done; done
 	@touch $$@
@@ -45,14 +45,42 @@ metal-threshold-$(1): $(METAL_ANALYSIS)/$(1)/glitch/victims.tsv $(METAL_ANALYSIS
 	  --threshold $(COUPLE_THRESHOLD) $$(call signoff_parasitics,$(1)) --table $(METAL_ANALYSIS)/$(1)/glitch/threshold.tsv
 endef
 
-# the sign-off writes its slow corner's parasitics with the capacitance scaled
-signoff_parasitics = $(if $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_slow).spef),\
-  --signoff $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_slow).spef --signoff-scale $(SLOW_CAPACITANCE),\
-  --signoff $(LAYOUT_$(1))/6_final.spef --signoff-scale 1)
-SLOW_CAPACITANCE = $(shell sed -n 's/^set corner_capacitance {slow \([0-9.]*\) .*/\1/p' flow/settings.tcl)
+# the sign-off's typical extraction where a sign-off run of the layout left one, else the flow's
+SIGNOFF_TYPICAL := typ_1p20V_25C
+signoff_parasitics = --signoff $(or $(wildcard $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_TYPICAL).spef),$(LAYOUT_$(1))/6_final.spef)
 
 $(foreach layout,$(METAL_LAYOUTS),$(eval $(call metal_glitch,$(layout))))
 
 .PHONY: metal-glitch metal-threshold
 metal-glitch: metal-glitch-metal
 metal-threshold: metal-threshold-metal
+
+# failing cases on the 1.3 layout: the reset net nearest its limit with ten times the coupling to its
+# largest aggressor, and every coupling element under 1 fF lumped to ground
+GLITCH_FAULT := $(METAL_ANALYSIS)/start/glitch/fault
+GLITCH_START_INPUTS = --nets $(METAL_ANALYSIS)/start/glitch/timing/nets.tsv --timing $(METAL_ANALYSIS)/start/glitch/timing \
+  --limits $(GLITCH_LIMITS)
+
+.PHONY: metal-glitch-fault metal-threshold-fault
+metal-glitch-fault: $(METAL_ANALYSIS)/start/glitch/timing/done $(METAL_ANALYSIS)/start/couple/couple.spef $(GLITCH_LIMITS)
+	@mkdir -p $(GLITCH_FAULT)
+	@$(GLITCH_SCRIPT) $(GLITCH_START_INPUTS) --couple $(METAL_ANALYSIS)/start/couple/couple.spef \
+	  --table $(GLITCH_FAULT)/start.tsv > $(GLITCH_FAULT)/start.log 2>&1 || true
+	@python3 tests/cases/metal/glitch/raise_coupling.py --spef $(METAL_ANALYSIS)/start/couple/couple.spef \
+	  --table $(GLITCH_FAULT)/start.tsv --output $(GLITCH_FAULT)/raised.spef | tee $(GLITCH_FAULT)/raised.log
+	@if $(GLITCH_SCRIPT) $(GLITCH_START_INPUTS) --couple $(GLITCH_FAULT)/raised.spef --table $(GLITCH_FAULT)/raised.tsv \
+	  > $(GLITCH_FAULT)/glitch.log 2>&1; then echo "metal-glitch-fault: the glitch script passed on the raised coupling"; exit 1; fi
+	@net=$$(sed -n 's/: coupling to .*//p' $(GLITCH_FAULT)/raised.log); \
+	  awk -F'\t' -v net="$$net" '$$3 == net && $$1 < 0 {print "metal-glitch-fault: " net " at " $$4 ", peak " $$9 " against limit " $$15; found = 1} \
+	    END {exit !found}' $(GLITCH_FAULT)/raised.tsv \
+	  || { echo "metal-glitch-fault: $$net is not over its limit on the raised coupling"; exit 1; }
+
+metal-threshold-fault: $(METAL_ANALYSIS)/start/glitch/victims.tsv $(METAL_ANALYSIS)/start/couple_all/couple.spef
+	@mkdir -p $(GLITCH_FAULT)
+	@python3 tests/cases/metal/glitch/lump_couplings.py --spef $(METAL_ANALYSIS)/start/couple_all/couple.spef --below 1 \
+	  --output $(GLITCH_FAULT)/lumped.spef
+	@if python3 eco/metal/threshold.py --victims $(METAL_ANALYSIS)/start/glitch/victims.tsv \
+	  --full $(METAL_ANALYSIS)/start/couple_all/couple.spef --kept $(GLITCH_FAULT)/lumped.spef --threshold 1 \
+	  --signoff $(LAYOUT_start)/6_final.spef --table $(GLITCH_FAULT)/threshold.tsv > $(GLITCH_FAULT)/threshold.log; \
+	  then echo "metal-threshold-fault: the check passed with couplings under 1 fF lumped"; exit 1; fi
+	@grep -E '^(threshold|FAIL)' $(GLITCH_FAULT)/threshold.log

@@ -57,7 +57,6 @@ def main():
     parser.add_argument("--full", required=True, help="extraction with every coupling kept")
     parser.add_argument("--kept", required=True, help="extraction at the chosen threshold")
     parser.add_argument("--signoff", required=True, help="the sign-off's extraction, couplings lumped")
-    parser.add_argument("--signoff-scale", type=float, default=1.0, help="capacitance scale of that extraction")
     parser.add_argument("--threshold", required=True, help="the chosen threshold in fF, for the report")
     parser.add_argument("--table", required=True)
     args = parser.parse_args()
@@ -72,8 +71,6 @@ def main():
     full = read_spef(args.full, wanted)
     kept = read_spef(args.kept, wanted)
     signoff = read_spef(args.signoff, wanted)
-    for net in signoff.values():
-        net["total"] /= args.signoff_scale
 
     rows = []
     for net, kind in victims.items():
@@ -82,7 +79,7 @@ def main():
         difference = (kept[net]["total"] - signoff[net]["total"]) / signoff[net]["total"] if signoff[net]["total"] else 0.0
         rows.append((share, net, kind, total_coupling, kept[net]["coupling"], kept[net]["total"],
                      signoff[net]["total"], difference))
-    rows.sort()
+    rows.sort(key=lambda row: (row[0], -row[3]))
     with open(args.table, "w") as out:
         out.write("net\tclass\tcoupling_ff\tkept_ff\tkept_share\ttotal_ff\tsignoff_total_ff\tdifference\n")
         for share, net, kind, total_coupling, kept_coupling, total, signoff_total, difference in rows:
@@ -93,7 +90,7 @@ def main():
     print(f"threshold {args.threshold} fF, {len(rows)} victims: worst kept share {share:.4f} on {net} ({kind}, "
           f"{kept_coupling:.3f} of {total_coupling:.3f} fF)")
     spread = max(rows, key=lambda row: abs(row[7]))
-    print(f"total capacitance against the sign-off's extraction: largest difference {spread[7] * 100:+.2f}% on "
+    print(f"total capacitance against {args.signoff}: largest difference {spread[7] * 100:+.2f}% on "
           f"{spread[1]} ({spread[5]:.3f} against {spread[6]:.3f} fF)")
     short = [row for row in rows if row[0] < KEPT_SHARE]
     if short:

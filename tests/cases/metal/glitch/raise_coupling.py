@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Copy of a coupled extraction in which the reset net nearest its glitch limit couples more to its largest
+aggressor, the bad input on which the glitch script must fail."""
+
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--spef", required=True)
+    parser.add_argument("--table", required=True, help="the glitch script's table on the same layout")
+    parser.add_argument("--factor", type=float, default=10.0)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    # the reset net nearest its limit and its largest aggressor
+    rows = [line.rstrip("\n").split("\t") for line in open(args.table)]
+    header = rows[0]
+    resets = [dict(zip(header, row)) for row in rows[1:] if row[header.index("class")] == "reset"]
+    if not resets:
+        sys.exit("no reset net in the glitch table")
+    chosen = min(resets, key=lambda row: float(row["margin"]))
+    victim_name = chosen["net"]
+    aggressor_name = chosen["aggressors"].split(";")[0].rsplit(":", 2)[0]
+
+    lines = open(args.spef).read().splitlines(keepends=True)
+    names = {}
+    for line in lines:
+        if line.startswith("*D_NET"):
+            break
+        if re.match(r"^\*\d+ ", line):
+            number, name = line.split(maxsplit=1)
+            names[name.strip().replace("\\", "")] = number
+    victim, aggressor = names.get(victim_name), names.get(aggressor_name)
+    if victim is None or aggressor is None:
+        sys.exit(f"{victim_name} or {aggressor_name} is not in {args.spef}")
+    capacitance = False
+
+    # raise those elements in the victim's section and its total
+    raised = 0.0
+    out = []
+    start = None
+    inside = False
+    for line in lines:
+        if line.startswith("*"):
+            capacitance = line.startswith("*CAP")
+        if line.startswith("*D_NET"):
+            inside = line.split()[1] == victim
+            if inside:
+                start = len(out)
+        elif inside and line.startswith("*END"):
+            inside = False
+        elif inside:
+            fields = line.split()
+            if capacitance and len(fields) == 4 \
+                    and aggressor in (fields[1].partition(":")[0], fields[2].partition(":")[0]):
+                value = float(fields[3])
+                raised += value * (args.factor - 1)
+                line = f"{fields[0]} {fields[1]} {fields[2]} {value * args.factor:g}\n"
+        out.append(line)
+    if not raised:
+        sys.exit(f"{victim_name} has no coupling to {aggressor_name}")
+    fields = out[start].split()
+    out[start] = f"{fields[0]} {fields[1]} {float(fields[2]) + raised:g}\n"
+    open(args.output, "w").writelines(out)
+    print(f"{victim_name}: coupling to {aggressor_name} raised {args.factor:g} times")
+
+
+if __name__ == "__main__":
+    main()
