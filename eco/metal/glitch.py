@@ -1041,6 +1041,7 @@ def main():
     if analysis.missing:
         for corner, cell, pin, level in sorted(analysis.missing):
             print(f"FAIL no limit for {cell}/{pin} quiet {level} at {corner}")
+    print("victims: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
     for corner in views:
         over = sorted({row[1].net for row in failures if row[2] == corner})
         print(f"{corner}: {len(over)} victims over their limit")
@@ -1064,9 +1065,23 @@ def write_outputs(args, rows, counts, analysis):
                "ramp", "share", "width_ps", "limit", "hold_kohm", "wire_kohm", "total_ff", "coupling_ff",
                "farthest_pin", "farthest_peak", "aggressors"]
     lines = ["\t".join(columns)]
-    report = [f"victims: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()), ""]
+    report = ["victims: " + ", ".join(f"{kind} {count}" for kind, count in counts.items())]
+    for corner in sorted({row[2] for row in rows}, reverse=True):
+        over = {row[1].net for row in rows if row[2] == corner and not row[0] >= 0}
+        report.append(f"over the limit at {corner}: {len(over)} nets")
+    worst = {}
+    for row in rows:
+        if not row[0] >= 0 and row[1].net not in worst:
+            worst[row[1].net] = row
+    if worst:
+        report += ["", "nets over their limit, worst first:"]
+        for margin, victim, corner, level, instance, pin, sink, farthest, result in worst.values():
+            aggressor = result["aggressors"][0] if result["aggressors"] else ("-", 0.0, 0.0)
+            report.append(f"  {victim.net} ({victim.kind}) {margin:+.3f} at {corner}, quiet {level}; largest aggressor "
+                          f"{aggressor[0]} ({aggressor[1] * 1e3:.2f} fF)")
+    report.append("")
     header = (f"{'margin':>7} {'class':8} {'corner':6} {'quiet':5} {'peak':>6} {'width':>6} {'limit':>6}  "
-              f"net / receiving pin / top aggressors (coupling fF, slew ps)")
+              f"net / receiving pin / top aggressors (coupling fF after scaling, slew ps)")
     report.append(header)
     for margin, victim, corner, level, instance, pin, worst, farthest, result in rows:
         aggressors = result["aggressors"]
@@ -1095,6 +1110,6 @@ def write_outputs(args, rows, counts, analysis):
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except Failure as error:
+    except (Failure, OSError) as error:
         print(f"FAIL {error}")
         sys.exit(1)
