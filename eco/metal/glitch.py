@@ -720,7 +720,7 @@ class Limits:
                 continue
             fields = line.split("\t")
             if header is None:
-                if "limit_fraction" in fields:
+                if fields[0] == "corner" and "limit_fraction" in fields:
                     header = fields
                 continue
             row = dict(zip(header, fields))
