@@ -1067,8 +1067,9 @@ def write_outputs(args, rows, counts, analysis):
     lines = ["\t".join(columns)]
     report = ["victims: " + ", ".join(f"{kind} {count}" for kind, count in counts.items())]
     for corner in sorted({row[2] for row in rows}, reverse=True):
-        over = {row[1].net for row in rows if row[2] == corner and not row[0] >= 0}
-        report.append(f"over the limit at {corner}: {len(over)} nets")
+        over = {row[1].net: row[1].kind for row in rows if row[2] == corner and not row[0] >= 0}
+        split = ", ".join(f"{kind} {sum(1 for value in over.values() if value == kind)}" for kind in CLASSES)
+        report.append(f"over the limit at {corner}: {len(over)} nets ({split})")
     worst = {}
     for row in rows:
         if not row[0] >= 0 and row[1].net not in worst:
