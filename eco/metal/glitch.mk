@@ -71,8 +71,9 @@ metal-glitch-fault: $(METAL_ANALYSIS)/start/glitch/timing/done $(METAL_ANALYSIS)
 	@if $(GLITCH_SCRIPT) $(GLITCH_START_INPUTS) --couple $(GLITCH_FAULT)/raised.spef --table $(GLITCH_FAULT)/raised.tsv \
 	  > $(GLITCH_FAULT)/glitch.log 2>&1; then echo "metal-glitch-fault: the glitch script passed on the raised coupling"; exit 1; fi
 	@net=$$(sed -n 's/: coupling to .*//p' $(GLITCH_FAULT)/raised.log); \
-	  awk -F'\t' -v net="$$net" '$$3 == net && $$1 < 0 {print "metal-glitch-fault: " net " at " $$4 ", peak " $$9 " against limit " $$15; found = 1} \
-	    END {exit !found}' $(GLITCH_FAULT)/raised.tsv \
+	  awk -F'\t' -v net="$$net" 'NR == 1 {for (i = 1; i <= NF; i++) column[$$i] = i; next} \
+	    $$column["net"] == net && $$column["margin"] < 0 {found = 1; print "metal-glitch-fault: " net " at " $$column["corner"] \
+	      ", peak " $$column["peak"] " against limit " $$column["limit"]} END {exit !found}' $(GLITCH_FAULT)/raised.tsv \
 	  || { echo "metal-glitch-fault: $$net is not over its limit on the raised coupling"; exit 1; }
 
 metal-threshold-fault: $(METAL_ANALYSIS)/start/glitch/victims.tsv $(METAL_ANALYSIS)/start/couple_all/couple.spef

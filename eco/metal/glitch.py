@@ -423,6 +423,7 @@ class Victim:
         self.levels = {}
         self.upstream = []
         self.judged = None
+        self.sources = set()
 
 
 def sdc_clock_ports(constraints):
@@ -460,7 +461,7 @@ class Tracer:
     def cell(self, instance):
         return self.library.cells[self.netlist.cell(instance)]
 
-    def add(self, net, kind, modes_by_level, upstream=None):
+    def add(self, net, kind, modes_by_level, source):
         victim = self.victims.get(net)
         if victim is None:
             victim = self.victims[net] = Victim(net, kind)
@@ -468,8 +469,7 @@ class Tracer:
             victim.kind = kind
         for level, modes in modes_by_level.items():
             victim.levels.setdefault(level, set()).update(modes)
-        if upstream and upstream not in victim.upstream:
-            victim.upstream.append(upstream)
+        victim.sources.add(source)
         return victim
 
     def port_net(self, port):
@@ -483,7 +483,7 @@ class Tracer:
         queue = []
         for port in sorted(self.clock_ports):
             net = self.port_net(port)
-            self.add(net, "clock", every)
+            self.add(net, "clock", every, port)
             queue.append((net, port))
         seen = set()
         while queue:
@@ -504,7 +504,7 @@ class Tracer:
                 for output in cell.outputs():
                     out = self.netlist.pin_net.get((instance, output))
                     if out:
-                        self.add(out, "clock", every, (net, instance, pin, output))
+                        self.add(out, "clock", every, root)
                         queue.append((out, root))
 
     def trace_tests(self):
@@ -513,7 +513,7 @@ class Tracer:
                 "scan_en": {"low": {"func", "capture"}}}
         for port, levels in held.items():
             queue = [(self.port_net(port), levels)]
-            self.add(queue[0][0], "test", levels)
+            self.add(queue[0][0], "test", levels, port)
             while queue:
                 net, levels = queue.pop()
                 for instance, pin in self.netlist.sinks[net]:
@@ -528,7 +528,7 @@ class Tracer:
                         continue
                     flip = cell.sense(pin, output) < 0
                     passed = {opposite(level) if flip else level: modes for level, modes in levels.items()}
-                    self.add(out, "test", passed, (net, instance, pin, output))
+                    self.add(out, "test", passed, port)
                     queue.append((out, passed))
         # the memory BIST's mode select, from its register to each macro, idle in functional use
         selects = 0
@@ -541,7 +541,7 @@ class Tracer:
             raise Failure("no macro pin A_BIST_EN found for the BIST mode select")
 
     def trace_back_buffers(self, net, level, modes):
-        self.add(net, "test", {level: modes})
+        self.add(net, "test", {level: modes}, "A_BIST_EN")
         source = self.netlist.driver.get(net)
         if not source or source[0] == "port":
             return
@@ -555,7 +555,6 @@ class Tracer:
             return
         flip = cell.sense(pin, output) < 0
         self.trace_back_buffers(upstream, opposite(level) if flip else level, modes)
-        self.victims[net].upstream.append((upstream, instance, pin, output))
 
     def trace_resets(self):
         seeds = []
@@ -578,7 +577,7 @@ class Tracer:
             if source and source[0] != "port" and self.cell(source[0]).tie:
                 continue
             done[net] = level
-            self.add(net, "reset", {level: every})
+            self.add(net, "reset", {level: every}, "reset")
             if not source or source[0] == "port":
                 continue
             instance, output = source
@@ -590,16 +589,12 @@ class Tracer:
                 if upstream is None:
                     continue
                 if upstream in self.victims and self.victims[upstream].kind in ("clock", "test"):
-                    self.victims[net].upstream.append((upstream, instance, pin, output))
                     continue
                 sense = cell.sense(pin, output)
                 upstream_source = self.netlist.driver.get(upstream)
                 if upstream_source and upstream_source[0] != "port" and self.cell(upstream_source[0]).tie:
                     continue
                 stack.append((upstream, opposite(level) if sense < 0 else level))
-                link = (upstream, instance, pin, output)
-                if link not in self.victims[net].upstream:
-                    self.victims[net].upstream.append(link)
         ports = [port for port in self.reset_ports if self.port_net(port) in self.victims]
         if len(ports) != len(self.reset_ports):
             raise Failure("a reset port does not reach any asynchronous pin")
@@ -634,7 +629,8 @@ class Tracer:
                 if net is None:
                     continue
                 for cone_net, pins in self.crossing_cone(net, domain).items():
-                    victim = self.add(cone_net, "crossing", {"low": {"func"}, "high": {"func"}})
+                    register = re.sub(r"\[\d+\]$", "", re.sub(r"\$.*$", "", source))
+                    victim = self.add(cone_net, "crossing", {"low": {"func"}, "high": {"func"}}, register)
                     if victim.kind == "crossing":
                         victim.judged = (victim.judged or set()) | pins
                     count += 1
@@ -707,6 +703,23 @@ def link_upstream(tracer):
             upstream = netlist.pin_net.get((instance, pin))
             if upstream in tracer.victims:
                 victim.upstream.append((upstream, instance, pin, cell.sense(pin, output)))
+
+
+def reset_sources(tracer):
+    # each reset net named after the port or synchronizer at the root of its tree
+    def root(net, depth=0):
+        victim = tracer.victims[net]
+        for upstream, instance, pin, sense in victim.upstream:
+            if tracer.victims[upstream].kind == "reset" and depth < 100:
+                return root(upstream, depth + 1)
+        source = tracer.netlist.driver.get(net)
+        if source is None:
+            return "undriven"
+        return source[1] if source[0] == "port" else re.sub(r"\$.*$", "", source[0])
+
+    for victim in tracer.victims.values():
+        if victim.kind == "reset":
+            victim.sources = {root(victim.net)}
 
 
 # limits
@@ -997,6 +1010,7 @@ def main():
     tracer.trace_resets()
     tracer.trace_crossings()
     link_upstream(tracer)
+    reset_sources(tracer)
     counts = {kind: sum(1 for victim in tracer.victims.values() if victim.kind == kind) for kind in CLASSES}
     empty = [kind for kind, count in counts.items() if not count]
     if empty:
@@ -1008,7 +1022,7 @@ def main():
         with open(args.victims, "w") as out:
             for victim in sorted(tracer.victims.values(), key=lambda item: (item.kind, item.net)):
                 levels = ";".join(f"{level}:{','.join(sorted(modes))}" for level, modes in sorted(victim.levels.items()))
-                out.write(f"{victim.net}\t{victim.kind}\t{levels}\n")
+                out.write(f"{victim.net}\t{victim.kind}\t{levels}\t{'+'.join(sorted(victim.sources))}\n")
     if not args.couple:
         print(" ".join(f"{kind} {count}" for kind, count in counts.items()))
         return 0
@@ -1061,7 +1075,7 @@ def main():
 
 
 def write_outputs(args, rows, counts, analysis):
-    columns = ["margin", "class", "net", "corner", "quiet", "modes", "pin", "cell", "peak", "own", "passed",
+    columns = ["margin", "class", "source", "net", "corner", "quiet", "modes", "pin", "cell", "peak", "own", "passed",
                "ramp", "share", "width_ps", "limit", "hold_kohm", "wire_kohm", "total_ff", "coupling_ff",
                "farthest_pin", "farthest_peak", "aggressors"]
     lines = ["\t".join(columns)]
@@ -1078,8 +1092,9 @@ def write_outputs(args, rows, counts, analysis):
         report += ["", "nets over their limit, worst first:"]
         for margin, victim, corner, level, instance, pin, sink, farthest, result in worst.values():
             aggressor = result["aggressors"][0] if result["aggressors"] else ("-", 0.0, 0.0)
-            report.append(f"  {victim.net} ({victim.kind}) {margin:+.3f} at {corner}, quiet {level}; largest aggressor "
-                          f"{aggressor[0]} ({aggressor[1] * 1e3:.2f} fF)")
+            source = "+".join(sorted(victim.sources))
+            report.append(f"  {victim.net} ({victim.kind}, {source}) {margin:+.3f} at {corner}, quiet {level}; "
+                          f"largest aggressor {aggressor[0]} ({aggressor[1] * 1e3:.2f} fF)")
     report.append("")
     header = (f"{'margin':>7} {'class':8} {'corner':6} {'quiet':5} {'peak':>6} {'width':>6} {'limit':>6}  "
               f"net / receiving pin / top aggressors (coupling fF after scaling, slew ps)")
@@ -1090,7 +1105,8 @@ def write_outputs(args, rows, counts, analysis):
         every = ";".join(f"{net}:{value * 1e3:.3f}:{slew * 1e3:.1f}" for net, value, slew in aggressors[:10])
         (far_instance, far_pin), far = farthest
         lines.append("\t".join([
-            f"{margin:.4f}", victim.kind, victim.net, corner, level, ",".join(sorted(result["modes"])),
+            f"{margin:.4f}", victim.kind, "+".join(sorted(victim.sources)), victim.net, corner, level,
+            ",".join(sorted(result["modes"])),
             f"{instance}/{pin}", worst["cell"], f"{worst['peak']:.4f}", f"{worst['own']:.4f}",
             f"{worst['passed']:.4f}", f"{worst['ramp']:.4f}", f"{worst['share']:.4f}", f"{worst['width']:.1f}",
             f"{worst['limit']:.4f}", f"{worst['hold']:.3f}", f"{worst['wire']:.3f}",
@@ -1098,7 +1114,7 @@ def write_outputs(args, rows, counts, analysis):
             f"{far['peak']:.4f}", every]))
         report.append(f"{margin:7.3f} {victim.kind:8} {corner:6} {level:5} {worst['peak']:6.3f} "
                       f"{worst['width']:6.0f} {worst['limit']:6.3f}  {victim.net}")
-        report.append(f"{'':44}{instance}/{pin} ({worst['cell']}), own {worst['own']:.3f} passed "
+        report.append(f"{'':44}{'+'.join(sorted(victim.sources))}: {instance}/{pin} ({worst['cell']}), own {worst['own']:.3f} passed "
                       f"{worst['passed']:.3f}, C {result['total'] * 1e3:.1f} fF, Cc {result['coupling'] * 1e3:.1f} fF")
         if top:
             report.append(f"{'':44}{top}")
