@@ -5,7 +5,10 @@ source flow/settings.tcl
 
 # one mode at one corner on the layout's own parasitics, as the sign-off times it
 set corner $::env(CORNER)
-read_db $layout/6_final.odb
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/$sram.lef
+read_def $layout/6_final.def
 define_corners $corner
 lassign [dict get $corner_views $corner] cells macros
 read_liberty -corner $corner $platform/lib/$cells.lib
