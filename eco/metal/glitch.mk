@@ -23,7 +23,7 @@ $(METAL_ANALYSIS)/$(1)/glitch/timing/done: $(LAYOUT_$(1))/final.gds $(SRAM_LIBS)
 	done; done
 	@touch $$@
 
-$(METAL_ANALYSIS)/$(1)/glitch/victims.tsv: $(METAL_ANALYSIS)/$(1)/glitch/timing/done eco/metal/glitch.py
+$(METAL_ANALYSIS)/$(1)/glitch/victims.tsv: $(METAL_ANALYSIS)/$(1)/glitch/timing/done eco/metal/glitch.py design.json signoff/demmin_rx.common.toml $(wildcard constraints/*.sdc)
 	$(GLITCH_SCRIPT) --nets $$(<D)/nets.tsv --victims $$@
 
 .PHONY: metal-glitch-$(1) metal-threshold-$(1)
