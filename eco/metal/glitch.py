@@ -278,7 +278,7 @@ class Parasitics:
         self.names = {}
         self.nets = {}
         lines = open(path)
-        scale = 1.0
+        scale = resistance_scale = None
         for line in lines:
             if line.startswith("*C_UNIT"):
                 value, unit = line.split()[1:3]
@@ -288,6 +288,8 @@ class Parasitics:
                 resistance_scale = float(value) * {"OHM": 1e-3, "KOHM": 1.0}[unit.upper()]
             elif line.startswith("*NAME_MAP"):
                 break
+        if scale is None or resistance_scale is None:
+            raise Failure(f"{path} gives no capacitance or resistance unit before its name map")
         for line in lines:
             if line.startswith("*D_NET") or line.startswith("*PORTS"):
                 break
@@ -326,7 +328,7 @@ class Parasitics:
                     current["ground"] += float(fields[2]) * scale
                 elif len(fields) == 4:
                     first, second = self._node(fields[1]), self._node(fields[2])
-                    other = second if self._owns(current, first, name_of=current["key"]) else first
+                    other = second if self._owns(current, first) else first
                     current["couplings"][other] += float(fields[3]) * scale
             elif section == "res":
                 fields = line.split()
@@ -351,11 +353,10 @@ class Parasitics:
             return f"{name}:{suffix}" if suffix else name
         return text.replace("\\", "")
 
-    def _owns(self, net, node, name_of):
+    def _owns(self, net, node):
         if node in net["pins"]:
             return True
-        own = self.names.get(name_of, name_of)
-        return node.rpartition(":")[0] == own
+        return node.rpartition(":")[0] == self.names.get(net["key"], net["key"])
 
     def aggressor_net(self, node):
         if node in self.netlist.ports:
@@ -915,7 +916,7 @@ class Analysis:
             resistance = hold + wires[f"{instance}:{pin}"]
             tau = resistance * total
             if aggressors:
-                peak, start, width = ramp_response(resistance * capacitances / ramps, ramps, tau)
+                peak, _, width = ramp_response(resistance * capacitances / ramps, ramps, tau)
             else:
                 peak, width = 0.0, 0.0
             own = min(peak, share)
