@@ -3,9 +3,9 @@ LIMITS_DIR := $(METAL_DIR)/limits
 LIMITS_TABLE := eco/metal/glitch_limits.tsv
 LIMITS_RUN = python3 eco/metal/limits/glitch_limits.py --jobs 4
 
-.PHONY: metal-limits metal-limits-fault
+.PHONY: metal-limits metal-limits-fault metal-limits-margin
 
-# about 15 minutes on four cores; the regenerated table must equal the committed one
+# about 8 minutes on four cores; the regenerated table must equal the committed one
 metal-limits: $(LAYOUT_start)/final.gds
 	@mkdir -p $(LIMITS_DIR)
 	@echo "glitch limits from ngspice"
@@ -25,3 +25,9 @@ metal-limits-fault:
 	@grep -q "below the sanity floor" $(LIMITS_DIR)/fault/limits.log || \
 	  { echo "metal-limits-fault: the generator failed for another reason"; tail -5 $(LIMITS_DIR)/fault/limits.log; exit 1; }
 	@echo "metal-limits-fault: $$(grep -m1 'below the sanity floor' $(LIMITS_DIR)/fault/limits.log)"
+
+# transistor-level peak of a coupled glitch against the first-order model, which the margin rests on
+metal-limits-margin:
+	@mkdir -p $(LIMITS_DIR)/margin
+	@python3 eco/metal/limits/margin_check.py $(LIMITS_DIR)/margin > $(LIMITS_DIR)/margin.tsv || { tail -3 $(LIMITS_DIR)/margin.tsv; exit 1; }
+	@tail -1 $(LIMITS_DIR)/margin.tsv
