@@ -87,6 +87,8 @@ def main():
     folder = sys.argv[1]
     os.makedirs(folder, exist_ok=True)
     shutil.copy(SPICEINIT, os.path.join(folder, ".spiceinit"))
+    with open(os.path.join(folder, ".spiceinit"), "a") as spiceinit:
+        spiceinit.write("set num_threads=1\n")
     print("corner\tquiet\tground_fF\tcoupling_fF\tslew_ps\tR_kohm\tngspice\tmodel\tratio")
     worst = 0
     for corner in CORNERS:
