@@ -5,7 +5,7 @@ LIMITS_RUN = python3 eco/metal/limits/glitch_limits.py --jobs 4
 
 .PHONY: metal-limits metal-limits-fault metal-limits-margin
 
-# about 8 minutes on four cores; the regenerated table must equal the committed one
+# about 7 minutes on four cores; the regenerated table must equal the committed one
 metal-limits: $(LAYOUT_start)/final.gds
 	@mkdir -p $(LIMITS_DIR)
 	@echo "glitch limits from ngspice"
