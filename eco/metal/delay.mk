@@ -12,24 +12,24 @@ DELAY_SIGNOFF_metal := build/signoff/$(TOP)-metal/report.json
 DELAY_REPORT_ONLY ?=
 
 # one timing run: $(1) output folder, $(2) mode, $(3) corner, $(4) netlist, $(5) early wires, $(6) late
-# wires, $(7) paths listed below this slack (ns)
+# wires, $(7) paths listed below this slack (ns), $(8) driver slews written where given
 define delay_timing
 	@mkdir -p $(1)
 	@CORNER=$(3) SDC=constraints/$(2).sdc NETLIST=$(4) SPEF_MIN=$(5) SPEF_MAX=$(6) OUT=$(1) DETAIL_SLACK=$(7) \
-	  SLEWS=$(1)/slews.tsv $(PNR_RUN) $(DELAY_TIMING) > $(1)/timing.log 2>&1 || { tail -5 $(1)/timing.log; exit 1; }
+	  $(if $(8),SLEWS=$(8)) $(PNR_RUN) $(DELAY_TIMING) > $(1)/timing.log 2>&1 || { tail -5 $(1)/timing.log; exit 1; }
 	@test -s $(1)/endpoints.tsv || { echo "$(1): no endpoints"; exit 1; }
 endef
 
 define delay_run
 $(METAL_ANALYSIS)/$(1)/delay/baseline/$(2)_$(3)/endpoints.tsv: $(LAYOUT_$(1))/6_final.v $(LAYOUT_$(1))/final.gds $(DELAY_TIMING)
 	@echo "delay baseline of $(1), $(2) at $(3)"
-	$$(call delay_timing,$$(@D),$(2),$(3),$(LAYOUT_$(1))/6_final.v,$(LAYOUT_$(1))/6_final_$(3).spef,$(LAYOUT_$(1))/6_final_$(3).spef,0.3)
+	$$(call delay_timing,$$(@D),$(2),$(3),$(LAYOUT_$(1))/6_final.v,$(LAYOUT_$(1))/6_final_$(3).spef,$(LAYOUT_$(1))/6_final_$(3).spef,0.3,$$(@D)/slews.tsv)
 
 $(METAL_ANALYSIS)/$(1)/delay/estimate/$(2)_$(3)/endpoints.tsv: $(METAL_ANALYSIS)/$(1)/delay/$(3).bounds.json $(DELAY_TIMING)
 	@echo "delay estimate of $(1), $(2) at $(3)"
 	$$(call delay_timing,$$(@D),$(2),$(3),$(LAYOUT_$(1))/6_final.v,$$(<D)/$(3).early.spef,$$(<D)/$(3).late.spef,0)
 
-$(METAL_ANALYSIS)/$(1)/delay/baseline/$(2)_$(3)/endpoints.tsv $(METAL_ANALYSIS)/$(1)/delay/estimate/$(2)_$(3)/endpoints.tsv: PNR_THREADS = 4
+$(METAL_ANALYSIS)/$(1)/delay/baseline/$(2)_$(3)/endpoints.tsv $(METAL_ANALYSIS)/$(1)/delay/estimate/$(2)_$(3)/endpoints.tsv: private PNR_THREADS = 4
 endef
 
 define delay_corner
@@ -69,7 +69,7 @@ $(DELAY_FAULT)/short.v: $(DELAY_START_CAPTURE)/endpoints.tsv $(METAL_ANALYSIS)/s
 	  | tee $(@D)/short.txt
 
 $(DELAY_FAULT)/baseline/capture_fast/endpoints.tsv: $(DELAY_FAULT)/short.v $(DELAY_TIMING)
-	$(call delay_timing,$(@D),capture,fast,$<,$(DELAY_FAULT)/fast.spef,$(DELAY_FAULT)/fast.spef,0.3)
+	$(call delay_timing,$(@D),capture,fast,$<,$(DELAY_FAULT)/fast.spef,$(DELAY_FAULT)/fast.spef,0.3,$(@D)/slews.tsv)
 
 $(DELAY_FAULT)/fast.bounds.json: $(DELAY_FAULT)/baseline/capture_fast/endpoints.tsv
 	python3 $(DELAY_SCRIPT) bounds --spef $(@D)/couple.spef --corner fast --slews $(@D)/baseline/capture_fast/slews.tsv \
@@ -78,7 +78,7 @@ $(DELAY_FAULT)/fast.bounds.json: $(DELAY_FAULT)/baseline/capture_fast/endpoints.
 $(DELAY_FAULT)/estimate/capture_fast/endpoints.tsv: $(DELAY_FAULT)/fast.bounds.json
 	$(call delay_timing,$(@D),capture,fast,$(DELAY_FAULT)/short.v,$(DELAY_FAULT)/fast.early.spef,$(DELAY_FAULT)/fast.late.spef,0)
 
-$(DELAY_FAULT)/baseline/capture_fast/endpoints.tsv $(DELAY_FAULT)/estimate/capture_fast/endpoints.tsv: PNR_THREADS = 4
+$(DELAY_FAULT)/baseline/capture_fast/endpoints.tsv $(DELAY_FAULT)/estimate/capture_fast/endpoints.tsv: private PNR_THREADS = 4
 
 .PHONY: metal-delay-fault
 metal-delay-fault: $(DELAY_FAULT)/estimate/capture_fast/endpoints.tsv
