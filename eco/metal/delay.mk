@@ -5,8 +5,8 @@ DELAY_TIMING := eco/metal/delay.tcl
 DELAY_RUNS := $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
 DELAY_TARGET_start := metal-delay-start
 DELAY_TARGET_metal := metal-delay
-DELAY_SIGNOFF_start := build/signoff/$(TOP)-eco/report.json
-DELAY_SIGNOFF_metal := build/signoff/$(TOP)-metal/report.json
+DELAY_SIGNOFF_start := build/signoff/$(TOP)-eco
+DELAY_SIGNOFF_metal := build/signoff/$(TOP)-metal
 
 # DELAY_REPORT_ONLY=1 reports negative paths without failing
 DELAY_REPORT_ONLY ?=
@@ -48,6 +48,7 @@ $(DELAY_TARGET_$(1)): $(foreach run,$(DELAY_RUNS),$(METAL_ANALYSIS)/$(1)/delay/b
 	python3 $(DELAY_SCRIPT) report --layout $(1) --runs $(METAL_ANALYSIS)/$(1)/delay \
 	  --couple $(METAL_ANALYSIS)/$(1)/couple/couple.spef --summaries $(METAL_ANALYSIS)/$(1)/delay/slow.bounds.json \
 	  $(METAL_ANALYSIS)/$(1)/delay/fast.bounds.json --signoff $(DELAY_SIGNOFF_$(1)) \
+	  --signoff-corners slow=$(SIGNOFF_CORNER_slow) fast=$(SIGNOFF_CORNER_fast) \
 	  --out $(METAL_ANALYSIS)/$(1)/delay/delay.rpt $(if $(DELAY_REPORT_ONLY),--report-only)
 endef
 

@@ -258,16 +258,23 @@ def read_paths(path, kinds=('data', 'capture')):
     return items
 
 
-def signoff_slacks(path):
-    if not path or not os.path.exists(path):
-        return None
-    with open(path) as handle:
-        figures = json.load(handle).get('figures', {})
+# the sign-off's timing/MODE/CORNER/sta.tsv: slack SIDE ROLE PORT NS PIN START
+def signoff_slacks(folder, corners):
     found = {}
-    for key, value in figures.items():
-        match = re.fullmatch(r'(setup|hold)_slack_(\w+?)_(slow|fast)\w*_ns', key)
-        if match and match.group(2) in MODES:
-            found[(match.group(2), match.group(3), 'max' if match.group(1) == 'setup' else 'min')] = value
+    if not folder:
+        return found
+    for mode in MODES:
+        for corner, name in corners.items():
+            path = os.path.join(folder, 'timing', mode, name, 'sta.tsv')
+            if not os.path.exists(path):
+                continue
+            with open(path) as handle:
+                for line in handle:
+                    fields = line.rstrip('\n').split('\t')
+                    if fields[0] != 'slack':
+                        continue
+                    key = (mode, corner, fields[1])
+                    found[key] = min(float(fields[4]), found.get(key, float('inf')))
     return found
 
 
@@ -301,7 +308,7 @@ def report(args):
                 folder = os.path.join(args.runs, kind, f'{mode}_{corner}')
                 runs[(kind, mode, corner)] = read_endpoints(os.path.join(folder, 'endpoints.tsv'))
             runs[('paths', mode, corner)] = read_paths(os.path.join(args.runs, 'estimate', f'{mode}_{corner}', 'paths.tsv'))
-    signoff = signoff_slacks(args.signoff)
+    signoff = signoff_slacks(args.signoff, dict(item.split('=') for item in args.signoff_corners))
     spef = Spef(args.couple)
     by_name = {spef.name(token): token for token in spef.ground}
 
@@ -322,14 +329,14 @@ def report(args):
             for side, check in (('max', 'setup'), ('min', 'hold')):
                 base = worst(runs[('baseline', mode, corner)], side)
                 estimate = worst(runs[('estimate', mode, corner)], side)
-                official = signoff.get((mode, corner, side)) if signoff else None
+                official = signoff.get((mode, corner, side))
                 lost = None if base is None or estimate is None else base - estimate
                 rows.append([mode, corner, check, ns(official), ns(base), ns(estimate), ns(lost)])
                 summary.append({'mode': mode, 'corner': corner, 'check': check, 'signoff_ns': official,
                                 'baseline_ns': base, 'estimate_ns': estimate, 'lost_ns': lost})
     lines += table(rows, ['mode', 'corner', 'check', 'sign-off', 'baseline', 'estimate', 'lost'])
-    if signoff is None:
-        lines.append('the sign-off report was not found, so its column is empty')
+    if not signoff:
+        lines.append("the sign-off's timing was not found, so its column is empty")
     lines.append('')
 
     def coupled_nets(nets):
@@ -533,7 +540,9 @@ if __name__ == '__main__':
     command.add_argument('--runs', required=True, help='folder of the baseline and estimate runs')
     command.add_argument('--couple', required=True, help='extraction with couplings kept')
     command.add_argument('--summaries', nargs='+', required=True, help='outputs of bounds')
-    command.add_argument('--signoff', help="the sign-off's report.json, where it exists")
+    command.add_argument('--signoff', help="the sign-off's output folder of the same layout, where it exists")
+    command.add_argument('--signoff-corners', nargs='+', default=['slow=slow_1p08V_125C', 'fast=fast_1p32V_m40C'],
+                         help="the sign-off's names of the corners")
     command.add_argument('--modes', nargs='+', default=MODES)
     command.add_argument('--corners', nargs='+', default=CORNERS)
     command.add_argument('--nets', type=int, default=3, help='most-coupled nets listed per path')

@@ -22,6 +22,18 @@ sta::set_crpr_enabled 1
 read_spef -corner $corner -max $::env(SPEF_MAX)
 read_spef -corner $corner -min $::env(SPEF_MIN)
 
+# every driver on a net has wires; the spares' outputs have no net. The timer counts the late side
+# only, but the early file holds the same nets, since both are written from one extraction.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+foreach line [split $annotation \n] {
+  if {![string match " *" $line]} continue
+  set name [string trim $line]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq "" || [get_nets -quiet -of_objects $pin] ni {"" NULL}} {
+    error "$name has no parasitics"
+  }
+}
+
 # after the wires, since each port's delay counts from the register whose clock arrives nearest the
 # mean, and that is chosen when the SDC is read
 read_sdc $::env(SDC)
@@ -35,7 +47,7 @@ proc path_nets {path} {
   set nets {}
   foreach pin [$path pins] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [get_full_name $net] ni $nets} { lappend nets [get_full_name $net] }
+    if {$net ni {"" NULL} && [get_full_name $net] ni $nets} { lappend nets [get_full_name $net] }
   }
   return $nets
 }
@@ -84,7 +96,7 @@ if {[info exists ::env(SLEWS)]} {
   set out [open $::env(SLEWS) w]
   foreach pin [concat [get_pins -hierarchical * -filter "direction == output"] [get_ports * -filter "direction == input"]] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
+    if {$net in {"" NULL}} continue
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= 0} continue
     puts $out [join [list [get_full_name $net] [format %.6f $slew]] \t]
