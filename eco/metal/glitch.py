@@ -144,7 +144,7 @@ class Cell:
                 if kind.startswith(("setup", "hold", "recovery", "removal", "min_pulse", "skew", "nochange")):
                     continue
                 tables = {}
-                for table in ("rise_transition", "fall_transition"):
+                for table in ("rise_transition", "fall_transition", "cell_rise", "cell_fall"):
                     found = timing.children(table)
                     if found:
                         tables[table] = Table(found[0], templates)
@@ -189,15 +189,19 @@ class Cell:
         return 0
 
     def holding_resistance(self, output_pin, level, slews, load, derate):
-        """Drive resistance (kohm) that holds the output at level: the slope of the output transition
-        against load, for the transition that ends at that level, as an exponential edge."""
+        """Drive resistance (kohm) that holds the output at level, for the edge that ends at that level:
+        the larger of the transition's slope against load as an exponential edge and the delay's slope
+        over ln 2, since the limits' margin was checked against ngspice with the second."""
         table_name = "fall_transition" if level == "low" else "rise_transition"
+        delay_name = "cell_fall" if level == "low" else "cell_rise"
         worst = None
         for input_pin, sense, kind, tables in self.arcs.get(output_pin, []):
             table = tables.get(table_name)
             if table is None:
                 continue
             slope = table.load_slope(slews.get(input_pin, 0.0), load) / derate
+            if delay_name in tables:
+                slope = max(slope, tables[delay_name].load_slope(slews.get(input_pin, 0.0), load) / math.log(2))
             worst = slope if worst is None else max(worst, slope)
         if worst is None:
             raise Failure(f"{self.name}/{output_pin} has no {table_name} table")
