@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Nets of the 1.3 layout that the crosstalk and current analyses fail, each with the non-default rule
+that mends it in metal and the finding as its reason. The table eco/metal/fixes.tsv is written by this
+script from the analyses of the 1.3 layout."""
+
+import argparse
+import csv
+import re
+import sys
+from collections import defaultdict
+
+# a net keeps the strongest rule that any finding asks for
+STRENGTH = {"double_spacing": 1, "double_width_spacing": 2, "clock_wide": 3}
+
+
+class Failure(Exception):
+    pass
+
+
+def glitch_findings(path):
+    found = defaultdict(list)
+    with open(path) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    if not rows:
+        raise Failure(f"{path} holds no victim")
+    for row in rows:
+        if float(row["margin"]) < 0:
+            found[row["net"]].append(
+                f"glitch {float(row['peak']):.3f} of the supply against {float(row['limit']):.3f} at {row['corner']} "
+                f"({row['class']}, {row['source']})")
+    return found
+
+
+PATH = re.compile(r"^(\w+) (\w+) (setup|hold): (\S+) \((\S+)\) -> (\S+) \((\S+)\)$")
+SLACK = re.compile(r"^  slack ([+-][\d.]+) ns baseline, ([+-][\d.]+) ns estimate")
+NET = re.compile(r"^  (\S+): ([\d.]+) fF coupled")
+
+
+def delay_findings(path):
+    found = defaultdict(list)
+    paths = 0
+    current = None
+    with open(path) as report:
+        for line in report:
+            line = line.rstrip("\n")
+            match = PATH.match(line)
+            if match:
+                current = {"check": f"{match.group(1)} {match.group(2)} {match.group(3)}", "estimate": None}
+                paths += 1
+                continue
+            if current is None:
+                continue
+            match = SLACK.match(line)
+            if match:
+                current["estimate"] = float(match.group(2))
+                continue
+            match = NET.match(line)
+            if match:
+                if current["estimate"] is None:
+                    raise Failure(f"{path}: a coupled net before the path's slack: {line}")
+                found[match.group(1)].append((current["check"], current["estimate"], float(match.group(2))))
+    match = re.search(r"Paths that the estimate makes negative: (\d+)", open(path).read())
+    if not match:
+        raise Failure(f"{path} gives no count of negative paths")
+    if int(match.group(1)) != paths:
+        raise Failure(f"{path} counts {match.group(1)} negative paths and lists {paths}")
+    reasons = {}
+    for net, items in found.items():
+        worst = min(items, key=lambda item: item[1])
+        reasons[net] = [f"{items[0][2]:.1f} fF coupled on {len(items)} paths that the delay estimate makes "
+                        f"negative (worst {worst[1]:+.3f} ns, {worst[0]})"]
+    return reasons
+
+
+def current_findings(path):
+    found = defaultdict(list)
+    inside = False
+    with open(path) as report:
+        for line in report:
+            if line.startswith("net ") and "ratio" in line:
+                inside = True
+                continue
+            if not inside or not line.strip():
+                continue
+            fields = line.split()
+            # net, kind, what (one or two words), layer, size and unit, three currents, limit, ratio, place
+            net, kind = fields[0], fields[1]
+            if fields[2] in ("driver", "first"):
+                what = " ".join(fields[2:4])
+                rest = fields[4:]
+            else:
+                what = fields[2]
+                rest = fields[3:]
+            if len(rest) < 9:
+                raise Failure(f"{path}: unread line {line.strip()}")
+            layer, ratio = rest[0], float(rest[7])
+            if what == "driver pin":
+                continue
+            found[(net, kind)].append(f"{what} on {layer} at {ratio:.2f} times its current limit")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--glitch", required=True)
+    parser.add_argument("--delay", required=True)
+    parser.add_argument("--current", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    rules = {}
+    reasons = defaultdict(list)
+
+    def want(net, rule, reason):
+        if STRENGTH[rule] > STRENGTH.get(rules.get(net), 0):
+            rules[net] = rule
+        reasons[net].append(reason)
+
+    for (net, kind), items in current_findings(args.current).items():
+        worst = max(items, key=lambda item: float(item.split(" at ")[1].split()[0]))
+        rule = "clock_wide" if kind == "clock" else "double_width_spacing"
+        want(net, rule, f"current: {len(items)} wires and vias over, worst {worst}")
+    for net, items in glitch_findings(args.glitch).items():
+        want(net, "double_spacing", "; ".join(items))
+    for net, items in delay_findings(args.delay).items():
+        want(net, "double_spacing", items[0])
+
+    with open(args.output, "w") as out:
+        out.write("# written by eco/metal/fixes.py from the glitch, delay and current analyses of the 1.3 layout\n")
+        out.write("net\trule\treason\n")
+        for net in sorted(rules):
+            name = re.sub(r"([\[\]])", r"\\\1", net)
+            out.write(f"{name}\t{rules[net]}\t{'; '.join(reasons[net])}\n")
+    counts = defaultdict(int)
+    for rule in rules.values():
+        counts[rule] += 1
+    print(f"fixes: {len(rules)} nets, " + ", ".join(f"{rule} {counts[rule]}" for rule in sorted(counts)))
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Failure as failure:
+        sys.exit(f"fixes: {failure}")
