@@ -20,3 +20,77 @@ metal-start-fault:
 	@grep -q 'not the signed-off' $(METAL_DIR)/wrong.log || { echo "metal-start-fault: failed for another reason"; cat $(METAL_DIR)/wrong.log; exit 1; }
 	@echo "metal-start-fault: $$(cat $(METAL_DIR)/wrong.log)"
 
+# layout stages on the start's final database: non-default rules on the nets of eco/metal/fixes.tsv,
+# those nets routed again, then the start's own final stage and GDS script
+METAL_REPORTS := $(METAL_BUILD)/reports
+METAL_LOGS := $(METAL_BUILD)/logs
+METAL_ENV = BUILD=$(METAL_BUILD) REPORTS=$(METAL_REPORTS)
+METAL_FIXES := eco/metal/fixes.tsv
+
+define metal_stage
+	@mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
+	@start=$$(date +%s); $(3) $(METAL_ENV) $(PNR_RUN) $(2) > $(METAL_LOGS)/$(1).log 2>&1 || { tail -20 $(METAL_LOGS)/$(1).log; exit 1; }; \
+	  echo "metal $(1): $$(($$(date +%s) - start)) s"
+endef
+
+.PHONY: metal-rules metal-route metal-final metal-gds metal-layout
+
+metal-rules: $(METAL_BUILD)/8_1_rules.odb
+metal-route: $(METAL_BUILD)/8_2_route.odb
+metal-final: $(METAL_BUILD)/6_final.odb
+metal-gds: $(METAL_BUILD)/final.gds
+metal-layout: $(METAL_BUILD)/final.gds
+
+$(METAL_BUILD)/rules.stamp: $(METAL_START) $(ECO_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(ECO_BUILD)/6_final.odb $(METAL_FIXES) $(FLOW_COMMON) eco/metal/rules.tcl,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/8_1_rules.odb: $(METAL_BUILD)/rules.stamp
+	$(call metal_stage,8_1_rules,eco/metal/rules.tcl,INPUT_DB=$(ECO_BUILD)/6_final.odb FIXES=$(METAL_FIXES))
+
+# the router's result follows its thread count, so the route keeps eight whatever the caller gives
+METAL_ROUTE_THREADS := 8
+
+$(METAL_BUILD)/route.stamp: $(METAL_BUILD)/8_1_rules.odb FORCE
+	$(call content_stamp,$< $(METAL_BUILD)/8_1_rules.nets $(FLOW_COMMON) eco/metal/route.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+
+$(METAL_BUILD)/8_2_route.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
+$(METAL_BUILD)/8_2_route.odb: $(METAL_BUILD)/route.stamp
+	$(call metal_stage,8_2_route,eco/metal/route.tcl,INPUT_DB=$(METAL_BUILD)/8_1_rules.odb)
+
+$(METAL_BUILD)/final.stamp: $(METAL_BUILD)/8_2_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/final.stamp
+	$(call metal_stage,6_final,flow/final.tcl,INPUT_DB=$(METAL_BUILD)/8_2_route.odb $(BOTH_CORNERS))
+
+$(METAL_BUILD)/gds.stamp: $(METAL_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(METAL_BUILD)/6_final.def flow/gds.py,$(SRAM))
+
+$(METAL_BUILD)/final.gds: $(METAL_BUILD)/gds.stamp
+	@echo "metal final.gds"
+	@$(GDS_PYTHON) flow/gds.py $(METAL_BUILD)/6_final.def $@ > $(METAL_LOGS)/gds.log 2>&1 || { tail -20 $(METAL_LOGS)/gds.log; exit 1; }
+	@sha256sum $@
+
+# the project's checks on the 1.4 layout, as on 1.3's: the main targets with BUILD moved to the metal
+# folder, whose final files are taken as built, and 1.3's synthesis and sources
+METAL_FINAL := $(addprefix $(METAL_BUILD)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef final.gds)
+METAL_SIGNOFF_OUT := build/signoff/$(TOP)-metal
+
+METAL_CHECKS_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) BUILT_LAYOUT=1 $(addprefix -o ,$(METAL_FINAL)) \
+  SYNTH_DIR=$(ECO_SYNTH_DIR) SRAM_LIB_DIR=$(SRAM_LIB_DIR) RTL_FILES='$(ECO_RTL_FILES)' BENCH_SOURCES=$(ECO_SRC) \
+  SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) POWER_DIR=$(METAL_DIR)/power SCAN_NETLIST=$(METAL_BUILD)/6_final.v \
+  FOUR_STATE_NETLISTS=$(METAL_BUILD)/6_final.v HOLD_START=$(BUILD)
+
+.PHONY: $(addprefix metal-,$(ECO_CHECKS)) metal-views metal-cell-kinds
+
+$(addprefix metal-,$(ECO_CHECKS)): metal-%: $(METAL_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	@$(METAL_CHECKS_MAKE) $*
+
+metal-views: $(METAL_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
+	@rm -rf $(METAL_BUILD)/views_out $(METAL_BUILD)/views_work
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	@$(METAL_CHECKS_MAKE) views
+
+metal-cell-kinds: $(METAL_BUILD)/final.gds $(ECO_SYNTH_NETLIST)
+	python3 scripts/cell_kinds.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(METAL_BUILD)/6_final.def
