@@ -27,6 +27,10 @@ check eco_unit make eco-unit
 check eco_bench_seeds make eco-bench-seeds
 check spare_cases make spare-cases
 
+# the metal-only ECO of release 1.4 on the same sources; its start check must fail on a wrong GDS
+check metal_function signoff run signoff/demmin_rx_metal.toml --only lock,design,bench --out build/signoff/metal_function
+check metal_start_fault make metal-start-fault
+
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow
 check floorplan_faults make floorplan-faults

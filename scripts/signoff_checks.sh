@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # the whole flow to GDS, the sign-off command and the project's own checks on the final layout, for the
-# release 1.2 start and for the ECO of release 1.3 built on it
+# release 1.2 start, the ECO of release 1.3 built on it and the metal-only ECO of release 1.4 on that
 set -uo pipefail
 CHECK_LOGS=build/signoff_checks
 source "$(dirname "$0")/check_lib.sh"
 final=build/demmin_rx
 eco=build/eco/demmin_rx
+metal=build/metal/demmin_rx
 cores=${SIGNOFF_CORES:-5}
 record=${SIGNOFF_RECORD:+--record}
 
@@ -25,23 +26,36 @@ check eco_synth make eco-synth
 # of the stage.
 start_taken="-o $final/6_final.odb -o $final/final.gds"
 eco_taken="-o $eco/6_final.odb -o $eco/final.gds"
+metal_taken="-o $metal/6_final.odb -o $metal/final.gds"
 eco_project="make $start_taken $eco_taken PNR_THREADS=4"
+metal_project="make $start_taken $eco_taken $metal_taken PNR_THREADS=4"
 
 # the start's sign-off with its power and drop at the shift peak and in the memory BIST, beside the
-# ECO's layout stages, which need only the start's database
+# layout stages of both ECOs, which need only the start's database, and the crosstalk and current
+# analyses on the layouts of 1.3 and 1.4
 rm -f "$CHECK_LOGS"/*.status
 commands[start_drop_shift]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/shift_peak"
 commands[start_drop_bist]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/bist"
 commands[eco_layout]="make $start_taken eco-layout"
+commands[metal_start]="make $start_taken metal-start"
+commands[metal_layout]="make $start_taken $eco_taken metal-layout"
+commands[metal_limits]="make $start_taken $eco_taken metal-limits"
 background start_drops start_drop_shift start_drop_bist
-background eco_layout eco_layout
+for analysis in glitch delay current; do
+  commands[metal_${analysis}_start]="make $start_taken $eco_taken metal-$analysis-start"
+  commands[metal_${analysis}]="make $start_taken $eco_taken $metal_taken metal-$analysis"
+  commands[metal_${analysis}_fault]="make $start_taken $eco_taken $metal_taken metal-$analysis-fault"
+done
+background eco_layout eco_layout metal_start metal_layout metal_limits \
+  metal_glitch_start metal_delay_start metal_current_start metal_glitch metal_delay metal_current
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures
 check start_signoff signoff run signoff/demmin_rx.toml -j "$cores" --out build/signoff/demmin_rx $record
 grep -E '^SIGNOFF' "$CHECK_LOGS/start_signoff.log"
 collect
 
-# the ECO's sign-off, its power and drop runs, and the project's checks on both final layouts
+# the sign-offs of both ECOs side by side, their power and drop runs, the project's checks on the three
+# final layouts and the analyses' faults
 commands[eco_drop_shift]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/eco_shift_peak"
 commands[eco_drop_bist]="signoff run signoff/demmin_rx_eco.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/eco_bist"
 commands[start_cell_kinds]="python3 scripts/cell_kinds.py build/synth/demmin_rx.v $final/6_final.def"
@@ -58,13 +72,28 @@ commands[eco_four_state]="$eco_project eco-four-state"
 commands[eco_bist_netlist]="$eco_project eco-bist-netlist"
 commands[eco_ir_shift]="$eco_project eco-ir"
 commands[eco_views]="$eco_project eco-views"
+commands[metal_signoff]="signoff run signoff/demmin_rx_metal.toml -j $cores --out build/signoff/demmin_rx-metal $record"
+commands[metal_drop_shift]="signoff run signoff/demmin_rx_metal.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/metal_shift_peak"
+commands[metal_drop_bist]="signoff run signoff/demmin_rx_metal.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/metal_bist"
+commands[metal_cell_kinds]="$metal_project metal-cell-kinds"
+commands[metal_clocks]="$metal_project metal-check-clocks"
+commands[metal_scan_shift]="$metal_project metal-scan-shift"
+commands[metal_four_state]="$metal_project metal-four-state"
+commands[metal_bist_netlist]="$metal_project metal-bist-netlist"
+commands[metal_ir_shift]="$metal_project metal-ir"
+commands[metal_views]="$metal_project metal-views"
+commands[metal_start_fault]="make metal-start-fault"
+background metal_signoff metal_signoff metal_drop_shift metal_drop_bist
 background eco_drops eco_drop_shift eco_drop_bist
 background start_project start_cell_kinds start_clocks start_scan_shift start_four_state start_bist_netlist start_ir_shift start_views
 background eco_project eco_cell_kinds eco_clocks eco_scan_shift eco_four_state eco_bist_netlist eco_ir_shift eco_views
+background metal_project metal_cell_kinds metal_clocks metal_scan_shift metal_four_state metal_bist_netlist metal_ir_shift metal_views
+background metal_faults metal_start_fault metal_glitch_fault metal_delay_fault metal_current_fault
 
 check eco_signoff signoff run signoff/demmin_rx_eco.toml -j "$cores" --out build/signoff/demmin_rx-eco $record
 grep -E '^SIGNOFF' "$CHECK_LOGS/eco_signoff.log"
 collect
+grep -E '^SIGNOFF' "$CHECK_LOGS/metal_signoff.log"
 
 # once each sign-off has written them: the flow's timing against the sign-off's extraction, the share
 # of flops behind a gate against its activity, and the hold cells by class, whose six timing sessions
@@ -75,6 +104,9 @@ check start_hold_classes make hold-classes
 check eco_correlation make $start_taken $eco_taken eco-correlate
 check eco_gating_share make $start_taken $eco_taken eco-gating-share
 check eco_hold_classes make $start_taken $eco_taken eco-hold-classes
+check metal_correlation make $start_taken $eco_taken $metal_taken metal-correlate
+check metal_gating_share make $start_taken $eco_taken $metal_taken metal-gating-share
+check metal_hold_classes make $start_taken $eco_taken $metal_taken metal-hold-classes
 
-design_summary start eco
+design_summary start eco metal
 summary
