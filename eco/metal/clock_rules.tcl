@@ -1,4 +1,4 @@
-# wide clock rule
+# wide clock rule; 0.7 um carries 1.4 mA, above the 1.35 mA RMS of the worst clock edge of 1.3
 if {[[ord::get_db_block] findNonDefaultRule clock_wide] eq "NULL"} {
   create_ndr -name clock_wide -width {Metal2:Metal5 0.7} -spacing {Metal2:Metal5 *2}
 }
@@ -10,7 +10,8 @@ proc assign_clock_rule {names} {
 }
 
 # cut arrays, written to the layout's own via list; a shift moves every shape of the via off its
-# origin, in database units
+# origin, in database units. Four cuts in a square stand 0.29 um apart, since each has three
+# neighbours within 0.311 um; a line of cuts keeps 0.22.
 proc clock_via {cut_name rows columns spacing bottom_enclosure top_enclosure {shift_x 0} {shift_y 0}} {
   set name clock_[string tolower $cut_name]_${rows}x${columns}
   if {$shift_x != 0 || $shift_y != 0} {
@@ -145,8 +146,9 @@ proc write_clock_wire {wire paths changes} {
 # The router keeps single cuts on wide nets, even with the kit's two-cut vias in the rule and two
 # cuts asked for, and tapers the wire near every pin. After the route each cut of a wide path, or of
 # the stack above the driver, becomes an array of four, and tapered wire that lies farther than
-# stack_reach from the loads' pins takes the rule's width. The driver's own cut becomes a line of
-# four, three or two cuts along one shape of its pin. Each change keeps smaller ones to fall back on.
+# stack_reach (database units) from the loads' pins takes the rule's width. The driver's own cut
+# becomes a line of four, three or two cuts along one shape of its pin. Each change keeps smaller
+# ones to fall back on.
 set stack_reach 2000
 
 proc plan_clock_vias {names} {
@@ -384,4 +386,30 @@ proc widen_clock_vias {names report} {
   set kept [tcl::mathop::+ 0 {*}[lmap name $names { dict size [dict get $::clock_plans $name changes] }]]
   puts "clock vias: $kept of $total changes kept, [llength $new] new violations left"
   return [llength $new]
+}
+
+# After the stage's own route: the arrays, a second route, and a round that clears the other nets
+# from the arrays that still meet them. That round is taken back if the router then leaves more
+# violations than before, which it did where the cleared nets crowded over the macros.
+proc widen_clock_route {names route_args report_stem} {
+  plan_clock_vias $names
+  apply_clock_vias $names
+  detailed_route {*}$route_args
+  set left [widen_clock_vias $names ${report_stem}_widen.rpt]
+  set before [llength [clock_violations ${report_stem}_before.rpt]]
+
+  begin_trial
+  global_route -start_incremental
+  set neighbours [clear_clock_neighbours $names ${report_stem}_clear.rpt]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set after [llength [clock_violations ${report_stem}_after.rpt]]
+  if {$after > $before} {
+    end_trial -undo
+    puts "clock route: clearing [llength $neighbours] nets left $after violations against $before, taken back"
+    return $left
+  }
+  end_trial -keep
+  puts "clock route: [llength $neighbours] nets cleared and routed again"
+  return [widen_clock_vias $names ${report_stem}_widen2.rpt]
 }
