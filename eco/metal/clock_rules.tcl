@@ -1,3 +1,5 @@
+source tools/layout_trial.tcl
+
 # wide clock rule; 0.7 um carries 1.4 mA, above the 1.35 mA RMS of the worst clock edge of 1.3
 if {[[ord::get_db_block] findNonDefaultRule clock_wide] eq "NULL"} {
   create_ndr -name clock_wide -width {Metal2:Metal5 0.7} -spacing {Metal2:Metal5 *2}
@@ -398,18 +400,18 @@ proc widen_clock_route {names route_args report_stem} {
   set left [widen_clock_vias $names ${report_stem}_widen.rpt]
   set before [llength [clock_violations ${report_stem}_before.rpt]]
 
-  begin_trial
+  layout_trial_begin
   global_route -start_incremental
   set neighbours [clear_clock_neighbours $names ${report_stem}_clear.rpt]
   global_route -end_incremental
   detailed_route {*}$route_args
   set after [llength [clock_violations ${report_stem}_after.rpt]]
   if {$after > $before} {
-    end_trial -undo
+    layout_trial_end 0
     puts "clock route: clearing [llength $neighbours] nets left $after violations against $before, taken back"
     return $left
   }
-  end_trial -keep
+  layout_trial_end 1
   puts "clock route: [llength $neighbours] nets cleared and routed again"
   return [widen_clock_vias $names ${report_stem}_widen2.rpt]
 }

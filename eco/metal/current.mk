@@ -28,13 +28,13 @@ define current_check
 	python3 eco/metal/current.py --def $(3) $(CURRENT_LEFS) --edges $(2)/edges_func.tsv --edges $(2)/edges_shift.tsv \
 	  --spef $(1)/6_final_slow.spef --activity $(word 1,$(4))/activity/activity.tcl --volts $(CURRENT_VOLTS) \
 	  $(foreach mode,func shift bist,$(foreach net,VDD VSS,--supply $(2)/$(mode)_$(net).em.csv)) \
-	  --title "$(3)" --report $(2)/current.rpt
+	  --title "$(3)" --report $(2)/current.rpt --nets $(2)/nets.tsv $(5)
 endef
 
 metal-current-start metal-current current-fault-run: private PNR_THREADS := $(CURRENT_THREADS)
 
 metal-current-start: $(LAYOUT_start)/final.gds $(SRAM_LIBS)
-	$(call current_check,$(LAYOUT_start),$(METAL_ANALYSIS)/start/current,$(LAYOUT_start)/6_final.def,$(CURRENT_RUNS_start))
+	$(call current_check,$(LAYOUT_start),$(METAL_ANALYSIS)/start/current,$(LAYOUT_start)/6_final.def,$(CURRENT_RUNS_start),--report-only)
 
 metal-current: $(LAYOUT_metal)/final.gds $(SRAM_LIBS)
 	$(call current_check,$(LAYOUT_metal),$(METAL_ANALYSIS)/metal/current,$(LAYOUT_metal)/6_final.def,$(CURRENT_RUNS_metal))

@@ -34,8 +34,12 @@ class Tally:
     def __init__(self):
         self.groups = {}
         self.over = []
+        self.nets = {}
 
     def add(self, row):
+        if not row["kind"].startswith("supply") and row["what"] != "driver pin":
+            key = (row["net"], row["kind"])
+            self.nets[key] = max(self.nets.get(key, 0.0), row["ratio"])
         group = self.groups.setdefault((row["kind"], row["layer"]), {"count": 0, "over": 0, "worst": None})
         group["count"] += 1
         if row["ratio"] > 1.0:
@@ -795,6 +799,8 @@ def main():
     parser.add_argument("--supply", action="append", default=[], help="grid solution, MODE_NET.em.csv")
     parser.add_argument("--report", required=True)
     parser.add_argument("--title", default="")
+    parser.add_argument("--report-only", action="store_true", help="wires over their limit are reported, not failed")
+    parser.add_argument("--nets", help="each signal and clock net's worst wire or via against its limit")
     args = parser.parse_args()
 
     try:
@@ -810,6 +816,11 @@ def main():
         if args.supply and not any(kind.startswith("supply") for kind, layer in tally.groups):
             fail("no supply piece judged")
         by_layer, over = report(tally, counts, layers, args.report, args.title)
+        if args.nets:
+            with open(args.nets, "w") as table:
+                table.write("net\tkind\tratio\n")
+                for (net, kind), ratio in sorted(tally.nets.items(), key=lambda item: -item[1]):
+                    table.write(f"{net}\t{kind}\t{ratio:.3f}\n")
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f"current: cannot judge: {error}")
         return 2
@@ -817,8 +828,8 @@ def main():
         print(f"current {kind} {layer}: worst {entry['worst']['ratio']:.3f} of the limit, {entry['over']} over")
     if over:
         print(f"CURRENT FAIL {len(over)} wires or vias over their limit, worst {over[0]['ratio']:.2f} times "
-              f"({over[0]['net']} {over[0]['what']} {over[0]['layer']})")
-        return 1
+              f"({over[0]['net']} {over[0]['what']} {over[0]['layer']})" + (", reported only" if args.report_only else ""))
+        return 0 if args.report_only else 1
     print("CURRENT PASS")
     return 0
 

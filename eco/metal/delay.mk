@@ -49,7 +49,7 @@ $(DELAY_TARGET_$(1)): $(foreach run,$(DELAY_RUNS),$(METAL_ANALYSIS)/$(1)/delay/b
 	  --couple $(METAL_ANALYSIS)/$(1)/couple/couple.spef --summaries $(METAL_ANALYSIS)/$(1)/delay/slow.bounds.json \
 	  $(METAL_ANALYSIS)/$(1)/delay/fast.bounds.json --signoff $(DELAY_SIGNOFF_$(1)) \
 	  --signoff-corners slow=$(SIGNOFF_CORNER_slow) fast=$(SIGNOFF_CORNER_fast) \
-	  --out $(METAL_ANALYSIS)/$(1)/delay/delay.rpt $(if $(DELAY_REPORT_ONLY),--report-only)
+	  --out $(METAL_ANALYSIS)/$(1)/delay/delay.rpt $(if $(or $(DELAY_REPORT_ONLY),$(filter start,$(1))),--report-only)
 endef
 
 $(foreach layout,$(METAL_LAYOUTS),\

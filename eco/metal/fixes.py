@@ -72,31 +72,21 @@ def delay_findings(path):
     return reasons
 
 
+# wires and vias from 0.9 of their limit get the wide rule: at 1.0 alone, nets just under it went over
+# once the nets beside them moved
+WIDE_FROM = 0.9
+
+
 def current_findings(path):
-    found = defaultdict(list)
-    inside = False
-    with open(path) as report:
-        for line in report:
-            if line.startswith("net ") and "ratio" in line:
-                inside = True
-                continue
-            if not inside or not line.strip():
-                continue
-            fields = line.split()
-            # net, kind, what (one or two words), layer, size and unit, three currents, limit, ratio, place
-            net, kind = fields[0], fields[1]
-            if fields[2] in ("driver", "first"):
-                what = " ".join(fields[2:4])
-                rest = fields[4:]
-            else:
-                what = fields[2]
-                rest = fields[3:]
-            if len(rest) < 9:
-                raise Failure(f"{path}: unread line {line.strip()}")
-            layer, ratio = rest[0], float(rest[7])
-            if what == "driver pin":
-                continue
-            found[(net, kind)].append(f"{what} on {layer} at {ratio:.2f} times its current limit")
+    found = {}
+    with open(path) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    if not rows:
+        raise Failure(f"{path} holds no net")
+    for row in rows:
+        ratio = float(row["ratio"])
+        if ratio >= WIDE_FROM:
+            found[row["net"]] = (row["kind"], ratio)
     return found
 
 
@@ -104,7 +94,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--glitch", required=True)
     parser.add_argument("--delay", required=True)
-    parser.add_argument("--current", required=True)
+    parser.add_argument("--current", required=True, help="the current check's table of nets")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -116,10 +106,8 @@ def main():
             rules[net] = rule
         reasons[net].append(reason)
 
-    for (net, kind), items in current_findings(args.current).items():
-        worst = max(items, key=lambda item: float(item.split(" at ")[1].split()[0]))
-        rule = "clock_wide" if kind == "clock" else "double_width_spacing"
-        want(net, rule, f"current: {len(items)} wires and vias over, worst {worst}")
+    for net, (kind, ratio) in current_findings(args.current).items():
+        want(net, "clock_wide", f"current: worst wire or via at {ratio:.2f} of its limit ({kind} net)")
     for net, items in glitch_findings(args.glitch).items():
         want(net, "double_spacing", "; ".join(items))
     for net, items in delay_findings(args.delay).items():

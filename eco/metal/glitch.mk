@@ -30,7 +30,8 @@ $(METAL_ANALYSIS)/$(1)/glitch/victims.tsv: $(METAL_ANALYSIS)/$(1)/glitch/timing/
 metal-glitch-$(1): $(METAL_ANALYSIS)/$(1)/glitch/timing/done $(METAL_ANALYSIS)/$(1)/couple/couple.spef $(GLITCH_LIMITS)
 	$(GLITCH_SCRIPT) --nets $(METAL_ANALYSIS)/$(1)/glitch/timing/nets.tsv --timing $(METAL_ANALYSIS)/$(1)/glitch/timing \
 	  --couple $(METAL_ANALYSIS)/$(1)/couple/couple.spef --limits $(GLITCH_LIMITS) \
-	  --report $(METAL_ANALYSIS)/$(1)/glitch/glitch.rpt --table $(METAL_ANALYSIS)/$(1)/glitch/glitch.tsv
+	  --report $(METAL_ANALYSIS)/$(1)/glitch/glitch.rpt --table $(METAL_ANALYSIS)/$(1)/glitch/glitch.tsv \
+	  $(if $(filter start,$(1)),--report-only)
 
 # every coupling kept, to measure what the threshold lumps
 $(METAL_ANALYSIS)/$(1)/couple_all/couple.spef: $(LAYOUT_$(1))/final.gds eco/metal/couple.tcl flow/parasitics.tcl

@@ -42,7 +42,7 @@ metal-gds: $(METAL_BUILD)/final.gds
 metal-layout: $(METAL_BUILD)/final.gds
 
 $(METAL_BUILD)/rules.stamp: $(METAL_START) $(ECO_BUILD)/6_final.odb FORCE
-	$(call content_stamp,$(ECO_BUILD)/6_final.odb $(METAL_FIXES) $(FLOW_COMMON) eco/metal/rules.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(ECO_BUILD)/6_final.odb $(METAL_FIXES) $(FLOW_COMMON) eco/metal/rules.tcl eco/metal/clock_rules.tcl tools/layout_trial.tcl,$(TOOL_VERSIONS))
 
 $(METAL_BUILD)/8_1_rules.odb: $(METAL_BUILD)/rules.stamp
 	$(call metal_stage,8_1_rules,eco/metal/rules.tcl,INPUT_DB=$(ECO_BUILD)/6_final.odb FIXES=$(METAL_FIXES))
@@ -51,17 +51,25 @@ $(METAL_BUILD)/8_1_rules.odb: $(METAL_BUILD)/rules.stamp
 METAL_ROUTE_THREADS := 8
 
 $(METAL_BUILD)/route.stamp: $(METAL_BUILD)/8_1_rules.odb FORCE
-	$(call content_stamp,$< $(METAL_BUILD)/8_1_rules.nets $(FLOW_COMMON) eco/metal/route.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+	$(call content_stamp,$< $(METAL_BUILD)/8_1_rules.nets $(FLOW_COMMON) eco/metal/route.tcl eco/metal/clock_rules.tcl tools/layout_trial.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
 
 $(METAL_BUILD)/8_2_route.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
 $(METAL_BUILD)/8_2_route.odb: $(METAL_BUILD)/route.stamp
 	$(call metal_stage,8_2_route,eco/metal/route.tcl,INPUT_DB=$(METAL_BUILD)/8_1_rules.odb)
 
-$(METAL_BUILD)/final.stamp: $(METAL_BUILD)/8_2_route.odb FORCE
+# neighbours that the new rules pushed over a load or slew limit are routed again
+$(METAL_BUILD)/repair.stamp: $(METAL_BUILD)/8_2_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_COMMON) eco/metal/repair.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+
+$(METAL_BUILD)/8_3_repair.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
+$(METAL_BUILD)/8_3_repair.odb: $(METAL_BUILD)/repair.stamp
+	$(call metal_stage,8_3_repair,eco/metal/repair.tcl,INPUT_DB=$(METAL_BUILD)/8_2_route.odb $(BOTH_CORNERS))
+
+$(METAL_BUILD)/final.stamp: $(METAL_BUILD)/8_3_repair.odb FORCE
 	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
 
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/final.stamp
-	$(call metal_stage,6_final,flow/final.tcl,INPUT_DB=$(METAL_BUILD)/8_2_route.odb $(BOTH_CORNERS))
+	$(call metal_stage,6_final,flow/final.tcl,INPUT_DB=$(METAL_BUILD)/8_3_repair.odb $(BOTH_CORNERS))
 
 $(METAL_BUILD)/gds.stamp: $(METAL_BUILD)/6_final.odb FORCE
 	$(call content_stamp,$(METAL_BUILD)/6_final.def flow/gds.py,$(SRAM))

@@ -45,8 +45,26 @@ global_route -end_incremental -congestion_report_file $reports/8_2_route_congest
 puts "nets routed again: [llength $names]"
 
 # antennas are mended with metal alone, since a repeater or diode would be a new cell
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
-  -droute_time_limit $route_time_limit -output_drc $reports/8_2_route_drc.rpt
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+  -droute_time_limit $route_time_limit -output_drc $reports/8_2_route_drc.rpt]
+detailed_route {*}$route_args
+
+# cut arrays and full width on the nets under the wide rule, which the router leaves single and tapered
+source eco/metal/clock_rules.tcl
+set wide {}
+set in [open $build/8_1_rules.nets]
+foreach line [split [string trim [read $in]] \n] {
+  lassign [split $line \t] name rule
+  if {$rule eq "clock_wide"} { lappend wide $name }
+}
+close $in
+if {[llength $wide]} {
+  set left [widen_clock_route $wide $route_args $reports/8_2_wide]
+  puts "wide nets: [llength $wide], new violations left: $left"
+  if {$left} {
+    error "the wide nets' cut arrays left $left violations"
+  }
+}
 check_antennas -report_file $reports/8_2_route_antennas.rpt
 
 # a metal-only change: the same cells, masters and places as the start

@@ -11,6 +11,8 @@ set rule_options {
 dict for {rule options} $rule_options {
   create_ndr -name $rule {*}$options
 }
+source eco/metal/clock_rules.tcl
+dict set rule_options clock_wide {}
 
 # the list of fixes: net (a name as the DEF writes it, or a pattern with * or ?), rule, reason
 set fixes [dict create]
@@ -18,7 +20,7 @@ set in [open $::env(FIXES)]
 set number 0
 while {[gets $in line] >= 0} {
   incr number
-  if {$number == 1 || [string trim $line] eq ""} continue
+  if {[string match #* $line] || [string match "net\t*" $line] || [string trim $line] eq ""} continue
   set fields [split $line \t]
   lassign $fields pattern rule reason
   if {[llength $fields] != 3 || [string trim $reason] eq ""} {
