@@ -31,8 +31,9 @@ eco_project="make $start_taken $eco_taken PNR_THREADS=4"
 metal_project="make $start_taken $eco_taken $metal_taken PNR_THREADS=4"
 
 # the start's sign-off with its power and drop at the shift peak and in the memory BIST, beside the
-# layout stages of both ECOs, which need only the start's database, and the crosstalk and current
-# analyses on the layouts of 1.3 and 1.4
+# layout stages of both ECOs, which need only the start's database, and the glitch analyses of the
+# layouts of 1.3 and 1.4; the 1.3 analyses are the record before the fix and fail only when they
+# cannot run
 rm -f "$CHECK_LOGS"/*.status
 commands[start_drop_shift]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=+test=shift_peak -D power_mode=shift --out build/signoff/shift_peak"
 commands[start_drop_bist]="signoff run signoff/demmin_rx.toml -j 2 --only power,ir -D workload=test=bist --out build/signoff/bist"
@@ -40,14 +41,13 @@ commands[eco_layout]="make $start_taken eco-layout"
 commands[metal_start]="make $start_taken metal-start"
 commands[metal_layout]="make $start_taken $eco_taken metal-layout"
 commands[metal_limits]="make $start_taken $eco_taken metal-limits"
+commands[metal_glitch_start]="make $start_taken $eco_taken metal-glitch-start"
+commands[metal_glitch]="make $start_taken $eco_taken $metal_taken metal-glitch"
+commands[metal_threshold_start]="make $start_taken $eco_taken metal-threshold-start"
+commands[metal_threshold]="make $start_taken $eco_taken $metal_taken metal-threshold"
 background start_drops start_drop_shift start_drop_bist
-for analysis in glitch delay current; do
-  commands[metal_${analysis}_start]="make $start_taken $eco_taken metal-$analysis-start"
-  commands[metal_${analysis}]="make $start_taken $eco_taken $metal_taken metal-$analysis"
-  commands[metal_${analysis}_fault]="make $start_taken $eco_taken $metal_taken metal-$analysis-fault"
-done
 background eco_layout eco_layout metal_start metal_layout metal_limits \
-  metal_glitch_start metal_delay_start metal_current_start metal_glitch metal_delay metal_current
+  metal_glitch_start metal_glitch metal_threshold_start metal_threshold
 
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run, after a change that moves the main figures
 check start_signoff signoff run signoff/demmin_rx.toml -j "$cores" --out build/signoff/demmin_rx $record
@@ -83,21 +83,34 @@ commands[metal_bist_netlist]="$metal_project metal-bist-netlist"
 commands[metal_ir_shift]="$metal_project metal-ir"
 commands[metal_views]="$metal_project metal-views"
 commands[metal_start_fault]="make metal-start-fault"
+commands[metal_glitch_fault]="make $start_taken $eco_taken metal-glitch-fault"
+commands[metal_threshold_fault]="make $start_taken $eco_taken metal-threshold-fault"
+commands[metal_limits_fault]="make $start_taken $eco_taken metal-limits-fault"
+commands[eco_cones_fault]="make $start_taken $eco_taken eco-cones-fault"
 background metal_signoff metal_signoff metal_drop_shift metal_drop_bist
 background eco_drops eco_drop_shift eco_drop_bist
 background start_project start_cell_kinds start_clocks start_scan_shift start_four_state start_bist_netlist start_ir_shift start_views
 background eco_project eco_cell_kinds eco_clocks eco_scan_shift eco_four_state eco_bist_netlist eco_ir_shift eco_views
 background metal_project metal_cell_kinds metal_clocks metal_scan_shift metal_four_state metal_bist_netlist metal_ir_shift metal_views
-background metal_faults metal_start_fault metal_glitch_fault metal_delay_fault metal_current_fault
+background metal_faults metal_start_fault metal_glitch_fault metal_threshold_fault metal_limits_fault eco_cones_fault
 
 check eco_signoff signoff run signoff/demmin_rx_eco.toml -j "$cores" --out build/signoff/demmin_rx-eco $record
 grep -E '^SIGNOFF' "$CHECK_LOGS/eco_signoff.log"
 collect
 grep -E '^SIGNOFF' "$CHECK_LOGS/metal_signoff.log"
 
-# once each sign-off has written them: the flow's timing against the sign-off's extraction, the share
-# of flops behind a gate against its activity, and the hold cells by class, whose six timing sessions
-# take the machine to themselves
+# once each sign-off has written them: the delay estimate against the sign-offs' slacks and the current
+# density from their power runs, on both ECO layouts, with their faults
+for analysis in delay current; do
+  commands[metal_${analysis}_start]="make $start_taken $eco_taken metal-$analysis-start"
+  commands[metal_${analysis}]="make $start_taken $eco_taken $metal_taken metal-$analysis"
+  commands[metal_${analysis}_fault]="make $start_taken $eco_taken $metal_taken metal-$analysis-fault"
+done
+background metal_delays metal_delay_start metal_delay metal_delay_fault
+background metal_currents metal_current_start metal_current metal_current_fault
+
+# the flow's timing against the sign-off's extraction, the share of flops behind a gate against its
+# activity, and the hold cells by class
 check start_correlation make correlate
 check start_gating_share make gating-share
 check start_hold_classes make hold-classes
@@ -107,6 +120,11 @@ check eco_hold_classes make $start_taken $eco_taken eco-hold-classes
 check metal_correlation make $start_taken $eco_taken $metal_taken metal-correlate
 check metal_gating_share make $start_taken $eco_taken $metal_taken metal-gating-share
 check metal_hold_classes make $start_taken $eco_taken $metal_taken metal-hold-classes
+collect
+
+# the fix list against what the analyses of 1.3 give
+check metal_fixes make $start_taken $eco_taken metal-fixes
+check metal_fixes_fault make $start_taken $eco_taken metal-fixes-fault
 
 design_summary start eco metal
 summary

@@ -10,7 +10,12 @@ import sys
 from collections import defaultdict
 
 # a net keeps the strongest rule that any finding asks for
-STRENGTH = {"double_spacing": 1, "double_width_spacing": 2, "clock_wide": 3}
+STRENGTH = {"double_spacing": 1, "triple_spacing": 2, "double_width_spacing": 3, "clock_wide": 4}
+
+# Glitch victims within this margin of their limit get the spacing too: in the first route of 1.4
+# (run metal_r1) 13 test-control nets that had passed on 1.3 by up to 0.078 of the supply went over
+# once the nets beside them moved.
+GLITCH_MARGIN = 0.08
 
 
 class Failure(Exception):
@@ -24,7 +29,7 @@ def glitch_findings(path):
     if not rows:
         raise Failure(f"{path} holds no victim")
     for row in rows:
-        if float(row["margin"]) < 0:
+        if float(row["margin"]) < GLITCH_MARGIN:
             found[row["net"]].append(
                 f"glitch {float(row['peak']):.3f} of the supply against {float(row['limit']):.3f} at {row['corner']} "
                 f"({row['class']}, {row['source']})")
@@ -90,11 +95,26 @@ def current_findings(path):
     return found
 
 
+def adjustments(path):
+    """Rules that a routed trial of 1.4 showed to be needed beyond the analyses of 1.3: a stronger rule
+    for a net still over, or none for a net whose rule broke another check; net, rule or none, reason."""
+    found = {}
+    with open(path) as table:
+        for row in csv.DictReader((line for line in table if not line.startswith("#")), delimiter="\t"):
+            if not row["reason"].strip():
+                raise Failure(f"{path}: {row['net']} has no reason")
+            if row["rule"] not in STRENGTH and row["rule"] != "none":
+                raise Failure(f"{path}: no rule {row['rule']}")
+            found[row["net"]] = (row["rule"], row["reason"])
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--glitch", required=True)
     parser.add_argument("--delay", required=True)
     parser.add_argument("--current", required=True, help="the current check's table of nets")
+    parser.add_argument("--adjustments", required=True)
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -113,8 +133,20 @@ def main():
     for net, items in delay_findings(args.delay).items():
         want(net, "double_spacing", items[0])
 
+    for net, (rule, reason) in adjustments(args.adjustments).items():
+        if rule == "none":
+            if net not in rules:
+                raise Failure(f"{args.adjustments}: {net} has no rule to take off")
+            del rules[net]
+            reasons[net] = []
+            print(f"fixes: {net} left without a rule: {reason}")
+        else:
+            rules[net] = rule
+            reasons[net].append(reason)
+
     with open(args.output, "w") as out:
-        out.write("# written by eco/metal/fixes.py from the glitch, delay and current analyses of the 1.3 layout\n")
+        out.write("# written by eco/metal/fixes.py from the glitch, delay and current analyses of the 1.3 layout "
+                  "and eco/metal/adjustments.tsv\n")
         out.write("net\trule\treason\n")
         for net in sorted(rules):
             name = re.sub(r"([\[\]])", r"\\\1", net)

@@ -102,3 +102,23 @@ metal-views: $(METAL_BUILD)/final.gds $(SRAM_LIBS) $(ECO_SRC)/design.json
 
 metal-cell-kinds: $(METAL_BUILD)/final.gds $(ECO_SYNTH_NETLIST)
 	python3 scripts/cell_kinds.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(METAL_BUILD)/6_final.def
+
+# the fix list must be what its generator writes from the analyses of 1.3 and the adjustments
+FIXES_SCRIPT = python3 eco/metal/fixes.py --glitch $(METAL_ANALYSIS)/start/glitch/glitch.tsv \
+  --delay $(METAL_ANALYSIS)/start/delay/delay.rpt --current $(METAL_ANALYSIS)/start/current/nets.tsv \
+  --adjustments eco/metal/adjustments.tsv
+
+.PHONY: metal-fixes metal-fixes-fault
+metal-fixes:
+	@mkdir -p $(METAL_DIR)
+	$(FIXES_SCRIPT) --output $(METAL_DIR)/fixes.tsv
+	@diff -q $(METAL_FIXES) $(METAL_DIR)/fixes.tsv || { echo "metal-fixes: $(METAL_FIXES) is not what the analyses of 1.3 give"; exit 1; }
+
+# a list with one net taken out must fail the comparison
+metal-fixes-fault:
+	@mkdir -p $(METAL_DIR)
+	@sed '3d' $(METAL_FIXES) > $(METAL_DIR)/fixes_short.tsv
+	@if $(MAKE) --no-print-directory -o $(ECO_BUILD)/final.gds metal-fixes METAL_FIXES=$(METAL_DIR)/fixes_short.tsv > $(METAL_DIR)/fixes_fault.log 2>&1; then \
+	  echo "metal-fixes-fault: a list without $$(sed -n 3p $(METAL_FIXES) | cut -f1) passed"; exit 1; fi
+	@grep -q 'is not what the analyses' $(METAL_DIR)/fixes_fault.log || { echo "metal-fixes-fault: failed for another reason"; tail -3 $(METAL_DIR)/fixes_fault.log; exit 1; }
+	@echo "metal-fixes-fault: a list without $$(sed -n 3p $(METAL_FIXES) | cut -f1) fails"

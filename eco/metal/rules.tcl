@@ -7,6 +7,7 @@ set rule_options {
   double_spacing {-spacing *2}
   double_width {-width *2}
   double_width_spacing {-width *2 -spacing *2}
+  triple_spacing {-spacing *3}
 }
 dict for {rule options} $rule_options {
   create_ndr -name $rule {*}$options
