@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone, by work
 through it. Each row is a fault shown by such a case. Rows R1 to R9 come from that review and S1 to S6
 from a second reading of the plan. Rows G1 and G2 come from the review of the clock gating change of
 release 1.1, rows A1 to A3 from the review of the outline of release 1.2, and rows E1 to E3 from the
-review of the ECO of release 1.3. Rows F1 to F7 are faults of the plan that running the design showed
+review of the ECO of release 1.3, and rows X1 to X5 from the review of the crosstalk and current
+analyses of release 1.4. Rows F1 to F7 are faults of the plan that running the design showed
 later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
 where the table gives the reason for none.
 
@@ -162,4 +163,39 @@ E3   The design description already holds twelve      moderate  The new cases ar
      placed anywhere but in the 77 cycles before the            ends; seed 9's old placement is a phase of   eco-unit``; ``make eco-stop-search`` and run record
      later lane's marker superframe ends pass at a              its own; the stop search is a script         *Stop search*; the ECO sign-off's bench time
      window of 78 too.                                          outside the sign-off's bench.
+X1   The first plan doubled the coupling on every     serious   One timing run in every mode and corner with ``make metal-delay-start`` and ``make metal-delay``,
+     clock path for hold at the fast corner, launch             a late extraction (each coupling doubled) as whose report lists the capture paths between shift
+     and capture alike, so a capture path between               maximum and an early one (each coupling      groups with both clock arrivals (on 1.3 the worst such
+     shift groups on two scan-clock trees showed no             zero, subtracted where the aggressor's slew  path loses 0.45 ns and stays at +0.022 ns); ``make
+     change where launch early and capture late lose            is faster) as minimum parasitics, clock      metal-delay-fault`` (a hold path made short must come
+     about 90 ps. Setup had the mirror fault, and               reconvergence pessimism removed, so that     out negative)
+     zero coupling on data is no bound where the                setup takes launch clock and data late and
+     aggressor is faster than the victim.                       capture clock early and hold the opposite.
+X2   RMS current was to come from capacitance, supply serious   Clock and signal RMS and peak current from   ``make metal-current-start`` and ``make metal-current``;
+     and toggle rate alone, which passes a clock                each edge's charge and the fast corner's     ``make metal-current-fault`` (a clock wire narrowed by
+     trunk eightfold that fails on its RMS current at           slew, at 1.32 V; the grid solved at 1.25     hand must fail)
+     a 60 ps slew. The drop script scales only the              times each peak for its currents; the cut
+     drop of a grid solved at 1.0 times power, and              unit taken per via from the kit's process
+     the cut layers' limit is 28 times apart per via            specification, section 2.15.
+     and per area of cut.
+X3   The victims left out the clock-domain crossings: moderate  Every crossing net from its source register  ``make metal-glitch-start`` and ``make metal-glitch``
+     the held status word is loaded at a ring_clk               to the first receiving flop is a victim,     (235 crossing nets, none empty); the limits' flop data
+     edge of any phase, and a glitch on a handshake             judged against that flop's data input at any cases in ``make metal-limits``
+     flag raises a false request. Sign-off timing               time (master transparent in the limit's
+     does not see these nets.                                   deck).
+X4   The fast corner has 12% less coupling than       moderate  Every analysis takes the coupling at 1.12 at the glitch reports by corner on 1.3 and 1.4; ``make
+     typical, so a reset leaf limited by the ramp               both corners with each corner's slews and    metal-glitch-fault`` (a reset net with ten times its
+     term passes a limit that it fails on typical               drive, and the documents say that the kit    largest coupling must fail)
+     wires. A buffer of a tree may also pass its 10%            gives no coupling corner; each tree net's
+     output disturbance on to the next net, which a             figure adds the upstream stage's
+     per-net figure leaves out.                                 disturbance, scaled by the upstream glitch
+                                                                against its limit.
+X5   A spare buffer used to split a victim stands for moderate  None needed in 1.4: every fix is a rule on   ``make metal-cell-kinds`` (1,320 idle spares on the 1.4
+     no gate of a new synthesis: renamed it counts as           wires, no spare is used, and the integration layout); the 1.4 configuration's [frozen] and its goals
+     a start cell removed and one added against goals           notes still offer all 120 clusters. A used   of 0 cells added, removed, resized and moved
+     of 0, and kept under its name the cell-kind                spare must keep its name and stand under
+     script counts it as an idle spare.                         except with the reason; the cell-kind
+                                                                script's count of a used spare by its
+                                                                connections was not written, since nothing
+                                                                uses one.
 ==== ================================================ ========= ============================================ ========================================================

@@ -1088,3 +1088,157 @@ and +86 pair, -87 and +87 do not
 The twelve runs of the sign-off's bench took 2.1 and 2.4 s in two sign-off runs on the release 1.3
 RTL (1.9 s on release 1.2), against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
 beside the unit benches of the copy and the failing cases on the release 1.2 RTL.
+
+Release 1.4: crosstalk and current density
+------------------------------------------
+
+Release 1.4 judges the routed layout for three effects that the sign-off does not: glitches that
+coupling puts on nets that must stay quiet, the delay that coupling can add or take, and current
+density in supply, clock and signal wires. Each is a project script that runs on the 1.3 layout
+(``make metal-glitch-start``, ``metal-delay-start``, ``metal-current-start``) and on the 1.4 layout
+(the same targets without ``-start``). Failures are mended by a metal-only ECO on the routed 1.3
+database, described in *Integration* and in the run record of release 1.4.
+
+Coupling extraction
+~~~~~~~~~~~~~~~~~~~
+
+The layout is extracted by the flow's own extraction (the kit's rules and the LEF's via resistance)
+with each coupling kept between its two nets (``eco/metal/couple.tcl``). Couplings under 0.1 fF are
+lumped to ground. ``make metal-threshold-start`` extracts again with every coupling kept and fails
+unless each victim keeps at least 95% of its total coupling. With the extraction on this machine the
+threshold changes no value, and every victim keeps all of its coupling. Each victim's total
+capacitance equals that of the sign-off's typical extraction, which uses the same rules.
+
+The kit gives typical extraction rules only, and there is no coupling corner. The flow makes its
+corners by scaling capacitance (1.12 slow, 0.88 fast), so every analysis takes the coupling at 1.12
+at both corners with each corner's own slews, drive and ground capacitance. At the fast corner this
+pairs the largest coupling with the fastest aggressors and the smallest ground.
+
+Glitch on quiet nets
+~~~~~~~~~~~~~~~~~~~~
+
+A victim is a net on which one glitch changes state without a functional edge, or is sampled at an
+edge that can fall at any time. The victims are traced from the netlist, the constraints' clocks, the
+design description's resets and the sign-off configuration's crossings, and a class that comes out
+empty stops the analysis.
+
+========= ============================================================== ============================
+Class     Nets                                                           Judged
+========= ============================================================== ============================
+clock     every net from each clock port (``core_clk``, ``ring_clk``,    at both levels, every mode
+          ``scan_clk0`` to ``scan_clk3``) through the root multiplexers,
+          tree buffers and clock gates to the flops' and macros' clock
+          pins
+reset     every net that reaches an asynchronous reset or set pin, back  at the released level
+          to the ports or the synchronizers' flops (both reset trees)
+test      ``scan_mode``, ``scan_en`` outside shift, the macros'          at the level held by the
+          ``A_BIST_EN`` nets back to their registers                     mode's constraints
+crossing  every net from a register of a synchronizer or qualified       at both levels, at any time
+          crossing to the data pins of the first flops of the other
+          clock
+========= ============================================================== ============================
+
+Each victim is held by its driver. The holding resistance is the larger of the slope of the driver's
+output transition against load (as an exponential edge between the 20% and 80% thresholds) and the
+slope of its delay against load over ln 2, in the Liberty of the corner, for the transistor that holds
+the quiet level. The wire resistance from the driver to each receiving pin comes from the extraction.
+Every aggressor switches toward the victim's other level at the same time, each with its fastest slew
+over the modes in which the victim is quiet, as a linear ramp of slew / 0.6. An aggressor that timing
+holds constant in those modes does not switch. The peak at each receiving pin is the smaller of the
+charge-sharing bound (the sum of the couplings over the victim's total capacitance) and the peak of
+the summed ramp responses of the holding RC. The width is taken between the 10% points of the same
+waveform. On a tree, a victim driven by a gate whose input is itself a victim carries, on top of its
+own peak, 10% of the supply times the upstream glitch's ratio to its limit. A stage whose input sits at
+its limit moves its output by 10% of the supply by the definition of the limit, and scaling this
+linearly below the limit is pessimistic.
+
+Glitch limits
+~~~~~~~~~~~~~
+
+The limit of a receiving pin is the height of a triangular glitch of the measured width (base width
+between the 10% points) that moves the receiving cell's output or one of its storage nodes by 10% of
+the supply, less a margin of 20% of that height, and never more than 25% of the supply. The heights
+are derived with ngspice from the kit's cell netlists with the kit's MOS corners: slow (slow-slow,
+1.08 V, 125 C) and fast (fast-fast, 1.32 V, -40 C). Each deck holds one cell on ideal supplies, drives
+the glitch into the pin under test with every other input at the level that makes it sensitive, loads
+each output with 3 fF and bisects the height to 0.002 of the supply. Every input pin of every cell type
+of the netlist is covered, and every input of the SRAM macro through the first stages of the kit's
+macro netlist, at both quiet levels and at widths of 30, 60, 120, 250, 500 and 1000 ps. A wider glitch
+takes the 1000 ps limit. The table ``eco/metal/glitch_limits.tsv`` is written by
+``eco/metal/limits/glitch_limits.py``, and ``make metal-limits`` regenerates it and fails unless the
+result equals the committed table.
+
+============================ ====== =============================================== ======================
+Pin                          Quiet  Other inputs and state                          Node observed
+============================ ====== =============================================== ======================
+flop clock                   low    master transparent, D differs from Q            slave storage nodes
+flop clock                   high   slave transparent, D differs from Q             master storage nodes
+flop reset or set            both   both latches holding, clock low and clock high  all storage nodes
+flop D, scan data, scan      both   clock low, master transparent, pin selected     master storage nodes
+enable
+clock gate clock             both   latch transparent (low) or opaque (high)        gated clock, latch
+clock gate enables           both   clock low, latch transparent                    latch nodes
+combinational input          both   every sensitizing level of the other inputs     output
+SRAM clock and controls      both   the control block's input multiplexer           its output
+SRAM address, data, mask,    both   the muxed input registers, master transparent   master, mux output
+BIST select
+============================ ====== =============================================== ======================
+
+The smallest height in the table is 0.453 of the supply (fast corner, a four-input NAND, 1000 ps), so
+the 25% cap sets every limit and the 20% margin never does. ``make metal-limits-margin`` compares the
+first-order peak of a victim held by ``sg13g2_buf_1`` with the transistor-level peak for 10 to 100 fF
+and slews of 30 to 100 ps at both corners: the transistor-level peak was 0.36 to 0.95 of the model's.
+The decks leave out layout parasitics inside the cells, supply droop and mismatch.
+
+Delay from coupling
+~~~~~~~~~~~~~~~~~~~
+
+The delay estimate writes two parasitics files for each corner from the coupling extraction. In the
+late file each coupling counts twice, as ground on both nets. In the early file it counts as zero, and
+as minus its value on a victim whose aggressor has a faster slew than its own, with the loss spread
+over the net's ground capacitance so that no node goes negative (a net whose loss exceeds its ground
+is held at zero). Each mode is timed at each corner on the sign-off's constraints with the late file
+as the maximum and the early file as the minimum parasitics, with on-chip-variation analysis and clock
+reconvergence pessimism removal. Setup therefore takes the launch clock and data late and the capture
+clock early, and hold the opposite, so the two scan-clock trees of a capture path between shift groups
+move apart by the full amount. The baseline is the same timing on the sign-off's extraction. The
+report gives the slack lost in every mode at both corners and lists each path that the estimate makes
+negative with its three most-coupled nets and their largest aggressors.
+
+The figure is an estimate and not the sign-off's timing. It leaves out timing windows (every aggressor
+switches during the victim's edge), the direction of each aggressor (all against the victim on the
+late side, all faster ones with it on the early side), the wiring inside the macros, the change of a
+victim's slew beyond what its capacitance gives, and a coupling corner, which the kit lacks.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The limits are the technology LEF's average current densities, whose units the SG13G2 Process
+Specification (Rev. 1.2, section 2.15, Maximum Current Densities) settles: Metal1 1 mA and Metal2 to
+Metal5 2 mA per um of width, TopMetal1 15 mA per um, Via1 to Via4 0.4 mA and TopVia1 1.4 mA per via
+(a via array has the figure once for each cut). The figures hold at 105 C. The specification gives no
+derating to 125 C and no limit for bidirectional or peak current, so they are applied unchanged, and
+the RMS current of a clock or signal wire is held to the average limit. The peak is reported only.
+
+The supply grid is solved once for each peak (functional workload, shift peak, memory BIST) with each
+instance at 1.25 times the power that the sign-off measured for it, so each strap, rail and via array
+carries the current of the scaled peak. A clock or signal net is read as a tree from its driver pin.
+Each wire piece or via carries the charge *Q* of the capacitance behind it at the fast corner's 1.32 V,
+each edge a triangle whose base is the driver's slew at the fast corner:
+
+.. math::
+
+   I_\mathrm{avg} = Q f, \qquad
+   I_\mathrm{rms} = Q \sqrt{\tfrac{2}{3} f \left(\tfrac{1}{t_r} + \tfrac{1}{t_f}\right)}, \qquad
+   I_\mathrm{peak} = \frac{2Q}{\min(t_r, t_f)}
+
+where *f* is the number of edges a second: two a cycle of the fastest clock that reaches a clock
+net, and the toggle rate of the sign-off's functional activity for any other net. The capacitance is the sign-off's extraction at
+1.12. The driver's output pin is judged as a Metal1 wire of the width of the pin shape that the route
+reaches, carrying the whole net's charge, and the via on it is reported as the first via. A clock trunk
+that charges 150 fF moves 198 fC an edge: 51 uA on average, an eighth of a minimum Metal2 wire's
+0.4 mA, but about 0.47 mA RMS at a 60 ps slew.
+
+The driver pin model charges the whole net to one finger of the pin. A pin of several fingers joined
+in the cell spreads the current over them, and a Metal2 strap across the fingers would share it
+further, but the model takes no credit for either.
