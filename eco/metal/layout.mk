@@ -122,3 +122,10 @@ metal-fixes-fault:
 	  echo "metal-fixes-fault: a list without $$(sed -n 3p $(METAL_FIXES) | cut -f1) passed"; exit 1; fi
 	@grep -q 'is not what the analyses' $(METAL_DIR)/fixes_fault.log || { echo "metal-fixes-fault: failed for another reason"; tail -3 $(METAL_DIR)/fixes_fault.log; exit 1; }
 	@echo "metal-fixes-fault: a list without $$(sed -n 3p $(METAL_FIXES) | cut -f1) fails"
+
+# the macros and the wires of every net that 1.4 routed again, fixed and repaired
+.PHONY: metal-picture
+metal-picture: $(METAL_BUILD)/final.gds
+	python3 eco/metal/picture.py $(METAL_BUILD)/6_final.def $(METAL_BUILD)/8_1_rules.nets $(METAL_BUILD)/8_3_repair.nets $(METAL_BUILD)/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_BUILD)/picture.def PICTURE=$(METAL_BUILD)/metal.png \
+	  openroad -no_init -exit flow/picture.tcl > $(METAL_LOGS)/picture.log 2>&1
