@@ -161,7 +161,139 @@ reset synchronizers (the reset pins then act directly on the flops) and holds ev
 off, so no macro is clocked in a test mode. The flops fall into four shift groups, interleaved across the
 die, and each group has its own clock pin ``scan_clk<g>``.
 
-===================================== ================================================= ===== ========== ============
+================================= ======================================================================
+Item                              Value
+================================= ======================================================================
+Chains                            32, ``scan_in[c]`` to ``scan_out[c]``, each within one shift group
+Group of chain *c*                *c* mod 4, so eight chains on each scan clock
+Length                            388 or 389 flops
+Shift                             ``scan_en`` high, both reset pins held released, clocks staggered by
+                                  3 ns (``scan_clk0`` to ``scan_clk3`` rising at 0, 3, 6 and 9 ns),
+                                  25 MHz
+Capture                           ``scan_en`` low, one group's clock pulsed in each capture cycle
+Budgets                           16 ns outside the block at every port, 40 ns period
+Functional use                    ``scan_mode``, ``scan_en`` and ``scan_in`` tied low; ``scan_out`` is
+                                  then low
+================================= ======================================================================
+
+The stagger keeps at most a quarter of the flops switching on any shift edge, and the chip's routing of
+the four scan clocks must keep it. With the pins 3 ns apart the nearest groups' edges at the flops are
+2.43 ns apart at the slow corner against the 2 ns required (``make check-clocks`` on the layout of commit
+``37fa304``), so the chip may lose at most about 0.4 ns of the stagger before the pins.
+
+The shift groups are interleaved across the die, so most functional paths run from one group to another.
+Capture is timed with the four clocks aligned and 50 ps of hold uncertainty, but the chip's clock routing
+and the tester do not hold the four scan clock pins to that. Test patterns must therefore pulse only one
+group's capture clock in each capture cycle. A pattern that captures in several groups uses one capture
+cycle per group, in any order. With one clock pulsed, a path from another group starts and ends at flops
+whose clocks are still, and it cannot race. The two copies' chains are independent and may share the
+tester's scan clocks.
+
+Spare cells
+-----------
+
+From release 1.3 the block carries 120 clusters of spare cells, so that a later change can be made in
+metal alone. Each cluster holds one cell of each kind below and three tie-low cells of its own, which
+tie every input of the cluster low and drive at most eight inputs each, the kit's fanout limit. Every
+spare cell, tie cell and tie net is named ``spare_``, the cluster's number and the cell's kind, for
+example ``spare_042_mux``, ``spare_042_tie_1`` and ``spare_042_low_1``.
+
+============ ==================== ============================= ==========================
+Kind         Cell                 Inputs, tied low              Tie cell
+============ ==================== ============================= ==========================
+``flop``     ``sg13g2_sdfrbpq_1`` D, SCD, SCE, CLK, RESET_B     ``tie_0``
+``mux``      ``sg13g2_mux2_1``    A0, A1, S                     ``tie_0``
+``xor``      ``sg13g2_xor2_1``    A, B                          ``tie_1``
+``aoi``      ``sg13g2_a21oi_1``   A1, A2, B1                    ``tie_1``
+``buffer``   ``sg13g2_buf_2``     A                             ``tie_1``
+``nand``     ``sg13g2_nand2_1``   A, B                          ``tie_1``
+``nor``      ``sg13g2_nor2_1``    A, B                          ``tie_2``
+``inverter`` ``sg13g2_inv_2``     A                             ``tie_2``
+============ ==================== ============================= ==========================
+
+The flop is held in reset with its clock low, so its output stays 0 and the spares draw leakage only.
+It is on no clock tree and in no scan chain. The gates and tie cells are dont_touch, so timing repair
+leaves them as placed, while the flops are not, because the clock tree builder stops on a dont_touch
+flop. The cell-kind script counts every cell with the prefix as a spare. The scan-chain script counts
+the spare flops apart and fails on one inside a chain, as it does on any other scan flop outside one.
+
+The clusters are spread evenly over the rows outside both macro stacks and their 5 um keep-out, at
+about 150 um in each direction. A cluster's cells stand on free sites within 60 um of its centre, and
+in half of the clusters within 16 um. No other cell was moved to make room for them.
+
+=============================================== ================================= ======== ===============
+Logic space                                     Extent, x and y (um)              Clusters Spacing (um)
+=============================================== ================================= ======== ===============
+Lane 0's arm, under its stack                   4.8 to 794.3, 1,001.7 to 1,107.5  5        158, one line
+Lane 0's arm, beside its stack                  794.4 to 1,331.0, 1,001.7 to      28       134 by 140
+                                                1,980.7
+Lane 1's arm and the corner, beside lane 1's    1,331.0 to 1,857.6, 7.6 to        52       132 by 152
+stack                                           1,980.7
+Lane 1's arm over its stack, and the corner     1,857.7 to 2,647.2, 880.7 to      35       158 by 157
+                                                1,980.7
+=============================================== ================================= ======== ===============
+
+Lane 0's arm holds 33 clusters, the corner 58 and lane 1's arm 29. No cluster is more than 158 um from
+its nearest neighbour, and every bank channel has a cluster within 103 um of its mouth.
+
+=========== ======================== ================= =============
+Channel     Mouth, x and y (um)      Nearest cluster   Distance (um)
+=========== ======================== ================= =============
+lane0_bank0 789.3, 1,220.2           ``spare_007``     72.7
+lane0_bank1 789.3, 1,438.9           ``spare_009``     89.1
+lane0_bank2 789.3, 1,657.6           ``spare_010``     76.9
+lane0_bank3 789.3, 1,876.4           ``spare_012``     80.0
+lane1_bank0 1,862.7, 111.9           ``spare_073``     76.4
+lane1_bank1 1,862.7, 330.6           ``spare_075``     90.6
+lane1_bank2 1,862.7, 549.4           ``spare_076``     71.7
+lane1_bank3 1,862.7, 768.1           ``spare_078``     102.7
+=========== ======================== ================= =============
+
+.. image:: ../runs/spares_1_3.png
+   :width: 480
+   :alt: spare clusters between the two macro stacks, lane 0's stack upper left, lane 1's lower right
+
+The figures come from run ``spares_1``, the spare stage of commit ``b954685`` on release 1.2's final
+database: 1,320 cells (960 spares and 360 tie cells), 1.85% of the 71,386 placed cells, with
+18,942 um\ :sup:`2` of cell area, and 1,770 fill cells taken out from under them. On the patched
+database the centres are the same, and a cell may stand a few sites away where the patch took the space.
+``make spares`` writes every cluster with its cells and their places to
+``build/eco/demmin_rx/reports/spares.rpt``, and ``make spares-picture`` draws the map.
+
+A change in metal alone keeps every cell, filler and macro where it is, and with them every layer up to
+and including Metal1 and the supply grid. It may change Via1 to TopMetal1 and the signal wires on them.
+TopMetal2 belongs to the chip. To use a spare gate, the change disconnects the inputs that it needs from
+the cluster's tie net and connects them and the output to the design's nets. The inputs that it does not
+need stay tied. The tie net and every net whose pins changed lose their wires and are routed again
+incrementally. A spare buffer or inverter is also the only way to mend a slow or overloaded net, since no
+cell can be resized.
+
+A spare flop that takes a register's place gets the following connections.
+
+* CLK comes from the nearest leaf net of its clock that drives fewer than eight sinks. The skew over
+  every sink of that clock is checked again against 0.55 ns.
+* RESET_B comes from a reset tree leaf of its domain. A register without reset takes it from the
+  cluster's inverter, whose input stays tied low.
+* SCE goes to ``scan_en``. The flop joins a chain of the same shift group as its clock leaf between two
+  neighbouring flops, taking SCD from the first one's output and feeding the second one's SCD. That chain
+  grows by one flop, which stays within the 5% spread, and ``make scan-shift`` checks it again.
+
+A spare that comes into use in a metal-only change keeps its name, so that ``[frozen]`` counts no start
+cell as removed and none as added, and it stands under the ``[frozen]`` table's except, with the reason,
+wherever a check reports it. The cell-kind script must then count it by its connections as a spare in
+use, which it does not do yet, since release 1.4 uses no spare. A scan flop put to use must also join
+a chain, and the scan-chain script must accept it under its ``spare_`` name.
+
+Wires with non-default rules
+----------------------------
+
+Release 1.4 gives some nets of the block a non-default rule. The final DEF lists the rules under
+``NONDEFAULTRULES`` and marks each net that carries one with ``+ NONDEFAULTRULE``. A chip-level router
+that routes over or beside the block's edge must keep the rule's spacing to these wires, and a route
+into a port whose net carries a rule must carry the same rule, so that the spacing holds across the
+edge.
+
+==================== ================================================= ===== ========== ============
 Rule                 Width and spacing                                 Nets  Nearest to Port nets
                                                                              the edge
                                                                              (um)
@@ -175,10 +307,10 @@ Rule                 Width and spacing                                 Nets  Nea
 ``triple_spacing``   default width, three times the spacing (glitch)   3     93.4       none
 ==================== ================================================= ===== ========== ============
 
-The figures are those of the 1.4 layout of run ``signoff_17``. The six clock ports carry the clock tree's
-rule out to their pins, as in every release since 1.2. No net with one of the rules of 1.4 reaches a
-port, but their wires come within a micron of the block's edge, so a chip-level route that runs along
-the edge inside the abstract's keep-out needs the rule's spacing there.
+The figures are those of the 1.4 layout of run ``signoff_17``. The six clock ports carry the clock
+tree's rule out to their pins, as in every release since 1.2. No net with one of the rules of 1.4
+reaches a port, but their wires come within a micron of the block's edge, so a chip-level route along
+the edge needs the rule's spacing there.
 
 Two copies
 ----------
