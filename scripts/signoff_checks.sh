@@ -20,12 +20,13 @@ check eco_start make eco-start
 check eco_sources make eco-sources
 check eco_synth make eco-synth
 
-# From here on the ECO's make calls take the built layouts as they are (make -o), so that none of
+# From here on the ECO's make calls take the built layouts, sources and synthesis as they are (make -o):
+# two calls side by side that both renew a stamp race on its temporary file. None of
 # them redoes a stage or rewrites a stamp that the start's checks beside them are reading. The layout
 # threads of those calls may then change too, which the route stamps would otherwise count as a change
 # of the stage.
 start_taken="-o $final/6_final.odb -o $final/final.gds"
-eco_taken="-o $eco/6_final.odb -o $eco/final.gds"
+eco_taken="-o $eco/6_final.odb -o $eco/final.gds -o build/eco/src/design.json -o build/eco/synth/demmin_rx.v"
 metal_taken="-o $metal/6_final.odb -o $metal/final.gds"
 eco_project="make $start_taken $eco_taken PNR_THREADS=4"
 metal_project="make $start_taken $eco_taken $metal_taken PNR_THREADS=4"
