@@ -152,6 +152,71 @@ supply at fast), ``net115518`` (0.305, at triple spacing), ``net110654`` (0.256)
 ``net111946`` (0.257). Each was within its limit or under a spacing rule, and took new aggressors from
 nets that the route moved.
 
+Delay estimate and current density on release 1.4
+-------------------------------------------------
+
+Both ran in ``signoff_17`` after the sign-offs whose slacks and power they read, on the same scripts
+as on 1.3.
+
+=============================== ============================== ==============================
+Delay estimate                  1.3                            1.4
+=============================== ============================== ==============================
+func setup, slow                +0.779 to -1.194 ns, 77 paths  +0.941 to -0.423 ns, 8 paths
+func hold, slow                 -0.300 ns, 76 paths            -0.258 ns, 37 paths
+func hold, fast                 -0.163 ns, 149 paths           -0.104 ns, 136 paths
+shift hold, slow and fast       -0.105 ns, 4 paths             -0.033 ns, 3 paths
+capture hold, slow and fast     -0.105 ns, 5 paths             -0.052 ns, 27 paths
+Paths negative                  311                            212
+=============================== ============================== ==============================
+
+Spacing took most of the setup loss away (worst path from -1.194 to -0.423 ns). The hold losses into
+the macros' inputs through the clock taps remain, and capture hold between shift groups grew from 5
+to 27 paths, because the wide rule lengthened the scan-clock trees' leaves unequally (the widest shift
+group spread rose from 0.285 to 0.372 ns) while the estimate moves the two trees of such a path apart
+by their full coupling. The sign-off's own hold at the fast corner fell from +0.086 to +0.046 ns.
+
+================================ ========================= =========================
+Current density, over the limit  1.3                       1.4
+================================ ========================= =========================
+Clock nets with a wire or via    366 (worst 3.38 times)    244 (worst 3.26 times)
+over
+Clock Metal3 / Metal4 / Metal5   359 / 298 / 253           192 / 169 / 105
+pieces
+Clock Via1 / Via2 / Via3 / Via4  366 / 366 / 366 / 248     234 / 212 / 209 / 119
+Clock driver pins                1,146 (worst 5.20)        1,190 (worst 5.37)
+Signal                           29 driver pins, 1 net     29 driver pins, 1 net
+Supply, worst share of limit     0.71 (TopVia1, func)      0.71 (TopVia1, func)
+All items over                   3,440                     2,479
+================================ ========================= =========================
+
+The wide rule reached fewer clock nets' vias than in the trial that designed it (89 first vias left
+over there), because in the closing run the clearing round, which routes again the nets that block the
+cut arrays, left 826 violations against 164 and was taken back. The wider wires also add capacitance,
+which raises the charge on the driver pins.
+
+Closing run
+-----------
+
+``signoff_17`` took 1 hour 54 minutes: the start's flow 7 minutes, 1.3's stages 3, 1.4's stages 42
+(route 21, repair 20), the three sign-offs 24 to 29 minutes each, 1.3's and 1.4's side by side. Its
+lines, from ``build/signoff_checks``::
+
+    SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL demmin_rx-metal (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+    fail capacitance/func/slow_1p08V_125C: 3 pins over; worst rebuffer117232/X 382.8 fF (at most 300), rebuffer117224/X 330.7 fF (at most 300)
+    fail slew/func/slow_1p08V_125C: 3 pins over; worst rebuffer115211/A 2.644 ns (at most 2.507), ...g_write[1].data[52]$_DFF_P_/D 2.592 ns (at most 2.507)
+    fail capacitance/capture/slow_1p08V_125C: 4 pins over; worst rebuffer115210/Y 385.9 fF (at most 300), rebuffer117232/X 382.8 fF (at most 300)
+    start: 16 passed, 0 failed
+    eco: 17 passed, 1 failed: eco_cell_kinds
+    metal: 28 passed, 4 failed: metal_glitch metal_signoff metal_delay metal_current
+    61 passed, 5 failed
+
+``eco_cell_kinds`` failed on the stamp race named below and passed when run again alone on the same
+build. Every fault case passed (the start check, glitch, threshold, limits, delay, current, fix list
+and cone proof each fail on their bad input). ``.ci/run`` with an empty ``HOME`` passed 25 of 25
+checks in 14 minutes on a clean clone of ``b3a17fe``.
+
 What failed or went unchecked
 -----------------------------
 
@@ -163,8 +228,9 @@ What failed or went unchecked
   net's wires as obstructions, the method that keeps neighbours in place, was not tried for lack of
   time. The tb/ pending list is locked and takes no such row, so the item stands as a failure.
 - Four test-control nets stay over their glitch limit on 1.4 (above).
-- The delay estimate and the current density of 1.4 are in the run's phase after the sign-offs; their
-  figures are in the section below.
+- The delay estimate makes 212 endpoints negative on 1.4 and the current check finds 2,479 wires, vias
+  and driver pins over their limit (above); ``make metal-delay`` and ``make metal-current`` fail on
+  them in ``signoff_17``.
 - The current check's driver-pin model charges the whole net to one 0.26 um finger of the output pin.
   1,146 clock driver pins are over on 1.3 in that model, and a metal strap across the fingers changes
   nothing in it. Spread over all fingers, three drivers would still be over (``sg13g2_buf_4`` at 1.26

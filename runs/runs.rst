@@ -45,6 +45,8 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``eco_1``            2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
 ``signoff_15``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
 ``signoff_16``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
+``metal_r1``         2,652 x 1,988  80 um    32      final      +0.92     0    +0.05    none                0     2.206       52.1%
+``signoff_17``       2,652 x 1,988  80 um    32      sign-off   +0.94     0    +0.05    none                0     2.206       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -75,10 +77,14 @@ release record's commit, with the same figures, and the release run on its layou
 release 1.3, the ECO, are in ``release_1_3.rst``, whose rows give the ECO layout: ``eco_1`` (commit
 956abb9, working build) passed every check of the ECO's sign-off but record, ``signoff_15`` (clean clone
 of 956abb9) passed both sign-offs and failed two project checks on the spares, and ``signoff_16`` (the
-same clone at 7b84448) is the closing run.
+same clone at 7b84448) is the closing run. The runs of release 1.4, the metal-only ECO, are in
+``release_1_4.rst``, whose rows give the 1.4 layout: ``metal_r1`` (working build, the first fix list,
+flow's final timing) put 16 test nets over their glitch limit and one wide clock net over the antenna
+rule, and ``signoff_17`` (clean clone of b3a17fe) is the closing run, which signed off 1.2 and 1.3 and
+failed the 1.4 sign-off on five electrical pins.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
-``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst`` and ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` and ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.

@@ -30,3 +30,19 @@ demmin_rx-eco,setup_slack_ns,0.7762
 demmin_rx-eco,synth_cells,55386
 demmin_rx-eco,timed_endpoints,90429
 demmin_rx-eco,wire_length_um,6.09519e+06
+demmin_rx-metal,bench_latency_cycles,110
+demmin_rx-metal,bench_paired_skew_cycles,85
+demmin_rx-metal,bench_superframe_cycles,105.6
+demmin_rx-metal,cell_area_um2,1.39785e+06
+demmin_rx-metal,core_area_um2,5.21388e+06
+demmin_rx-metal,die_area_um2,5.27218e+06
+demmin_rx-metal,excepted_endpoints,23384
+demmin_rx-metal,exceptions,17
+demmin_rx-metal,hold_slack_ns,0.045709
+demmin_rx-metal,max_delays_ns,47.757
+demmin_rx-metal,period_ns,7.757
+demmin_rx-metal,power_mw,84.6683
+demmin_rx-metal,setup_slack_ns,0.938922
+demmin_rx-metal,synth_cells,55386
+demmin_rx-metal,timed_endpoints,90429
+demmin_rx-metal,wire_length_um,6.17282e+06
