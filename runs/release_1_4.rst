@@ -226,7 +226,12 @@ What failed or went unchecked
   from the DEF and the block routed in full around it (21 minutes, four pins and five antenna
   violations), and dont_touch on the neighbours, which the router does not honour. Holding every other
   net's wires as obstructions, the method that keeps neighbours in place, was not tried for lack of
-  time. The tb/ pending list is locked and takes no such row, so the item stands as a failure.
+  time. After the closing run, one more trial on its repaired database (working build, not
+  committed) routed the four violating nets again as the router's first nets, which give way last:
+  in functional mode two pins stayed over (``rebuffer117235/X`` at 310 fF, a neighbour newly over, and
+  ``A_DOUT[47]`` by under 1 fF), and the capture-mode pin was not checked. The repair stage checks the
+  functional constraints only, which is why ``rebuffer115210/Y``, over its limit in capture mode, was
+  not among its nets. The tb/ pending list is locked and takes no such row, so the item stands as a failure.
 - Four test-control nets stay over their glitch limit on 1.4 (above).
 - The delay estimate makes 212 endpoints negative on 1.4 and the current check finds 2,479 wires, vias
   and driver pins over their limit (above); ``make metal-delay`` and ``make metal-current`` fail on
