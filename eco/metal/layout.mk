@@ -47,19 +47,50 @@ $(METAL_BUILD)/rules.stamp: $(METAL_START) $(ECO_BUILD)/6_final.odb FORCE
 $(METAL_BUILD)/8_1_rules.odb: $(METAL_BUILD)/rules.stamp
 	$(call metal_stage,8_1_rules,eco/metal/rules.tcl,INPUT_DB=$(ECO_BUILD)/6_final.odb FIXES=$(METAL_FIXES))
 
+# nets near a load or slew limit in the start, with their length there: those whose wire capacitance,
+# raised by KEEP_SCALE, breaks a limit in some mode (at 1.8, all 37 nets that run signoff_17's route
+# pushed over a limit were among them)
+KEEP_SCALE := 1.8
+$(METAL_BUILD)/keep.stamp: $(METAL_START) $(ECO_BUILD)/6_final.odb FORCE
+	$(call content_stamp,$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.spef $(FLOW_COMMON) eco/metal/keep.tcl,$(TOOL_VERSIONS) $(KEEP_SCALE))
+
+$(METAL_BUILD)/8_1_keep.tsv: $(METAL_BUILD)/keep.stamp
+	$(call metal_stage,8_1_keep,eco/metal/keep.tcl,INPUT_DB=$(ECO_BUILD)/6_final.odb PARASITICS=$(ECO_BUILD)/6_final $(BOTH_CORNERS) KEEP=$@ KEEP_SCALE=$(KEEP_SCALE))
+
+# those nets, less the fix list's, held in place through the route as special wires (hold.py), and
+# their own wiring put back after it (splice.py); each DEF goes into the database by load.tcl
+LOAD_STAGE = $(METAL_ENV) DEF_IN=$(1) STAGE=$(2) $(PNR_RUN) eco/metal/load.tcl > $(METAL_LOGS)/$(2).log 2>&1 || { tail -20 $(METAL_LOGS)/$(2).log; exit 1; }
+
+$(METAL_BUILD)/hold.stamp: $(METAL_BUILD)/8_1_rules.odb $(METAL_BUILD)/8_1_keep.tsv FORCE
+	$(call content_stamp,$(METAL_BUILD)/8_1_rules.def $(METAL_BUILD)/8_1_rules.nets $(METAL_BUILD)/8_1_keep.tsv eco/metal/hold.py eco/metal/load.tcl,$(TOOL_VERSIONS))
+
+$(METAL_BUILD)/8_2_hold.odb: $(METAL_BUILD)/hold.stamp
+	@mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
+	@HOLD_DEF_IN=$(METAL_BUILD)/8_1_rules.def HOLD_KEEP=$(METAL_BUILD)/8_1_keep.tsv HOLD_FIXES=$(METAL_BUILD)/8_1_rules.nets \
+	  HOLD_DEF_OUT=$(METAL_BUILD)/8_2_hold.def HOLD_LIST=$(METAL_BUILD)/8_2_hold.nets \
+	  openroad -python -exit eco/metal/hold.py > $(METAL_LOGS)/8_2_hold_special.log 2>&1 || { tail -5 $(METAL_LOGS)/8_2_hold_special.log; exit 1; }
+	@tail -1 $(METAL_LOGS)/8_2_hold_special.log
+	@$(call LOAD_STAGE,$(METAL_BUILD)/8_2_hold.def,8_2_hold)
+
 # the router's result follows its thread count, so the route keeps eight whatever the caller gives
 METAL_ROUTE_THREADS := 8
 
-$(METAL_BUILD)/route.stamp: $(METAL_BUILD)/8_1_rules.odb FORCE
+$(METAL_BUILD)/route.stamp: $(METAL_BUILD)/8_2_hold.odb FORCE
 	$(call content_stamp,$< $(METAL_BUILD)/8_1_rules.nets $(FLOW_COMMON) eco/metal/route.tcl eco/metal/clock_rules.tcl tools/layout_trial.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
 
-$(METAL_BUILD)/8_2_route.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
-$(METAL_BUILD)/8_2_route.odb: $(METAL_BUILD)/route.stamp
-	$(call metal_stage,8_2_route,eco/metal/route.tcl,INPUT_DB=$(METAL_BUILD)/8_1_rules.odb)
+$(METAL_BUILD)/8_2_held.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
+$(METAL_BUILD)/8_2_held.odb: $(METAL_BUILD)/route.stamp
+	$(call metal_stage,8_2_held,eco/metal/route.tcl,INPUT_DB=$(METAL_BUILD)/8_2_hold.odb)
+
+$(METAL_BUILD)/8_2_route.odb: $(METAL_BUILD)/8_2_held.odb eco/metal/splice.py
+	@python3 eco/metal/splice.py $(METAL_BUILD)/8_2_held.def $(METAL_BUILD)/8_1_rules.def $(METAL_BUILD)/8_2_hold.nets \
+	  $(METAL_BUILD)/8_2_spliced.def
+	@$(call LOAD_STAGE,$(METAL_BUILD)/8_2_spliced.def,8_2_route)
+	@grep -h 'violations by the router' $(METAL_LOGS)/8_2_route.log
 
 # neighbours that the new rules pushed over a load or slew limit are routed again
 $(METAL_BUILD)/repair.stamp: $(METAL_BUILD)/8_2_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) eco/metal/repair.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+	$(call content_stamp,$(METAL_BUILD)/8_2_route.def $(FLOW_COMMON) eco/metal/repair.tcl tools/net_routing.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
 
 $(METAL_BUILD)/8_3_repair.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
 $(METAL_BUILD)/8_3_repair.odb: $(METAL_BUILD)/repair.stamp

@@ -7,7 +7,16 @@ set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 lassign [split $signal_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
-# driver pins over a load or slew limit at either corner, on the extracted wires
+source tools/net_routing.tcl
+
+# Every mode at once: the case analysis of the functional constraints is lifted, since a net held
+# constant in one mode is checked in another (run signoff_17's capture-mode pin rebuffer115210/Y sat
+# on a net that is constant in functional mode, which the first version of this stage never saw).
+foreach port [get_ports {scan_mode scan_en scan_in*}] {
+  unset_case_analysis $port
+}
+
+# driver and receiving pins over a load or slew limit at either corner, on the extracted wires
 proc limit_violators {stem} {
   extract_corners $stem
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -15,26 +24,35 @@ proc limit_violators {stem} {
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed line of the limit report: $line"
     }
   }
   return $pins
 }
 
 # Nets that the new rules pushed aside can end on lower layers, and those that sat close to their
-# driver's load limit in 1.3 then pass it. Each such net loses its wire and is routed again alone,
-# which brought the three of a trial back under their limits in one round.
+# driver's load limit in 1.3 then pass it. Each such net loses its wire and is routed again, first
+# of all nets and moved last, so that its neighbours make way for it in turn. A net of the fix list keeps
+# its rule in the first round; over a limit again, it loses the rule, since the load and slew limits are
+# the sign-off's and the rule only buys crosstalk margin (in run signoff_17's route net115211, at double
+# spacing, went from 295 to 3,157 um and broke the slew limit of its load). Its glitch and delay items
+# are then those of the analyses on the result.
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+  -droute_time_limit $route_time_limit -output_drc $reports/8_3_repair_drc.rpt]
+set rounds 4
 set nets_file $build/8_3_repair.nets
 set out [open $nets_file w]
 set round 0
 while {1} {
   set pins [limit_violators $build/8_3_check]
   puts "repair round $round: [llength $pins] pins over a limit"
-  if {![llength $pins] || $round == 3} break
+  foreach pin $pins { puts "  over: $pin" }
+  if {![llength $pins] || $round == $rounds} break
   incr round
   set names {}
   foreach pin $pins {
-    set net [get_nets -of_objects [get_pins $pin]]
-    set name [get_full_name $net]
+    set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
     if {[lsearch -exact $names $name] < 0} { lappend names $name }
   }
   global_route -start_incremental
@@ -43,8 +61,11 @@ while {1} {
     if {$net eq "NULL"} {
       error "net $name over a limit is not in the design"
     }
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      error "net $name over a limit carries a rule of the fix list"
+    set rule [$net getNonDefaultRule]
+    set dropped ""
+    if {$rule ne "NULL" && $round > 1} {
+      $net setNonDefaultRule NULL
+      set dropped "\t[$rule getName] dropped"
     }
     odb::dbWire_destroy [$net getWire]
     set iterm [lindex [$net getITerms] 0]
@@ -53,13 +74,18 @@ while {1} {
     $iterm disconnect
     $iterm connect $net
     $net setDoNotTouch $held
-    puts $out "$round\t$name"
+    puts $out "$round\t$name$dropped"
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
-    -droute_time_limit $route_time_limit -output_drc $reports/8_3_repair_drc.rpt
+  layout_route_first $route_args $names
 }
 close $out
+# the splice of the held nets leaves spacing violations with the new neighbours that the route placed
+# against their special wires (63 in a trial), which any round's route settles; with no round, one route
+# settles them here
+if {$round == 0} {
+  detailed_route {*}$route_args
+}
 foreach pin $pins {
   puts "over a limit after $round rounds: $pin"
 }

@@ -16,6 +16,14 @@ proc cells {block} {
 }
 set before [cells $block]
 
+# the nets that came near a load or slew limit in the start are special here (hold.py), so that the
+# router takes their wires as obstructions and moves none of them
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] eq "SIGNAL"} { incr held }
+}
+puts "nets held in place: $held"
+
 # each net with a new rule loses its wire and has a pin joined again, so that the incremental route
 # takes it up; dont_touch on the reset trees forbids the reconnection, so it is lifted for that moment
 set in [open $build/8_1_rules.nets]
@@ -84,4 +92,4 @@ if {[llength $changed]} {
   error "[llength $changed] cells changed: [join [lrange $changed 0 9] {; }]"
 }
 puts "cells unchanged: [dict size $after]"
-save_stage 8_2_route
+save_stage 8_2_held
