@@ -40,7 +40,10 @@ proc limit_violators {stem} {
 # are then those of the analyses on the result.
 set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
   -droute_time_limit $route_time_limit -output_drc $reports/8_3_repair_drc.rpt]
-set rounds 4
+set rounds 6
+# every net routed again so far goes first in each later round, so that a net mended in one round is not
+# pushed over in the next (in a trial without this, _000121_ was over in rounds 2 and 4)
+set first {}
 set nets_file $build/8_3_repair.nets
 set out [open $nets_file w]
 set round 0
@@ -77,7 +80,10 @@ while {1} {
     puts $out "$round\t$name$dropped"
   }
   global_route -end_incremental
-  layout_route_first $route_args $names
+  foreach name $names {
+    if {[lsearch -exact $first $name] < 0} { lappend first $name }
+  }
+  layout_route_first $route_args $first
 }
 close $out
 # the splice of the held nets leaves spacing violations with the new neighbours that the route placed
