@@ -303,11 +303,13 @@ Rule                 Width and spacing                                 Nets  Nea
 ``clock_wide``       0.7 um wide and double spacing on Metal2 to       419   0.8        none
                      Metal5, with cut arrays on its vias (current
                      density)
-``double_spacing``   default width, double spacing (glitch, delay)     385   0.5        none
+``double_spacing``   default width, double spacing (glitch, delay)     384   0.5        none
 ``triple_spacing``   default width, three times the spacing (glitch)   3     93.4       none
 ==================== ================================================= ===== ========== ============
 
-The figures are those of the 1.4 layout of run ``signoff_17``. The six clock ports carry the clock
+The figures are those of the 1.4 layout of run ``signoff_17``; in ``signoff_18`` the counts are the
+same but for ``double_spacing`` (384, since its repair stage took the rule off ``net117218``), and the
+distances to the edge were not measured again. The six clock ports carry the clock
 tree's rule out to their pins, as in every release since 1.2. No net with one of the rules of 1.4
 reaches a port, but their wires come within a micron of the block's edge, so a chip-level route along
 the edge needs the rule's spacing there.

@@ -91,9 +91,27 @@ none               1     ``clknet_leaf_4_u_test_clocks_core_root_3_``, whose Met
 
 The route stage assigns the rules, destroys the listed nets' wires, routes them again incrementally
 with antennas mended by metal bridges only, and checks that every cell, fillers included, keeps its
-master, place and orientation. The repair stage then extracts the layout, finds every pin over a load
-or slew limit at either corner and routes its net again alone, for at most three rounds. The final
-stage and GDS are the start's own.
+master, place and orientation. Since the router moves sound wires to make way, release 1.4's closing
+run ``signoff_17`` pushed 30 neighbours over a load or slew limit, and five pins stayed over after the
+repair. From commit ``a374468`` the route holds the nets that were near a limit in 1.3 in place, by the
+method of the flow's closing notes:
+
+- ``keep.tcl`` lists the nets of 1.3 whose wire capacitance, raised 1.8 times, breaks a load or slew
+  limit in some mode (the case analysis lifted): 618 nets. All 37 nets that ``signoff_17``'s repair
+  routed again are among them.
+- ``hold.py`` (OpenROAD's Python, on the rules stage's DEF) makes the 594 of them outside the fix list
+  special, with their wires as special wires of the same shapes, which the router takes as
+  obstructions; ``load.tcl`` reads the DEF into the database for the route.
+- After the route, ``splice.py`` takes the held nets' special wires out of the routed DEF and puts back
+  their entries as they stood before the route, so their wiring is 1.3's to the database unit.
+
+The repair stage then extracts the layout and finds every pin over a load or slew limit at either
+corner with the case analysis lifted, so that every mode counts (``signoff_17``'s repair read the
+functional constraints only and missed the capture-mode pin ``rebuffer115210/Y``). Each such net
+loses its wire and is routed again as one of the router's first nets, which give way last; every net
+routed again in an earlier round stays among the first nets, and a net of the fix list that is over a
+limit a second time loses its rule, since the load and slew limits are the sign-off's and the rule
+buys only crosstalk margin. It runs up to six rounds. The final stage and GDS are the start's own.
 
 Trial routes were made before the closing run in the working build. The first full one, ``metal_r1``,
 on the first list of the generator (420 wide nets and 277 at double spacing, never committed), put 24 pins over a limit and the repair left one; its glitch analysis found
@@ -101,45 +119,100 @@ on the first list of the generator (420 wide nets and 277 at double spacing, nev
 the antenna rule. Those findings made the second list above. A glitch-only trial (51 nets) put three
 neighbours over their load limit, which one repair round mended.
 
+Three more trials ran on ``signoff_17``'s rules stage after that run, in the working build, each route
+on 8 threads:
+
+- ``metal_t1`` held the same 618 nets to their 1.3 length with the router's own length bound
+  (never committed): after the route 40 pins were over a limit in some mode, 9 and 3 after two repair
+  rounds. The router kept the lengths (``dout[72]`` of lane 1 bank 1: 1,464 um in 1.3, 1,478 um) but
+  moved the nets off TopMetal1 and Metal5 onto lower layers, and their capacitance rose by about 29%
+  (that net: 245 to 315 fF). The bound was reported missed on 578 of the nets.
+- ``metal_t2`` held them in place as special wires (the stages above, commit ``a374468``, with
+  four repair rounds and no carried first nets): 11 pins over after the route, then 6, 3, 2 and 1
+  (``rebuffer117268/X`` at 310 fF) after four rounds. The splice left 63 spacing violations between
+  held nets and new neighbours, which the first repair round's route settled (164 left, the same
+  markers at the die's notch that 1.3's route leaves and the sign-off's DRC passes). A held net's
+  wiring is 1.3's, yet its capacitance can still rise where the route fills the tracks beside it
+  (``dout[61]`` of lane 1 bank 2: 254 to 287 fF). Nets of the fix list made the longest detours:
+  ``net115211`` (double spacing) went from 295 to 3,542 um and took its load's input slew to 2.96 ns.
+- ``metal_t3`` ran the repair of commit ``8cb54fe`` (first nets carried over the rounds, a rule dropped
+  on a second miss, six rounds) on ``metal_t2``'s route: 11 pins, then 6 and 2 after two rounds
+  then 2, 2 and 0 after rounds 2 to 4 (``net117218`` lost its double spacing in round 2). A check
+  of each mode's own constraints on its result found no pin over in func, shift or capture.
+
 Results on release 1.4
 ----------------------
 
-Run ``signoff_17``. The route took 1,254 s and the repair 1,191 s; the repair found 30 pins over a
-limit, then 7, 9 and 5 after its three rounds.
+Two closing runs. ``signoff_17`` (clean clone of ``b3a17fe``): route 1,254 s, repair 1,191 s; the
+repair found 30 pins over a limit, then 7, 9 and 5 after its three rounds. ``signoff_18`` (clean clone
+of ``8cb54fe``, the held route and the repair above): route 1,218 s with 594 nets held, the splice
+left 227 markers by the router's check (164 of them the notch markers that 1.3 also has), repair
+1,977 s, which found 11 pins over, then 6, 2, 2 and 0, the same sequence as trial ``metal_t3``; the
+1.4 GDS has SHA-256 ``663e2bfb...a601``.
 
-=============================== =========================== =========================== ============
-Target                          1.3 (``signoff_17``)        1.4 (``signoff_17``)        Limit
-=============================== =========================== =========================== ============
-Sign-off verdict                SIGNOFF PASS (30)           SIGNOFF FAIL: 29 passed,    PASS
-                                                            electrical failed
-Setup, every mode, sign-off     +0.776 ns                   +0.939 ns                   0
-Hold, every mode, sign-off      +0.086 ns                   +0.046 ns                   0
-Electrical (slew, load)         pass                        5 pins over                 none over
-Antenna, DRC with extra rules   pass                        pass                        pass
-in the sign-off, LVS
-[frozen] (ports, pins, pin      pass                        pass, 0 cells added,        pass, goals
-order, outline, clock tree,                                 removed, resized or moved   of 0
-placement, base layers)
-nets_rerouted                   1,266 (against 1.2)         9,557 (against 1.3)         recorded
-Power, functional peak          83.9 mW                     84.7 mW                     100 mW
-Paired skew, each skew run      85 cycles                   85 cycles                   at least 85
-Skew over core_clk sinks, slow  0.317 ns                    0.391 ns                    0.55 ns
-Widest shift group, slow        0.285 ns                    0.372 ns                    0.55 ns
-Least stagger                   2.71 ns                     2.58 ns                     2.05 ns
-Drop, functional peak, sign-off 0.94%                       0.95%                       1.6% (2% at
-                                                                                        1.25x)
-Drop at the shift peak, 1.25x,  0.94%                       0.95%                       2%
+=============================== ==================== ==================== ==================== ============
+Target                          1.3 (``signoff_18``) 1.4 (``signoff_17``) 1.4 (``signoff_18``) Limit
+=============================== ==================== ==================== ==================== ============
+Sign-off verdict                SIGNOFF PASS (30)    SIGNOFF FAIL: 29     SIGNOFF FAIL: 29     PASS
+                                                     passed, electrical   passed, antenna
+                                                     failed               failed
+Setup, every mode, sign-off     +0.776 ns            +0.939 ns            +0.395 ns            0
+Hold, every mode, sign-off      +0.086 ns            +0.046 ns            +0.063 ns            0
+Electrical (slew, load)         pass                 5 pins over          pass                 none over
+Antenna                         pass                 pass                 3 nets over          none over
+DRC with extra rules in the     pass                 pass                 pass                 pass
+sign-off, LVS
+[frozen] (ports, pins, pin      pass                 pass, 0 cells added, pass, 0 cells added, pass, goals
+order, outline, clock tree,                          removed, resized or  removed, resized or  of 0
+placement, base layers)                              moved                moved
+nets_rerouted                   1,266 (against 1.2)  9,557 (against 1.3)  10,256 (against 1.3) recorded
+Power, functional peak          83.9 mW              84.7 mW              84.7 mW              100 mW
+Paired skew, each skew run      85 cycles            85 cycles            85 cycles            at least 85
+Skew over core_clk sinks, slow  0.317 ns             0.391 ns             0.501 ns             0.55 ns
+Widest shift group, slow        0.285 ns             0.372 ns             0.444 ns             0.55 ns
+Least stagger                   2.71 ns              2.58 ns              2.48 ns              2.05 ns
+Drop, functional peak, sign-off 0.94%                0.95%                0.95%                1.6% (2% at
+                                                                                               1.25x)
+Drop at the shift peak, 1.25x,  0.94%                0.95%                0.95%                2%
 flow
-Scan shift, four-state, BIST on pass                        pass                        pass
+Scan shift, four-state, BIST on pass                 pass                 pass                 pass
 the netlist
-Hand-off views                  15                          15                          15
-Glitch, test nets over          24 slow, 51 fast            2 slow, 4 fast              none
-Glitch, clock, worst            0.136                       0.228                       0.25
-Glitch, reset, worst            0.209                       0.162                       0.25
-``reset_tree_101104607``        0.039                       0.087                       0.25
-=============================== =========================== =========================== ============
+Hand-off views                  15                   15                   15                   15
+Glitch, victims over            24 slow, 51 fast     2 slow, 4 fast       1 slow, 7 fast       none
+                                (test nets)          (test nets)          (5 test nets, 2
+                                                                          reset nets)
+Glitch, clock, worst            0.136                0.228                0.232                0.25
+Glitch, reset, worst            0.209                0.162                0.324                0.25
+``reset_tree_101104607``        0.039                0.087                0.324                0.25
+=============================== ==================== ==================== ==================== ============
 
-The five pins over a limit are the outputs of ``rebuffer117232`` (383 fF against 300 at slow),
+The 1.3 column of ``signoff_18`` equals ``signoff_16``'s and ``signoff_17``'s; its glitch figures are
+the analysis of the start layout in each run.
+
+In ``signoff_18`` the electrical check passes in every mode and corner: holding the near-limit nets
+and carrying the first nets through the repair rounds cured the failure of ``signoff_17``. Three new
+failures and losses came with it:
+
+- Antenna: ``clknet_6_0__f_u_test_clocks_core_root_3_`` on Metal5 at
+  ``clkbuf_7_5_0_u_test_clocks_core_root_3_/A`` (ratio 487 against 200) and
+  ``clknet_8_0__f_u_test_clocks_core_root_2_`` at ``clkbuf_leaf_27_u_test_clocks_core_root_2_/A``
+  (211), both under the wide rule, and ``u_lane0.u_buffer.g_bank[1].u_bank.addr_q[5]``, a held net, at
+  ``hold119112/A`` (281). The route stage's own antenna check found four nets and the router left two
+  of them (ANT-9406: wires under dont_touch keep their violations), but the stage writes that report
+  without failing on it. In ``signoff_17`` the wide rule's clearing round was taken back; here it was
+  kept (366 nets cleared), which widened more Metal5 under the two clock nets. Why the held signal
+  net, whose wiring is 1.3's, breaks the rule after the route was not found.
+- Glitch: the route moved other nets beside victims that were neither held nor under a rule.
+  ``reset_tree_101104607`` kept its wires (Metal4 621 um, Metal5 937 um against 615 and 942 in 1.3)
+  but its coupling rose from 2.9 to 193 fF, to lane 1's read-data nets and ``net111973``, and its peak
+  at the fast corner from 0.039 to 0.324 of the supply, over the 0.25 limit; ``reset_tree_40104546``
+  reaches 0.252. Five test nets are over (worst ``net110655``, at double spacing, 0.424). A reset net
+  over its glitch limit is a functional risk that 1.3 did not have.
+- Setup slack fell from +0.939 to +0.395 ns and core_clk skew rose from 0.391 to 0.501 ns, since nets of
+  the fix list, clock nets among them, made longer detours round the held nets (``net115211`` from 295
+  to 3,542 um in the trial of the same route).
+
+In ``signoff_17`` the five pins over a limit were the outputs of ``rebuffer117232`` (383 fF against 300 at slow),
 ``rebuffer117224`` (331 fF) and ``rebuffer115210`` (386 fF in capture), the input of
 ``rebuffer115211`` (2.64 ns against 2.51 ns), two flop data pins fed by those nets, and the macro pin
 ``u_lane0.u_buffer.g_bank[1].u_bank.u_half1.u_macro/A_DOUT[47]``. Their nets are repair buffers'
@@ -147,7 +220,7 @@ long nets in lane 0's frame buffer, which sat within a few percent of their limi
 rules took tracks on Metal4 and Metal5 there, and the router moved these neighbours to lower layers
 with more capacitance; routed again alone, they found no shorter way through the same crowding.
 
-The four glitch victims left over their limit on 1.4 are ``scan_en`` nets ``net110655`` (0.334 of the
+The four glitch victims over their limit in ``signoff_17`` were ``scan_en`` nets ``net110655`` (0.334 of the
 supply at fast), ``net115518`` (0.305, at triple spacing), ``net110654`` (0.256) and the BIST select
 ``net111946`` (0.257). Each was within its limit or under a spacing rule, and took new aggressors from
 nets that the route moved.
@@ -155,47 +228,53 @@ nets that the route moved.
 Delay estimate and current density on release 1.4
 -------------------------------------------------
 
-Both ran in ``signoff_17`` after the sign-offs whose slacks and power they read, on the same scripts
-as on 1.3.
+Both ran in ``signoff_17`` and ``signoff_18`` after the sign-offs whose slacks and power they read,
+on the same scripts as on 1.3.
 
-=============================== ============================== ==============================
-Delay estimate                  1.3                            1.4
-=============================== ============================== ==============================
-func setup, slow                +0.779 to -1.194 ns, 77 paths  +0.941 to -0.423 ns, 8 paths
-func hold, slow                 -0.300 ns, 76 paths            -0.258 ns, 37 paths
-func hold, fast                 -0.163 ns, 149 paths           -0.104 ns, 136 paths
-shift hold, slow and fast       -0.105 ns, 4 paths             -0.033 ns, 3 paths
-capture hold, slow and fast     -0.105 ns, 5 paths             -0.052 ns, 27 paths
-Paths negative                  311                            212
-=============================== ============================== ==============================
+=============================== ============================= ============================= =============================
+Delay estimate                  1.3                           1.4, ``signoff_17``           1.4, ``signoff_18``
+=============================== ============================= ============================= =============================
+func setup, slow                +0.779 to -1.194 ns, 77 paths +0.941 to -0.423 ns, 8 paths  +0.395 to -0.856 ns
+func hold, slow                 -0.300 ns, 76 paths           -0.258 ns, 37 paths           -0.231 ns
+func hold, fast                 -0.163 ns, 149 paths          -0.104 ns, 136 paths          -0.166 ns
+shift hold, slow and fast       -0.105 ns, 4 paths            -0.033 ns, 3 paths            -0.153 ns
+capture hold, slow and fast     -0.105 ns, 5 paths            -0.052 ns, 27 paths           -0.153 ns
+Paths negative                  311                           212                           528
+=============================== ============================= ============================= =============================
 
-Spacing took most of the setup loss away (worst path from -1.194 to -0.423 ns). The hold losses into
-the macros' inputs through the clock taps remain, and capture hold between shift groups grew from 5
-to 27 paths, because the wide rule lengthened the scan-clock trees' leaves unequally (the widest shift
-group spread rose from 0.285 to 0.372 ns) while the estimate moves the two trees of such a path apart
-by their full coupling. The sign-off's own hold at the fast corner fell from +0.086 to +0.046 ns.
+In ``signoff_17`` spacing took most of the setup loss away (worst path from -1.194 to -0.423 ns). The
+hold losses into the macros' inputs through the clock taps remained, and capture hold between shift
+groups grew from 5 to 27 paths, because the wide rule lengthened the scan-clock trees' leaves
+unequally (the widest shift group spread rose from 0.285 to 0.372 ns) while the estimate moves the
+two trees of such a path apart by their full coupling. In ``signoff_18`` the held route gave 528
+negative paths: the sign-off's own setup slack fell to +0.395 ns, the estimate's coupling loss on the
+worst functional path is 1.244 ns, and the shift groups spread wider (0.444 ns), which moves more
+shift and capture hold paths below zero. The per-mode path counts of ``signoff_18`` are in its
+``metal_delay`` log and were not copied here.
 
-================================ ========================= =========================
-Current density, over the limit  1.3                       1.4
-================================ ========================= =========================
-Clock nets with a wire or via    366 (worst 3.38 times)    244 (worst 3.26 times)
+================================ ===================== ===================== =====================
+Current density, over the limit  1.3                   1.4, ``signoff_17``   1.4, ``signoff_18``
+================================ ===================== ===================== =====================
+Clock nets with a wire or via    366 (worst 3.38)      244 (worst 3.26)      155 (worst 3.45)
 over
-Clock Metal3 / Metal4 / Metal5   359 / 298 / 253           192 / 169 / 105
+Clock Metal3 / Metal4 / Metal5   359 / 298 / 253       192 / 169 / 105       86 / 57 / 71
 pieces
-Clock Via1 / Via2 / Via3 / Via4  366 / 366 / 366 / 248     234 / 212 / 209 / 119
-Clock driver pins                1,146 (worst 5.20)        1,190 (worst 5.37)
-Signal                           29 driver pins, 1 net     29 driver pins, 1 net
-Supply, worst share of limit     0.71 (TopVia1, func)      0.71 (TopVia1, func)
-All items over                   3,440                     2,479
-================================ ========================= =========================
+Clock Via1 / Via2 / Via3 / Via4  366 / 366 / 366 / 248 234 / 212 / 209 / 119 142 / 104 / 88 / 92
+Clock driver pins                1,146 (worst 5.20)    1,190 (worst 5.37)    1,186 (worst 5.36)
+Signal                           29 driver pins, 1 net 29 driver pins, 1 net 30 driver pins, 1 net
+Supply, worst share of limit     0.71 (TopVia1, func)  0.71 (TopVia1, func)  0.71 (TopVia1, func)
+All items over                   3,440                 2,479                 1,934
+================================ ===================== ===================== =====================
 
-The wide rule reached fewer clock nets' vias than in the trial that designed it (89 first vias left
-over there), because in the closing run the clearing round, which routes again the nets that block the
-cut arrays, left 826 violations against 164 and was taken back. The wider wires also add capacitance,
-which raises the charge on the driver pins.
+In ``signoff_17`` the wide rule reached fewer clock nets' vias than in the trial that designed it (89
+first vias left over there), because the clearing round, which routes again the nets that block the
+cut arrays, left 826 violations against 164 and was taken back. In ``signoff_18`` the clearing round
+was kept, and the clock vias over fell further; that round also widened the Metal5 that breaks the
+antenna rule on two clock nets. The wider wires add capacitance, which raises the charge on the driver
+pins.
 
-Closing run
------------
+Closing runs
+------------
 
 ``signoff_17`` took 1 hour 54 minutes: the start's flow 7 minutes, 1.3's stages 3, 1.4's stages 42
 (route 21, repair 20), the three sign-offs 24 to 29 minutes each, 1.3's and 1.4's side by side. Its
@@ -213,29 +292,53 @@ lines, from ``build/signoff_checks``::
     61 passed, 5 failed
 
 ``eco_cell_kinds`` failed on the stamp race named below and passed when run again alone on the same
-build. Every fault case passed (the start check, glitch, threshold, limits, delay, current, fix list
-and cone proof each fail on their bad input). ``.ci/run`` with an empty ``HOME`` passed 25 of 25
-checks in 14 minutes on a clean clone of ``b3a17fe``.
+build. ``.ci/run`` with an empty ``HOME`` passed 25 of 25 checks in 14 minutes on a clean clone of
+``b3a17fe``.
+
+``signoff_18`` (``SIGNOFF_RECORD=1 make signoff`` on a clean clone of ``8cb54fe`` with an empty build
+folder, 06:56 to 08:54 UTC, 1 hour 58 minutes) rebuilt 1.2 with GDS SHA-256 ``17458f82...2fba`` and
+1.3 with ``06eea385...7088``, and built 1.4 in 54 minutes (route 20, repair 33)::
+
+    SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF FAIL demmin_rx-metal (not signed off): 29 passed; failed: antenna; not applicable: rebuilt, levels, faults, record
+    fail nets: 3 nets break an antenna rule: clknet_6_0__f_u_test_clocks_core_root_3_ on Metal5 at clkbuf_7_5_0_u_test_clocks_core_root_3_/A (ratio 487.33, at most 200.00), clknet_8_0__f_u_test_clocks_core_root_2_ on Metal5 at clkbuf_leaf_27_u_test_clocks_core_root_2_/A (ratio 210.59, at most 200.00), u_lane0.u_buffer.g_bank[1].u_bank.addr_q[5] on Metal5 at hold119112/A (ratio 280.50, at most 200.00)
+    PASS goals: 9 of 9 items passed; nets_rerouted = 10256
+    start: 16 passed, 0 failed
+    eco: 18 passed, 0 failed
+    metal: 28 passed, 4 failed: metal_glitch metal_signoff metal_delay metal_current
+    62 passed, 4 failed: metal_glitch metal_signoff metal_delay metal_current
+
+``metal_1_4.png`` (``make metal-picture`` on ``signoff_18``'s layout) shows the macros and the wires
+of every net that 1.4 routed again, the fix list's and the repair's.
+
+Every fault case passed in both runs (the start check, glitch, threshold, limits, delay, current, fix
+list and cone proof each fail on their bad input). The run's ``runs/signoff.csv`` rows for
+``demmin_rx-metal`` are committed. ``.ci/run`` with an empty ``HOME`` ran on a clean clone of
+``8cb54fe`` (result in the README).
 
 What failed or went unchecked
 -----------------------------
 
-- The 1.4 sign-off fails its electrical check on the five pins above. Four attempts were made to keep
-  the pushed neighbours off their limits: each violator routed again alone (three rounds, 30 to 5
-  pins), the violators held to Metal4 and Metal5 (in a trial, 15 pins became 12, some of them further over), the violators' 1.3 wiring restored
-  from the DEF and the block routed in full around it (21 minutes, four pins and five antenna
-  violations), and dont_touch on the neighbours, which the router does not honour. Holding every other
-  net's wires as obstructions, the method that keeps neighbours in place, was not tried for lack of
-  time. After the closing run, one more trial on its repaired database (working build, not
-  committed) routed the four violating nets again as the router's first nets, which give way last:
-  in functional mode two pins stayed over (``rebuffer117235/X`` at 310 fF, a neighbour newly over, and
-  ``A_DOUT[47]`` by under 1 fF), and the capture-mode pin was not checked. The repair stage checks the
-  functional constraints only, which is why ``rebuffer115210/Y``, over its limit in capture mode, was
-  not among its nets. The tb/ pending list is locked and takes no such row, so the item stands as a failure.
-- Four test-control nets stay over their glitch limit on 1.4 (above).
-- The delay estimate makes 212 endpoints negative on 1.4 and the current check finds 2,479 wires, vias
-  and driver pins over their limit (above); ``make metal-delay`` and ``make metal-current`` fail on
-  them in ``signoff_17``.
+- The 1.4 sign-off fails. ``signoff_17`` failed its electrical check on five pins of neighbours that
+  the route pushed aside; repair rounds, forcing Metal4 and Metal5, restoring their 1.3 wiring with a
+  full route round it, and dont_touch did not cure it. Holding the near-limit nets as special wires
+  through the route, checking every mode and carrying first nets through the repair rounds cured it in
+  ``signoff_18``, whose electrical check passes. ``signoff_18`` fails antenna on three nets instead
+  (above): the route stage writes the router's antenna report (four nets) but does not fail on it, and
+  no antenna repair follows the wide rule's cut arrays and clearing round. That is the next fix, with
+  the route stage failing on any antenna violation left.
+- The held route made the glitch result worse than ``signoff_17``'s: ``reset_tree_101104607`` at 0.324
+  of the supply (0.039 on 1.3) and ``reset_tree_40104546`` at 0.252 are over the 0.25 limit, and five
+  test nets are over. The route moves nets beside victims that are neither held nor under a rule; the
+  quiet victims (reset, test and crossing nets) were not held. Holding them too, or giving the reset
+  trees spacing, was not tried. The tb/ pending list is locked and takes no such row, so these stand
+  as failures of ``make metal-glitch``.
+- The delay estimate makes 528 endpoints negative on ``signoff_18``'s layout (212 on ``signoff_17``'s)
+  and the current check finds 1,934 wires, vias and driver pins over their limit (2,479); ``make
+  metal-delay`` and ``make metal-current`` fail on them in both runs.
+- ``signoff_18``'s setup slack (+0.395 ns) and core_clk skew (0.501 ns against 0.55) lost most of the
+  margin that ``signoff_17`` kept, from the fix-list nets' detours round the held nets.
 - The current check's driver-pin model charges the whole net to one 0.26 um finger of the output pin.
   1,146 clock driver pins are over on 1.3 in that model, and a metal strap across the fingers changes
   nothing in it. Spread over all fingers, three drivers would still be over (``sg13g2_buf_4`` at 1.26
@@ -245,7 +348,7 @@ What failed or went unchecked
 - No spare cell was used, so the cell-kind script's count of a used spare was not written (review row
   X5).
 - The release run (``signoff run signoff/demmin_rx_metal.toml --release``) was not made, since the
-  whole run already fails.
+  whole run already fails in both closing runs.
 - In ``signoff_17`` the check ``eco_cell_kinds`` failed on a race between two make calls that renewed
   the ECO's source stamp side by side, not on the layout; ``scripts/signoff_checks.sh`` now takes the
   ECO's sources and synthesis as built in those calls.

@@ -47,6 +47,7 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_16``       2,652 x 1,988  80 um    32      sign-off   +0.78     0    +0.09    none                0     2.206       52.1%
 ``metal_r1``         2,652 x 1,988  80 um    32      final      +0.92     0    +0.05    none                0     2.206       52.1%
 ``signoff_17``       2,652 x 1,988  80 um    32      sign-off   +0.94     0    +0.05    none                0     2.206       52.1%
+``signoff_18``       2,652 x 1,988  80 um    32      sign-off   +0.39     0    +0.06    none                0     2.206       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -80,8 +81,10 @@ of 956abb9) passed both sign-offs and failed two project checks on the spares, a
 same clone at 7b84448) is the closing run. The runs of release 1.4, the metal-only ECO, are in
 ``release_1_4.rst``, whose rows give the 1.4 layout: ``metal_r1`` (working build, the first fix list,
 flow's final timing) put 16 test nets over their glitch limit and one wide clock net over the antenna
-rule, and ``signoff_17`` (clean clone of b3a17fe) is the closing run, which signed off 1.2 and 1.3 and
-failed the 1.4 sign-off on five electrical pins.
+rule, ``signoff_17`` (clean clone of b3a17fe) signed off 1.2 and 1.3 and failed the 1.4 sign-off on
+five electrical pins, and ``signoff_18`` (clean clone of 8cb54fe, the route that holds the nets near
+a limit) is the closing run, which signed off 1.2 and 1.3 and failed the 1.4 sign-off on antenna
+alone (three nets). The trials ``metal_t1`` to ``metal_t3`` between them are described in the record.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
