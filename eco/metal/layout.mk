@@ -96,11 +96,20 @@ $(METAL_BUILD)/8_3_repair.odb: override private PNR_THREADS := $(METAL_ROUTE_THR
 $(METAL_BUILD)/8_3_repair.odb: $(METAL_BUILD)/repair.stamp
 	$(call metal_stage,8_3_repair,eco/metal/repair.tcl,INPUT_DB=$(METAL_BUILD)/8_2_route.odb $(BOTH_CORNERS))
 
-$(METAL_BUILD)/final.stamp: $(METAL_BUILD)/8_3_repair.odb FORCE
+# nets over an antenna rule after the repair, routed again with jumpers and bridges; the stage fails
+# if any is left
+$(METAL_BUILD)/antenna.stamp: $(METAL_BUILD)/8_3_repair.odb FORCE
+	$(call content_stamp,$(METAL_BUILD)/8_3_repair.def $(FLOW_COMMON) eco/metal/antenna.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+
+$(METAL_BUILD)/8_4_antenna.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
+$(METAL_BUILD)/8_4_antenna.odb: $(METAL_BUILD)/antenna.stamp
+	$(call metal_stage,8_4_antenna,eco/metal/antenna.tcl,INPUT_DB=$(METAL_BUILD)/8_3_repair.odb $(BOTH_CORNERS))
+
+$(METAL_BUILD)/final.stamp: $(METAL_BUILD)/8_4_antenna.odb FORCE
 	$(call content_stamp,$< $(FLOW_COMMON) flow/final.tcl flow/reports.tcl,$(TOOL_VERSIONS))
 
 $(METAL_BUILD)/6_final.odb: $(METAL_BUILD)/final.stamp
-	$(call metal_stage,6_final,flow/final.tcl,INPUT_DB=$(METAL_BUILD)/8_3_repair.odb $(BOTH_CORNERS))
+	$(call metal_stage,6_final,flow/final.tcl,INPUT_DB=$(METAL_BUILD)/8_4_antenna.odb $(BOTH_CORNERS))
 
 $(METAL_BUILD)/gds.stamp: $(METAL_BUILD)/6_final.odb FORCE
 	$(call content_stamp,$(METAL_BUILD)/6_final.def flow/gds.py,$(SRAM))

@@ -1,0 +1,71 @@
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
+lassign [split $signal_layers -] bottom_layer top_layer
+set block [ord::get_db_block]
+
+# Nets over an antenna rule after the repair. The route stage mends antennas with metal bridges, but
+# the wide rule's cut arrays and clearing round come after that, and the held nets are special through
+# it; run signoff_18 left two wide clock nets and a held net over (ratios 487, 211 and 281 against 200),
+# which the router's own check also finds. Each loses its wire and is routed again with jumpers and
+# bridges, metal alone; in a trial on that run's repair stage this left none.
+proc antenna_nets {report} {
+  check_antennas -report_file $report
+  set in [open $report]
+  set names {}
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      lappend names [string map {\\ {}} $name]
+    }
+  }
+  close $in
+  return $names
+}
+
+proc cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set before [cells $block]
+
+set names [antenna_nets $reports/8_4_antenna_before.rpt]
+puts "nets over an antenna rule after the repair: [llength $names] [join $names { }]"
+set out [open $build/8_4_antenna.nets w]
+if {[llength $names]} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name over an antenna rule is not in the design"
+    }
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $held
+    puts $out $name
+  }
+  global_route -end_incremental
+  repair_antennas
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+    -droute_time_limit $route_time_limit -output_drc $reports/8_4_antenna_drc.rpt
+}
+close $out
+set left [antenna_nets $reports/8_4_antenna.rpt]
+if {[llength $left]} {
+  error "[llength $left] nets still over an antenna rule: [join $left { }]"
+}
+
+# metal alone: no diode or other cell may have come in
+set after [cells $block]
+if {$after ne $before} {
+  error "cells changed in the antenna stage: [dict size $before] before, [dict size $after] after"
+}
+save_stage 8_4_antenna
