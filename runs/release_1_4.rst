@@ -314,8 +314,28 @@ of every net that 1.4 routed again, the fix list's and the repair's.
 
 Every fault case passed in both runs (the start check, glitch, threshold, limits, delay, current, fix
 list and cone proof each fail on their bad input). The run's ``runs/signoff.csv`` rows for
-``demmin_rx-metal`` are committed. ``.ci/run`` with an empty ``HOME`` ran on a clean clone of
-``8cb54fe`` (result in the README).
+``demmin_rx-metal`` are committed. ``.ci/run`` with an empty ``HOME`` passed 25 of 25 checks on a
+clean clone of ``8cb54fe``.
+
+Antenna stage after the closing run
+-----------------------------------
+
+Commit ``37a36ec`` adds a stage after the repair (``eco/metal/antenna.tcl``): the router's antenna
+check, each net over a rule routed again with jumpers and bridges (metal alone), and a failure if any
+net stays over or any cell changes. Run ``metal_ant_1`` is **not a clean clone**: the clone of
+``signoff_18`` was moved to ``37a36ec`` by ``git pull``, ``make metal-layout`` redid only the new stage
+(98 s; the router's check found the three nets of ``signoff_18`` and none after), the final stage and
+the GDS (SHA-256 ``d8e16a15...0a3a``), and ``signoff run signoff/demmin_rx_metal.toml --out
+build/signoff/demmin_rx-metal-ant`` then gave::
+
+    SIGNOFF PASS demmin_rx-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+with antenna, electrical, frozen, goals and record among the passes: setup +0.395 ns, hold +0.066 ns,
+power 84.7 mW, drop 0.95%, core_clk skew 0.501 ns, 0 cells added, removed, resized or moved,
+nets_rerouted 10,267. ``make metal-glitch`` on that layout: 2 victims over at slow and 7 at fast, the
+same nets as ``signoff_18`` (``reset_tree_101104607`` 0.324, ``net110655`` 0.424). The shift and BIST
+drop runs, the project checks, the delay and current analyses and the release run were not made on
+this layout, and no clean-clone ``make signoff`` of ``37a36ec`` was run.
 
 What failed or went unchecked
 -----------------------------
@@ -326,8 +346,9 @@ What failed or went unchecked
   through the route, checking every mode and carrying first nets through the repair rounds cured it in
   ``signoff_18``, whose electrical check passes. ``signoff_18`` fails antenna on three nets instead
   (above): the route stage writes the router's antenna report (four nets) but does not fail on it, and
-  no antenna repair follows the wide rule's cut arrays and clearing round. That is the next fix, with
-  the route stage failing on any antenna violation left.
+  no antenna repair followed the wide rule's cut arrays and clearing round. The antenna stage of
+  ``37a36ec`` mends them, and its resumed working run ``metal_ant_1`` gave SIGNOFF PASS on 1.4, but a
+  clean-clone ``make signoff`` of that commit and the release run are still to be made.
 - The held route made the glitch result worse than ``signoff_17``'s: ``reset_tree_101104607`` at 0.324
   of the supply (0.039 on 1.3) and ``reset_tree_40104546`` at 0.252 are over the 0.25 limit, and five
   test nets are over. The route moves nets beside victims that are neither held nor under a rule; the

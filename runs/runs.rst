@@ -48,6 +48,7 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``metal_r1``         2,652 x 1,988  80 um    32      final      +0.92     0    +0.05    none                0     2.206       52.1%
 ``signoff_17``       2,652 x 1,988  80 um    32      sign-off   +0.94     0    +0.05    none                0     2.206       52.1%
 ``signoff_18``       2,652 x 1,988  80 um    32      sign-off   +0.39     0    +0.06    none                0     2.206       52.1%
+``metal_ant_1``      2,652 x 1,988  80 um    32      sign-off   +0.39     0    +0.07    none                0     2.206       52.1%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -85,6 +86,8 @@ rule, ``signoff_17`` (clean clone of b3a17fe) signed off 1.2 and 1.3 and failed 
 five electrical pins, and ``signoff_18`` (clean clone of 8cb54fe, the route that holds the nets near
 a limit) is the closing run, which signed off 1.2 and 1.3 and failed the 1.4 sign-off on antenna
 alone (three nets). The trials ``metal_t1`` to ``metal_t3`` between them are described in the record.
+``metal_ant_1`` is ``signoff_18``'s clone moved to 37a36ec (the antenna stage), with only the new stage,
+final stage and GDS redone and the 1.4 sign-off alone run: SIGNOFF PASS, not a clean clone.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
