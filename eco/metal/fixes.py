@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Nets of the 1.3 layout that the crosstalk and current analyses fail, each with the non-default rule
-that mends it in metal and the finding as its reason. The table eco/metal/fixes.tsv is written by this
+that mends it in metal and the finding as its reason, and the quiet glitch victims without a rule, as
+"hold": those keep their 1.3 wiring through the route. The table eco/metal/fixes.tsv is written by this
 script from the analyses of the 1.3 layout."""
 
 import argparse
@@ -17,23 +18,36 @@ STRENGTH = {"double_spacing": 1, "triple_spacing": 2, "double_width_spacing": 3,
 # once the nets beside them moved.
 GLITCH_MARGIN = 0.08
 
+# Quiet victims of these classes that take no rule are held in their 1.3 wiring through the route, so
+# that the router does not move them: in run signoff_18 the route moved reset_tree_101104607 (a net with
+# no rule and no reason to move) next to lane 1's read-data nets, and its peak went from 0.039 to 0.324
+# of the supply at the fast corner. Clock nets are held too: a trial that held the reset, crossing and
+# test victims alone (metal_t4) left core_clk's skew at 0.556 ns, over the 0.55 ns target, and holding
+# the clock nets as well (metal_t5) kept it at 0.513 ns.
+HOLD_CLASSES = ("reset", "crossing", "test", "clock")
+
 
 class Failure(Exception):
     pass
 
 
-def glitch_findings(path):
+def glitch_findings(path, classes):
     found = defaultdict(list)
+    quiet = {}
     with open(path) as table:
         rows = list(csv.DictReader(table, delimiter="\t"))
     if not rows:
         raise Failure(f"{path} holds no victim")
     for row in rows:
+        if row["class"] in classes:
+            worst = quiet.get(row["net"])
+            if worst is None or float(row["peak"]) > float(worst["peak"]):
+                quiet[row["net"]] = row
         if float(row["margin"]) < GLITCH_MARGIN:
             found[row["net"]].append(
                 f"glitch {float(row['peak']):.3f} of the supply against {float(row['limit']):.3f} at {row['corner']} "
                 f"({row['class']}, {row['source']})")
-    return found
+    return found, quiet
 
 
 PATH = re.compile(r"^(\w+) (\w+) (setup|hold): (\S+) \((\S+)\) -> (\S+) \((\S+)\)$")
@@ -101,6 +115,8 @@ def adjustments(path):
     found = {}
     with open(path) as table:
         for row in csv.DictReader((line for line in table if not line.startswith("#")), delimiter="\t"):
+            if row["net"] == "net":
+                continue  # the heading of a later section
             if not row["reason"].strip():
                 raise Failure(f"{path}: {row['net']} has no reason")
             if row["rule"] not in STRENGTH and row["rule"] != "none":
@@ -116,6 +132,8 @@ def main():
     parser.add_argument("--current", required=True, help="the current check's table of nets")
     parser.add_argument("--adjustments", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--hold", default=",".join(HOLD_CLASSES),
+                        help="victim classes whose nets without a rule are held in place")
     args = parser.parse_args()
 
     rules = {}
@@ -128,7 +146,8 @@ def main():
 
     for net, (kind, ratio) in current_findings(args.current).items():
         want(net, "clock_wide", f"current: worst wire or via at {ratio:.2f} of its limit ({kind} net)")
-    for net, items in glitch_findings(args.glitch).items():
+    glitch, quiet = glitch_findings(args.glitch, set(args.hold.split(",")))
+    for net, items in glitch.items():
         want(net, "double_spacing", "; ".join(items))
     for net, items in delay_findings(args.delay).items():
         want(net, "double_spacing", items[0])
@@ -143,6 +162,16 @@ def main():
         else:
             rules[net] = rule
             reasons[net].append(reason)
+
+    # the quiet victims left without a rule keep their wiring: rule "hold"
+    held = {}
+    for net, row in quiet.items():
+        if net not in rules:
+            held[net] = (f"{row['class']} victim held in its 1.3 wiring (peak {float(row['peak']):.3f} of the supply "
+                         f"against {float(row['limit']):.3f} at {row['corner']} on 1.3)")
+    rules.update({net: "hold" for net in held})
+    for net, reason in held.items():
+        reasons[net] = [reason]
 
     with open(args.output, "w") as out:
         out.write("# written by eco/metal/fixes.py from the glitch, delay and current analyses of the 1.3 layout "

@@ -4,8 +4,11 @@ holding other wires in a metal-only ECO. Run by OpenROAD's Python on the DEF, si
 special in a session of the layout's own database fails. The held nets' own wiring is put back from
 the input DEF by splice.py after the route.
 
-usage: openroad -python -exit eco/metal/hold.py  (HOLD_DEF_IN, HOLD_KEEP, HOLD_FIXES, HOLD_DEF_OUT,
-       HOLD_LIST, PLATFORM_DIR, SRAM in the environment)
+Two lists are held: the nets near a load or slew limit in the start (HOLD_KEEP) less those of the fix
+list, and the quiet victims that the fix list holds (HOLD_QUIET, rule "hold").
+
+usage: openroad -python -exit eco/metal/hold.py  (HOLD_DEF_IN, HOLD_KEEP, HOLD_QUIET, HOLD_FIXES,
+       HOLD_DEF_OUT, HOLD_LIST, PLATFORM_DIR, SRAM in the environment)
 """
 import os
 import sys
@@ -38,11 +41,42 @@ fixed = set(names(env["HOLD_FIXES"]))
 held = [name for name in names(env["HOLD_KEEP"]) if name not in fixed]
 if not held:
     sys.exit("hold: no net to hold")
+near = len(held)
+
+
+def find(name):
+    # the DEF reader keeps the escapes of a bus bit's brackets, which timing names drop
+    return block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+
+
+# quiet victims without a rule; a victim with no routed wire of its own (a net of abutting pins) has
+# nothing to hold and is listed
+seen = set()
+for name in held:
+    net = find(name)
+    if net is None:
+        sys.exit(f"hold: net {name} is not in {env['HOLD_DEF_IN']}")
+    seen.add(net.getName())
+unwired = []
+for name in names(env["HOLD_QUIET"]):
+    if name in fixed:
+        sys.exit(f"hold: quiet net {name} is also under a rule")
+    net = find(name)
+    if net is None:
+        sys.exit(f"hold: quiet net {name} is not in {env['HOLD_DEF_IN']}")
+    if net.getName() in seen:
+        continue
+    seen.add(net.getName())
+    if net.getWire() is None:
+        unwired.append(name)
+        continue
+    held.append(name)
+for name in unwired:
+    print(f"hold: quiet net {name} has no routed wire, nothing held")
 
 shapes = 0
 for name in held:
-    # the DEF reader keeps the escapes of a bus bit's brackets, which timing names drop
-    net = block.findNet(name) or block.findNet(name.replace("[", "\\[").replace("]", "\\]"))
+    net = find(name)
     if net is None:
         sys.exit(f"hold: net {name} is not in {env['HOLD_DEF_IN']}")
     wire = net.getWire()
@@ -73,5 +107,7 @@ for name in held:
 
 odb.write_def(block, env["HOLD_DEF_OUT"])
 with open(env["HOLD_LIST"], "w") as out:
-    out.write("".join(f"{name}\n" for name in held))
-print(f"hold: {len(held)} nets held as special wires, {shapes} shapes")
+    # timing's names, without the DEF's escapes, as splice.py compares them
+    out.write("".join(f"{name.replace(chr(92), '')}\n" for name in held))
+print(f"hold: {len(held)} nets held as special wires ({near} near a limit, {len(held) - near} quiet victims, "
+      f"{len(unwired)} quiet victims without wire), {shapes} shapes")

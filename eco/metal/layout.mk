@@ -57,16 +57,18 @@ $(METAL_BUILD)/keep.stamp: $(METAL_START) $(ECO_BUILD)/6_final.odb FORCE
 $(METAL_BUILD)/8_1_keep.tsv: $(METAL_BUILD)/keep.stamp
 	$(call metal_stage,8_1_keep,eco/metal/keep.tcl,INPUT_DB=$(ECO_BUILD)/6_final.odb PARASITICS=$(ECO_BUILD)/6_final $(BOTH_CORNERS) KEEP=$@ KEEP_SCALE=$(KEEP_SCALE))
 
-# those nets, less the fix list's, held in place through the route as special wires (hold.py), and
+# those nets, less the fix list's, and the quiet victims that the fix list holds (rule hold), held in
+# place through the route as special wires (hold.py), and
 # their own wiring put back after it (splice.py); each DEF goes into the database by load.tcl
 LOAD_STAGE = $(METAL_ENV) DEF_IN=$(1) STAGE=$(2) $(PNR_RUN) eco/metal/load.tcl > $(METAL_LOGS)/$(2).log 2>&1 || { tail -20 $(METAL_LOGS)/$(2).log; exit 1; }
 
 $(METAL_BUILD)/hold.stamp: $(METAL_BUILD)/8_1_rules.odb $(METAL_BUILD)/8_1_keep.tsv FORCE
-	$(call content_stamp,$(METAL_BUILD)/8_1_rules.def $(METAL_BUILD)/8_1_rules.nets $(METAL_BUILD)/8_1_keep.tsv eco/metal/hold.py eco/metal/load.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(METAL_BUILD)/8_1_rules.def $(METAL_BUILD)/8_1_rules.nets $(METAL_BUILD)/8_1_quiet.nets $(METAL_BUILD)/8_1_keep.tsv eco/metal/hold.py eco/metal/load.tcl,$(TOOL_VERSIONS))
 
 $(METAL_BUILD)/8_2_hold.odb: $(METAL_BUILD)/hold.stamp
 	@mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
 	@HOLD_DEF_IN=$(METAL_BUILD)/8_1_rules.def HOLD_KEEP=$(METAL_BUILD)/8_1_keep.tsv HOLD_FIXES=$(METAL_BUILD)/8_1_rules.nets \
+	  HOLD_QUIET=$(METAL_BUILD)/8_1_quiet.nets \
 	  HOLD_DEF_OUT=$(METAL_BUILD)/8_2_hold.def HOLD_LIST=$(METAL_BUILD)/8_2_hold.nets \
 	  openroad -python -exit eco/metal/hold.py > $(METAL_LOGS)/8_2_hold_special.log 2>&1 || { tail -5 $(METAL_LOGS)/8_2_hold_special.log; exit 1; }
 	@tail -1 $(METAL_LOGS)/8_2_hold_special.log

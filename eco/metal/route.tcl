@@ -16,11 +16,12 @@ proc cells {block} {
 }
 set before [cells $block]
 
-# the nets that came near a load or slew limit in the start are special here (hold.py), so that the
+# the nets that came near a load or slew limit in the start, and the quiet victims that the fix list
+# holds, are special here (hold.py), so that the
 # router takes their wires as obstructions and moves none of them
 set held 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] && [$net getSigType] eq "SIGNAL"} { incr held }
+  if {[$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} { incr held }
 }
 puts "nets held in place: $held"
 

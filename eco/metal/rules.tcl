@@ -14,6 +14,8 @@ dict for {rule options} $rule_options {
 }
 source eco/metal/clock_rules.tcl
 dict set rule_options clock_wide {}
+# not a rule: a quiet victim that keeps its wiring through the route (hold.py)
+dict set rule_options hold {}
 
 # the list of fixes: net (a name as the DEF writes it, or a pattern with * or ?), rule, reason
 set fixes [dict create]
@@ -53,8 +55,13 @@ close $in
 
 # a rule is assigned with the net's dont_touch lifted for that moment, since the reset trees are held
 set out [open $build/8_1_rules.nets w]
+set quiet [open $build/8_1_quiet.nets w]
 dict for {name rule} $fixes {
   set net [$block findNet $name]
+  if {$rule eq "hold"} {
+    puts $quiet $name
+    continue
+  }
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   assign_ndr -ndr $rule -net $name
@@ -65,6 +72,7 @@ dict for {name rule} $fixes {
   puts $out "$name\t$rule"
 }
 close $out
+close $quiet
 foreach rule [dict keys $rule_options] {
   puts "$rule: [llength [lsearch -all [dict values $fixes] $rule]] nets"
 }
