@@ -1,5 +1,8 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/parasitics.tcl
+source tools/net_routing.tcl
+source eco/metal/limit_check.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
@@ -33,15 +36,13 @@ proc cells {block} {
 }
 set before [cells $block]
 
-set names [antenna_nets $reports/8_4_antenna_before.rpt]
-puts "nets over an antenna rule after the repair: [llength $names] [join $names { }]"
-set out [open $build/8_4_antenna.nets w]
-if {[llength $names]} {
+# each named net loses its wire and has a pin joined again, so that the incremental route takes it up
+proc route_again {block names out tag} {
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "net $name over an antenna rule is not in the design"
+      error "net $name to route again is not in the design"
     }
     odb::dbWire_destroy [$net getWire]
     set iterm [lindex [$net getITerms] 0]
@@ -50,15 +51,53 @@ if {[llength $names]} {
     $iterm disconnect
     $iterm connect $net
     $net setDoNotTouch $held
-    puts $out $name
+    puts $out "$tag\t$name"
   }
   global_route -end_incremental
+}
+
+set names [antenna_nets $reports/8_4_antenna_before.rpt]
+puts "nets over an antenna rule after the repair: [llength $names] [join $names { }]"
+set out [open $build/8_4_antenna.nets w]
+set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
+  -droute_time_limit $route_time_limit -output_drc $reports/8_4_antenna_drc.rpt]
+if {[llength $names]} {
+  route_again $block $names $out antenna
   repair_antennas
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas \
-    -droute_time_limit $route_time_limit -output_drc $reports/8_4_antenna_drc.rpt
+  detailed_route {*}$route_args
+}
+
+# The route above moves neighbours of the nets it takes up, and a net that the repair left just under
+# its load limit can pass it (trial metal_t5: u_lane1.u_buffer.g_bank[2].u_bank.dout[23] at 300.4 fF
+# against 300 in the sign-off after this stage). Such nets are routed again first, as in the repair,
+# and the antennas checked again, for up to four rounds; the stage fails on a pin or net still over.
+set rounds 4
+set first {}
+set round 0
+while {1} {
+  set pins [limit_violators $build/8_4_check]
+  set left [antenna_nets $reports/8_4_antenna.rpt]
+  puts "antenna round $round: [llength $pins] pins over a limit, [llength $left] nets over an antenna rule"
+  foreach pin $pins { puts "  over: $pin" }
+  if {(![llength $pins] && ![llength $left]) || $round == $rounds} break
+  incr round
+  set names $left
+  foreach pin $pins {
+    set name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    if {[lsearch -exact $names $name] < 0} { lappend names $name }
+  }
+  route_again $block $names $out $round
+  foreach name $names {
+    if {[lsearch -exact $first $name] < 0} { lappend first $name }
+  }
+  if {[llength $left]} { repair_antennas }
+  layout_route_first $route_args $first
 }
 close $out
-set left [antenna_nets $reports/8_4_antenna.rpt]
+file delete {*}[glob -nocomplain $build/8_4_check*.spef]
+if {[llength $pins]} {
+  error "[llength $pins] pins still over a load or slew limit: [join $pins { }]"
+}
 if {[llength $left]} {
   error "[llength $left] nets still over an antenna rule: [join $left { }]"
 }

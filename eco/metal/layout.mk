@@ -92,16 +92,16 @@ $(METAL_BUILD)/8_2_route.odb: $(METAL_BUILD)/8_2_held.odb eco/metal/splice.py
 
 # neighbours that the new rules pushed over a load or slew limit are routed again
 $(METAL_BUILD)/repair.stamp: $(METAL_BUILD)/8_2_route.odb FORCE
-	$(call content_stamp,$(METAL_BUILD)/8_2_route.def $(FLOW_COMMON) eco/metal/repair.tcl tools/net_routing.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+	$(call content_stamp,$(METAL_BUILD)/8_2_route.def $(FLOW_COMMON) eco/metal/repair.tcl eco/metal/limit_check.tcl tools/net_routing.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
 
 $(METAL_BUILD)/8_3_repair.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
 $(METAL_BUILD)/8_3_repair.odb: $(METAL_BUILD)/repair.stamp
 	$(call metal_stage,8_3_repair,eco/metal/repair.tcl,INPUT_DB=$(METAL_BUILD)/8_2_route.odb $(BOTH_CORNERS))
 
-# nets over an antenna rule after the repair, routed again with jumpers and bridges; the stage fails
-# if any is left
+# nets over an antenna rule after the repair, routed again with jumpers and bridges, and then any net
+# that this pushed over a load or slew limit; the stage fails if any is left
 $(METAL_BUILD)/antenna.stamp: $(METAL_BUILD)/8_3_repair.odb FORCE
-	$(call content_stamp,$(METAL_BUILD)/8_3_repair.def $(FLOW_COMMON) eco/metal/antenna.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
+	$(call content_stamp,$(METAL_BUILD)/8_3_repair.def $(FLOW_COMMON) eco/metal/antenna.tcl eco/metal/limit_check.tcl tools/net_routing.tcl,$(TOOL_VERSIONS) $(METAL_ROUTE_THREADS))
 
 $(METAL_BUILD)/8_4_antenna.odb: override private PNR_THREADS := $(METAL_ROUTE_THREADS)
 $(METAL_BUILD)/8_4_antenna.odb: $(METAL_BUILD)/antenna.stamp
