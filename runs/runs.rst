@@ -88,6 +88,11 @@ a limit) is the closing run, which signed off 1.2 and 1.3 and failed the 1.4 sig
 alone (three nets). The trials ``metal_t1`` to ``metal_t3`` between them are described in the record.
 ``metal_ant_1`` is ``signoff_18``'s clone moved to 37a36ec (the antenna stage), with only the new stage,
 final stage and GDS redone and the 1.4 sign-off alone run: SIGNOFF PASS, not a clean clone.
+``signoff_19`` (clean clone of 158972a) signed off 1.2 and 1.3 and built the same 1.4 GDS as
+``metal_ant_1``; its 1.4 sign-off was killed by the out-of-memory killer and, run again alone on that
+build, gave SIGNOFF PASS (setup +0.395 ns, hold +0.066 ns). ``metal_t4`` to ``metal_t6`` are trials of
+the route that also holds the quiet glitch victims (commits 4a3441e and 59c6707), on copies of
+``signoff_18``'s build, described in ``release_1_4.rst``.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
