@@ -337,6 +337,89 @@ same nets as ``signoff_18`` (``reset_tree_101104607`` 0.324, ``net110655`` 0.424
 drop runs, the project checks, the delay and current analyses and the release run were not made on
 this layout, and no clean-clone ``make signoff`` of ``37a36ec`` was run.
 
+Clean-clone run of 158972a and the held quiet victims
+-----------------------------------------------------
+
+``signoff_19`` is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of ``158972a`` (the antenna stage
+of ``37a36ec`` and its records) with an empty build folder, started 10:26 UTC. It rebuilt 1.2 and 1.3
+with their GDS hashes and gave SIGNOFF PASS on both (29 and 30 checks), and built 1.4 with GDS SHA-256
+``d8e16a15...0a3a``, the same as ``metal_ant_1``'s. Its 1.4 sign-off was **killed by the machine's
+out-of-memory killer** after 2,000 s (four layout and sign-off runs side by side, ours), so the run's
+summary counted it, and the three checks that read its output (correlation, gating share, current),
+as failures. On the same build, with nothing rebuilt, the 1.4 sign-off was run again alone
+(``signoff run signoff/demmin_rx_metal.toml -j 5 --out build/signoff/demmin_rx-metal --record``,
+15:14 UTC)::
+
+    SIGNOFF PASS demmin_rx-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    note: nets_rerouted = 10267, with no bound
+
+and the three checks were run again: correlation and gating share pass (gating share 0.922 behind a
+gate, and its fault case, a gate removed, fails as it must). The whole run is therefore a clean clone
+with one sign-off resumed, not a single uninterrupted ``make signoff``. Project checks on 1.4: every
+one passes but ``make metal-glitch`` (``reset_tree_101104607`` 0.324, ``net110655`` 0.424, as in
+``signoff_18``), ``make metal-delay`` (545 paths negative, worst -0.856 ns) and ``make metal-current``
+(1,954 wires, vias and driver pins over, worst 5.36 times at the driver pin of
+``clknet_3_0__f_u_test_clocks_core_root_1_``). No release run was made of this layout, since the flow
+moved on (below).
+
+The reset-tree glitch of ``signoff_18`` came from the route moving a net that had no rule:
+``reset_tree_101104607`` kept its length (Metal4 621 um, Metal5 937 um) but was routed again (Via4
+cuts 27 to 50, wire resistance 0.62 to 1.07 kohm) beside lane 1's read-data nets, and its coupling
+rose from 2.9 to 193 fF. Most of the 10,256 nets that ``signoff_18`` routed again had no reason to
+move: the router takes up every net whose global route changed. Commit ``4a3441e`` therefore holds
+the quiet victims too: ``fixes.py`` writes every reset, crossing, test and clock victim of the 1.3
+glitch analysis that takes no rule as rule ``hold`` (5,360 nets), ``rules.tcl`` lists them and
+``hold.py`` makes them special wires with the 594 near-limit nets, and ``net110655`` loses the double
+spacing that sent it round a detour in ``signoff_18`` (Metal5 39 to 612 um, peak 0.208 to 0.424). Two
+trials on copies of ``signoff_18``'s build (same start, route at eight threads):
+
+=============================== =================== =================== =================== ==========
+Figure                          ``signoff_18``      ``metal_t4``        ``metal_t5``        Limit
+=============================== =================== =================== =================== ==========
+Held as special wires           594                 3,194 (reset,       5,954 (and clock
+                                                    crossing, test)     nets)
+Repair rounds, pins over        11, 6, 2, 2, 0      15, 4, 7, 1, 0      13, 7, 3, 4, 0
+core_clk skew, slow (flow)      0.501 ns            0.556 ns            0.513 ns            0.55 ns
+Setup, slow (flow)              +0.388 ns           +0.470 ns           +0.291 ns           0
+``reset_tree_101104607``, fast  0.324               not measured        0.121               0.25
+Glitch victims over, fast/slow  7 / 2               not measured        2 / 2               none
+=============================== =================== =================== =================== ==========
+
+``metal_t4`` missed the skew target and was stopped. ``metal_t5``'s sign-off failed electrical on one
+pin: ``u_lane1.u_buffer.g_bank[2].u_bank.dout[23]$_DFF_P_/Q`` at 300.4 fF against 300 in every mode at
+the slow corner; every other check of the sign-off that ran passed (antenna, LVS, DRC, frozen, slack,
+power and the rest). Its wiring is 1.3's; the antenna stage's route, which came after the repair's
+last check, moved its neighbours (its extracted capacitance rose from 257.9 to 258.4 fF before the
+corner's scale). Commit ``59c6707`` makes the antenna stage check the load and slew limits after its
+route and route any net over again first, up to four rounds, failing on a pin still over. On
+``metal_t5``'s build (``metal_t6``, the antenna stage onward redone) it found ``dout[23]``, then 3 and
+3 other read-data nets pushed over, and 0 after the third round; the GDS has SHA-256
+``d12dd031...23b7``, setup +0.231 ns and skew 0.512 ns in the flow's reports. Its sign-off (``signoff run
+signoff/demmin_rx_metal.toml -j 3 --out build/signoff/trial`` on that working build, not a clean
+clone)::
+
+    PASS goals: 9 of 9 items passed; nets_rerouted = 11248
+    FAIL record: 17 of 18 items passed; fail setup_slack_ns: 0.22667, recorded as 0.3947 (within 0.155)
+    SIGNOFF FAIL demmin_rx-metal (not signed off): 30 passed; failed: record
+
+Electrical, antenna, DRC, LVS, frozen, slack, skew and the goals pass (setup +0.227 ns, hold +0.061 ns,
+power 84.7 mW); the one failure is the record, whose setup slack is ``signoff_19``'s layout's, the
+layout that ``runs/signoff.csv`` holds. A closing run with ``SIGNOFF_RECORD=1`` writes the new
+layout's figures.
+
+The two victims over in ``metal_t5`` and ``metal_t6`` are ``scan_en`` nets:
+
+- ``net110655`` at 0.388 of the supply (fast, 0.340 slow), held in its 1.3 wiring by the route
+  (0.208 on 1.3), but routed again by the repair stage's route: 851 of the 5,954 held nets do not keep
+  their 1.3 wiring to the end, since after the splice they are ordinary nets that the repair's routes
+  take up like any other. Keeping them special through the repair and antenna stages too, and putting
+  their wiring back only after those, is the next change.
+- ``net115518`` at 0.315 (fast) under triple spacing, with 31 fF of coupling and a holding resistance
+  of 2.6 kohm.
+
+The delay estimate and current check were not run on the trials. No clean-clone ``make signoff`` of
+``59c6707`` and no release run of any 1.4 layout were made in this session.
+
 What failed or went unchecked
 -----------------------------
 
@@ -351,10 +434,11 @@ What failed or went unchecked
   clean-clone ``make signoff`` of that commit and the release run are still to be made.
 - The held route made the glitch result worse than ``signoff_17``'s: ``reset_tree_101104607`` at 0.324
   of the supply (0.039 on 1.3) and ``reset_tree_40104546`` at 0.252 are over the 0.25 limit, and five
-  test nets are over. The route moves nets beside victims that are neither held nor under a rule; the
-  quiet victims (reset, test and crossing nets) were not held. Holding them too, or giving the reset
-  trees spacing, was not tried. The tb/ pending list is locked and takes no such row, so these stand
-  as failures of ``make metal-glitch``.
+  test nets are over, in ``signoff_18`` and in the clean-clone layout of ``signoff_19``. Holding the
+  quiet victims as well (commit ``4a3441e``, trials ``metal_t5`` and ``metal_t6``) brings the reset
+  tree to 0.121 and leaves two ``scan_en`` nets over (``net110655`` 0.388, ``net115518`` 0.315), but
+  that flow has no clean-clone run yet. The tb/ pending list is locked and takes no such row, so these
+  stand as failures of ``make metal-glitch``.
 - The delay estimate makes 528 endpoints negative on ``signoff_18``'s layout (212 on ``signoff_17``'s)
   and the current check finds 1,934 wires, vias and driver pins over their limit (2,479); ``make
   metal-delay`` and ``make metal-current`` fail on them in both runs.
@@ -368,8 +452,9 @@ What failed or went unchecked
 - The current check cannot read the kit's two-cut vias (``Via*_DC*``), which the router did not use.
 - No spare cell was used, so the cell-kind script's count of a used spare was not written (review row
   X5).
-- The release run (``signoff run signoff/demmin_rx_metal.toml --release``) was not made, since the
-  whole run already fails in both closing runs.
+- The release run (``signoff run signoff/demmin_rx_metal.toml --release``) was not made: the whole run
+  failed in ``signoff_17`` and ``signoff_18``, ``signoff_19``'s layout was superseded by the held-victim
+  flow, and that flow's clean-clone run is still to be made.
 - In ``signoff_17`` the check ``eco_cell_kinds`` failed on a race between two make calls that renewed
   the ECO's source stamp side by side, not on the layout; ``scripts/signoff_checks.sh`` now takes the
   ECO's sources and synthesis as built in those calls.
