@@ -38,11 +38,11 @@ demmin_rx-metal,core_area_um2,5.21388e+06
 demmin_rx-metal,die_area_um2,5.27218e+06
 demmin_rx-metal,excepted_endpoints,23384
 demmin_rx-metal,exceptions,17
-demmin_rx-metal,hold_slack_ns,0.066088
+demmin_rx-metal,hold_slack_ns,0.060746
 demmin_rx-metal,max_delays_ns,47.757
 demmin_rx-metal,period_ns,7.757
-demmin_rx-metal,power_mw,84.7098
-demmin_rx-metal,setup_slack_ns,0.394699
+demmin_rx-metal,power_mw,84.6856
+demmin_rx-metal,setup_slack_ns,0.226671
 demmin_rx-metal,synth_cells,55386
 demmin_rx-metal,timed_endpoints,90429
-demmin_rx-metal,wire_length_um,6.17068e+06
+demmin_rx-metal,wire_length_um,6.17176e+06
