@@ -190,12 +190,15 @@ X4   The fast corner has 12% less coupling than       moderate  Every analysis t
      output disturbance on to the next net, which a             figure adds the upstream stage's
      per-net figure leaves out.                                 disturbance, scaled by the upstream glitch
                                                                 against its limit.
-X5   A spare buffer used to split a victim stands for moderate  None needed in 1.4: every fix is a rule on   ``make metal-cell-kinds`` (1,320 idle spares on the 1.4
-     no gate of a new synthesis: renamed it counts as           wires, no spare is used, and the integration layout); the 1.4 configuration's [frozen] and its goals
-     a start cell removed and one added against goals           notes still offer all 120 clusters. A used   of 0 cells added, removed, resized and moved
-     of 0, and kept under its name the cell-kind                spare must keep its name and stand under
-     script counts it as an idle spare.                         except with the reason; the cell-kind
-                                                                script's count of a used spare by its
-                                                                connections was not written, since nothing
-                                                                uses one.
+X5   A spare buffer used to split a victim stands for moderate  No spare is used in 1.4: every fix is a rule ``make metal-cell-kinds`` (1,320 idle spares on the 1.4
+     no gate of a new synthesis: renamed it counts as           on wires, and the integration notes still    layout); the 1.4 configuration's [frozen] and its goals
+     a start cell removed and one added against goals           offer all 120 clusters. net115518 stays over of 0 cells added, removed, resized and moved
+     of 0, and kept under its name the cell-kind                its glitch limit under triple spacing (0.315
+     script counts it as an idle spare.                         at fast in signoff_20), where a spare buffer
+                                                                splitting it is the means left; it was not
+                                                                made. A used spare must keep its name and
+                                                                stand under except with the reason; the
+                                                                cell-kind script's count of a used spare by
+                                                                its connections was not written, since
+                                                                nothing uses one.
 ==== ================================================ ========= ============================================ ========================================================

@@ -307,9 +307,9 @@ Rule                 Width and spacing                                 Nets  Nea
 ``triple_spacing``   default width, three times the spacing (glitch)   3     93.4       none
 ==================== ================================================= ===== ========== ============
 
-The figures are those of the 1.4 layout of run ``signoff_17``; in ``signoff_18`` the counts are the
-same but for ``double_spacing`` (384, since its repair stage took the rule off ``net117218``), and the
-distances to the edge were not measured again. The six clock ports carry the clock
+The counts are those of the 1.4 layout of the closing run ``signoff_20`` (the final DEF's
+``+ NONDEFAULTRULE`` lines), the same as ``signoff_18``'s; the distances to the edge were measured on
+the layout of ``signoff_17`` and not again. The six clock ports carry the clock
 tree's rule out to their pins, as in every release since 1.2. No net with one of the rules of 1.4
 reaches a port, but their wires come within a micron of the block's edge, so a chip-level route along
 the edge needs the rule's spacing there.

@@ -7,13 +7,16 @@ metal-only ECO on 1.3's routed database. The RTL, testbench, model, design descr
 flow and 1.3's ``eco/`` stages are unchanged. ``signoff/demmin_rx.toml`` signs off 1.2,
 ``signoff/demmin_rx_eco.toml`` 1.3 and ``signoff/demmin_rx_metal.toml`` (``demmin_rx-metal``) 1.4.
 
-The closing run is ``signoff_17``: ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit
-``b3a17fe`` with an empty build folder, on 15 cores shared with a CI rehearsal for its first quarter
-hour. It rebuilt 1.2 and 1.3 with their GDS hashes and gave SIGNOFF PASS on both. The 1.4 layout
-passed every check of its sign-off but one: five pins of nets that the rules pushed aside are over
-their load or slew limit, so ``demmin_rx-metal`` ends in SIGNOFF FAIL. The glitch analysis of 1.4 still
-finds four test-control nets over their limit, against 51 on 1.3. The release is therefore not signed
-off, and the sections below give what holds, what does not and why.
+The closing run is ``signoff_20``: ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit
+``cff773c`` with an empty build folder, alone on 15 cores, 16:16 to 18:42 UTC. It rebuilt 1.2 and 1.3
+with their GDS hashes and gave SIGNOFF PASS on both, built 1.4 (GDS SHA-256 ``d12dd031...23b7``) and
+gave SIGNOFF PASS on ``demmin_rx-metal`` with ``[frozen]`` and its goals; ``signoff run
+signoff/demmin_rx_metal.toml --release`` on that layout, with the run's records committed
+(``d540252``), gave SIGNOFF PASS as well. Three project analyses of 1.4 still find items over their
+limit, two glitch victims, 497 paths of the delay estimate and 2,007 current items; each is listed
+with its figure in ``runs/remaining_1_4/`` and their causes are in the section on that run below.
+The earlier closing runs ``signoff_17`` to ``signoff_19`` and the trials between them are described in
+order below.
 
 Start
 -----
@@ -309,8 +312,7 @@ folder, 06:56 to 08:54 UTC, 1 hour 58 minutes) rebuilt 1.2 with GDS SHA-256 ``17
     metal: 28 passed, 4 failed: metal_glitch metal_signoff metal_delay metal_current
     62 passed, 4 failed: metal_glitch metal_signoff metal_delay metal_current
 
-``metal_1_4.png`` (``make metal-picture`` on ``signoff_18``'s layout) shows the macros and the wires
-of every net that 1.4 routed again, the fix list's and the repair's.
+``metal_1_4.png`` showed ``signoff_18``'s layout there; it now shows ``signoff_20``'s (below).
 
 Every fault case passed in both runs (the start check, glitch, threshold, limits, delay, current, fix
 list and cone proof each fail on their bad input). The run's ``runs/signoff.csv`` rows for
@@ -420,41 +422,141 @@ The two victims over in ``metal_t5`` and ``metal_t6`` are ``scan_en`` nets:
 The delay estimate and current check were not run on the trials. No clean-clone ``make signoff`` of
 ``59c6707`` and no release run of any 1.4 layout were made in this session.
 
+Closing run signoff_20 and the release run
+------------------------------------------
+
+``signoff_20`` is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of ``cff773c`` (the held-victim
+route of ``4a3441e``, the antenna stage's limit check of ``59c6707`` and their records) with an empty
+build folder, started 16:16 UTC with nothing else running on the machine and ended 18:42 UTC (2 hours
+26 minutes). It rebuilt 1.2 with GDS SHA-256 ``17458f82...2fba`` and 1.3 with ``06eea385...7088``. The
+1.4 stages took 63 minutes: the route with 5,954 held nets (594 near a limit, 5,360 quiet victims) 12
+minutes; the repair 36 minutes, with 13 pins over a limit, then 7, 3, 4 and 0; the antenna stage 14
+minutes, which found three nets over an antenna rule after the repair, mended them, and found 1, 3
+and 3 pins over a load limit after its routes (lane 1's read-data flops) and 0 after the fourth. The
+1.4 GDS has SHA-256 ``d12dd031b9db036f198e35ab23e7ff0ed271a51dfb4c2cacc00288fc2c4e23b7``, the same as
+trial ``metal_t6``'s, so the route, repair and antenna stages repeat at their pinned thread count. The
+run's summary, from ``build/signoff_checks``::
+
+    SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS goals: 9 of 9 items passed; nets_rerouted = 11248, with no bound
+    start: 16 passed, 0 failed
+    eco: 18 passed, 0 failed
+    metal: 29 passed, 3 failed: metal_glitch metal_delay metal_current
+    63 passed, 3 failed: metal_glitch metal_delay metal_current
+
+Every fault case passed (the start check, glitch, threshold, limits, delay, current, fix list and cone
+proof each fail on their bad input). The record column was written by the run (``--record``) and
+committed as ``d540252``. On that commit, in the same clone and on the same layout, ``signoff run
+signoff/demmin_rx_metal.toml --release -j 8 --out build/signoff/release_metal`` beside the lock folder
+gave::
+
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS demmin_rx-metal: 31 passed; not applicable: rebuilt, levels, faults
+
+=============================== ==================== ==================== ==================== ============
+Target                          1.3 (``signoff_20``) 1.4 (``signoff_19``) 1.4 (``signoff_20``) Limit
+=============================== ==================== ==================== ==================== ============
+Sign-off verdict                SIGNOFF PASS (30)    SIGNOFF PASS (30),   SIGNOFF PASS (30);   PASS
+                                                     run again alone      release run PASS
+                                                                          (31)
+Setup, every mode, sign-off     +0.776 ns            +0.395 ns            +0.227 ns            0
+Hold, every mode, sign-off      +0.086 ns            +0.066 ns            +0.061 ns            0
+Setup, shift / capture, slow    +12.3 / +11.1 ns     not copied           +12.3 / +10.9 ns     0
+Electrical, antenna, DRC, LVS   pass                 pass                 pass                 pass
+[frozen], cells added, removed, pass                 pass, 0              pass, 0              0
+resized or moved
+nets_rerouted                   1,266 (against 1.2)  10,267               11,248               recorded
+Power, functional peak          83.9 mW              84.7 mW              84.7 mW              100 mW
+Drop, functional / shift / BIST 0.94 / 0.40 / 0.51%  0.95 / 0.41 / 0.52%  0.95 / 0.41 / 0.52%  2% at 1.25x
+Paired skew, each skew run      85 cycles            85 cycles            85 cycles            at least 85
+Skew over core_clk sinks, slow  0.317 ns             0.501 ns             0.512 ns             0.55 ns
+Widest shift group, slow        0.285 ns             0.444 ns             0.483 ns             0.55 ns
+Least stagger, slow             2.71 ns              2.48 ns              2.56 ns              2.05 ns
+Scan shift, four-state, BIST on pass                 pass                 pass                 pass
+the netlist, hand-off views
+Glitch victims over, slow/fast  24 / 51              2 / 7                2 / 2                none
+Glitch worst: clock, reset,     0.136, 0.209, 0.174  0.232, 0.324, 0.124  0.218, 0.154, 0.128  0.25
+crossing (fast)
+``reset_tree_101104607``, fast  0.039                0.324                0.118                0.25
+Delay estimate, paths negative  311 (worst -1.194)   545 (worst -0.856)   497 (worst -1.031)   none
+Current, items over             3,440                1,954                2,007                none
+=============================== ==================== ==================== ==================== ============
+
+The 1.3 column is ``signoff_20``'s start layout, whose figures equal ``signoff_16``'s. ``signoff_19``'s
+figures are from its clean-clone layout of ``158972a`` (the clock, drop and glitch figures from its project
+checks' logs and reports, read again for this table).
+
+Held quiet victims: the reset trees come back within their limit (``reset_tree_101104607`` 0.324 to
+0.118, ``reset_tree_40104546`` 0.252 to 0.154), and the glitch victims over at the fast corner fall
+from 7 to 2. The cost is timing margin: the nets of the fix list and the repair detour round 5,954
+special nets, and setup falls from +0.395 to +0.227 ns, core_clk skew rises from 0.501 to 0.512 ns and
+the widest shift group from 0.444 to 0.483 ns, each still within its target.
+
+What remains over its limit on 1.4, each item listed with its figure in ``runs/remaining_1_4/``
+(written by ``make metal-remaining REMAINING_RUN=...`` from the three reports of ``signoff_20``):
+
+- Glitch (``glitch_over.txt``): ``net110655`` (``scan_en``, quiet low in func) 0.388 of the supply at
+  fast and 0.340 at slow, at ``u_lane0.u_buffer.g_bank[3].u_bank.dout[66]$_DFF_P_/SCE``, 99.1 fF of
+  coupling, largest aggressors ``_000357_`` (14.2 fF), ``net112650`` (10.9 fF) and ``_000360_``
+  (10.7 fF). The route held it in its 1.3 wiring (0.208 on 1.3), but the repair stage's route took it
+  up after the splice, one of the 851 held nets that did not keep their 1.3 wiring in ``metal_t5``,
+  whose layout ``signoff_20`` repeats. ``net115518`` (``scan_en``, quiet high) 0.315 at fast and 0.276
+  at slow at ``rebuffer115513/A``, under triple spacing, with 31.0 fF of coupling and the holding
+  resistance of a one-finger driver; spacing alone does not bring it under 0.25.
+- Delay estimate (``delay_negative.txt``, each path with its three most-coupled nets): 497 paths. 327
+  functional hold paths into macro pins (data, address, enable and BIST inputs), at both corners, whose
+  capture clock the estimate makes later through the coupling of the macros' clock taps while it
+  removes the data nets' coupling; 97 capture and 8 shift hold paths between shift groups, whose two
+  trees it moves apart by their full coupling (worst -0.102 ns at slow); 47 other functional hold paths
+  into flops; 17 functional setup paths at the slow corner (worst -1.031 ns,
+  ``expect_odd_q[1]`` to ``bist_fail[0]`` in lane 1's bank 0, through ``net116332`` with 68.3 fF of
+  coupling); and one capture hold path to the port ``ring_out_data[7]``. The hold paths need more
+  delay before their pins, hold cells being a base-layer change; longer wires in metal were not tried.
+- Current (``current_over.txt``): 2,007 items. 1,178 clock driver pins (worst 5.60 times, at
+  ``clkbuf_leaf_11_u_test_clocks_core_root_1_/X``) and 28 signal driver pins (worst 1.52 times), which
+  the check charges to one 0.26 um finger of the output pin; only a larger driver, a base-layer change,
+  would cure them. 801 wires and vias of 159 clock nets (worst 3.30 times, the first via of
+  ``clknet_3_1__f_u_test_clocks_core_root_1_``); 157 of these nets carry the wide rule, and 565 of the
+  709 pieces whose driver was found lie within 10 um of the driving buffer, at its pin access, where the
+  router reaches the pin at the default width and with one cut. The supply stays at 0.71 of its limit
+  at worst.
+
+``metal_1_4.png`` (``make metal-picture`` on ``signoff_20``'s layout) shows the macros and the wires
+of the 825 nets of the fix list and of the repair's list.
+
 What failed or went unchecked
 -----------------------------
 
-- The 1.4 sign-off fails. ``signoff_17`` failed its electrical check on five pins of neighbours that
-  the route pushed aside; repair rounds, forcing Metal4 and Metal5, restoring their 1.3 wiring with a
-  full route round it, and dont_touch did not cure it. Holding the near-limit nets as special wires
-  through the route, checking every mode and carrying first nets through the repair rounds cured it in
-  ``signoff_18``, whose electrical check passes. ``signoff_18`` fails antenna on three nets instead
-  (above): the route stage writes the router's antenna report (four nets) but does not fail on it, and
-  no antenna repair followed the wide rule's cut arrays and clearing round. The antenna stage of
-  ``37a36ec`` mends them, and its resumed working run ``metal_ant_1`` gave SIGNOFF PASS on 1.4, but a
-  clean-clone ``make signoff`` of that commit and the release run are still to be made.
-- The held route made the glitch result worse than ``signoff_17``'s: ``reset_tree_101104607`` at 0.324
-  of the supply (0.039 on 1.3) and ``reset_tree_40104546`` at 0.252 are over the 0.25 limit, and five
-  test nets are over, in ``signoff_18`` and in the clean-clone layout of ``signoff_19``. Holding the
-  quiet victims as well (commit ``4a3441e``, trials ``metal_t5`` and ``metal_t6``) brings the reset
-  tree to 0.121 and leaves two ``scan_en`` nets over (``net110655`` 0.388, ``net115518`` 0.315), but
-  that flow has no clean-clone run yet. The tb/ pending list is locked and takes no such row, so these
-  stand as failures of ``make metal-glitch``.
-- The delay estimate makes 528 endpoints negative on ``signoff_18``'s layout (212 on ``signoff_17``'s)
-  and the current check finds 1,934 wires, vias and driver pins over their limit (2,479); ``make
-  metal-delay`` and ``make metal-current`` fail on them in both runs.
-- ``signoff_18``'s setup slack (+0.395 ns) and core_clk skew (0.501 ns against 0.55) lost most of the
-  margin that ``signoff_17`` kept, from the fix-list nets' detours round the held nets.
+- Three project analyses of 1.4 fail in the closing run ``signoff_20``: ``make metal-glitch`` (two
+  ``scan_en`` nets over their limit), ``make metal-delay`` (497 paths negative on the estimate) and
+  ``make metal-current`` (2,007 items over). Each item is listed with its figure in
+  ``runs/remaining_1_4/`` and its cause above. The tb/ pending list is locked and takes no such row,
+  so they stand as failures of those checks.
+- ``net110655`` is over because the held nets become ordinary nets at the splice, before the repair
+  and antenna stages, whose routes take some of them up (851 in ``metal_t5``). Keeping them special
+  until after the antenna stage was not made. ``net115518`` needs a stronger driver or a spare buffer
+  splitting it (review row X5); no spare was used, so the cell-kind script's count of a used spare was
+  not written either.
+- Holding the quiet victims cost timing margin: setup +0.227 ns against +0.395 ns on ``signoff_19``'s
+  layout and +0.776 ns on 1.3, core_clk skew 0.512 ns against 0.317 ns on 1.3 (target 0.55 ns).
+- The sign-off's path before ``signoff_20``: ``signoff_17`` failed its electrical check on five pins of
+  neighbours that the route pushed aside, which holding the near-limit nets cured in ``signoff_18``;
+  ``signoff_18`` failed antenna on three nets, which the antenna stage of ``37a36ec`` cured
+  (``metal_ant_1``, ``signoff_19``); ``signoff_19``'s 1.4 sign-off was stopped by the out-of-memory
+  killer and passed run again alone; the held-victim flow's trial ``metal_t5`` failed electrical on one
+  pin after the antenna stage's route, which the limit check of ``59c6707`` cures (``metal_t6``,
+  ``signoff_20``).
 - The current check's driver-pin model charges the whole net to one 0.26 um finger of the output pin.
-  1,146 clock driver pins are over on 1.3 in that model, and a metal strap across the fingers changes
-  nothing in it. Spread over all fingers, three drivers would still be over (``sg13g2_buf_4`` at 1.26
-  times, ``sg13g2_buf_2`` at 1.08, ``sg13g2_inv_1`` at 1.04), which needs a larger driver, a base-layer
-  change that this release does not make.
+  1,146 clock driver pins are over on 1.3 in that model (1,178 on 1.4), and a metal strap across the
+  fingers changes nothing in it. Spread over all fingers, three drivers of 1.3 would still be over
+  (``sg13g2_buf_4`` at 1.26 times, ``sg13g2_buf_2`` at 1.08, ``sg13g2_inv_1`` at 1.04), which needs a
+  larger driver, a base-layer change that this release does not make.
 - The current check cannot read the kit's two-cut vias (``Via*_DC*``), which the router did not use.
-- No spare cell was used, so the cell-kind script's count of a used spare was not written (review row
-  X5).
-- The release run (``signoff run signoff/demmin_rx_metal.toml --release``) was not made: the whole run
-  failed in ``signoff_17`` and ``signoff_18``, ``signoff_19``'s layout was superseded by the held-victim
-  flow, and that flow's clean-clone run is still to be made.
+- The 1.4 layout's nets with a non-default rule were counted again in ``signoff_20`` (``CTS_NDR_0``
+  111, ``clock_wide`` 419, ``double_spacing`` 384, ``triple_spacing`` 3), but their distances to the
+  block's edge were not measured again after ``signoff_17``.
 - In ``signoff_17`` the check ``eco_cell_kinds`` failed on a race between two make calls that renewed
   the ECO's source stamp side by side, not on the layout; ``scripts/signoff_checks.sh`` now takes the
   ECO's sources and synthesis as built in those calls.

@@ -92,10 +92,14 @@ final stage and GDS redone and the 1.4 sign-off alone run: SIGNOFF PASS, not a c
 ``metal_ant_1``; its 1.4 sign-off was killed by the out-of-memory killer and, run again alone on that
 build, gave SIGNOFF PASS (setup +0.395 ns, hold +0.066 ns). ``metal_t4`` to ``metal_t6`` are trials of
 the route that also holds the quiet glitch victims (commits 4a3441e and 59c6707), on copies of
-``signoff_18``'s build, described in ``release_1_4.rst``.
+``signoff_18``'s build, described in ``release_1_4.rst``. ``signoff_20`` (clean clone of cff773c, that flow) is
+the closing run of release 1.4: SIGNOFF PASS on 1.2, 1.3 and 1.4, the release run on its layout with
+its records (d540252) passed, and the glitch, delay and current analyses of 1.4 leave the items listed
+in ``remaining_1_4/``.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
-``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` and ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
+``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` (with ``remaining_1_4/``) and
+``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
