@@ -293,26 +293,34 @@ that routes over or beside the block's edge must keep the rule's spacing to thes
 into a port whose net carries a rule must carry the same rule, so that the spacing holds across the
 edge.
 
-==================== ================================================= ===== ========== ============
-Rule                 Width and spacing                                 Nets  Nearest to Port nets
-                                                                             the edge
-                                                                             (um)
-==================== ================================================= ===== ========== ============
-``CTS_NDR_0``        the clock tree's own rule from release 1.2        111   0.4        6 (the clock
+==================== ================================================= ===== ========== ============ ==========
+Rule                 Width and spacing                                 Nets  Nearest to Port nets    Nearest,
+                                                                             the edge                without a
+                                                                             (um)                    port (um)
+==================== ================================================= ===== ========== ============ ==========
+``CTS_NDR_0``        the clock tree's own rule from release 1.2        111   0.5        6 (the clock 0.8
                                                                                         ports)
-``clock_wide``       0.7 um wide and double spacing on Metal2 to       419   0.8        none
+``clock_wide``       0.7 um wide and double spacing on Metal2 to       419   0.4        none         0.4
                      Metal5, with cut arrays on its vias (current
                      density)
-``double_spacing``   default width, double spacing (glitch, delay)     384   0.5        none
-``triple_spacing``   default width, three times the spacing (glitch)   3     93.4       none
-==================== ================================================= ===== ========== ============
+``double_spacing``   default width, double spacing (glitch, delay)     384   0.5        none         0.5
+``triple_spacing``   default width, three times the spacing (glitch)   3     1.9        none         1.9
+==================== ================================================= ===== ========== ============ ==========
 
-The counts are those of the 1.4 layout of the closing run ``signoff_20`` (the final DEF's
-``+ NONDEFAULTRULE`` lines), the same as ``signoff_18``'s; the distances to the edge were measured on
-the layout of ``signoff_17`` and not again. The six clock ports carry the clock
-tree's rule out to their pins, as in every release since 1.2. No net with one of the rules of 1.4
-reaches a port, but their wires come within a micron of the block's edge, so a chip-level route along
-the edge needs the rule's spacing there.
+The counts and distances are those of the 1.4 layout of run ``signoff_21`` (GDS SHA-256
+``d12dd031...23b7``, the same layout as the closing run ``signoff_20``), measured by ``make
+metal-ndr-edges`` (``eco/metal/ndr_edges.py``): the final DEF's ``+ NONDEFAULTRULE`` lines, and the
+nearest distance from the centre line of a wire, or the centre of a via, of each rule's nets to the
+DIEAREA outline, the wire's half width not taken off. The DEF also defines ``double_width`` and
+``double_width_spacing``, which no net carries. The nearest ``clock_wide`` wire is a Metal3 piece of
+``clknet_3_0__f__001117_`` at x = 1,941 um, 0.42 um above the bottom edge of the right arm, and the
+nearest ``double_spacing`` wire belongs to ``u_lane0.u_buffer.g_bank[2].u_bank.bist_addr_q[3]``. The 1.3
+layout has 144 ``CTS_NDR_0`` nets at the same distances (``make metal-ndr-edges-start``); 32 of them
+carry ``clock_wide`` in 1.4 and one ``double_spacing``. An earlier table of this section gave distances
+measured on the layout of ``signoff_17`` by a script that was not committed (0.4, 0.8, 0.5 and 93.4 um);
+the figures above replace it. The six clock ports carry the clock tree's rule out to their pins, as in
+every release since 1.2. No net with one of the rules of 1.4 reaches a port, but their wires come within
+half a micron of the block's edge, so a chip-level route along the edge needs the rule's spacing there.
 
 Two copies
 ----------

@@ -554,9 +554,12 @@ What failed or went unchecked
   (``sg13g2_buf_4`` at 1.26 times, ``sg13g2_buf_2`` at 1.08, ``sg13g2_inv_1`` at 1.04), which needs a
   larger driver, a base-layer change that this release does not make.
 - The current check cannot read the kit's two-cut vias (``Via*_DC*``), which the router did not use.
-- The 1.4 layout's nets with a non-default rule were counted again in ``signoff_20`` (``CTS_NDR_0``
-  111, ``clock_wide`` 419, ``double_spacing`` 384, ``triple_spacing`` 3), but their distances to the
-  block's edge were not measured again after ``signoff_17``.
+- The 1.4 layout's nets with a non-default rule were counted in ``signoff_20`` (``CTS_NDR_0`` 111,
+  ``clock_wide`` 419, ``double_spacing`` 384, ``triple_spacing`` 3), and their distances to the block's
+  edge were measured again on ``signoff_21``'s build of the same layout by ``make metal-ndr-edges``
+  (``runs/ndr_1_4/ndr_edges.tsv``: nearest 0.5, 0.4, 0.5 and 1.9 um, wire centre lines). They replace
+  ``signoff_17``'s figures in the integration notes, which came from a script that was not committed
+  (``triple_spacing`` then 93.4 um).
 - In ``signoff_17`` the check ``eco_cell_kinds`` failed on a race between two make calls that renewed
   the ECO's source stamp side by side, not on the layout; ``scripts/signoff_checks.sh`` now takes the
   ECO's sources and synthesis as built in those calls.

@@ -95,7 +95,8 @@ the route that also holds the quiet glitch victims (commits 4a3441e and 59c6707)
 ``signoff_18``'s build, described in ``release_1_4.rst``. ``signoff_20`` (clean clone of cff773c, that flow) is
 the closing run of release 1.4: SIGNOFF PASS on 1.2, 1.3 and 1.4, the release run on its layout with
 its records (d540252) passed, and the glitch, delay and current analyses of 1.4 leave the items listed
-in ``remaining_1_4/``.
+in ``remaining_1_4/``. ``ndr_1_4/ndr_edges.tsv`` is ``make metal-ndr-edges`` on the 1.4 layout of
+``signoff_21`` (clean clone of 8544374), the same GDS as ``signoff_20``'s.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
