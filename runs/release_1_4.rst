@@ -526,6 +526,29 @@ What remains over its limit on 1.4, each item listed with its figure in ``runs/r
 ``metal_1_4.png`` (``make metal-picture`` on ``signoff_20``'s layout) shows the macros and the wires
 of the 825 nets of the fix list and of the repair's list.
 
+Repeat run signoff_21 on the release commit
+-------------------------------------------
+
+``signoff_21`` is ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of ``8544374`` (``cff773c`` and the
+record, excerpt and document commits after it, none of which changes an input of the flow or of a
+check) with an empty build folder, on a replacement machine of the same kind, alone, started 19:55 UTC.
+This machine routed about 2.7 times slower than ``signoff_20``'s (1.4's route 2,220 s against 711, the
+repair 5,712 s against 2,141, the antenna stage 1,848 s against 817). By 01:25 UTC, when this record was
+written, it had rebuilt 1.2 and 1.3 with their GDS hashes and built the 1.4 GDS with SHA-256
+``d12dd031...23b7``, the same as ``signoff_20``'s, and gave::
+
+    SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS demmin_rx-metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  goals        9 of 9 items passed; nets_rerouted = 11248, with no bound
+
+with the same figures as ``signoff_20`` (setup +0.22667 ns, hold +0.060746 ns, power 84.686 mW): its
+``--record`` left ``runs/signoff.csv`` unchanged. Of the project checks that had ended, all passed but
+``make metal-glitch`` (the same two ``scan_en`` victims, 0.388 and 0.315 at fast) and ``make
+metal-current`` (the same 2,007 items, worst 5.60 times), as in ``signoff_20``; the 1.4 delay estimate
+and the checks after it were still running, and the session's end stopped the run before its summary,
+so ``signoff_21`` is no complete run and the closing run stays ``signoff_20``.
+
 What failed or went unchecked
 -----------------------------
 
