@@ -289,7 +289,8 @@ module aligner_tb;
 
     case (test)
       "lock", "hold": begin
-        wait (cycle == end_cycle(1, 20) - 30);
+        // after the later lane's superframe 18 has started and before its superframe 19 is located
+        wait (cycle == end_cycle(skew < 0 ? 0 : 1, 19) + 40);
         @(negedge clk);
         if (test == "hold") begin
           hold <= 1'b1;
@@ -310,10 +311,18 @@ module aligner_tb;
 
     $display("skew %0d: first paired pair %0d, pairs delivered %0d, cuts %0d, dropped pairs %0d, alarms %0d",
              skew, first_paired, delivered.size(), cuts, drops, alarms);
-    if (first_paired < 0 || first_paired > 4) begin
+    if (test != "apart" && (first_paired < 0 || first_paired > 4)) begin
       fail("pairing", $sformatf("lanes paired only from pair %0d", first_paired));
     end
     case (test)
+      "apart": begin
+        if (first_paired >= 0) begin
+          fail("apart", $sformatf("lanes %0d cycles apart paired from pair %0d", skew, first_paired));
+        end
+        if (cuts != 0 || alarms != 0) begin
+          fail("apart", "cut or alarm with the lanes apart");
+        end
+      end
       "pair": begin
         expect_all(first_paired, last, "pairing");
         if (cuts != 0 || alarms != 0) begin
@@ -352,7 +361,9 @@ module aligner_tb;
       default: begin
       end
     endcase
-    if (queue[0].size() + queue[1].size() > 4) begin
+    // A lane whose marker waits reads nothing, so lanes that stay apart fill their queues, which the frame
+    // buffer bounds by dropping superframes.
+    if (test != "apart" && queue[0].size() + queue[1].size() > 4) begin
       fail("flush", "superframes left in the queues");
     end
     if (errors == 0) begin

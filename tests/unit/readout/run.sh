@@ -68,18 +68,28 @@ run pass readout_tb enable_2 +test=enable +seed=10
 
 run pass rx_lane_tb lane
 run pass rx_lane_tb lane_bist +bist
+run pass aligner_tb pair_early_86 +test=pair +skew=-86
 run pass aligner_tb pair_early_78 +test=pair +skew=-78
 run pass aligner_tb pair_early_60 +test=pair +skew=-60
 run pass aligner_tb pair_even +test=pair +skew=0
 run pass aligner_tb pair_late_60 +test=pair +skew=60
 run pass aligner_tb pair_late_78 +test=pair +skew=78
+run pass aligner_tb pair_late_86 +test=pair +skew=86
+run pass aligner_tb apart_early_87 +test=apart +skew=-87
+run pass aligner_tb apart_late_87 +test=apart +skew=87
 run pass aligner_tb alarm_early +test=alarm +skew=-78
 run pass aligner_tb alarm_late +test=alarm +skew=78
+run pass aligner_tb alarm_early_86 +test=alarm +skew=-86
+run pass aligner_tb alarm_late_86 +test=alarm +skew=86
 run pass aligner_tb missing_marker +test=missing +skew=-40
 run pass aligner_tb drop_early +test=drop +skew=-78
 run pass aligner_tb drop_late +test=drop +skew=78
+run pass aligner_tb drop_early_86 +test=drop +skew=-86
+run pass aligner_tb drop_late_86 +test=drop +skew=86
 run pass aligner_tb lock_early +test=lock +skew=-78
 run pass aligner_tb lock_late +test=lock +skew=78
+run pass aligner_tb lock_early_86 +test=lock +skew=-86
+run pass aligner_tb lock_late_86 +test=lock +skew=86
 run pass aligner_tb hold +test=hold +skew=30
 
 run fail readout_tb break_mask +test=edges +seed=3 +break=mask
