@@ -74,8 +74,8 @@ After a core reset:
   ignored.
 * Each enabled lane hunts from the first valid word it accepts. A stream that starts a superframe with
   that word locks when the locator has judged its fourth superframe, before the fifth ends. The fifth
-  superframe is the first that the lane reads, so a lane marker in it can pair the lanes, and the pair
-  after the marker pair is the first delivered.
+  superframe is the first that the lane reads, so a lane marker in it outside slot 0 can pair the lanes,
+  and the pair after the marker pair is the first delivered.
 
 The hunt and lock rule holds in the same way for a lane enabled by CONTROL, or enabled again when a
 memory BIST ends, counted from the first valid word that the lane accepts. A testbench that wants a lane stream accepted from its first word
@@ -178,7 +178,7 @@ A node handles a frame as follows:
   not set, since both need the data byte. A node forwards the hop byte before it knows whether the
   frame goes on, so it decrements a nonzero hop once the address byte has followed the command byte
   without a gap. A fragment of one or two bytes thus passes unchanged, and a fragment of three bytes
-  with its hop decremented. The next valid byte starts a new frame.
+  with its hop decremented unless its response bit is set. The next valid byte starts a new frame.
 * Frames may follow each other without a gap. The byte after a frame's data byte starts the next frame.
 
 The two copies on the chip run the same RTL and are told apart by the hop count alone.
