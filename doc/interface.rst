@@ -257,7 +257,8 @@ taken and equals the registers.
 
 Status and counters come back as snapshots that the ring side requests continuously. A read of STATUS,
 BIST_FAIL or a counter returns a snapshot of the core taken at most ten ring cycles (500 ns) before the
-data byte passes the node. ``bist_done`` and ``bist_fail`` follow the same snapshots.
+data byte passes the node. ``bist_done`` and ``bist_fail`` follow the same snapshots. A core reset does
+not change the snapshot, so for the whole reset status reads return the last snapshot taken before it.
 
 Memory BIST
 -----------
@@ -315,7 +316,9 @@ Ring reset during a configuration transfer  The registers return to their defaul
                                             sends them after the reset. The core ends with the defaults
                                             whichever word it took last.
 Ring access during a core reset             Registers are read and written as usual. Status reads return
-                                            the last snapshot before the reset and core_ready reads 0.
+                                            the last snapshot before the reset, whatever the phase of its
+                                            assertion. core_ready reads 0 from the third ring edge after
+                                            the assertion.
 Ring frame arriving during a ring reset     Bytes sampled during the reset are dropped and not forwarded.
                                             The first valid byte after the reset starts a new frame, so
                                             the ring master must start a frame there or leave a gap.

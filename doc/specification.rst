@@ -502,6 +502,12 @@ Configuration and status cross between the domains only through ``config_sync`` 
 held words under a four-phase request and acknowledge handshake with two-flop ``sync_cell``
 synchronizers. Each crossing path is bounded to one core period in the constraints.
 
+Neither reset changes a held word while the other side may be taking it. The configuration word has no
+reset, and the ring side loads it only once the core's acknowledge has fallen. On the core side of
+``status_sync`` the acknowledge flag has no reset and the status word is not loaded while the core is in
+reset. The handshake therefore goes on through a core reset, and the ring side keeps taking the snapshot
+from before it. A reset clears only its own side's flags and copies.
+
 Modes
 -----
 
@@ -535,7 +541,8 @@ Core reset alone       The output is idle (``m_axis_tvalid`` low) and lane words
                        cleared, counters go to zero, and the core's copy of the
                        configuration is cleared, so both lanes are disabled. The ring
                        registers keep their values and ring traffic continues. Status reads
-                       return the last snapshot, and STATUS.core_ready reads 0.
+                       return the last snapshot taken before the reset, whatever the phase of
+                       its assertion, and STATUS.core_ready reads 0.
 After a core reset     The abort beat is offered after edge 3. The ring side sees the core's
                        ``loaded`` flag clear and sends the configuration again (*Interface*,
                        section Resets, gives the time). The lanes are enabled once it has

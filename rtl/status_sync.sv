@@ -51,13 +51,12 @@ module status_sync
   // core side
   sync_cell u_request_sync (.clk(core_clk), .d(request), .q(request_seen));
 
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)
-      acknowledge <= 1'b0;
-    else
-      acknowledge <= request_seen;
+  // The handshake goes on through a core reset and hold keeps the last snapshot. A reset that cleared
+  // acknowledge would reopen the hold gate while the ring side may already be taking hold.
+  always_ff @(posedge core_clk)
+    acknowledge <= request_seen;
 
-  assign hold_load = request_seen && !acknowledge;
+  assign hold_load = request_seen && !acknowledge && core_rst_n;
 
   clock_gate u_hold_gate (
     .clk         (core_clk),

@@ -97,13 +97,14 @@ module ring_stack
     .count         (count)
   );
 
+  // the core's status reads its reset values while the core is in reset
   assign core_status.counters = count;
-  assign core_status.bist_fail_map = bist_fail_map;
-  assign core_status.bist_fail = bist_fail;
-  assign core_status.bist_done = bist_done;
-  assign core_status.bist_busy = bist_busy;
-  assign core_status.paired = paired;
-  assign core_status.locked = locked;
+  assign core_status.bist_fail_map = bist_fail_map & {16{core_rst_sync_n}};
+  assign core_status.bist_fail = bist_fail && core_rst_sync_n;
+  assign core_status.bist_done = bist_done && core_rst_sync_n;
+  assign core_status.bist_busy = bist_busy && core_rst_sync_n;
+  assign core_status.paired = paired && core_rst_sync_n;
+  assign core_status.locked = locked & {2{core_rst_sync_n}};
 
   status_sync u_status_sync (
     .core_clk    (core_clk),

@@ -100,12 +100,14 @@ module ring_tb;
   // reference model of the register files
   logic [1:0] model_enable [NODES];
   logic       model_run [NODES];
+  logic       model_ready [NODES];
   logic [7:0] model_count [NODES][COUNTERS];
 
   function automatic void model_reset_ring();
     for (int k = 0; k < NODES; k++) begin
       model_enable[k] = 2'b11;
       model_run[k] = 1'b0;
+      model_ready[k] = 1'b1;
     end
   endfunction
 
@@ -122,7 +124,7 @@ module ring_tb;
       8'h00:   return 8'hD7;
       8'h01:   return {6'd0, model_enable[node]};
       8'h02:   return {7'd0, model_run[node]};
-      8'h03:   return {1'b0, s.bist_fail, s.bist_done, s.bist_busy, 1'b1, s.paired, s.locked};
+      8'h03:   return {1'b0, s.bist_fail, s.bist_done, s.bist_busy, model_ready[node], s.paired, s.locked};
       8'h04:   return s.bist_fail_map[7:0];
       8'h05:   return s.bist_fail_map[15:8];
       default: begin
@@ -460,6 +462,12 @@ module ring_tb;
       ring_read(k, 8'h00);
   endtask
 
+  task automatic set_run();
+    for (int k = 0; k < NODES; k++)
+      ring_write(k, 8'h02, 8'h01);
+    settle();
+  endtask
+
   task automatic test_registers();
     reset_all();
     for (int k = 0; k < NODES; k++)
@@ -748,6 +756,98 @@ module ring_tb;
     check_config("first core cycle");
   endtask
 
+  // status during a core reset
+  logic    snapshot_check = 1'b0;
+  status_t snapshot_expected [NODES];
+  status_t status_copy [NODES];
+
+  for (genvar k = 0; k < NODES; k++) begin : g_held
+    assign status_copy[k] = g_node[k].u_stack.ring_status;
+
+    always @(negedge ring_clk)
+      if (snapshot_check && status_copy[k] !== snapshot_expected[k])
+        fail($sformatf("node %0d status copy %h during a core reset, %h before it", k, status_copy[k],
+                       snapshot_expected[k]));
+  end
+
+  function automatic status_t model_status(int node);
+    status_t s;
+    core_state_t state;
+    state = core_state[node];
+    for (int i = 0; i < COUNTERS; i++)
+      s.counters[i] = model_count[node][i];
+    s.bist_fail_map = state.bist_fail_map;
+    s.bist_fail = state.bist_fail;
+    s.bist_done = state.bist_done;
+    s.bist_busy = state.bist_busy;
+    s.paired = state.paired;
+    s.locked = state.locked;
+    return s;
+  endfunction
+
+  task automatic count_packets(int count);
+    for (int n = 0; n < count; n++) begin
+      @(negedge core_clk);
+      for (int k = 0; k < NODES; k++) begin
+        events[k].packet = 1'b1;
+        model_count[k][8] = model_count[k][8] + 8'd1;
+      end
+    end
+    @(negedge core_clk);
+    clear_events();
+  endtask
+
+  // reads during the reset return the last snapshot before it, whatever the phase of the assertion
+  task automatic test_core_reset_status();
+    reset_all();
+    set_run();
+    for (int round = 0; round < 32; round++) begin
+      int length;
+      for (int k = 0; k < NODES; k++)
+        set_core_state(k, 16'(16'h0137 * (round + 1) + 16'h0011 * k));
+      count_packets(64);
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        snapshot_expected[k] = model_status(k);
+        if (status_copy[k] !== snapshot_expected[k])
+          fail($sformatf("core reset round %0d: node %0d status copy %h before the reset, expected %h", round, k,
+                         status_copy[k], snapshot_expected[k]));
+      end
+
+      @(posedge ring_clk);
+      #(round * 1.5625 + 0.1);
+      snapshot_check = 1'b1;
+      core_rst_n = 1'b0;
+      length = 200 + 6 * round;
+      fork
+        repeat (length)
+          @(posedge core_clk);
+        begin
+          ring_stream_t stream;
+          ring_cycles(12 + round % 8);
+          for (int k = 0; k < NODES; k++) begin
+            model_ready[k] = 1'b0;
+            add_frame(stream, 8'(k), 8'h00, 8'h10, 8'h00, k == 0 ? 1 : 0);
+            add_frame(stream, 8'(k), 8'h00, 8'h03, 8'h00, 0);
+            add_frame(stream, 8'(k), 8'h00, 8'h04, 8'h00, 0);
+          end
+          run_stream(stream, $sformatf("core reset round %0d, reads in the reset", round));
+        end
+      join
+      snapshot_check = 1'b0;
+      #1;
+      core_rst_n = 1'b1;
+      model_reset_core();
+      for (int k = 0; k < NODES; k++)
+        model_ready[k] = 1'b1;
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        ring_read(k, 8'h10);
+        ring_read(k, 8'h03);
+      end
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -774,6 +874,8 @@ module ring_tb;
       test_status();
     if (test_name == "first_cycle" || test_name == "all")
       test_first_cycle();
+    if (test_name == "core_reset_status" || test_name == "all")
+      test_core_reset_status();
 
     if (errors == 0)
       $display("PASS %s", test_name);
