@@ -260,6 +260,10 @@ BIST_FAIL or a counter returns a snapshot of the core taken at most ten ring cyc
 data byte passes the node. ``bist_done`` and ``bist_fail`` follow the same snapshots. A core reset does
 not change the snapshot, so for the whole reset status reads return the last snapshot taken before it.
 
+BIST done, fail and the fail map read 0, in the registers and at the pins, from a ring reset on and
+within eleven ring cycles of a write of run = 0. They show results again from the end of the first test
+that ends after a later write of run = 1.
+
 Memory BIST
 -----------
 

@@ -508,6 +508,13 @@ reset, and the ring side loads it only once the core's acknowledge has fallen. O
 reset. The handshake therefore goes on through a core reset, and the ring side keeps taking the snapshot
 from before it. A reset clears only its own side's flags and copies.
 
+The ring side loads BIST done, fail and the fail map from a snapshot only while BIST_CONTROL.run is 1
+and a configuration transfer that carried it has ended (``run_taken`` in ``config_sync``). Otherwise
+they load as 0. A snapshot reaches the ring side at most three ring edges after it is taken, and a
+transfer ends at least four ring edges after the core takes the word, so no snapshot taken before the
+core held run = 1 shows its results. This hides the results that the core still reports after a ring
+reset, until the default configuration has crossed.
+
 Modes
 -----
 
@@ -553,8 +560,9 @@ Ring reset alone       Registers return to their defaults (both lanes enabled, B
                        reads zero. Traffic continues with the core's copy of the
                        configuration.
 After a ring reset     The ring side sends the default configuration once. A lane that was
-                       disabled is enabled and hunts, and BIST results held in the core read
-                       as cleared. The first valid ring byte sampled after the reset starts
+                       disabled is enabled and hunts. BIST done, fail and the fail map read 0
+                       at the registers and the pins from the reset on, whatever the core
+                       still holds. The first valid ring byte sampled after the reset starts
                        a frame.
 ====================== ======================================================================
 

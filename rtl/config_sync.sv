@@ -5,6 +5,7 @@ module config_sync
   input  logic    ring_rst_n,
   input  config_t ring_config,
   output logic    core_ready,
+  output logic    run_taken,
 
   input  logic    core_clk,
   input  logic    core_rst_n,
@@ -48,6 +49,16 @@ module config_sync
       hold <= ring_config;
 
   assign core_ready = loaded_seen && !request && !acknowledge_seen && !resend && hold == ring_config;
+
+  // run counts as taken once the transfer that carried it has ended, because by then every status
+  // snapshot taken before the core held it has reached the ring side
+  always_ff @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      run_taken <= 1'b0;
+    else if (!ring_config.bist_run)
+      run_taken <= 1'b0;
+    else if (core_ready)
+      run_taken <= 1'b1;
 
   // core side
   sync_cell u_request_sync (.clk(core_clk), .d(request), .q(request_seen));

@@ -101,6 +101,7 @@ module demmin_rx
   status_t          ring_status;
   config_t          ring_config;
   logic             core_ready;
+  logic             run_taken;
   logic             access_write;
   logic [7:0]       access_address;
   logic [7:0]       access_data;
@@ -363,6 +364,7 @@ module demmin_rx
     .core_status (core_status),
     .ring_clk    (ring_clk_root),
     .ring_rst_n  (ring_rst_sync_n),
+    .bist_shown  (run_taken),
     .ring_status (ring_status)
   );
 
@@ -371,6 +373,7 @@ module demmin_rx
     .ring_rst_n  (ring_rst_sync_n),
     .ring_config (ring_config),
     .core_ready  (core_ready),
+    .run_taken   (run_taken),
     .core_clk    (clk),
     .core_rst_n  (rst_n),
     .core_config (core_config),

@@ -8,10 +8,12 @@ module status_sync
 
   input  logic    ring_clk,
   input  logic    ring_rst_n,
+  input  logic    bist_shown,
   output status_t ring_status
 );
 
   status_t hold;
+  status_t shown;
   logic    request;
   logic    request_seen;
   logic    acknowledge;
@@ -42,17 +44,27 @@ module status_sync
     .gated_clk   (status_clk)
   );
 
+  // BIST results load as cleared until the core holds the ring's run bit
+  always_comb begin
+    shown = hold;
+    if (!bist_shown) begin
+      shown.bist_fail_map = '0;
+      shown.bist_fail = 1'b0;
+      shown.bist_done = 1'b0;
+    end
+  end
+
   always_ff @(posedge status_clk or negedge ring_rst_n)
     if (!ring_rst_n)
       ring_status <= '0;
     else
-      ring_status <= hold;
+      ring_status <= shown;
 
   // core side
   sync_cell u_request_sync (.clk(core_clk), .d(request), .q(request_seen));
 
-  // The handshake goes on through a core reset and hold keeps the last snapshot. A reset that cleared
-  // acknowledge would reopen the hold gate while the ring side may already be taking hold.
+  // the handshake goes on through a core reset while hold keeps the last snapshot, because a reset that
+  // cleared acknowledge would reopen the hold gate while the ring side may already be taking hold
   always_ff @(posedge core_clk)
     acknowledge <= request_seen;
 

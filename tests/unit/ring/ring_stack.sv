@@ -38,6 +38,7 @@ module ring_stack
   logic [7:0] access_data;
   logic [7:0] read_data;
   logic       core_ready;
+  logic       run_taken;
   config_t    ring_config;
   status_t    core_status;
   status_t    ring_status;
@@ -77,6 +78,7 @@ module ring_stack
     .ring_rst_n  (ring_rst_sync_n),
     .ring_config (ring_config),
     .core_ready  (core_ready),
+    .run_taken   (run_taken),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_sync_n),
     .core_config (core_config),
@@ -113,6 +115,7 @@ module ring_stack
     .core_status (core_status),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_sync_n),
+    .bist_shown  (run_taken),
     .ring_status (ring_status)
   );
 

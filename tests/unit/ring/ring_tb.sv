@@ -117,9 +117,21 @@ module ring_tb;
         model_count[k][i] = 8'd0;
   endfunction
 
-  function automatic logic [7:0] model_read(int node, logic [7:0] address);
+  // BIST results read as cleared while run is 0, whatever the core holds
+  function automatic core_state_t model_shown(int node);
     core_state_t s;
     s = core_state[node];
+    if (!model_run[node]) begin
+      s.bist_done = 1'b0;
+      s.bist_fail = 1'b0;
+      s.bist_fail_map = 16'd0;
+    end
+    return s;
+  endfunction
+
+  function automatic logic [7:0] model_read(int node, logic [7:0] address);
+    core_state_t s;
+    s = model_shown(node);
     case (address)
       8'h00:   return 8'hD7;
       8'h01:   return {6'd0, model_enable[node]};
@@ -470,13 +482,14 @@ module ring_tb;
 
   task automatic test_registers();
     reset_all();
+    set_run();
     for (int k = 0; k < NODES; k++)
       set_core_state(k, 16'(16'h1234 * (k + 1) + 16'h00A5 * k));
     send_events();
     settle();
 
     for (int k = 0; k < NODES; k++) begin
-      if (bist_done_pin[k] !== core_state[k].bist_done || bist_fail_pin[k] !== core_state[k].bist_fail)
+      if (bist_done_pin[k] !== model_shown(k).bist_done || bist_fail_pin[k] !== model_shown(k).bist_fail)
         fail($sformatf("node %0d BIST pins %b %b", k, bist_done_pin[k], bist_fail_pin[k]));
       for (int a = 0; a < 256; a++)
         ring_read(k, 8'(a));
@@ -637,7 +650,7 @@ module ring_tb;
       if (s !== previous)
         snapshot_updates[k]++;
       previous = s;
-      if (ring_rst_n && ring_count >= 3 && s !== '0) begin
+      if (ring_rst_n && ring_count >= 3 && (s.bist_done || s.bist_fail || s.bist_fail_map != 16'd0)) begin
         logic [15:0] seed;
         seed = s.bist_fail_map ^ 16'h5A3C;
         if (s.locked !== seed[1:0] || s.paired !== seed[2] || s.bist_busy !== seed[3] ||
@@ -650,6 +663,7 @@ module ring_tb;
   task automatic test_status();
     int updates [NODES];
     reset_all();
+    set_run();
     for (int k = 0; k < NODES; k++) begin
       set_core_state(k, 16'd0);
       updates[k] = snapshot_updates[k];
@@ -664,7 +678,7 @@ module ring_tb;
         fail($sformatf("node %0d took only %0d snapshots in 2000 core cycles", k, snapshot_updates[k] - updates[k]));
     ring_cycles(12);
     for (int k = 0; k < NODES; k++) begin
-      if (bist_done_pin[k] !== core_state[k].bist_done || bist_fail_pin[k] !== core_state[k].bist_fail)
+      if (bist_done_pin[k] !== model_shown(k).bist_done || bist_fail_pin[k] !== model_shown(k).bist_fail)
         fail($sformatf("node %0d BIST pins %b %b", k, bist_done_pin[k], bist_fail_pin[k]));
       for (int a = 3; a < 6; a++)
         ring_read(k, 8'(a));
@@ -773,7 +787,7 @@ module ring_tb;
   function automatic status_t model_status(int node);
     status_t s;
     core_state_t state;
-    state = core_state[node];
+    state = model_shown(node);
     for (int i = 0; i < COUNTERS; i++)
       s.counters[i] = model_count[node][i];
     s.bist_fail_map = state.bist_fail_map;
@@ -848,6 +862,97 @@ module ring_tb;
     end
   endtask
 
+  // BIST results held in the core read as cleared from a ring reset on
+  logic bist_check = 1'b0;
+
+  for (genvar k = 0; k < NODES; k++) begin : g_bist
+    always @(negedge ring_clk)
+      if (bist_check && (bist_done_pin[k] !== 1'b0 || bist_fail_pin[k] !== 1'b0 || status_copy[k].bist_fail_map !== 16'd0))
+        fail($sformatf("node %0d BIST results %b %b %h after a ring reset", k, bist_done_pin[k], bist_fail_pin[k],
+                       status_copy[k].bist_fail_map));
+  end
+
+  // as in the core, results clear once the core's copy of run is 0, and a new run sets busy
+  logic run_follow = 1'b0;
+  logic run_fell [NODES];
+
+  for (genvar k = 0; k < NODES; k++) begin : g_follow
+    always @(negedge core_clk)
+      if (!run_follow) begin
+        run_fell[k] = 1'b0;
+      end
+      else if (!core_config[k].bist_run) begin
+        run_fell[k] = 1'b1;
+        core_state[k].bist_done = 1'b0;
+        core_state[k].bist_fail = 1'b0;
+        core_state[k].bist_fail_map = 16'd0;
+      end
+      else if (run_fell[k]) begin
+        core_state[k].bist_busy = 1'b1;
+      end
+  end
+
+  task automatic test_bist_ring_reset();
+    for (int round = 0; round < 20; round++) begin
+      bit run_again;
+      int length;
+      run_again = round % 2 == 1;
+      length = 1 + round / 2;
+      reset_all();
+      set_run();
+      for (int k = 0; k < NODES; k++)
+        set_core_state(k, 16'(16'h0030 + 16'h0100 * k));
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        if (bist_done_pin[k] !== 1'b1 || bist_fail_pin[k] !== 1'b1)
+          fail($sformatf("ring reset round %0d: node %0d BIST pins %b %b before the reset", round, k,
+                         bist_done_pin[k], bist_fail_pin[k]));
+        for (int a = 3; a < 6; a++)
+          ring_read(k, 8'(a));
+      end
+
+      @(posedge ring_clk);
+      #(round * 2.5 + 0.3);
+      bist_check = 1'b1;
+      ring_rst_n = 1'b0;
+      ring_cycles(length);
+      #(round * 1.7 + 0.2);
+      ring_rst_n = 1'b1;
+      model_reset_ring();
+      run_follow = 1'b1;
+
+      // run written again in the first frame after the reset: the core sees it fall and rise
+      if (run_again) begin
+        ring_cycles(2);
+        set_run();
+      end
+      ring_cycles(80);
+      bist_check = 1'b0;
+      run_follow = 1'b0;
+      for (int k = 0; k < NODES; k++)
+        for (int a = 3; a < 6; a++)
+          ring_read(k, 8'(a));
+
+      // the new run ends and its results show
+      if (run_again) begin
+        for (int k = 0; k < NODES; k++) begin
+          if (core_state[k].bist_busy !== 1'b1)
+            fail($sformatf("ring reset round %0d: node %0d started no new run", round, k));
+          set_core_state(k, 16'(16'h0010 + 16'h0100 * k));
+        end
+        settle();
+        for (int k = 0; k < NODES; k++) begin
+          if (bist_done_pin[k] !== 1'b1 || bist_fail_pin[k] !== 1'b0)
+            fail($sformatf("ring reset round %0d: node %0d BIST pins %b %b after the new run", round, k,
+                           bist_done_pin[k], bist_fail_pin[k]));
+          for (int a = 3; a < 6; a++)
+            ring_read(k, 8'(a));
+        end
+      end
+      check_config($sformatf("ring reset round %0d", round));
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -876,6 +981,8 @@ module ring_tb;
       test_first_cycle();
     if (test_name == "core_reset_status" || test_name == "all")
       test_core_reset_status();
+    if (test_name == "bist_ring_reset" || test_name == "all")
+      test_bist_ring_reset();
 
     if (errors == 0)
       $display("PASS %s", test_name);

@@ -21,7 +21,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
   "$root/tests/unit/ring/ring_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 failed=0
-for test in forward registers config short_core_reset status first_cycle core_reset_status; do
+for test in forward registers config short_core_reset status first_cycle core_reset_status bist_ring_reset; do
   "$work/obj/ring_tb" +test=$test +verilator+seed+1 > "$work/$test.log" 2>&1 || true
   result=$(grep -E '^(PASS|FAIL)' "$work/$test.log" | tail -1)
   echo "${result:-FAIL $test: no result}"
