@@ -38,6 +38,7 @@ module ring_stack
   logic [7:0] access_data;
   logic [7:0] read_data;
   logic       core_ready;
+  logic       run_taken;
   config_t    ring_config;
   status_t    core_status;
   status_t    ring_status;
@@ -77,6 +78,7 @@ module ring_stack
     .ring_rst_n  (ring_rst_sync_n),
     .ring_config (ring_config),
     .core_ready  (core_ready),
+    .run_taken   (run_taken),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_sync_n),
     .core_config (core_config),
@@ -97,13 +99,14 @@ module ring_stack
     .count         (count)
   );
 
+  // the core's status reads its reset values while the core is in reset
   assign core_status.counters = count;
-  assign core_status.bist_fail_map = bist_fail_map;
-  assign core_status.bist_fail = bist_fail;
-  assign core_status.bist_done = bist_done;
-  assign core_status.bist_busy = bist_busy;
-  assign core_status.paired = paired;
-  assign core_status.locked = locked;
+  assign core_status.bist_fail_map = bist_fail_map & {16{core_rst_sync_n}};
+  assign core_status.bist_fail = bist_fail && core_rst_sync_n;
+  assign core_status.bist_done = bist_done && core_rst_sync_n;
+  assign core_status.bist_busy = bist_busy && core_rst_sync_n;
+  assign core_status.paired = paired && core_rst_sync_n;
+  assign core_status.locked = locked & {2{core_rst_sync_n}};
 
   status_sync u_status_sync (
     .core_clk    (core_clk),
@@ -112,6 +115,7 @@ module ring_stack
     .core_status (core_status),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_rst_sync_n),
+    .bist_shown  (run_taken),
     .ring_status (ring_status)
   );
 

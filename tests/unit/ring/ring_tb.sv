@@ -100,12 +100,14 @@ module ring_tb;
   // reference model of the register files
   logic [1:0] model_enable [NODES];
   logic       model_run [NODES];
+  logic       model_ready [NODES];
   logic [7:0] model_count [NODES][COUNTERS];
 
   function automatic void model_reset_ring();
     for (int k = 0; k < NODES; k++) begin
       model_enable[k] = 2'b11;
       model_run[k] = 1'b0;
+      model_ready[k] = 1'b1;
     end
   endfunction
 
@@ -115,14 +117,26 @@ module ring_tb;
         model_count[k][i] = 8'd0;
   endfunction
 
-  function automatic logic [7:0] model_read(int node, logic [7:0] address);
+  // BIST results read as cleared while run is 0, whatever the core holds
+  function automatic core_state_t model_shown(int node);
     core_state_t s;
     s = core_state[node];
+    if (!model_run[node]) begin
+      s.bist_done = 1'b0;
+      s.bist_fail = 1'b0;
+      s.bist_fail_map = 16'd0;
+    end
+    return s;
+  endfunction
+
+  function automatic logic [7:0] model_read(int node, logic [7:0] address);
+    core_state_t s;
+    s = model_shown(node);
     case (address)
       8'h00:   return 8'hD7;
       8'h01:   return {6'd0, model_enable[node]};
       8'h02:   return {7'd0, model_run[node]};
-      8'h03:   return {1'b0, s.bist_fail, s.bist_done, s.bist_busy, 1'b1, s.paired, s.locked};
+      8'h03:   return {1'b0, s.bist_fail, s.bist_done, s.bist_busy, model_ready[node], s.paired, s.locked};
       8'h04:   return s.bist_fail_map[7:0];
       8'h05:   return s.bist_fail_map[15:8];
       default: begin
@@ -460,15 +474,22 @@ module ring_tb;
       ring_read(k, 8'h00);
   endtask
 
+  task automatic set_run();
+    for (int k = 0; k < NODES; k++)
+      ring_write(k, 8'h02, 8'h01);
+    settle();
+  endtask
+
   task automatic test_registers();
     reset_all();
+    set_run();
     for (int k = 0; k < NODES; k++)
       set_core_state(k, 16'(16'h1234 * (k + 1) + 16'h00A5 * k));
     send_events();
     settle();
 
     for (int k = 0; k < NODES; k++) begin
-      if (bist_done_pin[k] !== core_state[k].bist_done || bist_fail_pin[k] !== core_state[k].bist_fail)
+      if (bist_done_pin[k] !== model_shown(k).bist_done || bist_fail_pin[k] !== model_shown(k).bist_fail)
         fail($sformatf("node %0d BIST pins %b %b", k, bist_done_pin[k], bist_fail_pin[k]));
       for (int a = 0; a < 256; a++)
         ring_read(k, 8'(a));
@@ -629,7 +650,7 @@ module ring_tb;
       if (s !== previous)
         snapshot_updates[k]++;
       previous = s;
-      if (ring_rst_n && ring_count >= 3 && s !== '0) begin
+      if (ring_rst_n && ring_count >= 3 && (s.bist_done || s.bist_fail || s.bist_fail_map != 16'd0)) begin
         logic [15:0] seed;
         seed = s.bist_fail_map ^ 16'h5A3C;
         if (s.locked !== seed[1:0] || s.paired !== seed[2] || s.bist_busy !== seed[3] ||
@@ -642,6 +663,7 @@ module ring_tb;
   task automatic test_status();
     int updates [NODES];
     reset_all();
+    set_run();
     for (int k = 0; k < NODES; k++) begin
       set_core_state(k, 16'd0);
       updates[k] = snapshot_updates[k];
@@ -656,7 +678,7 @@ module ring_tb;
         fail($sformatf("node %0d took only %0d snapshots in 2000 core cycles", k, snapshot_updates[k] - updates[k]));
     ring_cycles(12);
     for (int k = 0; k < NODES; k++) begin
-      if (bist_done_pin[k] !== core_state[k].bist_done || bist_fail_pin[k] !== core_state[k].bist_fail)
+      if (bist_done_pin[k] !== model_shown(k).bist_done || bist_fail_pin[k] !== model_shown(k).bist_fail)
         fail($sformatf("node %0d BIST pins %b %b", k, bist_done_pin[k], bist_fail_pin[k]));
       for (int a = 3; a < 6; a++)
         ring_read(k, 8'(a));
@@ -748,6 +770,189 @@ module ring_tb;
     check_config("first core cycle");
   endtask
 
+  // status during a core reset
+  logic    snapshot_check = 1'b0;
+  status_t snapshot_expected [NODES];
+  status_t status_copy [NODES];
+
+  for (genvar k = 0; k < NODES; k++) begin : g_held
+    assign status_copy[k] = g_node[k].u_stack.ring_status;
+
+    always @(negedge ring_clk)
+      if (snapshot_check && status_copy[k] !== snapshot_expected[k])
+        fail($sformatf("node %0d status copy %h during a core reset, %h before it", k, status_copy[k],
+                       snapshot_expected[k]));
+  end
+
+  function automatic status_t model_status(int node);
+    status_t s;
+    core_state_t state;
+    state = model_shown(node);
+    for (int i = 0; i < COUNTERS; i++)
+      s.counters[i] = model_count[node][i];
+    s.bist_fail_map = state.bist_fail_map;
+    s.bist_fail = state.bist_fail;
+    s.bist_done = state.bist_done;
+    s.bist_busy = state.bist_busy;
+    s.paired = state.paired;
+    s.locked = state.locked;
+    return s;
+  endfunction
+
+  task automatic count_packets(int count);
+    for (int n = 0; n < count; n++) begin
+      @(negedge core_clk);
+      for (int k = 0; k < NODES; k++) begin
+        events[k].packet = 1'b1;
+        model_count[k][8] = model_count[k][8] + 8'd1;
+      end
+    end
+    @(negedge core_clk);
+    clear_events();
+  endtask
+
+  // reads during the reset return the last snapshot before it, whatever the phase of the assertion
+  task automatic test_core_reset_status();
+    reset_all();
+    set_run();
+    for (int round = 0; round < 32; round++) begin
+      int length;
+      for (int k = 0; k < NODES; k++)
+        set_core_state(k, 16'(16'h0137 * (round + 1) + 16'h0011 * k));
+      count_packets(64);
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        snapshot_expected[k] = model_status(k);
+        if (status_copy[k] !== snapshot_expected[k])
+          fail($sformatf("core reset round %0d: node %0d status copy %h before the reset, expected %h", round, k,
+                         status_copy[k], snapshot_expected[k]));
+      end
+
+      @(posedge ring_clk);
+      #(round * 1.5625 + 0.1);
+      snapshot_check = 1'b1;
+      core_rst_n = 1'b0;
+      length = 200 + 6 * round;
+      fork
+        repeat (length)
+          @(posedge core_clk);
+        begin
+          ring_stream_t stream;
+          ring_cycles(12 + round % 8);
+          for (int k = 0; k < NODES; k++) begin
+            model_ready[k] = 1'b0;
+            add_frame(stream, 8'(k), 8'h00, 8'h10, 8'h00, k == 0 ? 1 : 0);
+            add_frame(stream, 8'(k), 8'h00, 8'h03, 8'h00, 0);
+            add_frame(stream, 8'(k), 8'h00, 8'h04, 8'h00, 0);
+          end
+          run_stream(stream, $sformatf("core reset round %0d, reads in the reset", round));
+        end
+      join
+      snapshot_check = 1'b0;
+      #1;
+      core_rst_n = 1'b1;
+      model_reset_core();
+      for (int k = 0; k < NODES; k++)
+        model_ready[k] = 1'b1;
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        ring_read(k, 8'h10);
+        ring_read(k, 8'h03);
+      end
+    end
+  endtask
+
+  // BIST results held in the core read as cleared from a ring reset on
+  logic bist_check = 1'b0;
+
+  for (genvar k = 0; k < NODES; k++) begin : g_bist
+    always @(negedge ring_clk)
+      if (bist_check && (bist_done_pin[k] !== 1'b0 || bist_fail_pin[k] !== 1'b0 || status_copy[k].bist_fail_map !== 16'd0))
+        fail($sformatf("node %0d BIST results %b %b %h after a ring reset", k, bist_done_pin[k], bist_fail_pin[k],
+                       status_copy[k].bist_fail_map));
+  end
+
+  // as in the core, results clear once the core's copy of run is 0, and a new run sets busy
+  logic run_follow = 1'b0;
+  logic run_fell [NODES];
+
+  for (genvar k = 0; k < NODES; k++) begin : g_follow
+    always @(negedge core_clk)
+      if (!run_follow) begin
+        run_fell[k] = 1'b0;
+      end
+      else if (!core_config[k].bist_run) begin
+        run_fell[k] = 1'b1;
+        core_state[k].bist_done = 1'b0;
+        core_state[k].bist_fail = 1'b0;
+        core_state[k].bist_fail_map = 16'd0;
+      end
+      else if (run_fell[k]) begin
+        core_state[k].bist_busy = 1'b1;
+      end
+  end
+
+  task automatic test_bist_ring_reset();
+    for (int round = 0; round < 20; round++) begin
+      bit run_again;
+      int length;
+      run_again = round % 2 == 1;
+      length = 1 + round / 2;
+      reset_all();
+      set_run();
+      for (int k = 0; k < NODES; k++)
+        set_core_state(k, 16'(16'h0030 + 16'h0100 * k));
+      settle();
+      for (int k = 0; k < NODES; k++) begin
+        if (bist_done_pin[k] !== 1'b1 || bist_fail_pin[k] !== 1'b1)
+          fail($sformatf("ring reset round %0d: node %0d BIST pins %b %b before the reset", round, k,
+                         bist_done_pin[k], bist_fail_pin[k]));
+        for (int a = 3; a < 6; a++)
+          ring_read(k, 8'(a));
+      end
+
+      @(posedge ring_clk);
+      #(round * 2.5 + 0.3);
+      bist_check = 1'b1;
+      ring_rst_n = 1'b0;
+      ring_cycles(length);
+      #(round * 1.7 + 0.2);
+      ring_rst_n = 1'b1;
+      model_reset_ring();
+      run_follow = 1'b1;
+
+      // run written again in the first frame after the reset: the core sees it fall and rise
+      if (run_again) begin
+        ring_cycles(2);
+        set_run();
+      end
+      ring_cycles(80);
+      bist_check = 1'b0;
+      run_follow = 1'b0;
+      for (int k = 0; k < NODES; k++)
+        for (int a = 3; a < 6; a++)
+          ring_read(k, 8'(a));
+
+      // the new run ends and its results show
+      if (run_again) begin
+        for (int k = 0; k < NODES; k++) begin
+          if (core_state[k].bist_busy !== 1'b1)
+            fail($sformatf("ring reset round %0d: node %0d started no new run", round, k));
+          set_core_state(k, 16'(16'h0010 + 16'h0100 * k));
+        end
+        settle();
+        for (int k = 0; k < NODES; k++) begin
+          if (bist_done_pin[k] !== 1'b1 || bist_fail_pin[k] !== 1'b0)
+            fail($sformatf("ring reset round %0d: node %0d BIST pins %b %b after the new run", round, k,
+                           bist_done_pin[k], bist_fail_pin[k]));
+          for (int a = 3; a < 6; a++)
+            ring_read(k, 8'(a));
+        end
+      end
+      check_config($sformatf("ring reset round %0d", round));
+    end
+  endtask
+
   string test_name;
 
   initial begin
@@ -774,6 +979,10 @@ module ring_tb;
       test_status();
     if (test_name == "first_cycle" || test_name == "all")
       test_first_cycle();
+    if (test_name == "core_reset_status" || test_name == "all")
+      test_core_reset_status();
+    if (test_name == "bist_ring_reset" || test_name == "all")
+      test_bist_ring_reset();
 
     if (errors == 0)
       $display("PASS %s", test_name);
