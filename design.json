@@ -62,7 +62,8 @@
       "+test=bist",
       "+test=short_packets",
       "+test=markers",
-      "+test=cases"
+      "+test=cases",
+      "+test=core_reset_snapshot"
     ]
   },
   "spec": "doc/specification.rst",

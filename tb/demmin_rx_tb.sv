@@ -1223,6 +1223,82 @@ module demmin_rx_tb;
     expect_register(BIST_CONTROL, 8'hFF, 8'h00, "ring resets");
   endtask
 
+  // status reads during a core reset give the last snapshot before it, with core_ready 0. Each reset
+  // falls at another point of the core period and of the snapshot handshake, and is timed so that a
+  // frame start ends the quiet time after its release.
+  task automatic test_core_reset_snapshot();
+    logic [7:0] value;
+    logic [7:0] address;
+    int packets;
+    int low;
+    int checked;
+    longint asserted;
+    longint limit;
+    realtime phase;
+    watchdog_edges = 100000;
+    bring_up(0, 0, 11, 400, 3);
+    wait_pairs(12);
+
+    for (int round = 0; round < 32; round++) begin
+
+      // steady output and a fresh snapshot
+      tx.clear_plan();
+      tx.add_idle(1000, 1'b1);
+      limit = edge_count + 3000;
+      while (score.head < tx.packets.size() && edge_count < limit)
+        @(negedge core_clk);
+      wait_ring_cycles(24);
+      packets = score.packets_ended & 255;
+      expect_register(PACKETS, 8'hFF, 8'(packets), $sformatf("reset %0d, before", round));
+      expect_register(STATUS, 8'hFF, 8'h0F, $sformatf("reset %0d, before", round));
+
+      // Checked 1 ps after the negedge, when the lane driver has already sent the word for the next edge.
+      low = random_range(200, 400);
+      phase = core_period * (((round * 7) % 16) + 0.5) / 16.0;
+      do begin
+        @(negedge core_clk);
+        #0.001;
+      end while (tx.words_to_frame_start(earlier_lane()) != low + 1 + QUIET_CYCLES);
+      #(phase - 0.001);
+      core_rst_n = 1'b0;
+      reset_low_left = low;
+      asserted = ring_edge_count;
+      score.risk_open_packets();
+      score.core_reset();
+      tx.clear_plan();
+      tx.add_idle(1000, 1'b1);
+
+      // reads from 12 ring cycles on; a read that the release overtakes is not judged
+      wait_ring_cycles(random_range(8, 12));
+      checked = 0;
+      for (int k = 0; !core_rst_n; k++) begin
+        address = (k + round) % 2 == 0 ? PACKETS : STATUS;
+        read_register(address, value);
+        if (core_rst_n)
+          break;
+        checked++;
+        if (address == PACKETS && value !== 8'(packets))
+          fail($sformatf("reset %0d of %0d cycles at %.2f ns: PACKETS reads %0d %0d ring cycles in, expected %0d",
+                         round, low, phase, value, ring_edge_count - asserted, packets));
+        if (address == STATUS && value !== 8'h07)
+          fail($sformatf("reset %0d of %0d cycles at %.2f ns: STATUS reads %02h %0d ring cycles in, expected 07",
+                         round, low, phase, value, ring_edge_count - asserted));
+      end
+      if (checked < 2)
+        fail($sformatf("reset %0d of %0d cycles: only %0d reads ended within the reset", round, low, checked));
+      while (!core_rst_n)
+        @(negedge core_clk);
+
+      // relock, pair and carry packets again
+      resume_traffic(12, 11, 400, 3);
+      wait_pairs(15);
+    end
+
+    drain();
+    expect_register(STATUS, 8'hFF, 8'h0F, "after the last core reset");
+    expect_packet_counters("after the last core reset");
+  endtask
+
   // every register read and written over the ring while traffic runs
   task automatic test_registers();
     logic [7:0] value;
@@ -1620,6 +1696,7 @@ module demmin_rx_tb;
       "uncorrectable": test_uncorrectable();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "core_reset_snapshot": test_core_reset_snapshot();
       "registers": test_registers();
       "bist": begin
         watchdog_edges = 80000;
