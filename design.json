@@ -63,7 +63,8 @@
       "+test=short_packets",
       "+test=markers",
       "+test=cases",
-      "+test=core_reset_snapshot"
+      "+test=core_reset_snapshot",
+      "+test=bist_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

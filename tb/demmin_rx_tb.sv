@@ -1299,6 +1299,79 @@ module demmin_rx_tb;
     expect_packet_counters("after the last core reset");
   endtask
 
+  // the BIST pins are watched from each ring reset on
+  bit bist_pins_watched = 0;
+  bit bist_pins_seen = 0;
+  longint bist_pins_release = 0;
+
+  always @(negedge core_clk)
+    if (bist_pins_watched && !bist_pins_seen && (bist_done !== 1'b0 || bist_fail !== 1'b0)) begin
+      bist_pins_seen = 1;
+      fail($sformatf("bist_done %b bist_fail %b at ring cycle %0d, release at %0d", bist_done, bist_fail,
+                     ring_edge_count, bist_pins_release));
+    end
+
+  // a finished memory BIST, then a ring reset of one to ten cycles: done, fail and the fail map read 0
+  // at the registers and the pins from the reset on
+  task automatic test_bist_ring_reset();
+    int lows[3];
+    logic [7:0] value;
+    longint started;
+    bring_up(0, 0);
+    wait_pairs(12);
+    disrupt();
+    tx.add_idle(1000, 1'b1);
+    mute(0);
+    mute(1);
+    lows = '{1, random_range(2, 9), 10};
+
+    foreach (lows[round]) begin
+      write_register(BIST_CONTROL, 8'h01);
+      started = edge_count;
+      while (bist_done !== 1'b1 && edge_count - started < 10816)
+        @(negedge ring_clk);
+      if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+        fail($sformatf("round %0d: bist_done %b bist_fail %b after %0d cycles", round, bist_done, bist_fail,
+                       edge_count - started));
+      expect_register(STATUS, 8'hFF, 8'h28, $sformatf("round %0d, BIST done", round));
+
+      // ring reset
+      ring_reset_low = lows[round];
+      ring_reset_request = 1;
+      @(negedge ring_rst_n);
+      bist_pins_watched = 1;
+      bist_pins_seen = 0;
+      bist_pins_release = -1;
+      while (!ring_rst_n)
+        @(negedge ring_clk);
+      bist_pins_release = ring_edge_count;
+
+      // the first read after the release, then reads once snapshots have crossed
+      read_register(STATUS, value);
+      if ((value & 8'h77) !== 8'h00)
+        fail($sformatf("round %0d, ring reset of %0d cycles: first STATUS after the release %02h, expected 00 or 08",
+                       round, lows[round], value));
+      expect_register(BIST_FAIL_LO, 8'hFF, 8'h00, $sformatf("round %0d, after the ring reset", round));
+      expect_register(BIST_FAIL_HI, 8'hFF, 8'h00, $sformatf("round %0d, after the ring reset", round));
+      expect_register(BIST_CONTROL, 8'hFF, 8'h00, $sformatf("round %0d, after the ring reset", round));
+      while (ring_edge_count < bist_pins_release + 50)
+        @(negedge ring_clk);
+      expect_register(STATUS, 8'hFF, 8'h08, $sformatf("round %0d, 50 ring cycles after the ring reset", round));
+      bist_pins_watched = 0;
+    end
+
+    // traffic again after the last round
+    wait_cycles(300);
+    unmute_request[0] = 1;
+    unmute_request[1] = 1;
+    unmute(0);
+    unmute(1);
+    resume_traffic(12);
+    wait_pairs(17);
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the BIST and ring resets");
+  endtask
+
   // every register read and written over the ring while traffic runs
   task automatic test_registers();
     logic [7:0] value;
@@ -1697,6 +1770,7 @@ module demmin_rx_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "core_reset_snapshot": test_core_reset_snapshot();
+      "bist_ring_reset": test_bist_ring_reset();
       "registers": test_registers();
       "bist": begin
         watchdog_edges = 80000;
