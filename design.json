@@ -62,7 +62,9 @@
       "+test=bist",
       "+test=short_packets",
       "+test=markers",
-      "+test=cases"
+      "+test=cases",
+      "+test=core_reset_snapshot",
+      "+test=bist_ring_reset"
     ]
   },
   "spec": "doc/specification.rst",
