@@ -22,6 +22,7 @@ module lane_readout (
   input  logic              sf_skip,
   output logic              read_busy,
   output logic              read_done,
+  output logic              next_first_bad,
   output logic              marker_seen,
   output logic [6:0]        marker_slot,
 
@@ -191,6 +192,7 @@ module lane_readout (
   end
 
   assign read_busy = busy;
+  assign next_first_bad = discontinuity;
 
   // read issue
   assign advance = blk_ready || !deliver;

@@ -81,6 +81,7 @@ module rx_lane #(
   logic              ahead_valid;
   logic [7:0]        ahead_start;
   logic              ahead_full;
+  logic              next_first_bad;
 
   lane_front_end u_front_end (
     .clk             (clk),
@@ -182,43 +183,47 @@ module rx_lane #(
   );
 
   lane_readout u_readout (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .enable        (enable),
-    .locked        (locked),
-    .head_dropped  (head_dropped),
-    .head_bad      (head_bad),
-    .head_start    (head_start),
-    .head_fix      (head_fix),
-    .head_row      (head_row),
-    .head_shift    (head_shift),
-    .head_pattern  (head_pattern),
-    .ahead_valid   (ahead_valid),
-    .ahead_start   (ahead_start),
-    .ahead_full    (ahead_full),
-    .sf_start      (sf_start),
-    .sf_deliver    (sf_deliver),
-    .sf_skip       (sf_skip),
-    .read_busy     (read_busy),
-    .read_done     (read_done),
-    .marker_seen   (marker_seen),
-    .marker_slot   (marker_slot),
-    .rd_valid      (rd_valid),
-    .rd_row        (rd_row),
-    .rd_data_valid (rd_data_valid),
-    .rd_data       (rd_data),
-    .rd_free_row   (rd_free_row),
-    .blk_valid     (blk_valid),
-    .blk_data      (blk_data),
-    .blk_bad       (blk_bad),
-    .blk_ready     (blk_ready)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .enable          (enable),
+    .locked          (locked),
+    .head_dropped    (head_dropped),
+    .head_bad        (head_bad),
+    .head_start      (head_start),
+    .head_fix        (head_fix),
+    .head_row        (head_row),
+    .head_shift      (head_shift),
+    .head_pattern    (head_pattern),
+    .ahead_valid     (ahead_valid),
+    .ahead_start     (ahead_start),
+    .ahead_full      (ahead_full),
+    .sf_start        (sf_start),
+    .sf_deliver      (sf_deliver),
+    .sf_skip         (sf_skip),
+    .read_busy       (read_busy),
+    .read_done       (read_done),
+    .next_first_bad  (next_first_bad),
+    .marker_seen     (marker_seen),
+    .marker_slot     (marker_slot),
+    .rd_valid        (rd_valid),
+    .rd_row          (rd_row),
+    .rd_data_valid   (rd_data_valid),
+    .rd_data         (rd_data),
+    .rd_free_row     (rd_free_row),
+    .blk_valid       (blk_valid),
+    .blk_data        (blk_data),
+    .blk_bad         (blk_bad),
+    .blk_ready       (blk_ready)
   );
 
   // a kept superframe can be started once its first rows are in the read-ahead, while a dropped
   // one can always be skipped
   assign sf_ready = head_valid && (head_dropped || ahead_full);
   assign sf_dropped = head_dropped;
-  assign sf_bad = head_valid && head_bad && !head_dropped;
+
+  // a marker in block 0 after a discontinuity cannot be seen, so such a superframe counts as bad
+  // for the marker comparison
+  assign sf_bad = head_valid && !head_dropped && (head_bad || next_first_bad);
 
 endmodule

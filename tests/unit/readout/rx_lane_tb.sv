@@ -188,6 +188,27 @@ module rx_lane_tb;
     end
   end
 
+  // the lane reports a superframe as bad when the readout will mark its block 0 bad or it has an
+  // uncorrectable codeword, so a marker that the readout cannot see is never compared
+  logic reported_bad;
+  logic started = 1'b0;
+  int   starts_after_gap = 0;
+
+  always @(posedge clk) begin
+    started <= sf_start;
+    if (rst_n && !sf_start && !sf_skip && sf_ready && !sf_dropped && !read_busy && !read_done) begin
+      reported_bad <= sf_bad;
+    end
+    if (started) begin
+      if (reported_bad !== (u_lane.u_readout.first_bad || u_lane.u_readout.superframe_bad)) begin
+        fail($sformatf("superframe reported bad %b, block 0 marked bad %b", reported_bad, u_lane.u_readout.first_bad));
+      end
+      if (u_lane.u_readout.first_bad) begin
+        starts_after_gap++;
+      end
+    end
+  end
+
   // output check
   int first_superframe = -1;
   int next_block = 0;
@@ -280,6 +301,9 @@ module rx_lane_tb;
     if (first_superframe >= 0 && first_pair_cycle.size() > 1) begin
       last_word = first_superframe + 1;
       $display("FIGURE lane_latency_cycles %0d", first_pair_cycle[1] - last_word_cycle[last_word]);
+    end
+    if (starts_after_gap == 0) begin
+      fail("no superframe started after a discontinuity");
     end
     if (blocks_checked < 3 * 128) begin
       fail("fewer than three superframes checked");
