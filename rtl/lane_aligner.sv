@@ -43,6 +43,10 @@ module lane_aligner (
   // valid gaps that hold back the later lane
   localparam logic signed [11:0] PAIR_WINDOW = 12'sd86;
 
+  // a superframe ends at least 105 cycles after the one before it, so after one that ends more
+  // than PASS_LEAD cycles after a marker no superframe ends inside the window
+  localparam logic signed [11:0] PASS_LEAD = PAIR_WINDOW - 12'sd105;
+
   logic               lost;
   logic [1:0]         quiet;
   logic [1:0]         ready;
@@ -128,11 +132,11 @@ module lane_aligner (
     logic signed [11:0] lead;
     logic               older;
 
-    // a waiting lane gives up when the other lane has read past the pairing window without a
-    // marker, when the other waiting marker cannot pair and this one is not the newer, or after
-    // 1024 cycles, which keeps the 12-bit time differences unambiguous
+    // a waiting lane gives up when the other lane has read a superframe without a marker after
+    // which none ends inside the window, when the other waiting marker cannot pair and this one
+    // is not the newer, or after 1024 cycles, which keeps the 12-bit time differences unambiguous
     assign lead = signed'(current_time[OTHER] - wait_time[lane]);
-    assign passed[lane] = !paired && result_valid[OTHER] && !result_seen[OTHER] && lead > PAIR_WINDOW;
+    assign passed[lane] = !paired && result_valid[OTHER] && !result_seen[OTHER] && lead > PASS_LEAD;
     assign age[lane] = now - wait_time[lane];
     assign older = (lane == 0) ? wait_difference <= 12'sd0 : wait_difference >= 12'sd0;
     assign wait_give_up[lane] = waiting[lane] && !waits_pair
@@ -141,7 +145,8 @@ module lane_aligner (
     assign take_result[lane] = result_valid[lane] && (!paired || both_results);
     assign new_wait[lane] = take_result[lane] && result_seen[lane] && !lost && (!paired || mismatch);
 
-    assign solo_skip[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && dropped[lane];
+    assign solo_skip[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && dropped[lane]
+                             && !busy[lane] && !done[lane] && !result_valid[lane];
     assign solo_start[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && !dropped[lane]
                               && !busy[lane] && !done[lane] && !result_valid[lane];
     assign flush_skip[lane] = lost && quiet[lane] && ready[lane];
