@@ -47,6 +47,9 @@ module lane_aligner (
   // than PASS_LEAD cycles after a marker no superframe ends inside the window
   localparam logic signed [11:0] PASS_LEAD = PAIR_WINDOW - 12'sd105;
 
+  // half a superframe: paired heads whose times moved apart by more are not partners
+  localparam logic [11:0] PARTNER_LIMIT = 12'd52;
+
   logic               lost;
   logic [1:0]         quiet;
   logic [1:0]         ready;
@@ -64,6 +67,8 @@ module lane_aligner (
   logic [1:0]         result_seen;
   logic [1:0][6:0]    result_slot;
   logic [1:0]         waiting;
+  logic [1:0]         last_dropped;
+  logic [11:0]        pair_bias;
   logic [1:0][11:0]   wait_time;
   logic [1:0][6:0]    wait_slot;
   logic               cut_pending;
@@ -72,7 +77,11 @@ module lane_aligner (
   logic               both_results;
   logic               results_good;
   logic               results_match;
-  logic               pair_skip;
+  logic               decide;
+  logic               both_kept;
+  logic [11:0]        head_offset;
+  logic               heads_close;
+  logic [1:0]         pair_skip;
   logic               pair_start;
   logic               mismatch;
   logic signed [11:0] wait_difference;
@@ -119,8 +128,15 @@ module lane_aligner (
   assign results_good = !current_bad[0] && !current_bad[1];
   assign results_match = result_seen[0] == result_seen[1] && (!result_seen[0] || result_slot[0] == result_slot[1]);
   assign mismatch = both_results && results_good && !results_match;
-  assign pair_skip = paired && !lost && both_idle && &ready && |dropped;
-  assign pair_start = paired && !lost && both_idle && &ready && !(|dropped);
+
+  // the heads are partners when their times lie as far apart as those of the last pair started;
+  // the offset is biased by PARTNER_LIMIT, so partners read 0 to twice the limit and a lane 0 head
+  // that is older reads negative
+  assign decide = paired && !lost && both_idle && &ready;
+  assign both_kept = !(|dropped);
+  assign head_offset = time_in[0] + ~time_in[1] + pair_bias;
+  assign heads_close = head_offset <= 2 * PARTNER_LIMIT;
+  assign pair_start = decide && both_kept && heads_close;
 
   // marker pairing of free lanes
   assign wait_difference = signed'(wait_time[0] - wait_time[1]);
@@ -131,6 +147,7 @@ module lane_aligner (
     localparam int OTHER = 1 - lane;
     logic signed [11:0] lead;
     logic               older;
+    logic               behind;
 
     // a waiting lane gives up when the other lane has read a superframe without a marker after
     // which none ends inside the window, when the other waiting marker cannot pair and this one
@@ -145,6 +162,12 @@ module lane_aligner (
     assign take_result[lane] = result_valid[lane] && (!paired || both_results);
     assign new_wait[lane] = take_result[lane] && result_seen[lane] && !lost && (!paired || mismatch);
 
+    // a paired lane skips its dropped head, its kept head against a dropped one of the other lane
+    // unless it has just passed a run of its own, and a kept head that is older than its partner
+    assign behind = (lane == 0) ? head_offset[11] : !head_offset[11] && !heads_close;
+    assign pair_skip[lane] = decide && (dropped[lane] || (dropped[OTHER] && !last_dropped[lane])
+                                        || (both_kept && behind));
+
     assign solo_skip[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && dropped[lane]
                              && !busy[lane] && !done[lane] && !result_valid[lane];
     assign solo_start[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && !dropped[lane]
@@ -152,7 +175,7 @@ module lane_aligner (
     assign flush_skip[lane] = lost && quiet[lane] && ready[lane];
 
     assign start[lane] = pair_start || solo_start[lane];
-    assign skip[lane] = pair_skip || solo_skip[lane] || flush_skip[lane];
+    assign skip[lane] = pair_skip[lane] || solo_skip[lane] || flush_skip[lane];
   end
 
   assign cut_now = cut_pending && &quiet && !(|busy) && !(|done);
@@ -161,6 +184,7 @@ module lane_aligner (
     if (!rst_n) begin
       paired <= 1'b0;
       waiting <= 2'b00;
+      last_dropped <= 2'b00;
       result_valid <= 2'b00;
       cut_pending <= 1'b0;
       cut <= 1'b0;
@@ -197,6 +221,9 @@ module lane_aligner (
         end else if (new_wait[lane]) begin
           waiting[lane] <= 1'b1;
         end
+        if (start[lane] || skip[lane]) begin
+          last_dropped[lane] <= skip[lane] && dropped[lane];
+        end
       end
 
       if (paired && lost) begin
@@ -204,10 +231,15 @@ module lane_aligner (
       end else if (cut_now) begin
         cut_pending <= 1'b0;
       end
-      cut <= pair_skip || mismatch || cut_now;
-      ev_dropped <= pair_skip;
+      // lane 0 holds one superframe of every pair, so its skips count the pairs lost
+      cut <= pair_skip[0] || mismatch || cut_now;
+      ev_dropped <= pair_skip[0];
       ev_marker_alarm <= mismatch;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pair_bias <= current_time[1] - current_time[0] + PARTNER_LIMIT + 12'd1;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_hold

@@ -62,9 +62,13 @@ module sf_queue (
 
   entry_t [DEPTH-1:0]     entry;
   logic [DEPTH-1:0][7:0]  drops_before;
+  logic [DEPTH-1:0]       wrapped_before;
   logic [DEPTH-1:0]       entry_clk;
   logic [7:0]             tail_drops;
+  logic                   tail_wrapped;
+  logic                   tail_present;
   logic [7:0]             tail_after_pop;
+  logic                   tail_wrapped_after_pop;
   logic                   tail_clk;
   logic [1:0]             read_pointer;
   logic [1:0]             write_pointer;
@@ -122,9 +126,12 @@ module sf_queue (
 
   // head
   // dropped superframes hold no rows, so a run of them is kept as a count in front of the next
-  // kept superframe (or at the tail) and the four entries only hold superframes with rows
+  // kept superframe (or at the tail) and the four entries only hold superframes with rows. A run
+  // has no length limit, so the count wraps, and a flag set on the wrap keeps a long run from
+  // reading as empty until the count is taken down through zero.
   assign stored = count != 3'd0;
-  assign head_drop_count = drops_before[read_pointer] != 8'd0;
+  assign head_drop_count = drops_before[read_pointer] != 8'd0 || wrapped_before[read_pointer];
+  assign tail_present = tail_drops != 8'd0 || tail_wrapped;
 
   always_comb begin
     if (stored) begin
@@ -138,8 +145,8 @@ module sf_queue (
       head_shift = entry[read_pointer].shift;
       head_pattern = entry[read_pointer].pattern;
     end else begin
-      head_valid = tail_drops != 8'd0 || arrival;
-      head_dropped = tail_drops != 8'd0 || arrival_dropped;
+      head_valid = tail_present || arrival;
+      head_dropped = tail_present || arrival_dropped;
       head_bad = arriving.bad;
       head_time = arriving.end_time;
       head_start = arriving.start;
@@ -155,8 +162,9 @@ module sf_queue (
 
   // pop and push
   assign pop_entry = pop && stored && !head_drop_count;
-  assign pop_tail = pop && !stored && tail_drops != 8'd0;
+  assign pop_tail = pop && !stored && tail_present;
   assign tail_after_pop = tail_drops - 8'(pop_tail);
+  assign tail_wrapped_after_pop = tail_wrapped && !(pop_tail && tail_drops == 8'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,12 +193,16 @@ module sf_queue (
   always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail_drops <= 8'd0;
+      tail_wrapped <= 1'b0;
     end else if (arrival_kept) begin
       tail_drops <= 8'd0;
-    end else if (arrival_dropped && tail_after_pop != 8'hFF) begin
+      tail_wrapped <= 1'b0;
+    end else if (arrival_dropped) begin
       tail_drops <= tail_after_pop + 8'd1;
+      tail_wrapped <= tail_wrapped_after_pop || tail_after_pop == 8'hFF;
     end else begin
       tail_drops <= tail_after_pop;
+      tail_wrapped <= tail_wrapped_after_pop;
     end
   end
 
@@ -199,6 +211,7 @@ module sf_queue (
     logic       push_entry;
     logic       drop_taken;
     logic [7:0] drops;
+    logic       wrapped;
     logic       drops_clk;
 
     assign push_entry = arrival_kept && write_pointer == 2'(e);
@@ -225,15 +238,19 @@ module sf_queue (
     always_ff @(posedge drops_clk or negedge rst_n) begin
       if (!rst_n) begin
         drops <= 8'd0;
+        wrapped <= 1'b0;
       end else if (push_entry) begin
         drops <= tail_after_pop;
+        wrapped <= tail_wrapped_after_pop;
       end else begin
         drops <= drops - 8'd1;
+        wrapped <= wrapped && drops != 8'd0;
       end
     end
 
     assign entry[e] = stored_entry;
     assign drops_before[e] = drops;
+    assign wrapped_before[e] = wrapped;
   end
 
   // codeword events

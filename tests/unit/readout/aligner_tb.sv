@@ -182,8 +182,16 @@ module aligner_tb;
       end else if ((sf_start[0] && sf_deliver[0]) || (sf_start[1] && sf_deliver[1])) begin
         fail("pairing", "one lane delivers alone");
       end
-      if (sf_skip[0] != sf_skip[1] && paired) begin
-        fail("drop", "paired lanes skipped alone");
+      // a paired lane skips alone only a dropped superframe or one whose partner has left
+      for (int lane = 0; lane < 2; lane++) begin
+        if (paired && sf_skip[lane] && !sf_skip[1-lane] && queue[lane].size() > 0 && !queue[lane][0].dropped) begin
+          foreach (queue[1-lane][n]) begin
+            if (queue[1-lane][n].pair == queue[lane][0].pair && !queue[1-lane][n].dropped) begin
+              fail("drop", $sformatf("paired lane %0d skipped superframe %0d alone, whose partner is queued", lane,
+                                     queue[lane][0].pair));
+            end
+          end
+        end
       end
       if (ev_dropped) begin
         drops++;
