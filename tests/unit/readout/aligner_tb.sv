@@ -2,7 +2,7 @@
 
 module aligner_tb;
 
-  localparam int PAIRS = 64;
+  localparam int PAIRS = 1024;
   localparam int LOCATE_CYCLES = 98;
   localparam int READ_CYCLES = 68;
 
@@ -23,6 +23,10 @@ module aligner_tb;
   string breaking;
   int    seed;
   int    skew;
+  int    pairs;
+  int    gap;
+  int    gap_pair;
+  int    stall_cycles;
   int    errors = 0;
   int    cycle = 0;
 
@@ -96,7 +100,7 @@ module aligner_tb;
   superframe_t line[2][PAIRS];
 
   function automatic int end_cycle(int lane, int pair);
-    return 400 + (pair * 1056) / 10 + ((lane == 1) ? skew : 0);
+    return 400 + (pair * 1056) / 10 + ((lane == 1) ? skew : 0) + ((lane == 0 && pair >= gap_pair) ? gap : 0);
   endfunction
 
   // lane models: located queue and readout
@@ -105,16 +109,28 @@ module aligner_tb;
   int          busy_until[2] = '{0, 0};
   int          done_at[2] = '{-1, -1};
   int          next_pair[2] = '{0, 0};
+  logic        discontinuity[2] = '{1'b1, 1'b1};
+  logic        first_bad[2];
+  int          run_length[2] = '{0, 0};
+  int          released_at[2][PAIRS];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     always @(posedge clk) begin
       int pair;
       pair = next_pair[lane];
-      if (pair < PAIRS && cycle == end_cycle(lane, pair)) begin
+      if (pair < pairs && cycle == end_cycle(lane, pair)) begin
         if (locked[lane]) begin
           line[lane][pair].end_time = now;
           line[lane][pair].located = cycle + LOCATE_CYCLES + $urandom_range(0, 2);
           queue[lane].push_back(line[lane][pair]);
+          // the queue's run count shows a run of 512 dropped superframes as one of 256
+          run_length[lane] = line[lane][pair].dropped ? run_length[lane] + 1 : 0;
+          if (run_length[lane] == 512) begin
+            repeat (256) queue[lane].delete(queue[lane].size() - 1);
+            run_length[lane] = 256;
+          end
+        end else begin
+          released_at[lane][pair] = cycle - 200;
         end
         next_pair[lane] = pair + 1;
       end
@@ -130,29 +146,70 @@ module aligner_tb;
           if (cycle < busy_until[lane] || done_at[lane] >= cycle) begin
             fail("start", $sformatf("lane %0d started while reading", lane));
           end
-          busy_until[lane] = cycle + READ_CYCLES;
-          done_at[lane] = cycle + READ_CYCLES;
+          busy_until[lane] = cycle + READ_CYCLES + ((current[lane].pair == 10) ? stall_cycles : 0);
+          done_at[lane] = busy_until[lane];
+          first_bad[lane] = discontinuity[lane];
+          discontinuity[lane] = current[lane].bad;
+          released_at[lane][current[lane].pair] = cycle;
         end
       end
       if (sf_skip[lane]) begin
         if (queue[lane].size() == 0) begin
           fail("skip", $sformatf("lane %0d skipped with nothing queued", lane));
         end else begin
+          released_at[lane][queue[lane][0].pair] = cycle;
           void'(queue[lane].pop_front());
+          discontinuity[lane] = 1'b1;
         end
+      end
+      if (!locked[lane]) begin
+        discontinuity[lane] = 1'b1;
       end
     end
 
     assign read_busy[lane] = cycle < busy_until[lane];
     assign read_done[lane] = cycle == done_at[lane];
-    assign marker_seen[lane] = read_done[lane] && current[lane].marker >= 0 && !current[lane].bad;
+    // block 0 after a discontinuity is marked bad, so a marker there is not seen, and the lane reports
+    // the superframe as bad
+    assign marker_seen[lane] = read_done[lane] && current[lane].marker >= 0 && !current[lane].bad
+                               && !(current[lane].marker == 0 && first_bad[lane]);
     assign marker_slot[lane] = 7'(current[lane].marker);
     assign sf_ready[lane] = queue[lane].size() > 0
                             && (queue[lane][0].dropped
                                 || (cycle >= queue[lane][0].located && cycle + 4 >= busy_until[lane]));
     assign sf_dropped[lane] = queue[lane].size() > 0 && queue[lane][0].dropped;
-    assign sf_bad[lane] = queue[lane].size() > 0 && queue[lane][0].bad;
+    assign sf_bad[lane] = queue[lane].size() > 0 && !queue[lane][0].dropped && (queue[lane][0].bad || discontinuity[lane]);
     assign sf_time[lane] = (queue[lane].size() > 0) ? queue[lane][0].end_time : 12'd0;
+  end
+
+  // rows held in each lane's frame buffer: a superframe's rows arrive at 0.625 a cycle up to its end,
+  // and leave one a cycle while it is read, or at once when it is skipped
+  int first_held[2] = '{0, 0};
+  int most_rows[2] = '{0, 0};
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      int rows;
+      int arrived;
+      int released;
+      rows = 0;
+      while (first_held[lane] < next_pair[lane]
+             && (line[lane][first_held[lane]].dropped || released_at[lane][first_held[lane]] + 66 < cycle)) begin
+        first_held[lane]++;
+      end
+      for (int pair = first_held[lane]; pair < pairs && end_cycle(lane, pair) - 106 < cycle; pair++) begin
+        if (!line[lane][pair].dropped) begin
+          arrived = ((cycle - end_cycle(lane, pair) + 106) * 5) / 8;
+          arrived = (arrived > 66) ? 66 : arrived;
+          released = (cycle > released_at[lane][pair]) ? cycle - released_at[lane][pair] : 0;
+          released = (released > 66) ? 66 : released;
+          rows += arrived - ((released > arrived) ? arrived : released);
+        end
+      end
+      if (rows > most_rows[lane]) begin
+        most_rows[lane] = rows;
+      end
+    end
   end
 
   // pairing checks
@@ -217,7 +274,7 @@ module aligner_tb;
   // stimulus
   function automatic void make_line(int marker_every);
     for (int lane = 0; lane < 2; lane++) begin
-      for (int pair = 0; pair < PAIRS; pair++) begin
+      for (int pair = 0; pair < pairs; pair++) begin
         line[lane][pair].pair = pair;
         line[lane][pair].dropped = 1'b0;
         line[lane][pair].bad = 1'b0;
@@ -259,14 +316,27 @@ module aligner_tb;
     if (!$value$plusargs("skew=%d", skew)) begin
       skew = 0;
     end
+    if (!$value$plusargs("pairs=%d", pairs)) begin
+      pairs = 64;
+    end
+    if (!$value$plusargs("gap=%d", gap)) begin
+      gap = 0;
+    end
+    if (!$value$plusargs("gap_pair=%d", gap_pair)) begin
+      gap_pair = PAIRS;
+    end
+    stall_cycles = 0;
+    foreach (released_at[lane, pair]) begin
+      released_at[lane][pair] = 1 << 30;
+    end
     void'($urandom(seed));
     make_line(2);
-    last = PAIRS - 3;
+    last = pairs - 3;
 
     case (test)
       "pair": begin
         if (breaking == "pairing") begin
-          for (int pair = 0; pair < PAIRS; pair++) begin
+          for (int pair = 0; pair < pairs; pair++) begin
             line[1][pair].marker = (pair % 2 == 1) ? line[0][pair - 1].marker : -1;
           end
         end
@@ -277,6 +347,54 @@ module aligner_tb;
       "missing": begin
         line[1][0].bad = 1'b1;
         line[1][10].bad = 1'b1;
+      end
+      // a marker pair in slot 0 after an uncorrectable superframe of one lane
+      "slot0": begin
+        line[(skew < 0) ? 1 : 0][15].bad = 1'b1;
+        line[0][16].marker = 0;
+        line[1][16].marker = 0;
+      end
+      // failed pairings from pair 4 on, each on a marker superframe with an uncorrectable codeword in
+      // alternating lanes; with a gap the marker pairs before gap_pair end one cycle beyond the window
+      "waits", "gap": begin
+        int failed;
+        if (!$value$plusargs("failed=%d", failed)) begin
+          failed = 3;
+        end
+        for (int pair = 0; pair < 4; pair++) begin
+          line[0][pair].marker = -1;
+          line[1][pair].marker = -1;
+        end
+        for (int n = 0; n < failed && test == "waits"; n++) begin
+          line[n % 2][4 + 2 * n].bad = 1'b1;
+        end
+      end
+      // a dropped superframe right after the first marker superframe of one lane
+      "solo": begin
+        for (int pair = 0; pair < 4; pair++) begin
+          line[0][pair].marker = -1;
+          line[1][pair].marker = -1;
+        end
+        line[(skew < 0) ? 1 : 0][5].dropped = 1'b1;
+      end
+      // a stop during pair 10 in which the earlier lane drops a long run, and the later lane a run
+      // that starts start_shift pairs later and ends end_shift pairs earlier
+      "long": begin
+        int run;
+        int later;
+        int start_shift;
+        int end_shift;
+        if (!$value$plusargs("run=%d", run)) begin
+          run = 300;
+        end
+        void'($value$plusargs("start_shift=%d", start_shift));
+        void'($value$plusargs("end_shift=%d", end_shift));
+        later = (skew < 0) ? 0 : 1;
+        for (int pair = 13; pair < 13 + run; pair++) begin
+          line[1 - later][pair].dropped = 1'b1;
+          line[later][pair].dropped = pair >= 13 + start_shift && pair < 13 + run - end_shift;
+        end
+        stall_cycles = (run + 4) * 106;
       end
       "drop": begin
         line[0][15].dropped = 1'b1;
@@ -319,7 +437,7 @@ module aligner_tb;
 
     $display("skew %0d: first paired pair %0d, pairs delivered %0d, cuts %0d, dropped pairs %0d, alarms %0d",
              skew, first_paired, delivered.size(), cuts, drops, alarms);
-    if (test != "apart" && (first_paired < 0 || first_paired > 4)) begin
+    if (test != "apart" && test != "waits" && test != "gap" && test != "solo" && (first_paired < 0 || first_paired > 4)) begin
       fail("pairing", $sformatf("lanes paired only from pair %0d", first_paired));
     end
     case (test)
@@ -350,6 +468,44 @@ module aligner_tb;
       "missing": begin
         expect_all(first_paired, last, "missing");
       end
+      "slot0": begin
+        if (cuts != 0 || alarms != 0) begin
+          fail("slot0", "cut or alarm after one bad superframe");
+        end
+        expect_all(first_paired, last, "slot0");
+      end
+      "waits", "gap": begin
+        int failed;
+        int expected;
+        if (!$value$plusargs("failed=%d", failed)) begin
+          failed = 3;
+        end
+        expected = (test == "waits") ? 5 + 2 * failed : gap_pair + gap_pair % 2 + 1;
+        if (first_paired != expected) begin
+          fail("waits", $sformatf("lanes paired from pair %0d, %0d expected", first_paired, expected));
+        end
+        if (drops != 0 || cuts != 0 || alarms != 0) begin
+          fail("waits", "drop, cut or alarm");
+        end
+        expect_all(expected, last, "waits");
+      end
+      "solo": begin
+        if (first_paired != 6 || drops != 1 || alarms != 0) begin
+          fail("solo", $sformatf("paired from pair %0d with %0d dropped pairs, 6 and one expected", first_paired, drops));
+        end
+        expect_all(6, last, "solo");
+      end
+      "long": begin
+        int run;
+        if (!$value$plusargs("run=%d", run)) begin
+          run = 300;
+        end
+        if (drops % 256 != run % 256 || alarms != 0) begin
+          fail("long", $sformatf("%0d dropped pairs and %0d alarms, %0d modulo 256 and none expected", drops, alarms,
+                                 run));
+        end
+        expect_all(first_paired, last, "long");
+      end
       "drop": begin
         if (drops != 3 || cuts != 3) begin
           fail("drop", $sformatf("%0d dropped pairs and %0d cuts, three expected", drops, cuts));
@@ -373,6 +529,11 @@ module aligner_tb;
     // buffer bounds by dropping superframes.
     if (test != "apart" && queue[0].size() + queue[1].size() > 4) begin
       fail("flush", "superframes left in the queues");
+    end
+    // a lane buffer holds 256 rows, and a stop is the only reason to fill it
+    $display("FIGURE most_rows %0d %0d", most_rows[0], most_rows[1]);
+    if (test != "long" && test != "apart" && (most_rows[0] > 256 || most_rows[1] > 256)) begin
+      fail("rows", $sformatf("lanes held up to %0d and %0d rows of 256", most_rows[0], most_rows[1]));
     end
     if (errors == 0) begin
       $display("BENCH PASS");

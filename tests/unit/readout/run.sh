@@ -21,6 +21,7 @@ bench() {
 
 bench readout_tb "$root/rtl/sf_queue.sv" "$root/rtl/lane_readout.sv" "$root/tests/unit/readout/readout_tb.sv"
 bench aligner_tb "$root/rtl/lane_aligner.sv" "$root/tests/unit/readout/aligner_tb.sv"
+bench queue_tb "$root/rtl/sf_queue.sv" "$root/tests/unit/readout/queue_tb.sv"
 bench rx_lane_tb -DFUNCTIONAL \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
@@ -91,6 +92,22 @@ run pass aligner_tb lock_late +test=lock +skew=78
 run pass aligner_tb lock_early_86 +test=lock +skew=-86
 run pass aligner_tb lock_late_86 +test=lock +skew=86
 run pass aligner_tb hold +test=hold +skew=30
+run pass aligner_tb slot0_early +test=slot0 +skew=-86
+run pass aligner_tb slot0_late +test=slot0 +skew=86
+run pass aligner_tb waits_early +test=waits +skew=-86
+run pass aligner_tb waits_late_four +test=waits +skew=86 +failed=4
+run pass aligner_tb gap_1 +test=gap +skew=87 +gap=1 +gap_pair=11
+run pass aligner_tb gap_20 +test=gap +skew=-87 +gap=-20 +gap_pair=14
+run pass aligner_tb solo_early +test=solo +skew=-86
+run pass aligner_tb solo_late +test=solo +skew=86
+run pass aligner_tb long_300 +test=long +skew=-86 +pairs=400 +run=300
+run pass aligner_tb long_512 +test=long +skew=86 +pairs=600 +run=512 +start_shift=1
+run pass aligner_tb long_513 +test=long +skew=-86 +pairs=600 +run=513 +end_shift=1
+run pass aligner_tb long_600 +test=long +skew=80 +pairs=700 +run=600 +start_shift=1 +end_shift=1
+run pass queue_tb queue_256 +run=256
+run pass queue_tb queue_300 +run=300
+run pass queue_tb queue_512 +run=512
+run pass queue_tb queue_tail_700 +run=700 +tail
 
 run fail readout_tb break_mask +test=edges +seed=3 +break=mask
 run fail readout_tb break_scrambler +test=random +seed=1 +break=scrambler
