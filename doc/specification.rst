@@ -330,6 +330,20 @@ of ``m_axis_tready`` of up to 136 cycles drops nothing at any phase tried. The m
 because the splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls,
 while the derivation counts the stop at the readouts.
 
+Queue
+-----
+
+Each lane's queue holds the located superframes in four entries, with their times, whether they are
+uncorrectable and the burst of each codeword. A dropped superframe holds no rows and takes no entry. A
+run of dropped superframes is kept as a count in front of the next kept superframe, or at the tail, and
+the head shows it as one dropped superframe for each count.
+
+A run has no length limit, because ``m_axis_tready`` may stay low for any time. The count is 8 bits wide
+and wraps, and a flag that is set when it wraps keeps a run of 256 or more from showing as empty. The
+flag is cleared when the count is taken down through zero. A run of *n* is therefore shown as *n*
+dropped heads for *n* < 512 and as 256 + (*n* mod 256) otherwise, which is *n* modulo 256 in every case.
+The aligner does not rely on the two lanes' counts being equal (section `Aligner`_).
+
 Readout
 -------
 
@@ -353,6 +367,10 @@ The readout reports the first lane marker of a superframe (``marker_seen``, ``ma
 ``read_done``, only from blocks not marked bad and only for a superframe without an uncorrectable
 codeword. With ``sf_deliver`` low it reads the superframe without passing its blocks on.
 
+A marker in block 0 of a superframe read after a discontinuity cannot be seen. The lane therefore
+reports its head superframe to the aligner as bad (``sf_bad``) when it has an uncorrectable codeword or
+when the readout will mark its block 0 bad.
+
 When the lane's enable falls (CONTROL, or a memory BIST start), the readout stops delivering in that
 cycle and reads the rest of the superframe without delivery, so that every row of it is released. A BIST
 takes the banks one cycle after the enable falls, and rows read from then on carry no data, so none of
@@ -362,28 +380,49 @@ Aligner
 -------
 
 The aligner keeps a free-running 12-bit cycle count ``now``. A superframe's time is the value of
-``now`` when its last row was taken, and time differences are taken as signed 12-bit numbers.
+``now`` when its last row was taken, and time differences are taken as signed 12-bit numbers. The
+pairing window *W* is 86 cycles (section `Window`_). A superframe of a lane ends at least 105 cycles
+after the one before it.
 
 Unpaired, each lane's readout reads its superframes alone, one at a time and without delivery, until one
-reports a marker. That lane then waits with the marker's slot and time. Two waiting marker superframes
-pair the lanes when their slots are equal and their times differ by at most 78 cycles. Otherwise a
-waiting lane gives up its marker and reads on:
+reports a marker. A lane skips a dropped head only when its readout is idle and its last result has been
+taken, so the head after a marker superframe stays in the queue while the lane waits. The lane with a
+marker waits with the marker's slot and time. Two waiting marker superframes pair the lanes when their
+slots are equal and their times differ by at most *W*. Otherwise a waiting lane gives up its marker and
+reads on:
 
 * when the other lane is also waiting and this marker is the older one (both on a tie);
-* when the other lane has read a superframe without a marker that ended more than 78 cycles after this
-  marker;
+* when the other lane has read a superframe without a marker that ended more than *W* - 105 = -19
+  cycles after this marker, because no later superframe of that lane ends inside the window;
 * when the marker has waited 1,024 cycles, which keeps the 12-bit differences unambiguous.
 
-Paired, both next superframes start in the same cycle once both lanes have one located, with delivery
-on. The rules while paired are:
+A waiting lane reads nothing. The second rule ends a wait as soon as the other lane has read its
+superframes up to the end of the window, so that with ``m_axis_tready`` high a waiting lane never fills
+its buffer.
 
-* A dropped head in either lane skips both heads, cuts the packet in progress and counts in DROPPED.
+Paired, the aligner decides once both readouts are idle and both lanes have a head ready. The rules
+while paired are:
+
+* A dropped head is skipped. The kept head of the other lane is skipped with it, unless the last
+  superframe that lane took was a dropped one.
+* Two kept heads whose time difference lies within 52 cycles (half a superframe) of that of the last
+  pair started are partners, and both start in the same cycle with delivery on. Otherwise the older head
+  is skipped alone.
+* Each skip of lane 0 counts one pair in DROPPED and cuts the packet in progress.
 * When both superframes of a pair are good and their first markers differ (one has none, or the slots
   differ), the aligner counts a marker alarm, cuts the packet in progress and unpairs. A lane whose
   superframe had a marker waits with it at once, so it can start the next pairing.
-* A pair with an uncorrectable superframe is delivered and its markers are not compared.
+* A pair in which either lane reports its superframe bad (section `Readout`_) is delivered and its
+  markers are not compared.
 * Loss of lock in either lane, or a running memory BIST, unpairs and cuts. While it lasts, every located
   superframe of both lanes is skipped.
+
+The two lanes' runs of dropped superframes in a stop cover nearly the same pairs, but their counts can
+differ by 256 (section `Queue`_). Kept superframes of one lane in front of the other lane's run are
+skipped one for one against that run. Each lane then skips the rest of its own run, and the kept heads
+after the runs are paired by their times. These heads lie a few pairs apart at most, well inside the
+19 superframes over which 12-bit differences are unambiguous, so the lanes leave a stop of any length in
+step. Lane 0 holds one superframe of every pair, so its skips give the pairs lost modulo 256.
 
 A cut is issued only when both readouts are idle, so it never falls inside a pair being delivered.
 
