@@ -300,11 +300,13 @@ class Aligner:
                 self.dropped += 1
                 self.splice.cut()
                 continue
+            # block 0 after a discontinuity is marked bad, so its marker is not seen; such a pair is not compared
+            compared = not (self.readouts[0].discontinuity or self.readouts[1].discontinuity)
             blocks0, marker0 = self.readouts[0].read(sf0)
             blocks1, marker1 = self.readouts[1].read(sf1)
             self.splice.pair(blocks0, blocks1)
             self.delivered.append((sf0.index, sf1.index))
-            if not sf0.bad and not sf1.bad and marker0 != marker1:
+            if compared and not sf0.bad and not sf1.bad and marker0 != marker1:
                 # a marker of the failed pair may start the next pairing
                 self.marker_alarms += 1
                 self.splice.cut()

@@ -305,6 +305,26 @@ class Receive(unittest.TestCase):
         receiver = Receiver(*lanes_of(rng, stream))
         self.assertEqual(receiver.aligner.marker_alarms, 1)
 
+    def test_slot0_marker_after_one_lane_discontinuity(self):
+        # block 0 after a bad superframe is marked bad, so the pair after it is delivered uncompared
+        for lane in (0, 1):
+            rng = random.Random(44 + lane)
+            stream = BlockStream()
+            stream.idle_pairs(16)
+            for _ in range(20):
+                stream.idle(rng.randint(0, 6))
+                stream.packet(bytes(rng.getrandbits(8) for _ in range(rng.randint(11, 296))))
+            stream.pad_to_pair()
+            stream.idle_pairs(2)
+            for pair, slot in ((6, 3), (8, 3), (12, 0), (14, 3)):
+                stream.add_marker(pair, slot)
+            bad = codeword_burst(11, 2, 400, 0b101) + codeword_burst(11, 2, 900, 0b1001)
+            errors = (bad, []) if lane == 0 else ([], bad)
+            receiver = Receiver(*lanes_of(rng, stream, errors))
+            self.assertEqual(receiver.front_ends[lane].uncorrectable, 1)
+            self.assertEqual(receiver.aligner.marker_alarms, 0, lane)
+            self.assertEqual(receiver.splice.packets, sent(stream), lane)
+
 
 class OffBoundary(unittest.TestCase):
     def test_one_bit_off_never_passes(self):
