@@ -18,6 +18,10 @@ with its figure in ``runs/remaining_1_4/`` and their causes are in the section o
 The earlier closing runs ``signoff_17`` to ``signoff_19`` and the trials between them are described in
 order below.
 
+Every 1.4 sign-off run used a configuration that sets ``[decks] extra_rules = false``, so the DRC of
+each ran the kit's main rules only. The kit's extra rules (latch-up, devices, metals, vias and slits)
+were never run on a 1.4 GDS, and the record of full-deck runs (``drc_full.rst``) holds none for it.
+
 Start
 -----
 
@@ -163,8 +167,7 @@ Setup, every mode, sign-off     +0.776 ns            +0.939 ns            +0.395
 Hold, every mode, sign-off      +0.086 ns            +0.046 ns            +0.063 ns            0
 Electrical (slew, load)         pass                 5 pins over          pass                 none over
 Antenna                         pass                 pass                 3 nets over          none over
-DRC with extra rules in the     pass                 pass                 pass                 pass
-sign-off, LVS
+DRC (main rules only), LVS      pass                 pass                 pass                 pass
 [frozen] (ports, pins, pin      pass                 pass, 0 cells added, pass, 0 cells added, pass, goals
 order, outline, clock tree,                          removed, resized or  removed, resized or  of 0
 placement, base layers)                              moved                moved
@@ -464,7 +467,8 @@ Sign-off verdict                SIGNOFF PASS (30)    SIGNOFF PASS (30),   SIGNOF
 Setup, every mode, sign-off     +0.776 ns            +0.395 ns            +0.227 ns            0
 Hold, every mode, sign-off      +0.086 ns            +0.066 ns            +0.061 ns            0
 Setup, shift / capture, slow    +12.3 / +11.1 ns     not copied           +12.3 / +10.9 ns     0
-Electrical, antenna, DRC, LVS   pass                 pass                 pass                 pass
+Electrical, antenna, DRC       pass                 pass                 pass                 pass
+(main rules only), LVS
 [frozen], cells added, removed, pass                 pass, 0              pass, 0              0
 resized or moved
 nets_rerouted                   1,266 (against 1.2)  10,267               11,248               recorded
