@@ -980,6 +980,30 @@ module demmin_rx_tb;
     expect_count(DROPPED, dropped, 0, "stop");
   endtask
 
+  // both resets again, with a new transmitter and scoreboard, so that one run can hold several tests
+  task automatic restart();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    lane_start_edge = '{-1, -1};
+    core_edge_one = -1;
+    wait_cycles(10);
+    errors += score.errors;
+    tx = new();
+    score = new(tx);
+    muted = '{0, 0};
+    unmute_request = '{0, 0};
+    mute_from_edge = '{-1, -1};
+    gap_from = '{-1, -1};
+    gap_until = '{-1, -1};
+    gaps_enabled = 0;
+    gap_spacing = 150;
+    ready_percent = 100;
+    stop_from = -1;
+    stop_until = -1;
+    hold_packet = -1;
+    watchdog_edges = edge_count + 60000;
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1634,15 +1658,32 @@ module demmin_rx_tb;
     endcase
   endtask
 
+  // tests named in one run, separated by commas
+  function automatic void split_names(string text, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin
     int unsigned seed;
+    string names[$];
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     tx = new();
     score = new(tx);
-    run_test(test_name);
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        restart();
+      run_test(names[i]);
+    end
     conclude();
   end
 
