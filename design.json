@@ -52,8 +52,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skew_late_lane1",
-      "+test=skew_late_lane0",
+      "+test=skew_late_lane1,long_stop_late_lane1",
+      "+test=skew_late_lane0,long_stop_late_lane0",
       "+test=bursts",
       "+test=uncorrectable",
       "+test=core_reset",

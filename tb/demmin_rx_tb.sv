@@ -1004,6 +1004,77 @@ module demmin_rx_tb;
     watchdog_edges = edge_count + 60000;
   endtask
 
+  // Packets up to pair last. Stream blocks 0 and 1 of pair first and of every other pair after it stay
+  // idle and carry a marker pair in slot 0, and no packet crosses into those pairs.
+  task automatic marked_packets(int first, int last);
+    tx.add_packets(-1, 11, 1500, 0, 4, first);
+    for (int pair = first; pair < last; pair += 2) begin
+      tx.add_idle(0, 1'b0);
+      tx.add_gap(2);
+      tx.add_packets(-1, 11, 1500, 0, 4, pair + 2);
+      tx.force_marker(pair, 0, 0);
+    end
+    tx.add_idle(0, 1'b0);
+  endtask
+
+  // A stop of m_axis_tready of 27,700 to 34,000 cycles, in which 256 to 330 superframe pairs find no
+  // room, with one packet over every pair boundary. A run of dropped pairs then loses one packet a pair, cuts the packet before it and leaves
+  // the tail of its last packet as one orphan beat, so DROPPED must step by the packets lost. Marker
+  // pairs follow, and every pair after the drops must arrive whole.
+  task automatic test_long_stop(int late_lane);
+    int skew;
+    int stop_cycles;
+    int dropped;
+    int alarms;
+    int cuts;
+    int skipped;
+    int orphans;
+    int lost;
+    int base;
+    skew = random_range(12, 86);
+    stop_cycles = random_range(27700, 34000);
+    watchdog_edges = edge_count + stop_cycles + 20000;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the long stop");
+    read_counter(DROPPED, dropped);
+    read_counter(MARKER_ALARMS, alarms);
+    cuts = score.cuts;
+    skipped = score.skipped;
+    orphans = score.orphans;
+
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.risk_new_packets = 1;
+    stop_output(stop_cycles);
+    // The dropped pairs are skipped one at a time while the next superframes arrive, so the buffer can
+    // overflow again for some pairs after the stop.
+    wait_pairs(16);
+    tx.risk_new_packets = 0;
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 1, base + 15);
+    wait_pairs(16);
+    score.orphans_allowed = 0;
+    drain();
+
+    lost = score.skipped - skipped;
+    $display("stop of %0d cycles with lane %0d later by %0d cycles: %0d pairs lost", stop_cycles, late_lane, skew,
+             lost);
+    if (lost < 256)
+      fail($sformatf("the long stop lost %0d pairs, expected at least 256", lost));
+    if (score.cuts == cuts || score.orphans - orphans != score.cuts - cuts)
+      fail($sformatf("the long stop cut %0d packets and left %0d empty error beats, expected one of each for every run of drops",
+                     score.cuts - cuts, score.orphans - orphans));
+    expect_count(DROPPED, dropped, lost, "long stop");
+    expect_count(MARKER_ALARMS, alarms, 0, "long stop");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1654,6 +1725,8 @@ module demmin_rx_tb;
       "cases": test_cases();
       "shift_peak": test_shift_peak();
       "stop": test_stop();
+      "long_stop_late_lane1": test_long_stop(1);
+      "long_stop_late_lane0": test_long_stop(0);
       default: fail({"no test named ", name});
     endcase
   endtask
