@@ -61,7 +61,7 @@
       "+test=registers",
       "+test=bist",
       "+test=short_packets",
-      "+test=markers",
+      "+test=markers,slot_zero_marker",
       "+test=cases"
     ]
   },

@@ -1075,6 +1075,41 @@ module demmin_rx_tb;
     expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
   endtask
 
+  // One uncorrectable codeword in one lane, and a marker pair in slot 0 of the next pair: in lane 1 at
+  // pairs 15 and 16, in lane 0 at pairs 25 and 26. Only the packets that the bad superframe and the
+  // lane's next block touch leave flagged, and nothing is lost.
+  task automatic test_slot_zero_marker();
+    int late_lane;
+    int skew;
+    int alarms;
+    int dropped;
+    int uncorrectable[2];
+    late_lane = random_range(0, 1);
+    skew = random_range(0, 86);
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    marked_packets(8, 36);
+    tx.uncorrectable(15, 1, random_range(0, 3));
+    tx.uncorrectable(25, 0, random_range(0, 3));
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    $display("lane %0d later by %0d cycles", late_lane, skew);
+    wait_pairs(12);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the bad superframes");
+    read_counter(MARKER_ALARMS, alarms);
+    read_counter(DROPPED, dropped);
+    read_counter(LANE0_UNCORRECTABLE, uncorrectable[0]);
+    read_counter(LANE1_UNCORRECTABLE, uncorrectable[1]);
+
+    wait_pairs(37 - tx.current_pair(earlier_lane()));
+    expect_count(MARKER_ALARMS, alarms, 0, "slot 0 markers after a bad superframe");
+    expect_count(DROPPED, dropped, 0, "slot 0 markers after a bad superframe");
+    expect_count(LANE0_UNCORRECTABLE, uncorrectable[0], 1, "lane 0 bad superframe");
+    expect_count(LANE1_UNCORRECTABLE, uncorrectable[1], 1, "lane 1 bad superframe");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "slot 0 markers after a bad superframe");
+    drain();
+    expect_packet_counters("slot 0 markers after a bad superframe");
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1727,6 +1762,7 @@ module demmin_rx_tb;
       "stop": test_stop();
       "long_stop_late_lane1": test_long_stop(1);
       "long_stop_late_lane0": test_long_stop(0);
+      "slot_zero_marker": test_slot_zero_marker();
       default: fail({"no test named ", name});
     endcase
   endtask
