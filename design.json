@@ -61,7 +61,7 @@
       "+test=registers",
       "+test=bist",
       "+test=short_packets",
-      "+test=markers,slot_zero_marker",
+      "+test=markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing",
       "+test=cases"
     ]
   },

@@ -442,6 +442,12 @@ package bench_pkg;
       junk_bits[lane][pair] = count;
     endfunction
 
+    // bits ahead of a lane's first frame, called before the lane starts; the hunt slips past them
+    function void lead_bits(int lane, int count);
+      junk_left[lane] = count;
+      frame_start[lane][0] = count;
+    endfunction
+
     // lane words
 
     function void refill(int lane);

@@ -1110,6 +1110,74 @@ module demmin_rx_tb;
     expect_packet_counters("slot 0 markers after a bad superframe");
   endtask
 
+  // Lane 0 86 cycles behind lane 1, markers every other pair from pair 4, and an uncorrectable codeword in
+  // each of the first marker pairs, alternately in lane 0 and lane 1, so that none of them reports its
+  // marker. The lanes pair on the next marker pair and must deliver every pair after it.
+  task automatic test_bad_markers(int count);
+    int pairing;
+    pairing = 4 + 2 * count;
+    tx.marker_slot = random_range(1, 127);
+    tx.add_idle(4, 1'b0);
+    tx.add_idle(2 * count + 1, 1'b1);
+    marked_packets(pairing + 2, pairing + 24);
+    for (int n = 0; n < count; n++)
+      tx.uncorrectable(4 + 2 * n, n % 2, random_range(0, 3));
+    start(86, 0);
+    wait_pairs(pairing + 22);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after bad marker pairs");
+    expect_register(DROPPED, 8'hFF, 8'h00, "after bad marker pairs");
+    expect_register(MARKER_ALARMS, 8'hFF, 8'h00, "after bad marker pairs");
+    drain();
+    expect_packet_counters("after bad marker pairs");
+  endtask
+
+  // Lane 1 86 cycles and 74 bits behind lane 0, so that every marker pair ends 87 cycles apart. Lead
+  // bits of 7 and 1 set that lag with lane 0's last superframe bits never in the first six bits of a
+  // word, and cost the hunts 14 and 2 superframes. After three to five such marker pairs a gap of 1 to
+  // 20 cycles in lane 0's valid brings the next marker pair within the window. The lanes must pair there
+  // at the latest and deliver every pair after it.
+  task automatic test_late_pairing();
+    int apart;
+    int gap;
+    int pairing;
+    int skew;
+    apart = random_range(3, 5);
+    gap = random_range(1, 20);
+    // lane 0 locks before pair 20 ends
+    pairing = 20 + 2 * apart;
+    tx.marker_slot = random_range(1, 127);
+    tx.lead_bits(0, 7);
+    tx.lead_bits(1, 1);
+    tx.add_idle(pairing + 1, 1'b1);
+    marked_packets(pairing + 2, pairing + 24);
+    start(0, 87);
+
+    for (int pair = 20; pair < pairing; pair += 2) begin
+      while (!tx.frame_end_edge[1].exists(pair))
+        @(negedge core_clk);
+      skew = int'(tx.frame_end_edge[1][pair] - tx.frame_end_edge[0][pair]);
+      if (skew != 87)
+        fail($sformatf("marker superframes of pair %0d ended %0d cycles apart, expected 87", pair, skew));
+    end
+    gap_from[0] = edge_count + 2;
+    gap_until[0] = gap_from[0] + gap;
+    while (!tx.frame_end_edge[1].exists(pairing))
+      @(negedge core_clk);
+    skew = int'(tx.frame_end_edge[1][pairing] - tx.frame_end_edge[0][pairing]);
+    $display("a gap of %0d cycles after %0d marker pairs; the marker superframes of pair %0d ended %0d cycles apart",
+             gap, apart, pairing, skew);
+    if (skew != 87 - gap)
+      fail($sformatf("marker superframes of pair %0d ended %0d cycles apart, expected %0d", pairing, skew,
+                     87 - gap));
+
+    wait_pairs(pairing + 22 - tx.current_pair(earlier_lane()));
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the gap");
+    expect_register(DROPPED, 8'hFF, 8'h00, "after the gap");
+    expect_register(MARKER_ALARMS, 8'hFF, 8'h00, "after the gap");
+    drain();
+    expect_packet_counters("after the gap");
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1763,6 +1831,9 @@ module demmin_rx_tb;
       "long_stop_late_lane1": test_long_stop(1);
       "long_stop_late_lane0": test_long_stop(0);
       "slot_zero_marker": test_slot_zero_marker();
+      "bad_markers_three": test_bad_markers(3);
+      "bad_markers_four": test_bad_markers(4);
+      "late_pairing": test_late_pairing();
       default: fail({"no test named ", name});
     endcase
   endtask
