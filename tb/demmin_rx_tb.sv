@@ -1018,9 +1018,10 @@ module demmin_rx_tb;
   endtask
 
   // A stop of m_axis_tready of 27,700 to 34,000 cycles, in which 256 to 330 superframe pairs find no
-  // room, with one packet over every pair boundary. A run of dropped pairs then loses one packet a pair, cuts the packet before it and leaves
-  // the tail of its last packet as one orphan beat, so DROPPED must step by the packets lost. Marker
-  // pairs follow, and every pair after the drops must arrive whole.
+  // room, with one packet over every pair boundary. A run of dropped pairs then loses one packet a
+  // pair, cuts the packet before it and leaves the tail of its last packet as one orphan beat, so
+  // DROPPED must step by the packets lost. Marker pairs follow, and every pair after the drops must
+  // arrive whole.
   task automatic test_long_stop(int late_lane);
     int skew;
     int stop_cycles;
@@ -1051,8 +1052,7 @@ module demmin_rx_tb;
     score.orphans_allowed = 1;
     tx.risk_new_packets = 1;
     stop_output(stop_cycles);
-    // The dropped pairs are skipped one at a time while the next superframes arrive, so the buffer can
-    // overflow again for some pairs after the stop.
+    // The buffer can overflow again for some pairs after the stop, while the readouts catch up.
     wait_pairs(16);
     tx.risk_new_packets = 0;
     base = tx.pairs_built;
