@@ -52,19 +52,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skew_late_lane1",
-      "+test=skew_late_lane0",
+      "+test=skew_late_lane1,long_stop_late_lane1",
+      "+test=skew_late_lane0,long_stop_late_lane0",
       "+test=bursts",
       "+test=uncorrectable",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=core_reset,core_reset_snapshot",
+      "+test=ring_reset,bist_ring_reset",
       "+test=registers",
       "+test=bist",
       "+test=short_packets",
-      "+test=markers",
-      "+test=cases",
-      "+test=core_reset_snapshot",
-      "+test=bist_ring_reset"
+      "+test=markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -980,6 +980,204 @@ module demmin_rx_tb;
     expect_count(DROPPED, dropped, 0, "stop");
   endtask
 
+  // both resets again, with a new transmitter and scoreboard, so that one run can hold several tests
+  task automatic restart();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    lane_start_edge = '{-1, -1};
+    core_edge_one = -1;
+    wait_cycles(10);
+    errors += score.errors;
+    tx = new();
+    score = new(tx);
+    muted = '{0, 0};
+    unmute_request = '{0, 0};
+    mute_from_edge = '{-1, -1};
+    gap_from = '{-1, -1};
+    gap_until = '{-1, -1};
+    gaps_enabled = 0;
+    gap_spacing = 150;
+    ready_percent = 100;
+    stop_from = -1;
+    stop_until = -1;
+    hold_packet = -1;
+    watchdog_edges = edge_count + 60000;
+  endtask
+
+  // Packets up to pair last. Stream blocks 0 and 1 of pair first and of every other pair after it stay
+  // idle and carry a marker pair in slot 0, and no packet crosses into those pairs.
+  task automatic marked_packets(int first, int last);
+    tx.add_packets(-1, 11, 1500, 0, 4, first);
+    for (int pair = first; pair < last; pair += 2) begin
+      tx.add_idle(0, 1'b0);
+      tx.add_gap(2);
+      tx.add_packets(-1, 11, 1500, 0, 4, pair + 2);
+      tx.force_marker(pair, 0, 0);
+    end
+    tx.add_idle(0, 1'b0);
+  endtask
+
+  // A stop of m_axis_tready of 27,700 to 34,000 cycles, in which 256 to 330 superframe pairs find no
+  // room, with one packet over every pair boundary. A run of dropped pairs then loses one packet a
+  // pair, cuts the packet before it and leaves the tail of its last packet as one orphan beat, so
+  // DROPPED must step by the packets lost. Marker pairs follow, and every pair after the drops must
+  // arrive whole.
+  task automatic test_long_stop(int late_lane);
+    int skew;
+    int stop_cycles;
+    int dropped;
+    int alarms;
+    int cuts;
+    int skipped;
+    int orphans;
+    int lost;
+    int base;
+    skew = random_range(12, 86);
+    stop_cycles = random_range(27700, 34000);
+    watchdog_edges = edge_count + stop_cycles + 20000;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the long stop");
+    read_counter(DROPPED, dropped);
+    read_counter(MARKER_ALARMS, alarms);
+    cuts = score.cuts;
+    skipped = score.skipped;
+    orphans = score.orphans;
+
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.risk_new_packets = 1;
+    stop_output(stop_cycles);
+    // The buffer can overflow again for some pairs after the stop, while the readouts catch up.
+    wait_pairs(16);
+    tx.risk_new_packets = 0;
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 1, base + 15);
+    wait_pairs(16);
+    score.orphans_allowed = 0;
+    drain();
+
+    lost = score.skipped - skipped;
+    $display("stop of %0d cycles with lane %0d later by %0d cycles: %0d pairs lost", stop_cycles, late_lane, skew,
+             lost);
+    if (lost < 256)
+      fail($sformatf("the long stop lost %0d pairs, expected at least 256", lost));
+    if (score.cuts == cuts || score.orphans - orphans != score.cuts - cuts)
+      fail($sformatf("the long stop cut %0d packets and left %0d empty error beats, expected one of each for every run of drops",
+                     score.cuts - cuts, score.orphans - orphans));
+    expect_count(DROPPED, dropped, lost, "long stop");
+    expect_count(MARKER_ALARMS, alarms, 0, "long stop");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
+  endtask
+
+  // One uncorrectable codeword in one lane, and a marker pair in slot 0 of the next pair: in lane 1 at
+  // pairs 15 and 16, in lane 0 at pairs 25 and 26. Only the packets that the bad superframe and the
+  // lane's next block touch leave flagged, and nothing is lost.
+  task automatic test_slot_zero_marker();
+    int late_lane;
+    int skew;
+    int alarms;
+    int dropped;
+    int uncorrectable[2];
+    late_lane = random_range(0, 1);
+    skew = random_range(0, 86);
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    marked_packets(8, 36);
+    tx.uncorrectable(15, 1, random_range(0, 3));
+    tx.uncorrectable(25, 0, random_range(0, 3));
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    $display("lane %0d later by %0d cycles", late_lane, skew);
+    wait_pairs(12);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the bad superframes");
+    read_counter(MARKER_ALARMS, alarms);
+    read_counter(DROPPED, dropped);
+    read_counter(LANE0_UNCORRECTABLE, uncorrectable[0]);
+    read_counter(LANE1_UNCORRECTABLE, uncorrectable[1]);
+
+    wait_pairs(37 - tx.current_pair(earlier_lane()));
+    expect_count(MARKER_ALARMS, alarms, 0, "slot 0 markers after a bad superframe");
+    expect_count(DROPPED, dropped, 0, "slot 0 markers after a bad superframe");
+    expect_count(LANE0_UNCORRECTABLE, uncorrectable[0], 1, "lane 0 bad superframe");
+    expect_count(LANE1_UNCORRECTABLE, uncorrectable[1], 1, "lane 1 bad superframe");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "slot 0 markers after a bad superframe");
+    drain();
+    expect_packet_counters("slot 0 markers after a bad superframe");
+  endtask
+
+  // Lane 0 86 cycles behind lane 1, markers every other pair from pair 4, and an uncorrectable codeword in
+  // each of the first marker pairs, alternately in lane 0 and lane 1, so that none of them reports its
+  // marker. The lanes pair on the next marker pair and must deliver every pair after it.
+  task automatic test_bad_markers(int count);
+    int pairing;
+    pairing = 4 + 2 * count;
+    tx.marker_slot = random_range(1, 127);
+    tx.add_idle(4, 1'b0);
+    tx.add_idle(2 * count + 1, 1'b1);
+    marked_packets(pairing + 2, pairing + 24);
+    for (int n = 0; n < count; n++)
+      tx.uncorrectable(4 + 2 * n, n % 2, random_range(0, 3));
+    start(86, 0);
+    wait_pairs(pairing + 22);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after bad marker pairs");
+    expect_register(DROPPED, 8'hFF, 8'h00, "after bad marker pairs");
+    expect_register(MARKER_ALARMS, 8'hFF, 8'h00, "after bad marker pairs");
+    drain();
+    expect_packet_counters("after bad marker pairs");
+  endtask
+
+  // Lane 1 86 cycles and 74 bits behind lane 0, so that every marker pair ends 87 cycles apart. Lead
+  // bits of 7 and 1 set that lag with lane 0's last superframe bits never in the first six bits of a
+  // word, and cost the hunts 14 and 2 superframes. After three to five such marker pairs a gap of 1 to
+  // 20 cycles in lane 0's valid brings the next marker pair within the window. The lanes must pair there
+  // at the latest and deliver every pair after it.
+  task automatic test_late_pairing();
+    int apart;
+    int gap;
+    int pairing;
+    int skew;
+    apart = random_range(3, 5);
+    gap = random_range(1, 20);
+    // lane 0 locks before pair 20 ends
+    pairing = 20 + 2 * apart;
+    tx.marker_slot = random_range(1, 127);
+    tx.lead_bits(0, 7);
+    tx.lead_bits(1, 1);
+    tx.add_idle(pairing + 1, 1'b1);
+    marked_packets(pairing + 2, pairing + 24);
+    start(0, 87);
+
+    for (int pair = 20; pair < pairing; pair += 2) begin
+      while (!tx.frame_end_edge[1].exists(pair))
+        @(negedge core_clk);
+      skew = int'(tx.frame_end_edge[1][pair] - tx.frame_end_edge[0][pair]);
+      if (skew != 87)
+        fail($sformatf("marker superframes of pair %0d ended %0d cycles apart, expected 87", pair, skew));
+    end
+    gap_from[0] = edge_count + 2;
+    gap_until[0] = gap_from[0] + gap;
+    while (!tx.frame_end_edge[1].exists(pairing))
+      @(negedge core_clk);
+    skew = int'(tx.frame_end_edge[1][pairing] - tx.frame_end_edge[0][pairing]);
+    $display("a gap of %0d cycles after %0d marker pairs; the marker superframes of pair %0d ended %0d cycles apart",
+             gap, apart, pairing, skew);
+    if (skew != 87 - gap)
+      fail($sformatf("marker superframes of pair %0d ended %0d cycles apart, expected %0d", pairing, skew,
+                     87 - gap));
+
+    wait_pairs(pairing + 22 - tx.current_pair(earlier_lane()));
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the gap");
+    expect_register(DROPPED, 8'hFF, 8'h00, "after the gap");
+    expect_register(MARKER_ALARMS, 8'hFF, 8'h00, "after the gap");
+    drain();
+    expect_packet_counters("after the gap");
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1781,19 +1979,42 @@ module demmin_rx_tb;
       "cases": test_cases();
       "shift_peak": test_shift_peak();
       "stop": test_stop();
+      "long_stop_late_lane1": test_long_stop(1);
+      "long_stop_late_lane0": test_long_stop(0);
+      "slot_zero_marker": test_slot_zero_marker();
+      "bad_markers_three": test_bad_markers(3);
+      "bad_markers_four": test_bad_markers(4);
+      "late_pairing": test_late_pairing();
       default: fail({"no test named ", name});
     endcase
   endtask
 
+  // tests named in one run, separated by commas
+  function automatic void split_names(string text, ref string names[$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
   initial begin
     int unsigned seed;
+    string names[$];
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     tx = new();
     score = new(tx);
-    run_test(test_name);
+    split_names(test_name, names);
+    foreach (names[i]) begin
+      if (i > 0)
+        restart();
+      run_test(names[i]);
+    end
     conclude();
   end
 
