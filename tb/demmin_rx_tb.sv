@@ -1433,7 +1433,7 @@ module demmin_rx_tb;
     longint asserted;
     longint limit;
     realtime phase;
-    watchdog_edges = 100000;
+    watchdog_edges = edge_count + 100000;
     bring_up(0, 0, 11, 400, 3);
     wait_pairs(12);
 
