@@ -90,11 +90,25 @@ A word is taken at a rising edge of ``core_clk`` when its valid is high, the cor
 lane is enabled (CONTROL bit set and no memory BIST running). A word with valid low carries no bits, and
 its data is ignored. Valid may be low in any cycle, for example while the PHY's receive buffer refills.
 
-The two lanes may be skewed by up to 600 ns (77.3 cycles) in either direction. The skew is counted
-between the cycles that carry the same bits of the two lanes, so valid gaps that hold back the later lane
-add to it. The aligner pairs superframes whose end times differ by at most 78 cycles and whose first lane
-markers stand in the same slot, so the transmitter must send markers under the rules in *Specification*, section Striping and
-lane markers. Until the lanes are paired no packet is delivered.
+The two lanes may be skewed by up to 86 cycles (667 ns) in either direction. The skew is counted between
+the cycles that carry the same bits of the two lanes, so valid gaps that hold back the later lane add to
+it, and 600 ns (77.3 cycles) of lane skew leaves room for 8 cycles of such gaps. The aligner pairs marker
+superframes whose end times differ by at most 86 cycles and whose first lane markers stand in the same
+slot, so the transmitter must send markers under the rules in *Specification*, section Striping and lane
+markers. A superframe's end time is a whole cycle count, so between 86 and 87 cycles of skew whether a
+marker pair pairs depends on where the superframes end within their last words, and is free. At 87
+cycles or more the lanes never pair. Lanes that do not pair read on and pair on a later marker pair
+within the window. Until the lanes are paired, STATUS reads paired 0, no packet is delivered and no
+marker alarm is counted.
+
+While the lanes are paired, the first markers of the two superframes of each pair are compared. A
+mismatch (a marker in one lane only, or in different slots) counts a marker alarm, cuts the packet in
+progress and unpairs the lanes. A pair is not compared when either superframe has an uncorrectable
+codeword or is the first that its lane reads after a break in that lane (a lost or uncorrectable
+superframe, loss of lock or a reset), because its block 0 is marked bad and a marker there cannot be
+seen. Such a pair is delivered and counts no marker alarm. After an uncorrectable superframe in one lane,
+only the packets that touch that superframe or that lane's next block leave with ``m_axis_tuser`` (Bad
+block, under `Output stream`_).
 
 Output stream
 -------------
@@ -102,9 +116,10 @@ Output stream
 The output follows AXI4-Stream. A beat is taken at a rising edge where ``m_axis_tvalid`` and
 ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata``,
 ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until the beat is taken.
-``m_axis_tready`` may stay low for any time. Backpressure stops both lanes' readouts together. At 600 ns
-of skew a stop of up to 126 cycles drops nothing, and at less skew a longer one (*Specification*,
-section Reserve). A longer stop drops superframe pairs as under `Requests that meet`_.
+``m_axis_tready`` may stay low for any time. Backpressure stops both lanes' readouts together. At the
+widest skew that pairs (86 cycles, gaps included) a stop of up to 117 cycles drops nothing, and each cycle
+of skew less adds one cycle, so at 600 ns without gaps the figure is 126 cycles (*Specification*, section
+Reserve). A longer stop drops superframe pairs as under `Requests that meet`_.
 
 Beat format:
 
@@ -203,9 +218,9 @@ Addr   Name                  Access Reset   Contents
 0x0B   LANE1_UNCORRECTABLE   RO     0x00    lane 1 codewords uncorrectable
 0x0C   LANE0_LOCK_LOSS       RO     0x00    lane 0 losses of lock
 0x0D   LANE1_LOCK_LOSS       RO     0x00    lane 1 losses of lock
-0x0E   DROPPED               RO     0x00    superframe pairs skipped while paired because a superframe
-                                            of the pair did not fit its buffer
-0x0F   MARKER_ALARMS         RO     0x00    marker mismatches while paired
+0x0E   DROPPED               RO     0x00    superframe pairs lost while paired because a superframe did
+                                            not fit its buffer (`Requests that meet`_)
+0x0F   MARKER_ALARMS         RO     0x00    marker mismatches while paired (`Lane inputs`_)
 0x10   PACKETS               RO     0x00    beats taken with ``m_axis_tlast``, abort beats included
 0x11   ERROR_PACKETS         RO     0x00    beats taken with ``m_axis_tlast`` and ``m_axis_tuser``,
                                             abort beats included
@@ -331,45 +346,17 @@ Ring reset while frames pass the node       Bytes inside the node are lost and `
                                             until the reset ends.
 ``m_axis_tready`` low during the abort      The abort beat holds until taken. Packets queue behind it as
 beat                                        behind any beat.
-``m_axis_tready`` low beyond the reserve    Each superframe that does not fit is dropped with its
-                                            partner. DROPPED counts each pair, and a packet open at the
-                                            drop is cut.
+``m_axis_tready`` low beyond the reserve    Each superframe that does not fit its buffer is lost with
+                                            its partner, during the stop and while the readouts catch
+                                            up after it. DROPPED counts each pair lost, modulo 256,
+                                            whatever the length of the stop. A run of lost pairs cuts
+                                            the packet open when it starts, and the rest of a packet
+                                            that the run broke leaves as an orphan run. The lanes stay
+                                            paired and in step without a marker alarm, and the pairs
+                                            delivered after the run leave whole, flagged only under
+                                            Bad block.
 Both lanes' superframes located in the      When paired, both readouts start in the same cycle. The
 same cycle                                  order of two unpaired readouts is free.
 Core reset and ring reset together          Each domain resets on its own, and the core receives the
                                             default configuration when both are out of reset.
 =========================================== ============================================================
-
-Release 1.3: lane skew with gaps
---------------------------------
-
-Release 1.3 changes only what the lanes may do. Ports, their timing, the output stream, the register
-ring, the register map, STATUS and the counters are as above.
-
-The skew is counted as in `Lane inputs`_, between the cycles that carry the same bits of the two lanes,
-with the valid gaps that hold back the later lane. It may be up to 86 cycles (667 ns) in either
-direction, so 600 ns of lane skew leaves room for 8 cycles of such gaps. The aligner pairs marker
-superframes whose end times differ by at most 86 cycles and whose first lane markers stand in the same
-slot, and the transmitter must keep to the marker rules of *Specification*, section Striping and lane
-markers.
-
-================================================== ================ ================
-Figure                                             Release 1.2      Release 1.3
-================================================== ================ ================
-Pairing window, superframe end times (cycles)      78               86
-Skew with gaps that always pairs (cycles)          up to 78         up to 86
-Gap cycles that fit beside 600 ns of skew          0                8
-Skew with gaps that never pairs (cycles)           79 or more       87 or more
-``m_axis_tready`` stop that drops nothing, at the  126 cycles       117 cycles
-widest skew (derived)
-================================================== ================ ================
-
-A superframe's end time is a whole cycle count, so between 86 and 87 cycles of skew with gaps whether a
-marker pair pairs depends on where the superframes end within their last words, and is free. Lanes that
-do not pair read on and pair on a later marker pair within the window. While no marker pair fits, STATUS
-reads paired 0, no packet is delivered and no marker alarm is counted.
-
-At the widest skew a stop of ``m_axis_tready`` of up to 117 cycles drops nothing. Each cycle of skew
-less adds one cycle to that figure, so at 600 ns without gaps it is 126 cycles, as in release 1.2
-(*Specification*, section Reserve at the new window). A longer stop drops superframe pairs as under
-`Requests that meet`_.
