@@ -979,49 +979,169 @@ Verification
 The self-checking testbench drives both lanes from its own transmitter and the ring from a byte-exact
 ring master. It checks every beat against the packets sent, the abort beat after every core reset,
 ``m_axis_tvalid`` low during reset, every beat held while ``m_axis_tready`` is low, every ring byte, and
-the registers. Each run is selected by its ``+test=`` argument.
+the registers.
 
-=================== ===================================================================================
-Run                 Contents
-=================== ===================================================================================
-``workload``        lock from reset under a burst in every codeword, then packets that each span five
-                    superframe pairs at line rate; prints ``FIGURE latency_cycles`` and
-                    ``FIGURE superframe_cycles``
-``skew_late_lane1`` lane 1 (or lane 0) 77 cycles behind, valid gaps that come 77 to 89 cycles later
-``skew_late_lane0`` in the later lane, so the skew stays between 74 and 77 cycles, repeated 100-cycle
-                    stops of ``m_axis_tready`` that drop nothing, then 400-cycle stops that drop pairs,
-                    with the cut packet and DROPPED checked
-``bursts``          bursts at the ends of codewords, rows and superframes and across the interleave,
-                    every length, 44-bit line bursts, one to four uncorrectable codewords in a
-                    superframe, ``m_axis_tready`` high 70% of cycles; CORRECTED and UNCORRECTABLE
-                    checked exactly
-``uncorrectable``   the taint of a bad superframe and the next block, loss of lock after four bad
-                    superframes, and relock after a one-bit slip on the line
-``core_reset``      core reset alone in mid-traffic after no, one and several writes, and a one-cycle
-                    core reset
-``ring_reset``      ring reset alone in mid-traffic after no, one and two writes, with a frame sent
-                    during the reset
-``registers``       every address read and written, frames for other nodes, responses, frames back to
-                    back and frames broken by gaps, during traffic
-``bist``            the memory BIST started while the output is held and superframes wait in both
-                    queues; STATUS throughout, the test's duration, the results and their clearing
-``short_packets``   33-byte five-block packets back to back, then packets of 11 to 18 and of 11 to 100
-                    bytes
-``markers``         markers every other pair with lane 1 60 cycles behind, forced marker mismatches,
-                    an alarm while the output holds a long packet, and lane 1 disabled and relocked
-``cases``           the directed cases of the reference model, replayed word for word
-=================== ===================================================================================
+A run names its tests in its ``+test=`` argument, separated by commas
+(``+test=core_reset,core_reset_snapshot``). The tests run in that order in one simulation, and each test
+after the first starts again from both resets with a new transmitter and scoreboard, so that it does not
+depend on the test before. The run passes only when every test in it passes, and a name that is not a
+test fails it. The design description allows twelve runs, all in use, so a new test joins an existing
+run.
 
-Unit testbenches cover the front end and locator, the frame buffer and BIST (with a stuck bit in
-chosen macros), the readout, aligner and lane, the splice, and the ring with its crossings. The
-project's own checks cover the scan shift simulation through every chain, the four-state check that no
-control output is unknown after each reset alone, the equivalence check of the placed netlist against
-the RTL, the constraints of every mode and the floorplan and scan rules on the placed design.
+========================= ===============================================================================
+Test                      Contents
+========================= ===============================================================================
+``workload``              lock from reset under a burst in every codeword, then packets that each span
+                          five superframe pairs at line rate. Prints ``FIGURE latency_cycles`` and
+                          ``FIGURE superframe_cycles``.
+``skew_late_lane1``,      lane 1 (or lane 0) 77 cycles behind, valid gaps that come 77 to 89 cycles later
+``skew_late_lane0``       in the later lane, so the skew stays between 74 and 77 cycles, repeated
+                          100-cycle stops of ``m_axis_tready`` that drop nothing, then 400-cycle stops
+                          that drop pairs, with the cut packet and DROPPED checked. Two phases of marker
+                          pairs widened by valid gaps follow (below).
+``long_stop_late_lane1``, lane 1 (or lane 0) 12 to 86 cycles behind and paired, 2,038-byte packets back
+``long_stop_late_lane0``  to back with one over every pair boundary, and ``m_axis_tready`` low for 27,700
+                          to 34,000 cycles, so that at least 256 pairs are lost. Marker pairs in slot 0
+                          follow, with packets between them. DROPPED must step by the pairs lost modulo
+                          256, and each run of drops must give one cut packet and one orphan beat. The
+                          lanes must stay paired without a marker alarm, and every packet sent from 16
+                          pairs after the stop must arrive whole.
+``bursts``                bursts at the ends of codewords, rows and superframes and across the
+                          interleave, every length, 44-bit line bursts, one to four uncorrectable
+                          codewords in a superframe, and ``m_axis_tready`` high 70% of cycles. CORRECTED
+                          and UNCORRECTABLE are checked exactly.
+``uncorrectable``         the taint of a bad superframe and the next block, loss of lock after four bad
+                          superframes, and relock after a one-bit slip on the line
+``core_reset``            core reset alone in mid-traffic after no, one and several writes, and a
+                          one-cycle core reset
+``core_reset_snapshot``   32 core resets of 200 to 400 cycles, each asserted at another sixteenth of the
+                          core period once the output has drained (PACKETS steady, STATUS 0x0F). Reads
+                          of PACKETS and STATUS from 8 to 12 ring cycles after the assertion until the
+                          release must return the count from before the reset and 0x07. The lanes relock
+                          and carry packets between resets.
+``ring_reset``            ring reset alone in mid-traffic after no, one and two writes, with a frame sent
+                          during the reset
+``bist_ring_reset``       three memory BIST runs to their end (STATUS 0x28), each followed by a ring
+                          reset of 1, 2 to 9 or 10 ring cycles. The ``bist_done`` and ``bist_fail`` pins
+                          must stay low from the reset until 50 ring cycles after the release. The first
+                          STATUS read after the release must read 0x00 or 0x08, BIST_FAIL_LO,
+                          BIST_FAIL_HI and BIST_CONTROL must read 0, and STATUS must read 0x08 after 50
+                          ring cycles. Traffic is then checked again.
+``registers``             every address read and written, frames for other nodes, responses, frames back
+                          to back and frames broken by gaps, during traffic
+``bist``                  the memory BIST started while the output is held and superframes wait in both
+                          queues, with STATUS throughout, the test's duration, the results and their
+                          clearing checked
+``short_packets``         33-byte five-block packets back to back, then packets of 11 to 18 and of 11 to
+                          100 bytes
+``markers``               markers every other pair with lane 1 60 cycles behind, forced marker
+                          mismatches, an alarm while the output holds a long packet, and lane 1 disabled
+                          and relocked
+``slot_zero_marker``      markers every other pair, in slot 0 of both lanes from pair 8 on, at 0 to 86
+                          cycles of skew with either lane later, and one uncorrectable codeword in lane 1
+                          of pair 15 and in lane 0 of pair 25, so that pairs 16 and 26 carry their markers
+                          in slot 0 after a bad superframe of one lane. MARKER_ALARMS and DROPPED must not
+                          step, and each UNCORRECTABLE counter steps by one. Every packet must arrive,
+                          with ``m_axis_tuser`` set exactly on those that the bad superframe or that
+                          lane's next block touches.
+``bad_markers_three``,    lane 0 86 cycles behind lane 1, markers every other pair from pair 4, and an
+``bad_markers_four``      uncorrectable codeword in the marker superframes of pairs 4, 6 and 8 (and 10),
+                          in lanes 0, 1, 0 (and 1), so that no marker of those pairs is seen. The lanes
+                          must pair on the next marker pair and deliver every packet after it, with
+                          DROPPED and MARKER_ALARMS at 0.
+``late_pairing``          lead bits of 7 and 1 and a lane delay of 87 cycles, which put lane 1 86 cycles
+                          and 74 bits behind lane 0, so that every marker pair ends 87 cycles apart
+                          (checked). After three to five such marker pairs lane 0's valid is low for 1 to
+                          20 cycles. The lanes must pair on the next marker pair at the latest and deliver
+                          every packet after it, with DROPPED and MARKER_ALARMS at 0.
+``cases``                 the directed cases of the reference model, replayed word for word
+``stop``                  one stop of ``m_axis_tready`` of a given length (``+stop_cycles``) and phase
+                          (``+stop_phase``) at 77 cycles of lane delay and 8 gap cycles in the later
+                          lane, after which every packet must be whole, DROPPED unchanged and STATUS
+                          0x0F. The stop search of section `Reserve`_ runs it.
+``shift_peak``            random data on every chain in the shift mode, for the shift peak's activity
+========================= ===============================================================================
+
+The twelve runs of the sign-off hold every test but ``stop`` and ``shift_peak``. Each test is a run of its
+own except these chains: ``skew_late_lane1,long_stop_late_lane1``, ``skew_late_lane0,long_stop_late_lane0``,
+``core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset`` and
+``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
+
+Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the
+lane delay, so that it does not depend on the phase before, then parts them with a marker mismatch, and
+then sends two marker pairs whose superframes end further apart than the lane delay because of valid
+gaps in both lanes. The lanes must pair on them (STATUS 0x0F), the packets that follow must arrive whole,
+MARKER_ALARMS must step by one and DROPPED by none.
+
+=================== ================================================================ ================
+Phase               Gaps                                                             Skew with gaps
+=================== ================================================================ ================
+old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to 12     80 and 79
+                    cycles after the earlier lane's, both after the earlier lane's
+                    marker superframe ends
+8 gap cycles        gaps of 3, 3 and 2 cycles in both lanes inside the 77 cycles     85 and 85
+                    before the later lane's marker superframe ends
+=================== ================================================================ ================
+
+The bench prints ``FIGURE paired_skew_cycles``, the smallest skew of the marker pairs of a phase that
+paired, taken over the phases (85 cycles). The sign-off configurations of the ECO layouts take the
+smaller of the two skew tests' figures (``bench_min_paired_skew_cycles``) and hold it to at least 85.
+
+Unit testbenches check the units on their own. Each case below is a separate run.
+
+====================== ==============================================================================
+Testbench              Cases
+====================== ==============================================================================
+Front end and locator  the locator's searches against a reference, and the front end's hunt and lock
+                       from several bit offsets, with valid gaps and a relock
+Frame buffer and BIST  traffic, stream, scan, reset and BIST, and a stuck bit in chosen macros
+Readout                random superframes, edges, latency, stalls, skips and the lane enable
+Queue                  runs of 256, 300 and 512 dropped superframes in front of a kept one, and of 700
+                       at the tail, which must show as *n* dropped heads below 512 and as
+                       256 + (*n* mod 256) above
+Lane                   the lane from front end to readout, also under BIST. At every start the bad
+                       report that the aligner takes must equal the readout's marking of block 0 or of
+                       the whole superframe.
+Aligner                pairing at -86 to +86 cycles, lanes 87 cycles apart that never pair, marker
+                       alarm, missing marker, drop, loss of lock and hold. A row count of each lane's
+                       buffer fails every case but ``long`` and ``apart`` that holds more than 256
+                       rows.
+Aligner ``slot0``      a marker pair in slot 0 after an uncorrectable superframe of one lane, at -86
+                       and +86 cycles, which must give no cut and no alarm and deliver every pair
+Aligner ``waits``      three or four failed marker pairings in alternating lanes at 86 cycles, after
+                       which the lanes must pair on the next marker pair without a drop or a cut
+Aligner ``gap``        marker pairs 87 cycles apart, then a valid gap of 1 or 20 cycles in lane 0,
+                       after which the lanes must pair on the first marker pair
+Aligner ``solo``       a dropped superframe right after the first marker superframe of one lane. The
+                       lanes must pair, skip that pair together (DROPPED 1) and deliver from the next.
+Aligner ``long``       runs of 300, 512, 513 and 600 dropped superframes in one stop, starting or ending
+                       one pair apart in the two lanes. DROPPED must equal the pairs lost modulo 256,
+                       and every later pair must be delivered.
+Splice                 clean, errors, chaos, minimum packets, sustained, long packets, latency and
+                       reset, with the backpressure lag varied
+Ring and crossings     forwarding, registers, configuration, a short core reset, status and the first
+                       cycle after each reset
+Ring                   32 core resets of 200 to 386 core cycles at phases spread over a ring period.
+``core_reset_status``  The status copy must equal the snapshot from before the reset at every ring
+                       cycle, and PACKETS, STATUS and BIST_FAIL are read during the reset.
+Ring                   20 ring resets of 1 to 10 ring cycles after a finished test, with the pins and
+``bist_ring_reset``    the fail map checked at every ring cycle for 80 cycles. In every other round run
+                       is written 1 in the first frame after the reset, and the new test's results are
+                       read back.
+Reference model        its self-test (section `Reference model and directed cases`_), and a marker pair
+                       in slot 0 after an uncorrectable superframe in either lane, which must give no
+                       marker alarm and every packet
+====================== ==============================================================================
+
+The readout, lane, aligner and memory testbenches also run cases that break a check on purpose and
+must fail. The project's own
+checks cover the scan shift simulation through every chain, the four-state check that no control output
+is unknown after each reset alone, the equivalence check of the placed netlist against the RTL, the
+constraints of every mode and the floorplan and scan rules on the placed design.
 
 The whole sign-off runs every testbench run on the synthesized and the final netlist, the memory BIST
 among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
 Not run: the memory BIST's drop, and current density.
-
 
 Release 1.3: pairing window
 ---------------------------
@@ -1093,55 +1213,6 @@ blocks for some cycles after ``m_axis_tready`` falls.
 
 Throughput (105.6 cycles a superframe pair), latency (at most 112 cycles from the later lane's last
 word, 110 measured), the register map and the counters are unchanged.
-
-Verification of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The release 1.3 testbench is the release 1.2 testbench with two phases added at the end of each skew
-run. The design description allows twelve runs, all in use, so the run list is unchanged. Each phase
-first lets the lanes pair on a marker pair at the lane delay, so that it does not depend on the phase
-before, then parts them with a marker mismatch, and then sends two marker pairs whose superframes end
-further apart than the lane delay because of valid gaps in both lanes. The lanes must pair on them
-(STATUS 0x0F), the packets that follow must arrive whole, MARKER_ALARMS must step by one and DROPPED by
-none.
-
-=================== ========================================================== =========== ===========
-Phase               Gaps                                                       Skew with   Window 78
-                                                                               gaps
-=================== ========================================================== =========== ===========
-old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to  80 and 79   no pairing
-                    12 cycles after the earlier lane's, both after the earlier             (0x0B)
-                    lane's marker superframe ends
-8 gap cycles        gaps of 3, 3 and 2 cycles in both lanes inside the 77      85 and 85   no pairing
-                    cycles before the later lane's marker superframe ends                  (0x0B)
-=================== ========================================================== =========== ===========
-
-The first phase is the placement that failed seed 9 of the seed sweep on release 1.2, and gives the
-same marker superframe distances in every seed. The bench prints ``FIGURE paired_skew_cycles``, the
-smallest skew of the marker pairs of a phase that paired, taken over the phases (85 cycles). The
-release 1.3 sign-off takes the smaller of the two skew runs' figures (``bench_min_paired_skew_cycles``)
-and holds it to at least 85, so that each run must pair at 85 cycles. The bench also has a run ``+test=stop`` for the stop search,
-which the sign-off does not run.
-
-==================================================== ========================== ==========================
-Check                                                Release 1.2, window 78     Release 1.3, window 86
-==================================================== ========================== ==========================
-``skew_late_lane1`` and ``skew_late_lane0``          fail in the new phases     pass, paired at 85
-(``make eco-bench-proof``)                           only
-The twelve runs of the sign-off's bench              the two skew runs fail     pass
-The twelve runs, seeds 1 to 12, random starts        not run                    144 of 144
-(``make eco-bench-seeds``)
-Aligner unit bench: pairing, alarm, drop and loss    fail (8 runs)              pass
-of lock at -86 and +86
-Aligner unit bench: lanes 87 cycles apart in either  pass                       pass
-direction never pair (``+test=apart``)
-Model self-test: 77 cycles with 8 gap cycles, -86    fail                       pass
-and +86 pair, -87 and +87 do not
-==================================================== ========================== ==========================
-
-The twelve runs of the sign-off's bench took 2.1 and 2.4 s in two sign-off runs on the release 1.3
-RTL (1.9 s on release 1.2), against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
-beside the unit benches of the copy and the failing cases on the release 1.2 RTL.
 
 Release 1.4: crosstalk and current density
 ------------------------------------------
