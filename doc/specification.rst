@@ -320,15 +320,33 @@ Reserve
 The readout of the later lane's located superframe starts 101 cycles after that superframe's last word
 (section `Latency`_). Until then the lane holds the located superframe (66 rows) and the 63 rows of the
 next one that arrive in those 101 cycles at 0.625 rows a cycle, 129 rows in all. The earlier lane holds
-up to 48 rows more for 600 ns of skew (77.3 cycles at 0.625 rows a cycle), 177 rows, which leaves 79 of
-its 256 rows free. With the readouts stopped no row is released while rows keep arriving, so the earlier
-lane absorbs 79 / 0.625 = 126 cycles of fully stopped output before a row finds no free row and its
-superframe is dropped. At less skew the reserve is larger.
+0.625 rows more for each cycle of skew. With the readouts stopped no row is released while rows keep
+arriving, so the earlier lane absorbs as many cycles of fully stopped output as its free rows divided by
+0.625, before a row finds no free row and its superframe is dropped. Each cycle of skew therefore costs
+one cycle of stop.
 
-Measured on the RTL with the testbench's skew runs, the lanes peak at 177 and 128 to 129 rows, and a stop
-of ``m_axis_tready`` of up to 136 cycles drops nothing at any phase tried. The measured figure is larger
-because the splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls,
-while the derivation counts the stop at the readouts.
+=============================================== ===================== =====================
+Figure                                          600 ns, no gaps       Widest skew that pairs
+=============================================== ===================== =====================
+Skew (cycles)                                   77.3                  86
+Rows held by the later lane                     129                   129
+Rows held by the earlier lane                   177                   183
+Rows free in the earlier lane                   79                    73
+Fully stopped output absorbed (cycles)          126                   117
+Longest stop without loss, measured (cycles)    136 at 77             128 at 85
+=============================================== ===================== =====================
+
+The derivation holds for paired lanes that start each pair as its later superframe is located. The
+skip, partner and give-up rules of section `Aligner`_ act only on dropped heads, on heads that are not
+partners and on unpaired lanes, so they leave it unchanged. The aligner's unit testbench counts the rows
+of each lane and finds peaks of 183 and 129 rows with the lanes paired 86 cycles apart.
+
+The measured stops come from the stop search (``scripts/stop_search.py`` on the testbench's
+``+test=stop``). It stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's
+superframe, with either lane later, after the lanes have paired at 77 cycles of lane delay with 8 or 0
+gap cycles in the later lane only. The measured stop is longer than the derived one because the
+splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls, while the
+derivation counts the stop at the readouts.
 
 Queue
 -----
@@ -381,8 +399,8 @@ Aligner
 
 The aligner keeps a free-running 12-bit cycle count ``now``. A superframe's time is the value of
 ``now`` when its last row was taken, and time differences are taken as signed 12-bit numbers. The
-pairing window *W* is 86 cycles (section `Window`_). A superframe of a lane ends at least 105 cycles
-after the one before it.
+pairing window *W* is 86 cycles (section `Pairing window`_). A superframe of a lane ends at least 105
+cycles after the one before it.
 
 Unpaired, each lane's readout reads its superframes alone, one at a time and without delivery, until one
 reports a marker. A lane skips a dropped head only when its readout is idle and its last result has been
@@ -425,6 +443,32 @@ after the runs are paired by their times. These heads lie a few pairs apart at m
 step. Lane 0 holds one superframe of every pair, so its skips give the pairs lost modulo 256.
 
 A cut is issued only when both readouts are idle, so it never falls inside a pair being delivered.
+
+Pairing window
+~~~~~~~~~~~~~~
+
+The PHY's receive buffer drops and inserts words for clock compensation, so either lane's valid can be
+low for a cycle here and there. A gap in the later lane adds its length to the skew unless the earlier
+lane has a gap of the same length at the same point of the data. Gaps at about the same time in both
+lanes hold the later lane back on bits that the earlier lane sent up to 77 cycles before, so for those
+bits the skew grows by the gap. A superframe's time is a whole cycle count, so two superframes sent
+together whose ends lie *S* cycles apart get times that differ by *S* rounded down or up. The window must
+therefore be at least the largest skew, gaps included, rounded up.
+
+=========================================== =============== ==============================
+Figure                                      Cycles          Derivation
+=========================================== =============== ==============================
+Lane skew                                   77.3            600 ns / 7.757 ns
+Valid gaps held back on the later lane      8               whole cycles
+Skew with gaps                              85.3
+Window *W*                                  86              the skew with gaps, rounded up
+Margin over 600 ns                          8.7             *W* - 77.3
+=========================================== =============== ==============================
+
+The argument of section `Striping and lane markers`_ holds for any *W* below 105.6 cycles. At a skew of
+*S* cycles a marker superframe's neighbour in the other lane ends 105.6 - *S* cycles away (19.6 at 86),
+inside the window, but carries no marker. The next marker superframe of the other lane ends at least
+211.2 - *S* cycles away (125.2 at 86), beyond the window.
 
 Splice
 ------
@@ -1142,77 +1186,6 @@ constraints of every mode and the floorplan and scan rules on the placed design.
 The whole sign-off runs every testbench run on the synthesized and the final netlist, the memory BIST
 among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
 Not run: the memory BIST's drop, and current density.
-
-Release 1.3: pairing window
----------------------------
-
-Release 1.3 widens the aligner's pairing window from 78 to 86 cycles, so that the lanes pair at 600 ns
-of skew with valid gaps that hold back the later lane. The PHY's receive buffer drops and inserts words
-for clock compensation. A gap in the later lane adds its length to the skew unless the earlier lane has
-a gap of the same length at the same point of the data. Gaps at about the same time in both lanes hold
-the later lane back on bits that the earlier lane sent up to 77 cycles before, so for those bits the
-skew grows by the gap. The release is an ECO on the routed layout of release 1.2: the sources of release
-1.2 stay as they are, and the aligner, model and testbench changes are patches in ``eco/`` that the
-build applies to a copy.
-
-Window
-~~~~~~
-
-A superframe's time is a whole cycle count, so two superframes sent together whose ends lie *S* cycles
-apart get times that differ by *S* rounded down or up. The window *W* must therefore be at least the
-largest skew, gaps included, rounded up.
-
-=========================================== =============== =============== ==============================
-Figure (cycles)                             Release 1.2     Release 1.3     Derivation
-=========================================== =============== =============== ==============================
-Lane skew                                   77.3            77.3            600 ns / 7.757 ns
-Valid gaps held back on the later lane      0               8               whole cycles
-Skew with gaps                              77.3            85.3
-Window *W*                                  78              86              the skew with gaps, rounded up
-Margin over 600 ns                          0.7             8.7             *W* - 77.3
-=========================================== =============== =============== ==============================
-
-The same *W* is used in the give-up rule: a waiting lane gives up its marker when the other lane has
-read a superframe without a marker that ended more than 86 cycles after it. The other rules of section
-`Aligner`_ are unchanged, among them the 1,024-cycle give-up and the 12-bit signed time differences,
-which a wait of less than 1,024 cycles keeps unambiguous. The window reaches only the aligner's
-``paired`` register and the two lanes' ``waiting`` registers.
-
-The argument of section `Striping and lane markers`_ holds for any *W* below 105.6 cycles. At a skew of
-*S* cycles a marker superframe's neighbour in the other lane ends 105.6 - *S* cycles away (19.6 at 86),
-inside the window, but carries no marker. The next marker superframe of the other lane ends at least
-211.2 - *S* cycles away (125.2 at 86), beyond the window. For the give-up rule, the other lane's
-superframe before the partner ends 105.6 - *S* cycles before this marker, so a superframe without a
-marker that ends more than *W* cycles after it can only come after the partner, which was then read
-without its marker.
-
-Reserve at the new window
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The derivation of section `Reserve`_ is repeated with the skew at *W*. The later lane still holds its
-located superframe and the 63 rows that arrive in the 101 cycles before its readout starts, 129 rows.
-The earlier lane holds 0.625 *W* rows more.
-
-================================================ ============ ============
-Figure                                           Release 1.2  Release 1.3
-================================================ ============ ============
-Skew of the derivation (cycles)                  77.3         86
-Rows held by the later lane                      129          129
-Rows held by the earlier lane                    177          183
-Rows free in the earlier lane                    79           73
-Fully stopped output absorbed (cycles)           126          117
-Longest stop without loss, measured (cycles)     136 at 77    128 at 85
-================================================ ============ ============
-
-The measured stops come from the stop search (``make eco-stop-search``) on the release 1.3 RTL. It
-stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's superframe, with
-either lane later, after the lanes have paired 77 cycles apart with 8 gap cycles in the later lane
-only. At 77 cycles of skew the release 1.2 and release 1.3 RTL both give 136 cycles. As in release 1.2,
-the measured stop is longer than the derived one because the splice's queue and output stages take
-blocks for some cycles after ``m_axis_tready`` falls.
-
-Throughput (105.6 cycles a superframe pair), latency (at most 112 cycles from the later lane's last
-word, 110 measured), the register map and the counters are unchanged.
 
 Release 1.4: crosstalk and current density
 ------------------------------------------
