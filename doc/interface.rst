@@ -115,11 +115,11 @@ Output stream
 
 The output follows AXI4-Stream. A beat is taken at a rising edge where ``m_axis_tvalid`` and
 ``m_axis_tready`` are both high. Once ``m_axis_tvalid`` is high, it and ``m_axis_tdata``,
-``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until the beat is taken.
-``m_axis_tready`` may stay low for any time. Backpressure stops both lanes' readouts together. At the
-widest skew that pairs (86 cycles, gaps included) a stop of up to 117 cycles drops nothing, and each cycle
-of skew less adds one cycle, so at 600 ns without gaps the figure is 126 cycles (*Specification*, section
-Reserve). A longer stop drops superframe pairs as under `Requests that meet`_.
+``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tuser`` hold until the beat is taken. ``m_axis_tready``
+may stay low for any time. Backpressure stops both lanes' readouts together. At the widest skew that
+pairs (86 cycles, gaps included) a stop of up to 117 cycles drops nothing, and each cycle of skew less
+adds one cycle, so at 600 ns without gaps the figure is 126 cycles (*Specification*, section Reserve). A
+longer stop drops superframe pairs as under `Requests that meet`_.
 
 Beat format:
 

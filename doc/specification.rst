@@ -1106,9 +1106,10 @@ Test                      Contents
 ``shift_peak``            random data on every chain in the shift mode, for the shift peak's activity
 ========================= ===============================================================================
 
-The twelve runs of the sign-off hold every test but ``stop`` and ``shift_peak``. Each test is a run of its
-own except these chains: ``skew_late_lane1,long_stop_late_lane1``, ``skew_late_lane0,long_stop_late_lane0``,
-``core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset`` and
+The sign-off's twelve testbench runs hold every test but ``stop`` and ``shift_peak``. Each test is a run
+of its own except these chains: ``skew_late_lane1,long_stop_late_lane1``,
+``skew_late_lane0,long_stop_late_lane0``, ``core_reset,core_reset_snapshot``,
+``ring_reset,bist_ring_reset`` and
 ``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
 
 Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the
