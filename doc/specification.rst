@@ -320,15 +320,33 @@ Reserve
 The readout of the later lane's located superframe starts 101 cycles after that superframe's last word
 (section `Latency`_). Until then the lane holds the located superframe (66 rows) and the 63 rows of the
 next one that arrive in those 101 cycles at 0.625 rows a cycle, 129 rows in all. The earlier lane holds
-up to 48 rows more for 600 ns of skew (77.3 cycles at 0.625 rows a cycle), 177 rows, which leaves 79 of
-its 256 rows free. With the readouts stopped no row is released while rows keep arriving, so the earlier
-lane absorbs 79 / 0.625 = 126 cycles of fully stopped output before a row finds no free row and its
-superframe is dropped. At less skew the reserve is larger.
+0.625 rows more for each cycle of skew. With the readouts stopped no row is released while rows keep
+arriving, so the earlier lane absorbs as many cycles of fully stopped output as its free rows divided by
+0.625, before a row finds no free row and its superframe is dropped. Each cycle of skew therefore costs
+one cycle of stop.
 
-Measured on the RTL with the testbench's skew runs, the lanes peak at 177 and 128 to 129 rows, and a stop
-of ``m_axis_tready`` of up to 136 cycles drops nothing at any phase tried. The measured figure is larger
-because the splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls,
-while the derivation counts the stop at the readouts.
+=============================================== ===================== =====================
+Figure                                          600 ns, no gaps       Widest skew that pairs
+=============================================== ===================== =====================
+Skew (cycles)                                   77.3                  86
+Rows held by the later lane                     129                   129
+Rows held by the earlier lane                   177                   183
+Rows free in the earlier lane                   79                    73
+Fully stopped output absorbed (cycles)          126                   117
+Longest stop without loss, measured (cycles)    136 at 77             128 at 85
+=============================================== ===================== =====================
+
+The derivation holds for paired lanes that start each pair as its later superframe is located. The
+skip, partner and give-up rules of section `Aligner`_ act only on dropped heads, on heads that are not
+partners and on unpaired lanes, so they leave it unchanged. The aligner's unit testbench counts the rows
+of each lane and finds peaks of 183 and 129 rows with the lanes paired 86 cycles apart.
+
+The measured stops come from the stop search (``scripts/stop_search.py`` on the testbench's
+``+test=stop``). It stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's
+superframe, with either lane later, after the lanes have paired at 77 cycles of lane delay with 8 or 0
+gap cycles in the later lane only. The measured stop is longer than the derived one because the
+splice's queue and output stages take blocks for some cycles after ``m_axis_tready`` falls, while the
+derivation counts the stop at the readouts.
 
 Queue
 -----
@@ -381,8 +399,8 @@ Aligner
 
 The aligner keeps a free-running 12-bit cycle count ``now``. A superframe's time is the value of
 ``now`` when its last row was taken, and time differences are taken as signed 12-bit numbers. The
-pairing window *W* is 86 cycles (section `Window`_). A superframe of a lane ends at least 105 cycles
-after the one before it.
+pairing window *W* is 86 cycles (section `Pairing window`_). A superframe of a lane ends at least 105
+cycles after the one before it.
 
 Unpaired, each lane's readout reads its superframes alone, one at a time and without delivery, until one
 reports a marker. A lane skips a dropped head only when its readout is idle and its last result has been
@@ -425,6 +443,32 @@ after the runs are paired by their times. These heads lie a few pairs apart at m
 step. Lane 0 holds one superframe of every pair, so its skips give the pairs lost modulo 256.
 
 A cut is issued only when both readouts are idle, so it never falls inside a pair being delivered.
+
+Pairing window
+~~~~~~~~~~~~~~
+
+The PHY's receive buffer drops and inserts words for clock compensation, so either lane's valid can be
+low for a cycle here and there. A gap in the later lane adds its length to the skew unless the earlier
+lane has a gap of the same length at the same point of the data. Gaps at about the same time in both
+lanes hold the later lane back on bits that the earlier lane sent up to 77 cycles before, so for those
+bits the skew grows by the gap. A superframe's time is a whole cycle count, so two superframes sent
+together whose ends lie *S* cycles apart get times that differ by *S* rounded down or up. The window must
+therefore be at least the largest skew, gaps included, rounded up.
+
+=========================================== =============== ==============================
+Figure                                      Cycles          Derivation
+=========================================== =============== ==============================
+Lane skew                                   77.3            600 ns / 7.757 ns
+Valid gaps held back on the later lane      8               whole cycles
+Skew with gaps                              85.3
+Window *W*                                  86              the skew with gaps, rounded up
+Margin over 600 ns                          8.7             *W* - 77.3
+=========================================== =============== ==============================
+
+The argument of section `Striping and lane markers`_ holds for any *W* below 105.6 cycles. At a skew of
+*S* cycles a marker superframe's neighbour in the other lane ends 105.6 - *S* cycles away (19.6 at 86),
+inside the window, but carries no marker. The next marker superframe of the other lane ends at least
+211.2 - *S* cycles away (125.2 at 86), beyond the window.
 
 Splice
 ------
@@ -979,169 +1023,170 @@ Verification
 The self-checking testbench drives both lanes from its own transmitter and the ring from a byte-exact
 ring master. It checks every beat against the packets sent, the abort beat after every core reset,
 ``m_axis_tvalid`` low during reset, every beat held while ``m_axis_tready`` is low, every ring byte, and
-the registers. Each run is selected by its ``+test=`` argument.
+the registers.
 
-=================== ===================================================================================
-Run                 Contents
-=================== ===================================================================================
-``workload``        lock from reset under a burst in every codeword, then packets that each span five
-                    superframe pairs at line rate; prints ``FIGURE latency_cycles`` and
-                    ``FIGURE superframe_cycles``
-``skew_late_lane1`` lane 1 (or lane 0) 77 cycles behind, valid gaps that come 77 to 89 cycles later
-``skew_late_lane0`` in the later lane, so the skew stays between 74 and 77 cycles, repeated 100-cycle
-                    stops of ``m_axis_tready`` that drop nothing, then 400-cycle stops that drop pairs,
-                    with the cut packet and DROPPED checked
-``bursts``          bursts at the ends of codewords, rows and superframes and across the interleave,
-                    every length, 44-bit line bursts, one to four uncorrectable codewords in a
-                    superframe, ``m_axis_tready`` high 70% of cycles; CORRECTED and UNCORRECTABLE
-                    checked exactly
-``uncorrectable``   the taint of a bad superframe and the next block, loss of lock after four bad
-                    superframes, and relock after a one-bit slip on the line
-``core_reset``      core reset alone in mid-traffic after no, one and several writes, and a one-cycle
-                    core reset
-``ring_reset``      ring reset alone in mid-traffic after no, one and two writes, with a frame sent
-                    during the reset
-``registers``       every address read and written, frames for other nodes, responses, frames back to
-                    back and frames broken by gaps, during traffic
-``bist``            the memory BIST started while the output is held and superframes wait in both
-                    queues; STATUS throughout, the test's duration, the results and their clearing
-``short_packets``   33-byte five-block packets back to back, then packets of 11 to 18 and of 11 to 100
-                    bytes
-``markers``         markers every other pair with lane 1 60 cycles behind, forced marker mismatches,
-                    an alarm while the output holds a long packet, and lane 1 disabled and relocked
-``cases``           the directed cases of the reference model, replayed word for word
-=================== ===================================================================================
+A run names its tests in its ``+test=`` argument, separated by commas
+(``+test=core_reset,core_reset_snapshot``). The tests run in that order in one simulation, and each test
+after the first starts again from both resets with a new transmitter and scoreboard, so that it does not
+depend on the test before. The run passes only when every test in it passes, and a name that is not a
+test fails it. The design description allows twelve runs, all in use, so a new test joins an existing
+run.
 
-Unit testbenches cover the front end and locator, the frame buffer and BIST (with a stuck bit in
-chosen macros), the readout, aligner and lane, the splice, and the ring with its crossings. The
-project's own checks cover the scan shift simulation through every chain, the four-state check that no
-control output is unknown after each reset alone, the equivalence check of the placed netlist against
-the RTL, the constraints of every mode and the floorplan and scan rules on the placed design.
+========================= ===============================================================================
+Test                      Contents
+========================= ===============================================================================
+``workload``              lock from reset under a burst in every codeword, then packets that each span
+                          five superframe pairs at line rate. Prints ``FIGURE latency_cycles`` and
+                          ``FIGURE superframe_cycles``.
+``skew_late_lane1``,      lane 1 (or lane 0) 77 cycles behind, valid gaps that come 77 to 89 cycles later
+``skew_late_lane0``       in the later lane, so the skew stays between 74 and 77 cycles, repeated
+                          100-cycle stops of ``m_axis_tready`` that drop nothing, then 400-cycle stops
+                          that drop pairs, with the cut packet and DROPPED checked. Two phases of marker
+                          pairs widened by valid gaps follow (below).
+``long_stop_late_lane1``, lane 1 (or lane 0) 12 to 86 cycles behind and paired, 2,038-byte packets back
+``long_stop_late_lane0``  to back with one over every pair boundary, and ``m_axis_tready`` low for 27,700
+                          to 34,000 cycles, so that at least 256 pairs are lost. Marker pairs in slot 0
+                          follow, with packets between them. DROPPED must step by the pairs lost modulo
+                          256, and each run of drops must give one cut packet and one orphan beat. The
+                          lanes must stay paired without a marker alarm, and every packet sent from 16
+                          pairs after the stop must arrive whole.
+``bursts``                bursts at the ends of codewords, rows and superframes and across the
+                          interleave, every length, 44-bit line bursts, one to four uncorrectable
+                          codewords in a superframe, and ``m_axis_tready`` high 70% of cycles. CORRECTED
+                          and UNCORRECTABLE are checked exactly.
+``uncorrectable``         the taint of a bad superframe and the next block, loss of lock after four bad
+                          superframes, and relock after a one-bit slip on the line
+``core_reset``            core reset alone in mid-traffic after no, one and several writes, and a
+                          one-cycle core reset
+``core_reset_snapshot``   32 core resets of 200 to 400 cycles, each asserted at another sixteenth of the
+                          core period once the output has drained (PACKETS steady, STATUS 0x0F). Reads
+                          of PACKETS and STATUS from 8 to 12 ring cycles after the assertion until the
+                          release must return the count from before the reset and 0x07. The lanes relock
+                          and carry packets between resets.
+``ring_reset``            ring reset alone in mid-traffic after no, one and two writes, with a frame sent
+                          during the reset
+``bist_ring_reset``       three memory BIST runs to their end (STATUS 0x28), each followed by a ring
+                          reset of 1, 2 to 9 or 10 ring cycles. The ``bist_done`` and ``bist_fail`` pins
+                          must stay low from the reset until 50 ring cycles after the release. The first
+                          STATUS read after the release must read 0x00 or 0x08, BIST_FAIL_LO,
+                          BIST_FAIL_HI and BIST_CONTROL must read 0, and STATUS must read 0x08 after 50
+                          ring cycles. Traffic is then checked again.
+``registers``             every address read and written, frames for other nodes, responses, frames back
+                          to back and frames broken by gaps, during traffic
+``bist``                  the memory BIST started while the output is held and superframes wait in both
+                          queues, with STATUS throughout, the test's duration, the results and their
+                          clearing checked
+``short_packets``         33-byte five-block packets back to back, then packets of 11 to 18 and of 11 to
+                          100 bytes
+``markers``               markers every other pair with lane 1 60 cycles behind, forced marker
+                          mismatches, an alarm while the output holds a long packet, and lane 1 disabled
+                          and relocked
+``slot_zero_marker``      markers every other pair, in slot 0 of both lanes from pair 8 on, at 0 to 86
+                          cycles of skew with either lane later, and one uncorrectable codeword in lane 1
+                          of pair 15 and in lane 0 of pair 25, so that pairs 16 and 26 carry their markers
+                          in slot 0 after a bad superframe of one lane. MARKER_ALARMS and DROPPED must not
+                          step, and each UNCORRECTABLE counter steps by one. Every packet must arrive,
+                          with ``m_axis_tuser`` set exactly on those that the bad superframe or that
+                          lane's next block touches.
+``bad_markers_three``,    lane 0 86 cycles behind lane 1, markers every other pair from pair 4, and an
+``bad_markers_four``      uncorrectable codeword in the marker superframes of pairs 4, 6 and 8 (and 10),
+                          in lanes 0, 1, 0 (and 1), so that no marker of those pairs is seen. The lanes
+                          must pair on the next marker pair and deliver every packet after it, with
+                          DROPPED and MARKER_ALARMS at 0.
+``late_pairing``          lead bits of 7 and 1 and a lane delay of 87 cycles, which put lane 1 86 cycles
+                          and 74 bits behind lane 0, so that every marker pair ends 87 cycles apart
+                          (checked). After three to five such marker pairs lane 0's valid is low for 1 to
+                          20 cycles. The lanes must pair on the next marker pair at the latest and deliver
+                          every packet after it, with DROPPED and MARKER_ALARMS at 0.
+``cases``                 the directed cases of the reference model, replayed word for word
+``stop``                  one stop of ``m_axis_tready`` of a given length (``+stop_cycles``) and phase
+                          (``+stop_phase``) at 77 cycles of lane delay and 8 gap cycles in the later
+                          lane, after which every packet must be whole, DROPPED unchanged and STATUS
+                          0x0F. The stop search of section `Reserve`_ runs it.
+``shift_peak``            random data on every chain in the shift mode, for the shift peak's activity
+========================= ===============================================================================
+
+The sign-off's twelve testbench runs hold every test but ``stop`` and ``shift_peak``. Each test is a run
+of its own except these chains: ``skew_late_lane1,long_stop_late_lane1``,
+``skew_late_lane0,long_stop_late_lane0``, ``core_reset,core_reset_snapshot``,
+``ring_reset,bist_ring_reset`` and
+``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
+
+Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the
+lane delay, so that it does not depend on the phase before, then parts them with a marker mismatch, and
+then sends two marker pairs whose superframes end further apart than the lane delay because of valid
+gaps in both lanes. The lanes must pair on them (STATUS 0x0F), the packets that follow must arrive whole,
+MARKER_ALARMS must step by one and DROPPED by none.
+
+=================== ================================================================ ================
+Phase               Gaps                                                             Skew with gaps
+=================== ================================================================ ================
+old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to 12     80 and 79
+                    cycles after the earlier lane's, both after the earlier lane's
+                    marker superframe ends
+8 gap cycles        gaps of 3, 3 and 2 cycles in both lanes inside the 77 cycles     85 and 85
+                    before the later lane's marker superframe ends
+=================== ================================================================ ================
+
+The bench prints ``FIGURE paired_skew_cycles``, the smallest skew of the marker pairs of a phase that
+paired, taken over the phases (85 cycles). The sign-off configurations of the ECO layouts take the
+smaller of the two skew tests' figures (``bench_min_paired_skew_cycles``) and hold it to at least 85.
+
+Unit testbenches check the units on their own. Each case below is a separate run.
+
+====================== ==============================================================================
+Testbench              Cases
+====================== ==============================================================================
+Front end and locator  the locator's searches against a reference, and the front end's hunt and lock
+                       from several bit offsets, with valid gaps and a relock
+Frame buffer and BIST  traffic, stream, scan, reset and BIST, and a stuck bit in chosen macros
+Readout                random superframes, edges, latency, stalls, skips and the lane enable
+Queue                  runs of 256, 300 and 512 dropped superframes in front of a kept one, and of 700
+                       at the tail, which must show as *n* dropped heads below 512 and as
+                       256 + (*n* mod 256) above
+Lane                   the lane from front end to readout, also under BIST. At every start the bad
+                       report that the aligner takes must equal the readout's marking of block 0 or of
+                       the whole superframe.
+Aligner                pairing at -86 to +86 cycles, lanes 87 cycles apart that never pair, marker
+                       alarm, missing marker, drop, loss of lock and hold. A row count of each lane's
+                       buffer fails every case but ``long`` and ``apart`` that holds more than 256
+                       rows.
+Aligner ``slot0``      a marker pair in slot 0 after an uncorrectable superframe of one lane, at -86
+                       and +86 cycles, which must give no cut and no alarm and deliver every pair
+Aligner ``waits``      three or four failed marker pairings in alternating lanes at 86 cycles, after
+                       which the lanes must pair on the next marker pair without a drop or a cut
+Aligner ``gap``        marker pairs 87 cycles apart, then a valid gap of 1 or 20 cycles in lane 0,
+                       after which the lanes must pair on the first marker pair
+Aligner ``solo``       a dropped superframe right after the first marker superframe of one lane. The
+                       lanes must pair, skip that pair together (DROPPED 1) and deliver from the next.
+Aligner ``long``       runs of 300, 512, 513 and 600 dropped superframes in one stop, starting or ending
+                       one pair apart in the two lanes. DROPPED must equal the pairs lost modulo 256,
+                       and every later pair must be delivered.
+Splice                 clean, errors, chaos, minimum packets, sustained, long packets, latency and
+                       reset, with the backpressure lag varied
+Ring and crossings     forwarding, registers, configuration, a short core reset, status and the first
+                       cycle after each reset
+Ring                   32 core resets of 200 to 386 core cycles at phases spread over a ring period.
+``core_reset_status``  The status copy must equal the snapshot from before the reset at every ring
+                       cycle, and PACKETS, STATUS and BIST_FAIL are read during the reset.
+Ring                   20 ring resets of 1 to 10 ring cycles after a finished test, with the pins and
+``bist_ring_reset``    the fail map checked at every ring cycle for 80 cycles. In every other round run
+                       is written 1 in the first frame after the reset, and the new test's results are
+                       read back.
+Reference model        its self-test (section `Reference model and directed cases`_), and a marker pair
+                       in slot 0 after an uncorrectable superframe in either lane, which must give no
+                       marker alarm and every packet
+====================== ==============================================================================
+
+The readout, lane, aligner and memory testbenches also run cases that break a check on purpose and
+must fail. The project's own
+checks cover the scan shift simulation through every chain, the four-state check that no control output
+is unknown after each reset alone, the equivalence check of the placed netlist against the RTL, the
+constraints of every mode and the floorplan and scan rules on the placed design.
 
 The whole sign-off runs every testbench run on the synthesized and the final netlist, the memory BIST
 among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
 Not run: the memory BIST's drop, and current density.
-
-
-Release 1.3: pairing window
----------------------------
-
-Release 1.3 widens the aligner's pairing window from 78 to 86 cycles, so that the lanes pair at 600 ns
-of skew with valid gaps that hold back the later lane. The PHY's receive buffer drops and inserts words
-for clock compensation. A gap in the later lane adds its length to the skew unless the earlier lane has
-a gap of the same length at the same point of the data. Gaps at about the same time in both lanes hold
-the later lane back on bits that the earlier lane sent up to 77 cycles before, so for those bits the
-skew grows by the gap. The release is an ECO on the routed layout of release 1.2: the sources of release
-1.2 stay as they are, and the aligner, model and testbench changes are patches in ``eco/`` that the
-build applies to a copy.
-
-Window
-~~~~~~
-
-A superframe's time is a whole cycle count, so two superframes sent together whose ends lie *S* cycles
-apart get times that differ by *S* rounded down or up. The window *W* must therefore be at least the
-largest skew, gaps included, rounded up.
-
-=========================================== =============== =============== ==============================
-Figure (cycles)                             Release 1.2     Release 1.3     Derivation
-=========================================== =============== =============== ==============================
-Lane skew                                   77.3            77.3            600 ns / 7.757 ns
-Valid gaps held back on the later lane      0               8               whole cycles
-Skew with gaps                              77.3            85.3
-Window *W*                                  78              86              the skew with gaps, rounded up
-Margin over 600 ns                          0.7             8.7             *W* - 77.3
-=========================================== =============== =============== ==============================
-
-The same *W* is used in the give-up rule: a waiting lane gives up its marker when the other lane has
-read a superframe without a marker that ended more than 86 cycles after it. The other rules of section
-`Aligner`_ are unchanged, among them the 1,024-cycle give-up and the 12-bit signed time differences,
-which a wait of less than 1,024 cycles keeps unambiguous. The window reaches only the aligner's
-``paired`` register and the two lanes' ``waiting`` registers.
-
-The argument of section `Striping and lane markers`_ holds for any *W* below 105.6 cycles. At a skew of
-*S* cycles a marker superframe's neighbour in the other lane ends 105.6 - *S* cycles away (19.6 at 86),
-inside the window, but carries no marker. The next marker superframe of the other lane ends at least
-211.2 - *S* cycles away (125.2 at 86), beyond the window. For the give-up rule, the other lane's
-superframe before the partner ends 105.6 - *S* cycles before this marker, so a superframe without a
-marker that ends more than *W* cycles after it can only come after the partner, which was then read
-without its marker.
-
-Reserve at the new window
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The derivation of section `Reserve`_ is repeated with the skew at *W*. The later lane still holds its
-located superframe and the 63 rows that arrive in the 101 cycles before its readout starts, 129 rows.
-The earlier lane holds 0.625 *W* rows more.
-
-================================================ ============ ============
-Figure                                           Release 1.2  Release 1.3
-================================================ ============ ============
-Skew of the derivation (cycles)                  77.3         86
-Rows held by the later lane                      129          129
-Rows held by the earlier lane                    177          183
-Rows free in the earlier lane                    79           73
-Fully stopped output absorbed (cycles)           126          117
-Longest stop without loss, measured (cycles)     136 at 77    128 at 85
-================================================ ============ ============
-
-The measured stops come from the stop search (``make eco-stop-search``) on the release 1.3 RTL. It
-stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's superframe, with
-either lane later, after the lanes have paired 77 cycles apart with 8 gap cycles in the later lane
-only. At 77 cycles of skew the release 1.2 and release 1.3 RTL both give 136 cycles. As in release 1.2,
-the measured stop is longer than the derived one because the splice's queue and output stages take
-blocks for some cycles after ``m_axis_tready`` falls.
-
-Throughput (105.6 cycles a superframe pair), latency (at most 112 cycles from the later lane's last
-word, 110 measured), the register map and the counters are unchanged.
-
-Verification of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The release 1.3 testbench is the release 1.2 testbench with two phases added at the end of each skew
-run. The design description allows twelve runs, all in use, so the run list is unchanged. Each phase
-first lets the lanes pair on a marker pair at the lane delay, so that it does not depend on the phase
-before, then parts them with a marker mismatch, and then sends two marker pairs whose superframes end
-further apart than the lane delay because of valid gaps in both lanes. The lanes must pair on them
-(STATUS 0x0F), the packets that follow must arrive whole, MARKER_ALARMS must step by one and DROPPED by
-none.
-
-=================== ========================================================== =========== ===========
-Phase               Gaps                                                       Skew with   Window 78
-                                                                               gaps
-=================== ========================================================== =========== ===========
-old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to  80 and 79   no pairing
-                    12 cycles after the earlier lane's, both after the earlier             (0x0B)
-                    lane's marker superframe ends
-8 gap cycles        gaps of 3, 3 and 2 cycles in both lanes inside the 77      85 and 85   no pairing
-                    cycles before the later lane's marker superframe ends                  (0x0B)
-=================== ========================================================== =========== ===========
-
-The first phase is the placement that failed seed 9 of the seed sweep on release 1.2, and gives the
-same marker superframe distances in every seed. The bench prints ``FIGURE paired_skew_cycles``, the
-smallest skew of the marker pairs of a phase that paired, taken over the phases (85 cycles). The
-release 1.3 sign-off takes the smaller of the two skew runs' figures (``bench_min_paired_skew_cycles``)
-and holds it to at least 85, so that each run must pair at 85 cycles. The bench also has a run ``+test=stop`` for the stop search,
-which the sign-off does not run.
-
-==================================================== ========================== ==========================
-Check                                                Release 1.2, window 78     Release 1.3, window 86
-==================================================== ========================== ==========================
-``skew_late_lane1`` and ``skew_late_lane0``          fail in the new phases     pass, paired at 85
-(``make eco-bench-proof``)                           only
-The twelve runs of the sign-off's bench              the two skew runs fail     pass
-The twelve runs, seeds 1 to 12, random starts        not run                    144 of 144
-(``make eco-bench-seeds``)
-Aligner unit bench: pairing, alarm, drop and loss    fail (8 runs)              pass
-of lock at -86 and +86
-Aligner unit bench: lanes 87 cycles apart in either  pass                       pass
-direction never pair (``+test=apart``)
-Model self-test: 77 cycles with 8 gap cycles, -86    fail                       pass
-and +86 pair, -87 and +87 do not
-==================================================== ========================== ==========================
-
-The twelve runs of the sign-off's bench took 2.1 and 2.4 s in two sign-off runs on the release 1.3
-RTL (1.9 s on release 1.2), against 40 s. The ``apart`` runs fail on an aligner with a window of 87, which ``make eco-unit`` builds
-beside the unit benches of the copy and the failing cases on the release 1.2 RTL.
 
 Release 1.4: crosstalk and current density
 ------------------------------------------
