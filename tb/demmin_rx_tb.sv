@@ -1521,7 +1521,10 @@ module demmin_rx_tb;
     tx.add_idle(1000, 1'b1);
     mute(0);
     mute(1);
-    lows = '{1, random_range(2, 9), 10};
+    // one element at a time: the sign-off's simulator build gave 0 for a function call inside the pattern
+    lows[0] = 1;
+    lows[1] = random_range(2, 9);
+    lows[2] = 10;
 
     foreach (lows[round]) begin
       write_register(BIST_CONTROL, 8'h01);
