@@ -68,6 +68,14 @@ module demmin_rx
   logic [1:0]       sf_dropped;
   logic [1:0]       sf_bad;
   logic [1:0][11:0] sf_time;
+  logic [1:0][1:0]  sf_seq;
+  logic [1:0]       sf_open;
+  logic [1:0]       drop_held;
+  logic [1:0]       end_now;
+  logic [1:0]       end_fits;
+  logic [1:0][1:0]  end_seq;
+  logic [1:0]       follow;
+  logic [1:0]       follow_keep;
   logic [1:0]       sf_start;
   logic [1:0]       sf_deliver;
   logic [1:0]       sf_skip;
@@ -155,6 +163,14 @@ module demmin_rx
     .sf_dropped       (sf_dropped[0]),
     .sf_bad           (sf_bad[0]),
     .sf_time          (sf_time[0]),
+    .sf_seq           (sf_seq[0]),
+    .sf_open          (sf_open[0]),
+    .drop_held        (drop_held[0]),
+    .end_now          (end_now[0]),
+    .end_fits         (end_fits[0]),
+    .end_seq          (end_seq[0]),
+    .follow           (follow[0]),
+    .follow_keep      (follow_keep[0]),
     .sf_start         (sf_start[0]),
     .sf_deliver       (sf_deliver[0]),
     .sf_skip          (sf_skip[0]),
@@ -198,6 +214,14 @@ module demmin_rx
     .sf_dropped       (sf_dropped[1]),
     .sf_bad           (sf_bad[1]),
     .sf_time          (sf_time[1]),
+    .sf_seq           (sf_seq[1]),
+    .sf_open          (sf_open[1]),
+    .drop_held        (drop_held[1]),
+    .end_now          (end_now[1]),
+    .end_fits         (end_fits[1]),
+    .end_seq          (end_seq[1]),
+    .follow           (follow[1]),
+    .follow_keep      (follow_keep[1]),
     .sf_start         (sf_start[1]),
     .sf_deliver       (sf_deliver[1]),
     .sf_skip          (sf_skip[1]),
@@ -237,10 +261,26 @@ module demmin_rx
     .sf_dropped0     (sf_dropped[0]),
     .sf_bad0         (sf_bad[0]),
     .sf_time0        (sf_time[0]),
+    .sf_seq0         (sf_seq[0]),
+    .sf_open0        (sf_open[0]),
+    .drop_held0      (drop_held[0]),
     .sf_ready1       (sf_ready[1]),
     .sf_dropped1     (sf_dropped[1]),
     .sf_bad1         (sf_bad[1]),
     .sf_time1        (sf_time[1]),
+    .sf_seq1         (sf_seq[1]),
+    .sf_open1        (sf_open[1]),
+    .drop_held1      (drop_held[1]),
+    .end0            (end_now[0]),
+    .end_fits0       (end_fits[0]),
+    .end_seq0        (end_seq[0]),
+    .follow0         (follow[0]),
+    .follow_keep0    (follow_keep[0]),
+    .end1            (end_now[1]),
+    .end_fits1       (end_fits[1]),
+    .end_seq1        (end_seq[1]),
+    .follow1         (follow[1]),
+    .follow_keep1    (follow_keep[1]),
     .sf_start0       (sf_start[0]),
     .sf_deliver0     (sf_deliver[0]),
     .sf_skip0        (sf_skip[0]),

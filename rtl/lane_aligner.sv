@@ -12,10 +12,27 @@ module lane_aligner (
   input  logic        sf_dropped0,
   input  logic        sf_bad0,
   input  logic [11:0] sf_time0,
+  input  logic [1:0]  sf_seq0,
+  input  logic        sf_open0,
+  input  logic        drop_held0,
   input  logic        sf_ready1,
   input  logic        sf_dropped1,
   input  logic        sf_bad1,
   input  logic [11:0] sf_time1,
+  input  logic [1:0]  sf_seq1,
+  input  logic        sf_open1,
+  input  logic        drop_held1,
+
+  input  logic        end0,
+  input  logic        end_fits0,
+  input  logic [1:0]  end_seq0,
+  output logic        follow0,
+  output logic        follow_keep0,
+  input  logic        end1,
+  input  logic        end_fits1,
+  input  logic [1:0]  end_seq1,
+  output logic        follow1,
+  output logic        follow_keep1,
 
   output logic        sf_start0,
   output logic        sf_deliver0,
@@ -47,9 +64,6 @@ module lane_aligner (
   // than PASS_LEAD cycles after a marker no superframe ends inside the window
   localparam logic signed [11:0] PASS_LEAD = PAIR_WINDOW - 12'sd105;
 
-  // half a superframe: paired heads whose times moved apart by more are not partners
-  localparam logic [11:0] PARTNER_LIMIT = 12'd52;
-
   logic               lost;
   logic [1:0]         quiet;
   logic [1:0]         ready;
@@ -59,6 +73,11 @@ module lane_aligner (
   logic [1:0]         seen;
   logic [1:0][6:0]    slot;
   logic [1:0][11:0]   time_in;
+  logic [1:0][1:0]    seq_in;
+  logic [1:0]         open;
+  logic [1:0]         ended;
+  logic [1:0]         fits;
+  logic [1:0][1:0]    end_seq;
   logic [1:0]         bad_in;
 
   logic [1:0][11:0]   current_time;
@@ -67,8 +86,11 @@ module lane_aligner (
   logic [1:0]         result_seen;
   logic [1:0][6:0]    result_slot;
   logic [1:0]         waiting;
-  logic [1:0]         last_dropped;
-  logic [11:0]        pair_bias;
+  logic [1:0][1:0]    current_seq;
+  logic [1:0][1:0]    wait_seq;
+  logic [1:0]         seq_bias;
+  logic [1:0][1:0]    last_seq;
+  logic [1:0]         last_kept;
   logic [1:0][11:0]   wait_time;
   logic [1:0][6:0]    wait_slot;
   logic               cut_pending;
@@ -77,10 +99,10 @@ module lane_aligner (
   logic               both_results;
   logic               results_good;
   logic               results_match;
+  logic [1:0]         held;
+  logic [1:0]         closed;
   logic               decide;
   logic               both_kept;
-  logic [11:0]        head_offset;
-  logic               heads_close;
   logic [1:0]         pair_skip;
   logic               pair_start;
   logic               mismatch;
@@ -98,6 +120,12 @@ module lane_aligner (
   logic               cut_now;
   logic [1:0]         passed;
   logic [1:0][11:0]   age;
+  logic [1:0][1:0]    partner_seq;
+  logic               partner_now;
+  logic [1:0]         after_partner;
+  logic [1:0]         follow;
+  logic [1:0]         follow_keep;
+  logic [1:0]         keep;
 
   assign lost = !locked0 || !locked1 || hold;
 
@@ -110,6 +138,11 @@ module lane_aligner (
   assign slot = {marker_slot1, marker_slot0};
   assign time_in = {sf_time1, sf_time0};
   assign bad_in = {sf_bad1, sf_bad0};
+  assign seq_in = {sf_seq1, sf_seq0};
+  assign open = {sf_open1, sf_open0};
+  assign ended = {end1, end0};
+  assign fits = {end_fits1, end_fits0};
+  assign end_seq = {end_seq1, end_seq0};
 
   // free-running time base
   always_ff @(posedge clk or negedge rst_n) begin
@@ -129,25 +162,42 @@ module lane_aligner (
   assign results_match = result_seen[0] == result_seen[1] && (!result_seen[0] || result_slot[0] == result_slot[1]);
   assign mismatch = both_results && results_good && !results_match;
 
-  // the heads are partners when their times lie as far apart as those of the last pair started;
-  // the offset is biased by PARTNER_LIMIT, so partners read 0 to twice the limit and a lane 0 head
-  // that is older reads negative
-  assign decide = paired && !lost && both_idle && &ready;
+  // both queues hold the same sequence of kept, void and dropped superframes while paired, so each
+  // decision takes one from each lane. The open run at a queue's tail is left alone until a kept
+  // superframe closes it, because its wrapped count depends on when it was taken down.
+  assign closed = ~(dropped & open);
+  assign decide = paired && !lost && both_idle && &(ready & closed);
   assign both_kept = !(|dropped);
-  assign head_offset = time_in[0] + ~time_in[1] + pair_bias;
-  assign heads_close = head_offset <= 2 * PARTNER_LIMIT;
-  assign pair_start = decide && both_kept && heads_close;
+  assign pair_start = decide && both_kept;
 
   // marker pairing of free lanes
   assign wait_difference = signed'(wait_time[0] - wait_time[1]);
   assign wait_close = wait_difference <= PAIR_WINDOW && wait_difference >= -PAIR_WINDOW;
-  assign waits_pair = !paired && !lost && &waiting && wait_close && wait_slot[0] == wait_slot[1];
+  assign held = {drop_held1, drop_held0} | (ended & ~fits);
+  assign waits_pair = !paired && !lost && &waiting && wait_close && wait_slot[0] == wait_slot[1] && !(|held);
+
+  // partner decision
+  // lane 1 numbers a superframe seq_bias above its lane 0 partner. The lane that ends a superframe
+  // second, or lane 1 when both end in one cycle, takes the first lane's decision.
+  assign partner_seq[0] = end_seq[0] + seq_bias;
+  assign partner_seq[1] = end_seq[1] - seq_bias;
+  assign partner_now = ended[0] && end_seq[0] == partner_seq[1];
+  assign after_partner[0] = last_seq[1] == partner_seq[0];
+  assign after_partner[1] = last_seq[0] == partner_seq[1] || partner_now;
+  assign follow = {2{paired}} & after_partner;
+  assign follow_keep[0] = last_kept[1];
+  assign follow_keep[1] = partner_now ? keep[0] : last_kept[0];
+  assign keep[0] = follow[0] ? follow_keep[0] : fits[0];
+  assign keep[1] = follow[1] ? follow_keep[1] : fits[1];
+  assign follow0 = follow[0];
+  assign follow1 = follow[1];
+  assign follow_keep0 = follow_keep[0];
+  assign follow_keep1 = follow_keep[1];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     localparam int OTHER = 1 - lane;
     logic signed [11:0] lead;
     logic               older;
-    logic               behind;
 
     // a waiting lane gives up when the other lane has read a superframe without a marker after
     // which none ends inside the window, when the other waiting marker cannot pair and this one
@@ -162,11 +212,7 @@ module lane_aligner (
     assign take_result[lane] = result_valid[lane] && (!paired || both_results);
     assign new_wait[lane] = take_result[lane] && result_seen[lane] && !lost && (!paired || mismatch);
 
-    // a paired lane skips its dropped head, its kept head against a dropped one of the other lane
-    // unless it has just passed a run of its own, and a kept head that is older than its partner
-    assign behind = (lane == 0) ? head_offset[11] : !head_offset[11] && !heads_close;
-    assign pair_skip[lane] = decide && (dropped[lane] || (dropped[OTHER] && !last_dropped[lane])
-                                        || (both_kept && behind));
+    assign pair_skip[lane] = decide && !both_kept;
 
     assign solo_skip[lane] = !paired && !lost && !waiting[lane] && quiet[lane] && ready[lane] && dropped[lane]
                              && !busy[lane] && !done[lane] && !result_valid[lane];
@@ -184,7 +230,8 @@ module lane_aligner (
     if (!rst_n) begin
       paired <= 1'b0;
       waiting <= 2'b00;
-      last_dropped <= 2'b00;
+      last_seq <= '0;
+      last_kept <= 2'b00;
       result_valid <= 2'b00;
       cut_pending <= 1'b0;
       cut <= 1'b0;
@@ -221,8 +268,9 @@ module lane_aligner (
         end else if (new_wait[lane]) begin
           waiting[lane] <= 1'b1;
         end
-        if (start[lane] || skip[lane]) begin
-          last_dropped[lane] <= skip[lane] && dropped[lane];
+        if (ended[lane]) begin
+          last_seq[lane] <= end_seq[lane];
+          last_kept[lane] <= keep[lane];
         end
       end
 
@@ -239,7 +287,9 @@ module lane_aligner (
   end
 
   always_ff @(posedge clk) begin
-    pair_bias <= current_time[1] - current_time[0] + PARTNER_LIMIT + 12'd1;
+    if (waits_pair) begin
+      seq_bias <= wait_seq[1] - wait_seq[0];
+    end
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_hold
@@ -247,6 +297,8 @@ module lane_aligner (
     logic        result_clk;
     logic        wait_clk;
     logic [11:0] lane_current_time;
+    logic [1:0]  lane_current_seq;
+    logic [1:0]  lane_wait_seq;
     logic        lane_current_bad;
     logic        lane_result_seen;
     logic [6:0]  lane_result_slot;
@@ -263,6 +315,7 @@ module lane_aligner (
 
     always_ff @(posedge current_clk) begin
       lane_current_time <= time_in[lane];
+      lane_current_seq <= seq_in[lane];
       lane_current_bad <= bad_in[lane];
     end
 
@@ -289,10 +342,13 @@ module lane_aligner (
 
     always_ff @(posedge wait_clk) begin
       lane_wait_time <= lane_current_time;
+      lane_wait_seq <= lane_current_seq;
       lane_wait_slot <= lane_result_slot;
     end
 
     assign current_time[lane] = lane_current_time;
+    assign current_seq[lane] = lane_current_seq;
+    assign wait_seq[lane] = lane_wait_seq;
     assign current_bad[lane] = lane_current_bad;
     assign result_seen[lane] = lane_result_seen;
     assign result_slot[lane] = lane_result_slot;

@@ -17,7 +17,14 @@ module lane_front_end
   output logic [7:0]       desc_start_row,
   output logic [11:0]      desc_time,
   output logic             desc_dropped,
+  output logic             desc_void,
+  output logic [1:0]       desc_seq,
   output logic             desc_locked,
+  output logic             end_now,
+  output logic             end_fits,
+  output logic [1:0]       end_seq,
+  input  logic             follow,
+  input  logic             follow_keep,
   output logic             wr_valid,
   output logic [7:0]       wr_row,
   output logic [127:0]     wr_data,
@@ -73,6 +80,7 @@ module lane_front_end
   logic       row_fits;
   logic       write_row;
   logic       superframe_end;
+  logic       keep;
   logic       commit;
   logic       commit_clk;
   logic       descriptor_clk;
@@ -235,7 +243,13 @@ module lane_front_end
     fits <= row_fits;
   end
 
-  assign commit = superframe_end && locked && row_fits;
+  // a lane that ends a superframe after its partner takes the partner's decision, so both lanes
+  // keep and drop the same superframes while paired. A superframe that the partner kept is kept
+  // here even if its rows did not all fit, and marked void so that it is skipped with its rows.
+  assign end_now = superframe_end && locked;
+  assign end_fits = row_fits;
+  assign keep = follow ? follow_keep : row_fits;
+  assign commit = end_now && keep;
 
   clock_gate u_commit_gate (
     .clk         (clk),
@@ -258,7 +272,7 @@ module lane_front_end
       ev_dropped <= 1'b0;
     end else begin
       syn_valid <= superframe_end;
-      ev_dropped <= superframe_end && locked && !row_fits;
+      ev_dropped <= end_now && !keep;
     end
   end
 
@@ -273,8 +287,19 @@ module lane_front_end
   always_ff @(posedge descriptor_clk) begin
     desc_start_row <= committed[7:0];
     desc_time <= now;
-    desc_dropped <= !row_fits;
+    desc_dropped <= !keep;
+    desc_void <= !row_fits;
+    desc_seq <= end_seq;
     desc_locked <= locked;
+  end
+
+  // superframe count for the partner decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_seq <= 2'd0;
+    end else if (end_now) begin
+      end_seq <= end_seq + 2'd1;
+    end
   end
 
   assign desc_valid = syn_valid;

@@ -16,6 +16,14 @@ module rx_lane #(
   output logic              sf_dropped,
   output logic              sf_bad,
   output logic [11:0]       sf_time,
+  output logic [1:0]        sf_seq,
+  output logic              sf_open,
+  output logic              drop_held,
+  output logic              end_now,
+  output logic              end_fits,
+  output logic [1:0]        end_seq,
+  input  logic              follow,
+  input  logic              follow_keep,
   input  logic              sf_start,
   input  logic              sf_deliver,
   input  logic              sf_skip,
@@ -58,6 +66,8 @@ module rx_lane #(
   logic [7:0]        desc_start_row;
   logic [11:0]       desc_time;
   logic              desc_dropped;
+  logic              desc_void;
+  logic [1:0]        desc_seq;
   logic              desc_locked;
 
   logic              wr_valid;
@@ -72,6 +82,7 @@ module rx_lane #(
 
   logic              head_valid;
   logic              head_dropped;
+  logic              head_void;
   logic              head_bad;
   logic [7:0]        head_start;
   logic [3:0]        head_fix;
@@ -100,7 +111,14 @@ module rx_lane #(
     .desc_start_row  (desc_start_row),
     .desc_time       (desc_time),
     .desc_dropped    (desc_dropped),
+    .desc_void       (desc_void),
+    .desc_seq        (desc_seq),
     .desc_locked     (desc_locked),
+    .end_now         (end_now),
+    .end_fits        (end_fits),
+    .end_seq         (end_seq),
+    .follow          (follow),
+    .follow_keep     (follow_keep),
     .wr_valid        (wr_valid),
     .wr_row          (wr_row),
     .wr_data         (wr_data),
@@ -160,6 +178,8 @@ module rx_lane #(
     .desc_start_row   (desc_start_row),
     .desc_time        (desc_time),
     .desc_dropped     (desc_dropped),
+    .desc_void        (desc_void),
+    .desc_seq         (desc_seq),
     .desc_locked      (desc_locked),
     .loc_done         (loc_done),
     .loc_correctable  (loc_correctable),
@@ -169,8 +189,12 @@ module rx_lane #(
     .pop              (sf_start || sf_skip),
     .head_valid       (head_valid),
     .head_dropped     (head_dropped),
+    .head_void        (head_void),
+    .head_open        (sf_open),
+    .holds_drop       (drop_held),
     .head_bad         (head_bad),
     .head_time        (sf_time),
+    .head_seq         (sf_seq),
     .head_start       (head_start),
     .head_fix         (head_fix),
     .head_row         (head_row),
@@ -220,7 +244,7 @@ module rx_lane #(
   // a kept superframe can be started once its first rows are in the read-ahead, while a dropped
   // one can always be skipped
   assign sf_ready = head_valid && (head_dropped || ahead_full);
-  assign sf_dropped = head_dropped;
+  assign sf_dropped = head_dropped || head_void;
 
   // a marker in block 0 after a discontinuity cannot be seen, so such a superframe counts as bad
   // for the marker comparison

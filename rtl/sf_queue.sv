@@ -7,6 +7,8 @@ module sf_queue (
   input  logic [7:0]        desc_start_row,
   input  logic [11:0]       desc_time,
   input  logic              desc_dropped,
+  input  logic              desc_void,
+  input  logic [1:0]        desc_seq,
   input  logic              desc_locked,
 
   input  logic              loc_done,
@@ -19,8 +21,12 @@ module sf_queue (
 
   output logic              head_valid,
   output logic              head_dropped,
+  output logic              head_void,
+  output logic              head_open,
+  output logic              holds_drop,
   output logic              head_bad,
   output logic [11:0]       head_time,
+  output logic [1:0]        head_seq,
   output logic [7:0]        head_start,
   output logic [3:0]        head_fix,
   output logic [3:0][6:0]   head_row,
@@ -41,6 +47,8 @@ module sf_queue (
   typedef struct packed {
     logic [7:0]        start;
     logic [11:0]       end_time;
+    logic [1:0]        seq;
+    logic              voided;
     logic              bad;
     logic [3:0]        fix;
     logic [3:0][6:0]   row;
@@ -52,6 +60,8 @@ module sf_queue (
   logic [7:0]             pending_start;
   logic [11:0]            pending_time;
   logic                   pending_dropped;
+  logic                   pending_void;
+  logic [1:0]             pending_seq;
   logic                   pending_locked;
   logic                   pending_clk;
 
@@ -104,6 +114,8 @@ module sf_queue (
     pending_start <= desc_start_row;
     pending_time <= desc_time;
     pending_dropped <= desc_dropped;
+    pending_void <= desc_void;
+    pending_seq <= desc_seq;
     pending_locked <= desc_locked;
   end
 
@@ -115,6 +127,8 @@ module sf_queue (
   always_comb begin
     arriving.start = pending_start;
     arriving.end_time = pending_time;
+    arriving.seq = pending_seq;
+    arriving.voided = pending_void;
     arriving.bad = !(&loc_correctable);
     arriving.fix = loc_correctable & loc_nonzero;
     for (int c = 0; c < 4; c++) begin
@@ -139,6 +153,8 @@ module sf_queue (
       head_dropped = head_drop_count;
       head_bad = entry[read_pointer].bad;
       head_time = entry[read_pointer].end_time;
+      head_seq = entry[read_pointer].seq;
+      head_void = entry[read_pointer].voided;
       head_start = entry[read_pointer].start;
       head_fix = entry[read_pointer].fix;
       head_row = entry[read_pointer].row;
@@ -149,11 +165,25 @@ module sf_queue (
       head_dropped = tail_present || arrival_dropped;
       head_bad = arriving.bad;
       head_time = arriving.end_time;
+      head_seq = arriving.seq;
+      head_void = arriving.voided;
       head_start = arriving.start;
       head_fix = arriving.fix;
       head_row = arriving.row;
       head_shift = arriving.shift;
       head_pattern = arriving.pattern;
+    end
+  end
+
+  assign head_open = !stored;
+
+  // a dropped superframe anywhere in the queue or on its way in. Entries that have left hold a
+  // count of zero, so every entry can be looked at.
+  always_comb begin
+    holds_drop = tail_present || (pending_valid && pending_locked && pending_dropped)
+                 || (desc_valid && desc_locked && desc_dropped);
+    for (int e = 0; e < DEPTH; e++) begin
+      holds_drop = holds_drop || drops_before[e] != 8'd0 || wrapped_before[e];
     end
   end
 

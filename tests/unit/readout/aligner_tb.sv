@@ -11,6 +11,7 @@ module aligner_tb;
     logic [11:0] end_time;
     int          located;
     logic        dropped;
+    logic        voided;
     logic        bad;
     int          marker;
   } superframe_t;
@@ -37,6 +38,14 @@ module aligner_tb;
   logic [1:0]  sf_dropped;
   logic [1:0]  sf_bad;
   logic [11:0] sf_time[2];
+  logic [1:0]  sf_seq[2];
+  logic [1:0]  sf_open;
+  logic [1:0]  drop_held;
+  logic [1:0]  ended;
+  logic [1:0]  end_fits;
+  logic [1:0]  end_seq[2];
+  logic [1:0]  follow;
+  logic [1:0]  follow_keep;
   logic [1:0]  sf_start;
   logic [1:0]  sf_deliver;
   logic [1:0]  sf_skip;
@@ -61,10 +70,26 @@ module aligner_tb;
     .sf_dropped0     (sf_dropped[0]),
     .sf_bad0         (sf_bad[0]),
     .sf_time0        (sf_time[0]),
+    .sf_seq0         (sf_seq[0]),
+    .sf_open0        (sf_open[0]),
+    .drop_held0      (drop_held[0]),
     .sf_ready1       (sf_ready[1]),
     .sf_dropped1     (sf_dropped[1]),
     .sf_bad1         (sf_bad[1]),
     .sf_time1        (sf_time[1]),
+    .sf_seq1         (sf_seq[1]),
+    .sf_open1        (sf_open[1]),
+    .drop_held1      (drop_held[1]),
+    .end0            (ended[0]),
+    .end_fits0       (end_fits[0]),
+    .end_seq0        (end_seq[0]),
+    .follow0         (follow[0]),
+    .follow_keep0    (follow_keep[0]),
+    .end1            (ended[1]),
+    .end_fits1       (end_fits[1]),
+    .end_seq1        (end_seq[1]),
+    .follow1         (follow[1]),
+    .follow_keep1    (follow_keep[1]),
     .sf_start0       (sf_start[0]),
     .sf_deliver0     (sf_deliver[0]),
     .sf_skip0        (sf_skip[0]),
@@ -114,17 +139,42 @@ module aligner_tb;
   int          run_length[2] = '{0, 0};
   int          released_at[2][PAIRS];
 
+  function automatic logic open_tail(int lane);
+    foreach (queue[lane][n]) begin
+      if (!queue[lane][n].dropped && cycle >= queue[lane][n].located) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic holds_drop(int lane);
+    foreach (queue[lane][n]) begin
+      if (queue[lane][n].dropped) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     always @(posedge clk) begin
       int pair;
       pair = next_pair[lane];
       if (pair < pairs && cycle == end_cycle(lane, pair)) begin
         if (locked[lane]) begin
+          superframe_t arriving;
           line[lane][pair].end_time = now;
           line[lane][pair].located = cycle + LOCATE_CYCLES + $urandom_range(0, 2);
-          queue[lane].push_back(line[lane][pair]);
+          // a lane that ends a superframe after its partner takes the partner's decision
+          arriving = line[lane][pair];
+          if (follow[lane]) begin
+            arriving.dropped = !follow_keep[lane];
+            arriving.voided = follow_keep[lane] && line[lane][pair].dropped;
+          end
+          queue[lane].push_back(arriving);
           // the queue's run count shows a run of 512 dropped superframes as one of 256
-          run_length[lane] = line[lane][pair].dropped ? run_length[lane] + 1 : 0;
+          run_length[lane] = arriving.dropped ? run_length[lane] + 1 : 0;
           if (run_length[lane] == 512) begin
             repeat (256) queue[lane].delete(queue[lane].size() - 1);
             run_length[lane] = 256;
@@ -132,7 +182,7 @@ module aligner_tb;
         end else begin
           released_at[lane][pair] = cycle - 200;
         end
-        next_pair[lane] = pair + 1;
+        next_pair[lane] <= pair + 1;
       end
 
       if (sf_start[lane]) begin
@@ -140,7 +190,7 @@ module aligner_tb;
           fail("start", $sformatf("lane %0d started with nothing queued", lane));
         end else begin
           current[lane] = queue[lane].pop_front();
-          if (current[lane].dropped) begin
+          if (current[lane].dropped || current[lane].voided) begin
             fail("drop", $sformatf("lane %0d started dropped superframe %0d", lane, current[lane].pair));
           end
           if (cycle < busy_until[lane] || done_at[lane] >= cycle) begin
@@ -177,7 +227,14 @@ module aligner_tb;
     assign sf_ready[lane] = queue[lane].size() > 0
                             && (queue[lane][0].dropped
                                 || (cycle >= queue[lane][0].located && cycle + 4 >= busy_until[lane]));
-    assign sf_dropped[lane] = queue[lane].size() > 0 && queue[lane][0].dropped;
+    assign sf_dropped[lane] = queue[lane].size() > 0 && (queue[lane][0].dropped || queue[lane][0].voided);
+    assign sf_seq[lane] = (queue[lane].size() > 0) ? 2'(queue[lane][0].pair + lane) : 2'd0;
+    // the open run at the tail: no superframe with rows stored behind the head
+    assign sf_open[lane] = open_tail(lane);
+    assign drop_held[lane] = holds_drop(lane);
+    assign ended[lane] = next_pair[lane] < pairs && cycle == end_cycle(lane, next_pair[lane]) && locked[lane];
+    assign end_fits[lane] = !line[lane][next_pair[lane]].dropped;
+    assign end_seq[lane] = 2'(next_pair[lane] + lane);
     assign sf_bad[lane] = queue[lane].size() > 0 && !queue[lane][0].dropped && (queue[lane][0].bad || discontinuity[lane]);
     assign sf_time[lane] = (queue[lane].size() > 0) ? queue[lane][0].end_time : 12'd0;
   end
@@ -277,6 +334,7 @@ module aligner_tb;
       for (int pair = 0; pair < pairs; pair++) begin
         line[lane][pair].pair = pair;
         line[lane][pair].dropped = 1'b0;
+        line[lane][pair].voided = 1'b0;
         line[lane][pair].bad = 1'b0;
         line[lane][pair].marker = (pair % marker_every == 0) ? (pair * 7 + 3) % 128 : -1;
       end
@@ -369,7 +427,8 @@ module aligner_tb;
           line[n % 2][4 + 2 * n].bad = 1'b1;
         end
       end
-      // a dropped superframe right after the first marker superframe of one lane
+      // a dropped superframe right after the first marker superframe of one lane, which keeps the lanes
+      // from pairing on that marker pair
       "solo": begin
         for (int pair = 0; pair < 4; pair++) begin
           line[0][pair].marker = -1;
@@ -490,10 +549,10 @@ module aligner_tb;
         expect_all(expected, last, "waits");
       end
       "solo": begin
-        if (first_paired != 6 || drops != 1 || alarms != 0) begin
-          fail("solo", $sformatf("paired from pair %0d with %0d dropped pairs, 6 and one expected", first_paired, drops));
+        if (first_paired != 7 || drops != 0 || alarms != 0) begin
+          fail("solo", $sformatf("paired from pair %0d with %0d dropped pairs, 7 and none expected", first_paired, drops));
         end
-        expect_all(6, last, "solo");
+        expect_all(7, last, "solo");
       end
       "long": begin
         int run;
