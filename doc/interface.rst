@@ -90,16 +90,18 @@ A word is taken at a rising edge of ``core_clk`` when its valid is high, the cor
 lane is enabled (CONTROL bit set and no memory BIST running). A word with valid low carries no bits, and
 its data is ignored. Valid may be low in any cycle, for example while the PHY's receive buffer refills.
 
-The two lanes may be skewed by up to 86 cycles (667 ns) in either direction. The skew is counted between
-the cycles that carry the same bits of the two lanes, so valid gaps that hold back the later lane add to
-it, and 600 ns (77.3 cycles) of lane skew leaves room for 8 cycles of such gaps. The aligner pairs marker
+The two lanes may be skewed by up to 86 cycles (667 ns) in either direction, and the skew may move
+anywhere in that range at any rate, also while the lanes are paired. The skew is counted between the
+cycles that carry the same bits of the two lanes, so valid gaps that hold back the later lane add to it,
+and 600 ns (77.3 cycles) of lane skew leaves room for 8 cycles of such gaps. The aligner pairs marker
 superframes whose end times differ by at most 86 cycles and whose first lane markers stand in the same
 slot, so the transmitter must send markers under the rules in *Specification*, section Striping and lane
 markers. A superframe's end time is a whole cycle count, so between 86 and 87 cycles of skew whether a
 marker pair pairs depends on where the superframes end within their last words, and is free. At 87
-cycles or more the lanes never pair. Lanes that do not pair read on and pair on a later marker pair
-within the window. Until the lanes are paired, STATUS reads paired 0, no packet is delivered and no
-marker alarm is counted.
+cycles or more the lanes never pair. A marker pair also does not pair while either lane holds a
+superframe that found no room in its buffer (*Specification*, section Aligner). Lanes that do not pair
+read on and pair on a later marker pair within the window. Until the lanes are paired, STATUS reads
+paired 0, no packet is delivered and no marker alarm is counted.
 
 While the lanes are paired, the first markers of the two superframes of each pair are compared. A
 mismatch (a marker in one lane only, or in different slots) counts a marker alarm, cuts the packet in

@@ -337,9 +337,10 @@ Longest stop without loss, measured (cycles)    136 at 77             128 at 85
 =============================================== ===================== =====================
 
 The derivation holds for paired lanes that start each pair as its later superframe is located. The
-skip, partner and give-up rules of section `Aligner`_ act only on dropped heads, on heads that are not
-partners and on unpaired lanes, so they leave it unchanged. The aligner's unit testbench counts the rows
-of each lane and finds peaks of 183 and 129 rows with the lanes paired 86 cycles apart.
+skip and give-up rules of section `Aligner`_ act only on dropped and void heads and on unpaired lanes,
+and a paired lane drops a superframe that fits only when its partner was dropped, so they leave it
+unchanged. The aligner's unit testbench counts the rows of each lane and finds peaks of 183 and 129
+rows with the lanes paired 86 cycles apart.
 
 The measured stops come from the stop search (``scripts/stop_search.py`` on the testbench's
 ``+test=stop``). It stops ``m_axis_tready`` once for 100 to 150 cycles at 36 phases of the later lane's
@@ -351,16 +352,22 @@ derivation counts the stop at the readouts.
 Queue
 -----
 
-Each lane's queue holds the located superframes in four entries, with their times, whether they are
-uncorrectable and the burst of each codeword. A dropped superframe holds no rows and takes no entry. A
-run of dropped superframes is kept as a count in front of the next kept superframe, or at the tail, and
-the head shows it as one dropped superframe for each count.
+Each lane's queue holds the located superframes in four entries, with their times, their superframe
+numbers, whether they are uncorrectable or void and the burst of each codeword. A dropped superframe
+holds no rows and takes no entry. A run of dropped superframes is kept as a count in front of the next
+kept superframe, or at the tail, and the head shows it as one dropped superframe for each count. A void
+superframe (section `Partner decisions`_) holds its rows and an entry. The lane shows it to the aligner
+as dropped, and its skip releases its rows.
 
 A run has no length limit, because ``m_axis_tready`` may stay low for any time. The count is 8 bits wide
 and wraps, and a flag that is set when it wraps keeps a run of 256 or more from showing as empty. The
 flag is cleared when the count is taken down through zero. A run of *n* is therefore shown as *n*
 dropped heads for *n* < 512 and as 256 + (*n* mod 256) otherwise, which is *n* modulo 256 in every case.
-The aligner does not rely on the two lanes' counts being equal (section `Aligner`_).
+While the lanes are paired the aligner takes nothing from the open run at the tail, so its count changes
+only with arrivals, and runs of equal length show equal numbers of dropped heads in both lanes.
+
+The queue also reports whether it holds a dropped superframe, in a count or on its way from the front
+end, for the pairing rule of section `Aligner`_.
 
 Readout
 -------
@@ -406,8 +413,8 @@ Unpaired, each lane's readout reads its superframes alone, one at a time and wit
 reports a marker. A lane skips a dropped head only when its readout is idle and its last result has been
 taken, so the head after a marker superframe stays in the queue while the lane waits. The lane with a
 marker waits with the marker's slot and time. Two waiting marker superframes pair the lanes when their
-slots are equal and their times differ by at most *W*. Otherwise a waiting lane gives up its marker and
-reads on:
+slots are equal, their times differ by at most *W* and neither lane holds a dropped superframe, counting
+one whose drop is decided in that cycle. Otherwise a waiting lane gives up its marker and reads on:
 
 * when the other lane is also waiting and this marker is the older one (both on a tie);
 * when the other lane has read a superframe without a marker that ended more than *W* - 105 = -19
@@ -418,15 +425,15 @@ A waiting lane reads nothing. The second rule ends a wait as soon as the other l
 superframes up to the end of the window, so that with ``m_axis_tready`` high a waiting lane never fills
 its buffer.
 
-Paired, the aligner decides once both readouts are idle and both lanes have a head ready. The rules
-while paired are:
+Paired, the aligner decides once both readouts are idle and both lanes have a head ready. The two
+queues then hold the same sequence of superframes (section `Partner decisions`_), so every decision
+takes the head of each lane. The rules while paired are:
 
-* A dropped head is skipped. The kept head of the other lane is skipped with it, unless the last
-  superframe that lane took was a dropped one.
-* Two kept heads whose time difference lies within 52 cycles (half a superframe) of that of the last
-  pair started are partners, and both start in the same cycle with delivery on. Otherwise the older head
-  is skipped alone.
-* Each skip of lane 0 counts one pair in DROPPED and cuts the packet in progress.
+* Two kept heads start in the same cycle with delivery on.
+* When either head is dropped or void, both heads are skipped. A dropped head of the open run at the tail
+  of its queue is not ready until a kept superframe closes the run.
+* Each skip of lane 0 counts one pair in DROPPED and cuts the packet in progress. Lane 0 holds one
+  superframe of every pair, so its skips give the pairs lost modulo 256 at any length of stop.
 * When both superframes of a pair are good and their first markers differ (one has none, or the slots
   differ), the aligner counts a marker alarm, cuts the packet in progress and unpairs. A lane whose
   superframe had a marker waits with it at once, so it can start the next pairing.
@@ -435,14 +442,47 @@ while paired are:
 * Loss of lock in either lane, or a running memory BIST, unpairs and cuts. While it lasts, every located
   superframe of both lanes is skipped.
 
-The two lanes' runs of dropped superframes in a stop cover nearly the same pairs, but their counts can
-differ by 256 (section `Queue`_). Kept superframes of one lane in front of the other lane's run are
-skipped one for one against that run. Each lane then skips the rest of its own run, and the kept heads
-after the runs are paired by their times. These heads lie a few pairs apart at most, well inside the
-19 superframes over which 12-bit differences are unambiguous, so the lanes leave a stop of any length in
-step. Lane 0 holds one superframe of every pair, so its skips give the pairs lost modulo 256.
-
 A cut is issued only when both readouts are idle, so it never falls inside a pair being delivered.
+
+Partner decisions
+~~~~~~~~~~~~~~~~~
+
+While the lanes are paired, each superframe is kept or dropped in both lanes alike. Each front end
+numbers its locked superframe ends with a 2-bit count, which travels with the superframe through the
+queue. The aligner records the number and the decision of each lane's last end, and at the pairing it
+takes the difference between the numbers of the two marker superframes, which gives the number of
+every later superframe's partner. A lane that ends a superframe after its partner, or lane 1 when both
+end in the same cycle, takes the partner's decision in place of its own:
+
+==================== ======================= ==========================================================
+Partner              Own rows                Decision
+==================== ======================= ==========================================================
+dropped              any                     dropped, no rows committed
+kept                 all written             kept
+kept                 one did not fit         void: its 66 rows are committed, rows are written only
+                                             where they fit, and the aligner skips it
+==================== ======================= ==========================================================
+
+At any skew within the window a superframe's partner ends less than a superframe time before or after
+it, so the other lane's last end is the partner or the superframe before it, and two bits tell them
+apart. A void superframe keeps the committed rows of the two lanes equal, so both buffers account for
+the same superframes.
+
+The lanes stay in step because the heads of the two queues are partners from the pairing on and both
+queues hold the same sequence of entries and counts:
+
+* At the pairing both heads are the superframes after the marker pair, because a waiting lane neither
+  reads nor skips. Neither lane holds a dropped superframe, so each superframe queued in either lane has
+  an entry of its own, and the partner of one that has ended in one lane only takes that lane's decision
+  when it ends.
+* Every superframe that ends later is kept, void or dropped alike in both lanes, so an entry in one lane
+  stands against an entry in the other and a run against a run of the same length.
+* The count of a run changes only with arrivals while the run is open, so equal runs show equal numbers
+  of dropped heads.
+* Every decision takes one head from each lane.
+
+No decision while paired depends on the superframes' times, so the skew may move anywhere within the
+window through valid gaps.
 
 Pairing window
 ~~~~~~~~~~~~~~
@@ -1148,7 +1188,8 @@ Lane                   the lane from front end to readout, also under BIST. At e
                        report that the aligner takes must equal the readout's marking of block 0 or of
                        the whole superframe.
 Aligner                pairing at -86 to +86 cycles, lanes 87 cycles apart that never pair, marker
-                       alarm, missing marker, drop, loss of lock and hold. A row count of each lane's
+                       alarm, missing marker, drop, loss of lock and hold. The lane models take the
+                       aligner's partner decisions at each superframe end. A row count of each lane's
                        buffer fails every case but ``long`` and ``apart`` that holds more than 256
                        rows.
 Aligner ``slot0``      a marker pair in slot 0 after an uncorrectable superframe of one lane, at -86
@@ -1158,10 +1199,11 @@ Aligner ``waits``      three or four failed marker pairings in alternating lanes
 Aligner ``gap``        marker pairs 87 cycles apart, then a valid gap of 1 or 20 cycles in lane 0,
                        after which the lanes must pair on the first marker pair
 Aligner ``solo``       a dropped superframe right after the first marker superframe of one lane. The
-                       lanes must pair, skip that pair together (DROPPED 1) and deliver from the next.
-Aligner ``long``       runs of 300, 512, 513 and 600 dropped superframes in one stop, starting or ending
-                       one pair apart in the two lanes. DROPPED must equal the pairs lost modulo 256,
-                       and every later pair must be delivered.
+                       lanes must not pair on that marker pair, and must pair on the next one and
+                       deliver from the pair after it without a drop.
+Aligner ``long``       runs of 300, 512, 513 and 600 superframes that do not fit, starting or ending one
+                       pair apart in the two lanes. DROPPED must equal the pairs lost modulo 256, and
+                       every later pair must be delivered.
 Splice                 clean, errors, chaos, minimum packets, sustained, long packets, latency and
                        reset, with the backpressure lag varied
 Ring and crossings     forwarding, registers, configuration, a short core reset, status and the first
