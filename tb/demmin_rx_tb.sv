@@ -131,6 +131,7 @@ module demmin_rx_tb;
   Transmitter tx;
   Scoreboard score;
   string test_name = "workload";
+  int unsigned run_seed = 1;
   int errors = 0;
   longint watchdog_edges = 60000;
   bit finished = 0;
@@ -1178,6 +1179,137 @@ module demmin_rx_tb;
     expect_packet_counters("after the gap");
   endtask
 
+  // The long stop's traffic: 2038-byte packets back to back with one over every pair boundary, so that a
+  // run of dropped pairs loses one packet a pair, and the lanes paired after 14 pairs.
+  task automatic paired_long_packets(int late_lane, int skew);
+    watchdog_edges = edge_count + 40000;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    $display("lane %0d later by %0d cycles", late_lane, skew);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stops");
+  endtask
+
+  // lane 1's lag behind lane 0 at the end of the next pair
+  task automatic expect_skew(int want, string what);
+    int pair;
+    int skew;
+    pair = tx.current_pair(0) + 1;
+    while (!tx.frame_end_edge[1].exists(pair))
+      @(negedge core_clk);
+    skew = int'(tx.frame_end_edge[1][pair] - tx.frame_end_edge[0][pair]);
+    if (skew != want)
+      fail($sformatf("%s: superframes of pair %0d ended %0d cycles apart, expected %0d", what, pair, skew, want));
+  endtask
+
+  int dropped_before;
+  int alarms_before;
+  int cuts_before;
+  int skipped_before;
+  int orphans_before;
+
+  // from here on, open packets and the tails of lost ones may be cut or lost
+  task automatic open_drop_window();
+    read_counter(DROPPED, dropped_before);
+    read_counter(MARKER_ALARMS, alarms_before);
+    cuts_before = score.cuts;
+    skipped_before = score.skipped;
+    orphans_before = score.orphans;
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.risk_new_packets = 1;
+  endtask
+
+  // The buffers can overflow again for some pairs after the last stop, while the readouts catch up.
+  // Marker pairs in slot 0 then follow, with packets between them that must all arrive whole. DROPPED
+  // must step by the packets lost, and each run of drops must give one cut packet and one orphan beat.
+  task automatic close_drop_window(string what);
+    int lost;
+    int base;
+    wait_pairs(16);
+    tx.risk_new_packets = 0;
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 1, base + 15);
+    wait_pairs(16);
+    score.orphans_allowed = 0;
+    drain();
+
+    lost = score.skipped - skipped_before;
+    $display("%s: %0d pairs lost, %0d cut packets, %0d orphan beats", what, lost, score.cuts - cuts_before,
+             score.orphans - orphans_before);
+    if (score.cuts == cuts_before || score.orphans - orphans_before != score.cuts - cuts_before)
+      fail($sformatf("%s: %0d cut packets and %0d empty error beats, expected one of each for every run of drops",
+                     what, score.cuts - cuts_before, score.orphans - orphans_before));
+    expect_count(DROPPED, dropped_before, lost, what);
+    expect_count(MARKER_ALARMS, alarms_before, 0, what);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, what);
+  endtask
+
+  // A stop of 200 cycles, past the reserve, drops a superframe in one lane whose partner is kept. 100
+  // cycles later a stop of 3,000 cycles drops a run of pairs that starts a pair later in that lane than
+  // in the other, so that a kept superframe of that lane stands in front of the other lane's run.
+  task automatic test_two_stops(int late_lane);
+    paired_long_packets(late_lane, random_range(40, 86));
+    open_drop_window();
+    stop_output(200);
+    wait_cycles(100);
+    stop_output(3000);
+    close_drop_window("two stops");
+  endtask
+
+  // The output takes a beat in 40% of the cycles for 2,000 cycles, below the line rate, so that pairs
+  // are dropped here and there, and a stop of 3,000 cycles follows at once. The generator starts again
+  // from the run's seed, so that the pattern does not depend on the tests before this one.
+  task automatic test_random_ready_stop();
+    seed_random(run_seed);
+    paired_long_packets(1, 77);
+    open_drop_window();
+    ready_percent = 40;
+    wait_cycles(2000);
+    ready_percent = 100;
+    stop_output(3000);
+    close_drop_window("random tready and a stop");
+  endtask
+
+  // Lane 1 77 cycles behind and paired, then lane 0's valid low for 60 cycles, which brings the skew
+  // down to 17 cycles. Nothing may be dropped or cut.
+  task automatic test_early_lane_gap();
+    paired_long_packets(1, 77);
+    read_counter(DROPPED, dropped_before);
+    read_counter(MARKER_ALARMS, alarms_before);
+    gap_from[0] = edge_count + 2;
+    gap_until[0] = gap_from[0] + 60;
+    wait_cycles(62);
+    expect_skew(17, "gap in the earlier lane");
+    wait_pairs(12);
+    drain();
+    expect_count(DROPPED, dropped_before, 0, "gap in the earlier lane");
+    expect_count(MARKER_ALARMS, alarms_before, 0, "gap in the earlier lane");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "gap in the earlier lane");
+    expect_packet_counters("gap in the earlier lane");
+  endtask
+
+  // Lane 1 77 cycles behind and paired, then a stop of 3,000 cycles during which lane 0's valid is low
+  // for 3 cycles every 150 cycles, twenty times. The skew falls to 17 cycles a few cycles at a time.
+  task automatic test_early_lane_gaps_stop();
+    paired_long_packets(1, 77);
+    open_drop_window();
+    fork
+      stop_output(3000);
+      for (int n = 0; n < 20; n++) begin
+        gap_from[0] = edge_count + 2;
+        gap_until[0] = gap_from[0] + 3;
+        wait_cycles(150);
+      end
+    join
+    expect_skew(17, "gaps in the earlier lane during a stop");
+    close_drop_window("gaps in the earlier lane during a stop");
+  endtask
+
   // bursts at the edges of codewords, rows, frames and the interleave
   task automatic test_bursts();
     int first;
@@ -1988,6 +2120,11 @@ module demmin_rx_tb;
       "bad_markers_three": test_bad_markers(3);
       "bad_markers_four": test_bad_markers(4);
       "late_pairing": test_late_pairing();
+      "two_stops_late_lane1": test_two_stops(1);
+      "two_stops_late_lane0": test_two_stops(0);
+      "random_ready_stop": test_random_ready_stop();
+      "early_lane_gap": test_early_lane_gap();
+      "early_lane_gaps_stop": test_early_lane_gaps_stop();
       default: fail({"no test named ", name});
     endcase
   endtask
@@ -2004,12 +2141,10 @@ module demmin_rx_tb;
   endfunction
 
   initial begin
-    int unsigned seed;
     string names[$];
-    seed = 1;
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    seed_random(seed);
+    void'($value$plusargs("seed=%d", run_seed));
+    seed_random(run_seed);
     tx = new();
     score = new(tx);
     split_names(test_name, names);
