@@ -52,15 +52,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=skew_late_lane1,long_stop_late_lane1",
-      "+test=skew_late_lane0,long_stop_late_lane0",
-      "+test=bursts",
+      "+test=skew_late_lane1,long_stop_late_lane1,two_stops_late_lane1",
+      "+test=skew_late_lane0,long_stop_late_lane0,two_stops_late_lane0",
+      "+test=bursts,random_ready_stop",
       "+test=uncorrectable",
       "+test=core_reset,core_reset_snapshot",
       "+test=ring_reset,bist_ring_reset",
       "+test=registers",
       "+test=bist",
-      "+test=short_packets",
+      "+test=short_packets,early_lane_gap,early_lane_gaps_stop",
       "+test=markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing",
       "+test=cases"
     ]
