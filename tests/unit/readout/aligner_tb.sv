@@ -396,6 +396,22 @@ module aligner_tb;
         end
         stall_cycles = (run + 4) * 106;
       end
+      // a stop during pair 10 in which one lane drops pair 13 alone, then the other lane drops pairs 14
+      // to 13 + run, and the first lane keeps pair 14 and drops pairs 15 to 13 + run
+      "lone": begin
+        int run;
+        int alone;
+        if (!$value$plusargs("run=%d", run)) begin
+          run = 30;
+        end
+        alone = (skew < 0) ? 0 : 1;
+        line[alone][13].dropped = 1'b1;
+        for (int pair = 14; pair < 14 + run; pair++) begin
+          line[1 - alone][pair].dropped = 1'b1;
+          line[alone][pair].dropped = pair >= 15;
+        end
+        stall_cycles = (run + 4) * 106;
+      end
       "drop": begin
         line[0][15].dropped = 1'b1;
         line[0][16].dropped = 1'b1;
@@ -506,6 +522,24 @@ module aligner_tb;
         end
         expect_all(first_paired, last, "long");
       end
+      "lone": begin
+        int run;
+        if (!$value$plusargs("run=%d", run)) begin
+          run = 30;
+        end
+        if (drops != run + 1 || cuts != drops || alarms != 0) begin
+          fail("lone", $sformatf("%0d dropped pairs, %0d cuts and %0d alarms, %0d dropped pairs and cuts expected",
+                                 drops, cuts, alarms, run + 1));
+        end
+        expect_all(first_paired, last, "lone");
+      end
+      // the earlier lane 0 moves later by gap cycles from gap_pair on, while paired
+      "move": begin
+        if (drops != 0 || cuts != 0 || alarms != 0) begin
+          fail("move", $sformatf("%0d dropped pairs, %0d cuts and %0d alarms, none expected", drops, cuts, alarms));
+        end
+        expect_all(first_paired, last, "move");
+      end
       "drop": begin
         if (drops != 3 || cuts != 3) begin
           fail("drop", $sformatf("%0d dropped pairs and %0d cuts, three expected", drops, cuts));
@@ -532,7 +566,7 @@ module aligner_tb;
     end
     // a lane buffer holds 256 rows, and a stop is the only reason to fill it
     $display("FIGURE most_rows %0d %0d", most_rows[0], most_rows[1]);
-    if (test != "long" && test != "apart" && (most_rows[0] > 256 || most_rows[1] > 256)) begin
+    if (test != "long" && test != "lone" && test != "apart" && (most_rows[0] > 256 || most_rows[1] > 256)) begin
       fail("rows", $sformatf("lanes held up to %0d and %0d rows of 256", most_rows[0], most_rows[1]));
     end
     if (errors == 0) begin

@@ -104,6 +104,15 @@ run pass aligner_tb long_300 +test=long +skew=-86 +pairs=400 +run=300
 run pass aligner_tb long_512 +test=long +skew=86 +pairs=600 +run=512 +start_shift=1
 run pass aligner_tb long_513 +test=long +skew=-86 +pairs=600 +run=513 +end_shift=1
 run pass aligner_tb long_600 +test=long +skew=80 +pairs=700 +run=600 +start_shift=1 +end_shift=1
+run pass aligner_tb lone_5 +test=lone +skew=-86 +run=5
+run pass aligner_tb lone_15 +test=lone +skew=86 +run=15
+run pass aligner_tb lone_20 +test=lone +skew=-86 +run=20
+run pass aligner_tb lone_30 +test=lone +skew=86 +run=30
+run pass aligner_tb lone_100 +test=lone +skew=-86 +pairs=200 +run=100
+run pass aligner_tb lone_300 +test=lone +skew=86 +pairs=400 +run=300
+run pass aligner_tb move_53 +test=move +skew=77 +gap=53 +gap_pair=20
+run pass aligner_tb move_60 +test=move +skew=77 +gap=60 +gap_pair=20
+run pass aligner_tb move_back_60 +test=move +skew=-77 +gap=-60 +gap_pair=20
 run pass queue_tb queue_256 +run=256
 run pass queue_tb queue_300 +run=300
 run pass queue_tb queue_512 +run=512
