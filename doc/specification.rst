@@ -1098,6 +1098,22 @@ Test                      Contents
                           (checked). After three to five such marker pairs lane 0's valid is low for 1 to
                           20 cycles. The lanes must pair on the next marker pair at the latest and deliver
                           every packet after it, with DROPPED and MARKER_ALARMS at 0.
+``two_stops_late_lane1``, lane 1 (or lane 0) 40 to 86 cycles behind and paired, with the packets of the
+``two_stops_late_lane0``  long stop tests, then ``m_axis_tready`` low for 200 cycles, high for 100 and
+                          low for 3,000. The first stop drops a superframe of one lane whose partner is
+                          kept, so that a kept superframe of that lane stands in front of the other
+                          lane's run in the second stop. The checks are those of the long stop tests.
+``random_ready_stop``     lane 1 77 cycles behind and paired, with the packets of the long stop tests,
+                          then ``m_axis_tready`` high in 40% of the cycles for 2,000 cycles, in a pattern
+                          drawn from the run's seed, and at once low for 3,000 cycles. The checks are
+                          those of the long stop tests.
+``early_lane_gap``        lane 1 77 cycles behind and paired, with the packets of the long stop tests,
+                          then lane 0's valid low for 60 cycles, which brings the skew to 17 cycles
+                          (checked). DROPPED and MARKER_ALARMS must not step, the lanes must stay paired,
+                          and every packet must arrive whole.
+``early_lane_gaps_stop``  as ``early_lane_gap``, but with lane 0's valid low for 3 cycles every 150
+                          cycles, twenty times, during a stop of ``m_axis_tready`` of 3,000 cycles. The
+                          checks are those of the long stop tests.
 ``cases``                 the directed cases of the reference model, replayed word for word
 ``stop``                  one stop of ``m_axis_tready`` of a given length (``+stop_cycles``) and phase
                           (``+stop_phase``) at 77 cycles of lane delay and 8 gap cycles in the later
@@ -1107,9 +1123,10 @@ Test                      Contents
 ========================= ===============================================================================
 
 The sign-off's twelve testbench runs hold every test but ``stop`` and ``shift_peak``. Each test is a run
-of its own except these chains: ``skew_late_lane1,long_stop_late_lane1``,
-``skew_late_lane0,long_stop_late_lane0``, ``core_reset,core_reset_snapshot``,
-``ring_reset,bist_ring_reset`` and
+of its own except these chains: ``skew_late_lane1,long_stop_late_lane1,two_stops_late_lane1``,
+``skew_late_lane0,long_stop_late_lane0,two_stops_late_lane0``, ``bursts,random_ready_stop``,
+``core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset``,
+``short_packets,early_lane_gap,early_lane_gaps_stop`` and
 ``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
 
 Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the
@@ -1149,8 +1166,8 @@ Lane                   the lane from front end to readout, also under BIST. At e
                        the whole superframe.
 Aligner                pairing at -86 to +86 cycles, lanes 87 cycles apart that never pair, marker
                        alarm, missing marker, drop, loss of lock and hold. A row count of each lane's
-                       buffer fails every case but ``long`` and ``apart`` that holds more than 256
-                       rows.
+                       buffer fails every case but ``long``, ``lone`` and ``apart`` that holds more
+                       than 256 rows.
 Aligner ``slot0``      a marker pair in slot 0 after an uncorrectable superframe of one lane, at -86
                        and +86 cycles, which must give no cut and no alarm and deliver every pair
 Aligner ``waits``      three or four failed marker pairings in alternating lanes at 86 cycles, after
@@ -1162,6 +1179,14 @@ Aligner ``solo``       a dropped superframe right after the first marker superfr
 Aligner ``long``       runs of 300, 512, 513 and 600 dropped superframes in one stop, starting or ending
                        one pair apart in the two lanes. DROPPED must equal the pairs lost modulo 256,
                        and every later pair must be delivered.
+Aligner ``lone``       one lane drops pair 13 alone in a stop, then the other lane drops pairs 14 to
+                       13 + *n* and the first lane pairs 15 to 13 + *n*, for *n* of 5, 15, 20, 30,
+                       100 and 300. DROPPED and the cuts must count *n* + 1 without an alarm, and
+                       every other pair must be delivered.
+Aligner ``move``       lane 1 77 cycles behind and paired, after which lane 0's superframes end 53 or
+                       60 cycles later from pair 20 on, and lane 0 77 cycles behind, after which they
+                       end 60 cycles earlier. Every pair must be delivered without a drop, cut or
+                       alarm.
 Splice                 clean, errors, chaos, minimum packets, sustained, long packets, latency and
                        reset, with the backpressure lag varied
 Ring and crossings     forwarding, registers, configuration, a short core reset, status and the first
