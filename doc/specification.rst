@@ -1109,8 +1109,9 @@ Test                      Contents
                           those of the long stop tests.
 ``early_lane_gap``        lane 1 77 cycles behind and paired, with the packets of the long stop tests,
                           then lane 0's valid low for 60 cycles, which brings the skew to 17 cycles
-                          (checked). DROPPED and MARKER_ALARMS must not step, the lanes must stay paired,
-                          and every packet must arrive whole.
+                          (checked), and marker pairs in slot 0 with packets between them. DROPPED and
+                          MARKER_ALARMS must not step, the lanes must stay paired, and every packet must
+                          arrive whole.
 ``early_lane_gaps_stop``  as ``early_lane_gap``, but with lane 0's valid low for 3 cycles every 150
                           cycles, twenty times, during a stop of ``m_axis_tready`` of 3,000 cycles. The
                           checks are those of the long stop tests.

@@ -1276,8 +1276,10 @@ module demmin_rx_tb;
   endtask
 
   // Lane 1 77 cycles behind and paired, then lane 0's valid low for 60 cycles, which brings the skew
-  // down to 17 cycles. Nothing may be dropped or cut.
+  // down to 17 cycles, and marker pairs in slot 0 with packets between them. Nothing may be dropped or
+  // cut.
   task automatic test_early_lane_gap();
+    int base;
     paired_long_packets(1, 77);
     read_counter(DROPPED, dropped_before);
     read_counter(MARKER_ALARMS, alarms_before);
@@ -1285,7 +1287,10 @@ module demmin_rx_tb;
     gap_until[0] = gap_from[0] + 60;
     wait_cycles(62);
     expect_skew(17, "gap in the earlier lane");
-    wait_pairs(12);
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 1, base + 15);
+    wait_pairs(16);
     drain();
     expect_count(DROPPED, dropped_before, 0, "gap in the earlier lane");
     expect_count(MARKER_ALARMS, alarms_before, 0, "gap in the earlier lane");
