@@ -14,10 +14,6 @@ power_mode = "func"
 workload = "$workload"
 mode = "$power_mode"
 
-# the kit's extra rules run on one core and take over an hour on this die; a release leaves them out too
-[decks]
-extra_rules = false
-
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -5,3 +5,7 @@ design = "design.json"
 synth = "build/synth/demmin_rx.v"
 def = "build/demmin_rx/6_final.def"
 gds = "build/demmin_rx/final.gds"
+
+# the kit's extra rules run on one core and take over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false

@@ -7,6 +7,10 @@ synth = "build/eco/synth/demmin_rx.v"
 def = "build/metal/demmin_rx/6_final.def"
 gds = "build/metal/demmin_rx/final.gds"
 
+# the kit's extra rules run on one core and take over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false
+
 [frozen]
 start = "build/eco/demmin_rx/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
