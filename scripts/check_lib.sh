@@ -23,26 +23,10 @@ check() {
 }
 
 summary() {
+  collect
   echo
   echo "${passed} passed, ${failed} failed${failures[*]:+: ${failures[*]}}"
   [ "$failed" -eq 0 ]
-}
-
-# the counts of each design whose checks are named DESIGN_CHECK
-design_summary() {
-  local design name total
-  local missed=()
-  for design in "$@"; do
-    total=0
-    missed=()
-    for name in "${counted[@]}"; do
-      [[ $name == "$design"_* ]] && total=$((total + 1))
-    done
-    for name in "${failures[@]}"; do
-      [[ $name == "$design"_* ]] && missed+=("$name")
-    done
-    echo "$design: $((total - ${#missed[@]})) passed, ${#missed[@]} failed${missed[*]:+: ${missed[*]}}"
-  done
 }
 
 # a serial group of checks in the background, each counted once collect has waited for it
@@ -57,38 +41,48 @@ background() {
       echo "$? $((SECONDS - start))" > "$CHECK_LOGS/$name.status"
     done
   ) &
-  groups+=("$!")
-  queued+=("$@")
+  group_jobs[$group]=$!
+  group_checks[$group]="$*"
+  group_order+=("$group")
 }
 
+# waits for the named groups, or for every group started and not yet collected, and counts their checks
 collect() {
-  local job name status seconds
-  for job in "${groups[@]}"; do
+  local wanted=("$@")
+  local group job name status seconds
+  if [ ${#wanted[@]} -eq 0 ]; then
+    for group in "${group_order[@]}"; do
+      [ -n "${group_jobs[$group]:-}" ] && wanted+=("$group")
+    done
+  fi
+  for group in "${wanted[@]}"; do
+    job=${group_jobs[$group]:-}
+    [ -n "$job" ] || { echo "collect: no group $group"; exit 2; }
     wait "$job"
   done
-  for name in "${queued[@]}"; do
-    counted+=("$name")
-    if [ ! -f "$CHECK_LOGS/$name.status" ]; then
-      status=1
-      seconds=0
-    else
-      read -r status seconds < "$CHECK_LOGS/$name.status"
-    fi
-    if [ "$status" = 0 ]; then
-      passed=$((passed + 1))
-      echo "pass  $name  ($seconds s)"
-    else
-      failed=$((failed + 1))
-      failures+=("$name")
-      echo "FAIL  $name  ($seconds s), last lines of $CHECK_LOGS/$name.log:"
-      tail -15 "$CHECK_LOGS/$name.log" | sed 's/^/      /'
-    fi
+  for group in "${wanted[@]}"; do
+    for name in ${group_checks[$group]}; do
+      counted+=("$name")
+      if [ ! -f "$CHECK_LOGS/$name.status" ]; then
+        status=1
+        seconds=0
+      else
+        read -r status seconds < "$CHECK_LOGS/$name.status"
+      fi
+      if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($seconds s)"
+      else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($seconds s), last lines of $CHECK_LOGS/$name.log:"
+        tail -15 "$CHECK_LOGS/$name.log" | sed 's/^/      /'
+      fi
+    done
+    unset "group_jobs[$group]"
   done
-  groups=()
-  queued=()
 }
 
-declare -A commands
+declare -A commands group_jobs group_checks
 counted=()
-groups=()
-queued=()
+group_order=()
