@@ -312,8 +312,5 @@ gate-enables: $(SYNTH_NETLIST)
 	@if python3 scripts/gate_enables.py tests/cases/gate_enables/held.v > /dev/null; then \
 	  echo "gate-enables: the held gate in tests/cases/gate_enables/held.v was not found"; exit 1; fi
 
-# release 1.3, an ECO on the start's final layout; BUILT_LAYOUT=1 is the mode in which eco/eco.mk runs
-# the project's checks on the ECO's folder
-ifeq ($(BUILT_LAYOUT),)
-include eco/eco.mk
-endif
+# crosstalk and current density of the final layout
+include flow/integrity.mk

@@ -13,14 +13,19 @@ def main():
     parser.add_argument("--table", required=True, help="the glitch script's table on the same layout")
     parser.add_argument("--factor", type=float, default=10.0)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--within-limit", action="store_true",
+                        help="choose among the reset nets that are within their limit in every row")
     args = parser.parse_args()
 
     # the reset net nearest its limit and its largest aggressor
     rows = [line.rstrip("\n").split("\t") for line in open(args.table)]
     header = rows[0]
     resets = [dict(zip(header, row)) for row in rows[1:] if row[header.index("class")] == "reset"]
+    if args.within_limit:
+        over = {row["net"] for row in resets if not float(row["margin"]) >= 0}
+        resets = [row for row in resets if row["net"] not in over]
     if not resets:
-        sys.exit("no reset net in the glitch table")
+        sys.exit("no reset net in the glitch table" + (" within its limit" if args.within_limit else ""))
     chosen = min(resets, key=lambda row: float(row["margin"]))
     victim_name = chosen["net"]
     aggressor_name = chosen["aggressors"].split(";")[0].rsplit(":", 2)[0]
