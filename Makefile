@@ -167,11 +167,81 @@ BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 BENCH_JOBS ?= 6
 BENCH_FILES := $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-bench-seeds:
+BENCH_BINARY := $(call sim_two_state_binary,$(BENCH_DIR)/obj,demmin_rx_tb)
+
+.PHONY: bench-build
+bench-build:
 	@mkdir -p $(BENCH_DIR)
 	@$(call sim_two_state,$(BENCH_DIR)/obj,demmin_rx_tb,tb/models/*.sv $(SRAM_MODELS) $(BENCH_FILES)) > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
-	python3 scripts/bench_seeds.py --binary $(call sim_two_state_binary,$(BENCH_DIR)/obj,demmin_rx_tb) --seeds $(BENCH_SEEDS) \
+
+bench-seeds: bench-build
+	python3 scripts/bench_seeds.py --binary $(BENCH_BINARY) --seeds $(BENCH_SEEDS) \
 	  --start '$(SIM_RANDOM_START_SEEDED)' --period 7.757 --jobs $(BENCH_JOBS) --logs $(BENCH_DIR)/logs
+
+# both skew runs must pair the lanes at 85 cycles of skew or more: 600 ns of skew and 8 cycles of valid
+# gaps that hold back the later lane
+.PHONY: bench-skew bench-skew-fault
+SKEW_RUNS := skew_late_lane1 skew_late_lane0
+SKEW_MIN := 85
+
+bench-skew: bench-build
+	@for run in $(SKEW_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  $(BENCH_BINARY) +test=$$run +period_ns=7.757 > $$log 2>&1 || { grep -v '^- ' $$log | tail -12; exit 1; }; \
+	  grep -qx 'BENCH PASS' $$log || { echo "$$run: no BENCH PASS"; exit 1; }; \
+	  skew=$$(sed -n 's/^FIGURE paired_skew_cycles //p' $$log); \
+	  [ -n "$$skew" ] && [ $$skew -ge $(SKEW_MIN) ] || { echo "$$run: paired skew '$$skew', expected $(SKEW_MIN) or more"; exit 1; }; \
+	  echo "$$run: lanes paired at $$skew cycles of skew"; \
+	done
+
+# with the aligner's pairing window at 78 cycles, as in release 1.2, both skew runs must fail in both of
+# their gap phases, and every check before those phases must pass
+SKEW_NARROW := $(BENCH_DIR)/window_78
+SKEW_NARROW_BINARY := $(call sim_two_state_binary,$(SKEW_NARROW)/obj,demmin_rx_tb)
+
+bench-skew-fault:
+	@mkdir -p $(SKEW_NARROW)
+	@sed "s/PAIR_WINDOW = 12'sd[0-9]*;/PAIR_WINDOW = 12'sd78;/" rtl/lane_aligner.sv > $(SKEW_NARROW)/lane_aligner.sv
+	@grep -q "PAIR_WINDOW = 12'sd78;" $(SKEW_NARROW)/lane_aligner.sv || { echo "bench-skew-fault: no pairing window in rtl/lane_aligner.sv"; exit 1; }
+	@$(call sim_two_state,$(SKEW_NARROW)/obj,demmin_rx_tb,tb/models/*.sv $(SRAM_MODELS) $(patsubst rtl/lane_aligner.sv,$(SKEW_NARROW)/lane_aligner.sv,$(BENCH_FILES))) \
+	  > $(SKEW_NARROW)/build.log 2>&1 || { tail -20 $(SKEW_NARROW)/build.log; exit 1; }
+	@for run in $(SKEW_RUNS); do \
+	  log=$(SKEW_NARROW)/$$run.log; \
+	  if $(SKEW_NARROW_BINARY) +test=$$run +period_ns=7.757 > $$log 2>&1; then \
+	    echo "$$run passed with a window of 78 cycles"; exit 1; fi; \
+	  early=$$(awk '/^old gap placement: the marker/ {exit} /^edge [0-9]+: |never arrived/ {n++} END {print n + 0}' $$log); \
+	  phases=$$(grep -cE '^edge [0-9]+: (old gap placement|8 gap cycles): status reads 0b' $$log); \
+	  if [ $$early -ne 0 ] || [ $$phases -ne 2 ]; then \
+	    echo "$$run, window 78: $$early failures before the gap phases, $$phases phases unpaired (see $$log)"; exit 1; fi; \
+	  echo "$$run, window 78: fails in both gap phases, as it must"; \
+	  grep -E '^(old gap placement|8 gap cycles): the marker|status reads 0b' $$log | sed 's/^/  /'; \
+	done
+
+# the aligner's unit cases bound its window from both sides: at 78 cycles exactly the cases at 86 must
+# fail, and at 87 the lanes 87 cycles apart must pair
+.PHONY: aligner-window-fault
+WINDOW_DIR := build/unit/window
+WINDOW_86_RUNS := alarm_early_86 alarm_late_86 drop_early_86 drop_late_86 lock_early_86 lock_late_86 pair_early_86 pair_late_86
+
+aligner-window-fault:
+	@rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)/78
+	@rsync -a --relative rtl tb/models tests/unit/readout $(WINDOW_DIR)/78/
+	@sed -i "s/PAIR_WINDOW = 12'sd[0-9]*;/PAIR_WINDOW = 12'sd78;/" $(WINDOW_DIR)/78/rtl/lane_aligner.sv
+	@grep -q "PAIR_WINDOW = 12'sd78;" $(WINDOW_DIR)/78/rtl/lane_aligner.sv || { echo "aligner-window-fault: no pairing window in rtl/lane_aligner.sv"; exit 1; }
+	@sh $(WINDOW_DIR)/78/tests/unit/readout/run.sh $(CURDIR)/$(WINDOW_DIR)/78/build > $(WINDOW_DIR)/78.log 2>&1 \
+	  && { echo "aligner-window-fault: every case passed with a window of 78 cycles"; exit 1; } || true
+	@wrong=$$(sed -n 's/^WRONG \([^ ]*\) .*/\1/p' $(WINDOW_DIR)/78.log | LC_ALL=C sort | tr '\n' ' '); \
+	  [ "$$wrong" = "$(sort $(WINDOW_86_RUNS)) " ] || { echo "window 78: wrong runs '$$wrong', expected the runs at 86 cycles"; exit 1; }; \
+	  echo "window 78: the aligner's runs at 86 cycles fail, as they must: $$wrong"
+	@mkdir -p $(WINDOW_DIR)/87
+	@sed "s/PAIR_WINDOW = 12'sd[0-9]*;/PAIR_WINDOW = 12'sd87;/" rtl/lane_aligner.sv > $(WINDOW_DIR)/87/lane_aligner.sv
+	@$(call sim_two_state,$(WINDOW_DIR)/87/obj,aligner_tb,tb/models/sg13g2_slgcp_1.sv rtl/clock_gate.sv $(WINDOW_DIR)/87/lane_aligner.sv tests/unit/readout/aligner_tb.sv) \
+	  > $(WINDOW_DIR)/87/build.log 2>&1 || { tail -20 $(WINDOW_DIR)/87/build.log; exit 1; }
+	@for skew in -87 87; do \
+	  $(call sim_two_state_binary,$(WINDOW_DIR)/87/obj,aligner_tb) +test=apart +skew=$$skew > $(WINDOW_DIR)/87/apart_$$skew.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(WINDOW_DIR)/87/apart_$$skew.log; then echo "window 87: lanes $$skew cycles apart stayed apart"; exit 1; fi; \
+	  echo "window 87, lanes $$skew cycles apart: $$(grep -m1 '^CHECK' $(WINDOW_DIR)/87/apart_$$skew.log)"; \
+	done
 
 # the placed netlist against the RTL, in functional mode
 .PHONY: equivalence

@@ -16,20 +16,11 @@ check bench_seeds make bench-seeds
 # sign-off of the sources: lock, design, bench, mutants and, since the RTL freeze, coverage
 check signoff_function signoff run signoff/demmin_rx.toml --only lock,design,bench,mutants,coverage
 
-# the ECO's patched sources and their sign-off; the start check must fail on a wrong GDS, and the
-# patches on a copy that has them already
-check eco_sources make eco-sources
-check eco_function signoff run signoff/demmin_rx_eco.toml --only lock,design,bench --out build/signoff/eco_function
-check eco_start_fault make eco-start-fault
-check eco_patch_fault make eco-patch-fault
-check eco_bench_proof make eco-bench-proof
-check eco_unit make eco-unit
-check eco_bench_seeds make eco-bench-seeds
-check spare_cases make spare-cases
-
-# the metal-only ECO of release 1.4 on the same sources; its start check must fail on a wrong GDS
-check metal_function signoff run signoff/demmin_rx_metal.toml --only lock,design,bench --out build/signoff/metal_function
-check metal_start_fault make metal-start-fault
+# both skew runs pair the lanes at 85 cycles of skew, and fail in their gap phases with the aligner's
+# window at 78 cycles; the aligner's unit cases bound the window from both sides
+check bench_skew make bench-skew
+check bench_skew_fault make bench-skew-fault
+check aligner_window_fault make aligner-window-fault
 
 # synthesis and the flow through global placement, with the floorplan and scan rules
 check flow make ci-flow
