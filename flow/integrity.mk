@@ -10,8 +10,9 @@ ANALYSIS_THREADS ?= 4
 ANALYSIS_RUN = $(call pnr_run_threads,$(ANALYSIS_THREADS))
 MODE_SDCS := $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))
 
-# glitch limits of every receiving cell pin of the final netlist, from ngspice at both corners; the
-# regenerated table must equal the committed one
+# glitch limits of every receiving cell pin of the final netlist and of the committed table, from
+# ngspice at both corners; the regenerated table must equal the committed one, so a cell type that the
+# table lacks fails, and one that the netlist no longer uses does not
 LIMITS_DIR := $(ANALYSIS)/limits
 GLITCH_LIMITS ?= eco/metal/glitch_limits.tsv
 LIMITS_RUN = python3 eco/metal/limits/glitch_limits.py --jobs $(ANALYSIS_THREADS)
@@ -19,7 +20,7 @@ LIMITS_RUN = python3 eco/metal/limits/glitch_limits.py --jobs $(ANALYSIS_THREADS
 glitch-limits: $(BUILD)/final.gds
 	@mkdir -p $(LIMITS_DIR)
 	@echo "glitch limits from ngspice"
-	@$(LIMITS_RUN) --netlist $(BUILD)/6_final.v --work $(LIMITS_DIR)/decks \
+	@$(LIMITS_RUN) --netlist $(BUILD)/6_final.v --cover $(GLITCH_LIMITS) --work $(LIMITS_DIR)/decks \
 	  --out $(LIMITS_DIR)/glitch_limits.tsv > $(LIMITS_DIR)/limits.log 2>&1 || { grep -m10 FAIL $(LIMITS_DIR)/limits.log; tail -1 $(LIMITS_DIR)/limits.log; exit 1; }
 	@diff $(GLITCH_LIMITS) $(LIMITS_DIR)/glitch_limits.tsv > $(LIMITS_DIR)/table.diff || \
 	  { echo "glitch-limits: the regenerated table differs from $(GLITCH_LIMITS)"; head -20 $(LIMITS_DIR)/table.diff; exit 1; }
