@@ -16,7 +16,9 @@ check constraints make check-constraints
 
 # From here on the analyses take the final layout as built (make -o): two make calls side by side that
 # both renew a stamp race on its temporary file, and the project's checks beside them renew the flow's.
+# Their outputs do not follow the layout then, so they start from an empty folder.
 taken="make -o $final/6_final.odb -o $final/final.gds"
+rm -rf build/analysis
 
 # beside the sign-off: power and drop at the shift peak and in the memory BIST, the kit's full DRC deck
 # with its extra rules, the project's checks on the final layout, and the analyses that need only the
