@@ -1,7 +1,5 @@
-# crosstalk and current density of the final layout, by the scripts of release 1.4 in eco/metal: glitch
-# limits, the coupled extraction, glitch, the coupling threshold, the delay estimate and the current
-# check, each with a failing case. Each reads 6_final.def, 6_final.v, 6_final.spef and the corner
-# extractions beside final.gds in BUILD, and the delay and current checks also the sign-off's runs.
+# the analyses read the final layout's DEF, netlist and extractions beside final.gds, with the scripts
+# of release 1.4 in eco/metal
 .PHONY: glitch-limits glitch-limits-fault coupling glitch glitch-fault threshold threshold-fault
 .PHONY: delay delay-fault current current-fault current-fault-run
 
