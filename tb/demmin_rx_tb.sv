@@ -1075,6 +1075,133 @@ module demmin_rx_tb;
     expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
   endtask
 
+  // Six stops of m_axis_tready of one length, with one packet over every pair boundary. Each starts 30
+  // cycles after a superframe of the earlier lane ends and lasts 24 to 37 superframe times less 3 cycles.
+  // Stopping at that phase puts the first kept superframe after the stop into the queue while a
+  // readout is still busy with the superframes held during the stop, so the run of drops in front of
+  // it waits in its entry. Stops lie a multiple of five pairs apart, so each repeats the last one's
+  // timing and loses as many pairs. The lanes' drop counts can differ by one, so the kept superframes
+  // between stops step through residues that put a run in front of each of the four queue entries of
+  // both lanes. Each stop must lose no more pairs than end during it, DROPPED must step by the pairs
+  // lost, and every packet from six pairs after a stop must arrive.
+  task automatic test_drop_runs();
+    int skew;
+    int late_lane;
+    int stop_cycles;
+    int pair;
+    int dropped;
+    int skipped;
+    int lost;
+    int most;
+    int between;
+    int steps[5] = '{0, 0, 1, 2, 3};
+    late_lane = random_range(0, 1);
+    skew = random_range(0, 40);
+    stop_cycles = random_range(24, 37) * 1056 / 10 - 3;
+    most = stop_cycles / 105 + 1;
+    watchdog_edges = edge_count + 6 * (stop_cycles + 6000) + 20000;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stops");
+
+    pair = tx.current_pair(earlier_lane()) + 2;
+    for (int stop = 0; stop < 6; stop++) begin
+      read_counter(DROPPED, dropped);
+      skipped = score.skipped;
+      while (!tx.frame_end_edge[earlier_lane()].exists(pair))
+        @(negedge core_clk);
+      wait_cycles(30);
+
+      score.risk_open_packets();
+      score.orphans_allowed = 1;
+      tx.risk_new_packets = 1;
+      stop_output(stop_cycles);
+      wait_pairs(6);
+      tx.risk_new_packets = 0;
+      wait_pairs(10);
+      score.orphans_allowed = 0;
+
+      lost = score.skipped - skipped;
+      $display("stop %0d of %0d cycles after pair %0d with lane %0d later by %0d cycles: %0d pairs lost", stop,
+               stop_cycles, pair, late_lane, skew, lost);
+      if (lost == 0 || lost > most)
+        fail($sformatf("stop %0d of %0d cycles lost %0d pairs, expected 1 to %0d", stop, stop_cycles, lost, most));
+      expect_count(DROPPED, dropped, lost, $sformatf("stop %0d", stop));
+
+      if (stop < 5) begin
+        between = most + 20;
+        while (between % 5 != 0 || (between - lost - steps[stop]) % 4 != 0)
+          between++;
+        pair += between;
+      end
+    end
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the stops");
+  endtask
+
+  // A marker in lane 0 alone in the pair whose read m_axis_tready stops for 6,000 to 7,000 cycles, so
+  // that the marker alarm unpairs the lanes after the stop with kept superframes and a run of drops in
+  // both queues. Each lane must skip its run alone and the lanes must pair again on the marker pairs
+  // that follow, and deliver every packet from eight pairs after the stop.
+  task automatic test_unpaired_drops();
+    int skew;
+    int late_lane;
+    int stop_cycles;
+    int alarm_pair;
+    int alarms;
+    int first;
+    int base;
+    late_lane = random_range(0, 1);
+    skew = random_range(0, 86);
+    stop_cycles = random_range(6000, 7000);
+    watchdog_edges = edge_count + stop_cycles + 20000;
+    alarm_pair = 20;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4, alarm_pair);
+    tx.add_idle(0, 1'b0);
+    tx.add_gap(2);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    tx.force_marker(alarm_pair, 0, -1);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stop");
+    read_counter(MARKER_ALARMS, alarms);
+
+    // stop when the first packet of the alarm pair is offered
+    while (tx.pairs_built <= alarm_pair)
+      @(negedge core_clk);
+    first = -1;
+    foreach (tx.packets[i])
+      if (first < 0 && tx.packets[i].first_block >= 256 * longint'(alarm_pair))
+        first = i;
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.risk_new_packets = 1;
+    hold_packet = first;
+    hold_offset = 0;
+    hold_cycles = stop_cycles;
+    while (hold_packet >= 0 || edge_count < stop_until)
+      @(negedge core_clk);
+
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 2, base + 30);
+    wait_pairs(8);
+    tx.risk_new_packets = 0;
+    wait_pairs(16);
+    score.orphans_allowed = 0;
+    $display("a stop of %0d cycles in pair %0d with lane %0d later by %0d cycles: %0d packets lost", stop_cycles,
+             alarm_pair, late_lane, skew, score.skipped);
+    expect_count(MARKER_ALARMS, alarms, 1, "unpaired after a stop");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired again after the drops");
+    drain();
+  endtask
+
   // One uncorrectable codeword in one lane, and a marker pair in slot 0 of the next pair: in lane 1 at
   // pairs 15 and 16, in lane 0 at pairs 25 and 26. Only the packets that the bad superframe and the
   // lane's next block touch leave flagged, and nothing is lost.
@@ -1988,6 +2115,8 @@ module demmin_rx_tb;
       "bad_markers_three": test_bad_markers(3);
       "bad_markers_four": test_bad_markers(4);
       "late_pairing": test_late_pairing();
+      "drop_runs": test_drop_runs();
+      "unpaired_drops": test_unpaired_drops();
       default: fail({"no test named ", name});
     endcase
   endtask
