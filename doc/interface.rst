@@ -170,7 +170,8 @@ Register ring
 
 The ring carries frames of four bytes on consecutive valid cycles: hop, command, address and data. Every
 node forwards every byte exactly two ``ring_clk`` cycles later: a byte sampled at edge *e* leaves with
-``ring_out_valid`` high after edge *e* + 2.
+``ring_out_valid`` high after edge *e* + 2. While ``ring_out_valid`` is low, ``ring_out_data`` holds the
+last byte sent, or 0 after a ring reset.
 
 ================ =====================================================================================
 Byte             Meaning

@@ -1022,8 +1022,8 @@ Verification
 
 The self-checking testbench drives both lanes from its own transmitter and the ring from a byte-exact
 ring master. It checks every beat against the packets sent, the abort beat after every core reset,
-``m_axis_tvalid`` low during reset, every beat held while ``m_axis_tready`` is low, every ring byte, and
-the registers.
+``m_axis_tvalid`` low during reset, every beat held while ``m_axis_tready`` is low, every ring byte,
+``ring_out_data`` held between ring bytes, and the registers.
 
 A run names its tests in its ``+test=`` argument, separated by commas
 (``+test=core_reset,core_reset_snapshot``). The tests run in that order in one simulation, and each test

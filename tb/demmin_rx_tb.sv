@@ -429,6 +429,7 @@ module demmin_rx_tb;
   int ring_done = 0;
   longint ring_last_expect = -1;
   logic [7:0] ring_captured = '0;
+  logic [7:0] ring_last_byte = '0;
   longint ring_edge_one = -1;
   bit ring_reset_request = 0;
   int ring_reset_low = 0;
@@ -498,6 +499,16 @@ module demmin_rx_tb;
         ring_expect.delete(cycle);
       end else if (ring_out_valid !== 1'b0 && ring_edge_one >= 0) begin
         fail($sformatf("ring cycle %0d: unexpected ring byte %02h", cycle, ring_out_data));
+      end
+
+      // held data between bytes
+      if (!ring_rst_n) begin
+        ring_last_byte = '0;
+      end else if (ring_out_valid === 1'b1) begin
+        ring_last_byte = ring_out_data;
+      end else if (ring_edge_one >= 0 && ring_out_data !== ring_last_byte) begin
+        fail($sformatf("ring cycle %0d: ring_out_data %02h while ring_out_valid is low, expected %02h held", cycle,
+                       ring_out_data, ring_last_byte));
       end
       if (ring_index < 0 && ring_started > ring_done && cycle >= ring_last_expect)
         ring_done = ring_started;
