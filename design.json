@@ -54,8 +54,8 @@
       "+test=workload",
       "+test=skew_late_lane1,long_stop_late_lane1",
       "+test=skew_late_lane0,long_stop_late_lane0",
-      "+test=bursts,drop_runs",
-      "+test=uncorrectable,unpaired_drops",
+      "+test=bursts,drop_runs_late_lane1",
+      "+test=uncorrectable,unpaired_drops,drop_runs_late_lane0",
       "+test=core_reset,core_reset_snapshot",
       "+test=ring_reset,bist_ring_reset",
       "+test=registers",

@@ -1050,12 +1050,13 @@ Test                      Contents
                           256, and each run of drops must give one cut packet and one orphan beat. The
                           lanes must stay paired without a marker alarm, and every packet sent from 16
                           pairs after the stop must arrive whole.
-``drop_runs``             six stops of ``m_axis_tready`` of 24 to 37 superframe times less 3 cycles, a
-                          multiple of five pairs apart, with 2,038-byte packets back to back over every
-                          pair boundary and lane 1 (or lane 0) 0 to 40 cycles behind. Each stop starts 30
+``drop_runs_late_lane1``, six stops of ``m_axis_tready`` of 24 to 37 superframe times less 3 cycles, a
+``drop_runs_late_lane0``  multiple of five pairs apart, with lane 1 (or lane 0) 0 to 40 cycles behind and
+                          2,038-byte packets back to back over every pair boundary. Each stop starts 30
                           cycles after a superframe of the earlier lane ends, and the pairs between stops
                           are chosen so that the runs of drops fall in front of each of the four queue
-                          entries of both lanes. Each stop must lose at least one pair and no more than
+                          entries of both lanes, while the later lane's readout still reads superframes
+                          held during the stop. Each stop must lose at least one pair and no more than
                           end during it, DROPPED must step by the pairs lost, and every packet sent from
                           six pairs after a stop must arrive whole.
 ``unpaired_drops``        a marker in slot 0 of lane 0 alone in pair 20, and ``m_axis_tready`` low for
@@ -1122,8 +1123,9 @@ Test                      Contents
 
 The sign-off's twelve testbench runs hold every test but ``stop`` and ``shift_peak``. Each test is a run
 of its own except these chains: ``skew_late_lane1,long_stop_late_lane1``,
-``skew_late_lane0,long_stop_late_lane0``, ``bursts,drop_runs``, ``uncorrectable,unpaired_drops``,
-``core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset`` and
+``skew_late_lane0,long_stop_late_lane0``, ``bursts,drop_runs_late_lane1``,
+``uncorrectable,unpaired_drops,drop_runs_late_lane0``, ``core_reset,core_reset_snapshot``,
+``ring_reset,bist_ring_reset`` and
 ``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
 
 Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the

@@ -1086,18 +1086,17 @@ module demmin_rx_tb;
     expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
   endtask
 
-  // Six stops of m_axis_tready of one length, with one packet over every pair boundary. Each starts 30
-  // cycles after a superframe of the earlier lane ends and lasts 24 to 37 superframe times less 3 cycles.
-  // Stopping at that phase puts the first kept superframe after the stop into the queue while a
-  // readout is still busy with the superframes held during the stop, so the run of drops in front of
-  // it waits in its entry. Stops lie a multiple of five pairs apart, so each repeats the last one's
-  // timing and loses as many pairs. The lanes' drop counts can differ by one, so the kept superframes
-  // between stops step through residues that put a run in front of each of the four queue entries of
-  // both lanes. Each stop must lose no more pairs than end during it, DROPPED must step by the pairs
-  // lost, and every packet from six pairs after a stop must arrive.
-  task automatic test_drop_runs();
+  // Six stops of m_axis_tready of one length, with lane 1 (or lane 0) 0 to 40 cycles behind and one
+  // packet over every pair boundary. Each stop starts 30 cycles after a superframe of the earlier lane
+  // ends and lasts 24 to 37 superframe times less 3 cycles. In the later lane, the first kept superframe
+  // after the stop then enters the queue while the readout still has superframes held during the stop
+  // to read, so the run of drops in front of it waits in its entry. Stops lie a multiple of five pairs
+  // apart, so each repeats the last one's timing and loses as many pairs. The lanes' drop counts can
+  // differ by one, so the kept superframes between stops step through residues that put a run in front
+  // of each of the four queue entries of both lanes. Each stop must lose no more pairs than end during
+  // it, DROPPED must step by the pairs lost, and every packet from six pairs after a stop must arrive.
+  task automatic test_drop_runs(int late_lane);
     int skew;
-    int late_lane;
     int stop_cycles;
     int pair;
     int dropped;
@@ -1106,7 +1105,6 @@ module demmin_rx_tb;
     int most;
     int between;
     int steps[5] = '{0, 0, 1, 2, 3};
-    late_lane = random_range(0, 1);
     skew = random_range(0, 40);
     stop_cycles = random_range(24, 37) * 1056 / 10 - 3;
     most = stop_cycles / 105 + 1;
@@ -2126,7 +2124,8 @@ module demmin_rx_tb;
       "bad_markers_three": test_bad_markers(3);
       "bad_markers_four": test_bad_markers(4);
       "late_pairing": test_late_pairing();
-      "drop_runs": test_drop_runs();
+      "drop_runs_late_lane1": test_drop_runs(1);
+      "drop_runs_late_lane0": test_drop_runs(0);
       "unpaired_drops": test_unpaired_drops();
       default: fail({"no test named ", name});
     endcase
