@@ -54,8 +54,8 @@
       "+test=workload",
       "+test=skew_late_lane1,long_stop_late_lane1,two_stops_late_lane1",
       "+test=skew_late_lane0,long_stop_late_lane0,two_stops_late_lane0",
-      "+test=bursts,random_ready_stop",
-      "+test=uncorrectable",
+      "+test=bursts,random_ready_stop,drop_runs_late_lane1",
+      "+test=uncorrectable,unpaired_drops,drop_runs_late_lane0",
       "+test=core_reset,core_reset_snapshot",
       "+test=ring_reset,bist_ring_reset",
       "+test=registers",

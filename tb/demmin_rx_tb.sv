@@ -430,6 +430,7 @@ module demmin_rx_tb;
   int ring_done = 0;
   longint ring_last_expect = -1;
   logic [7:0] ring_captured = '0;
+  logic [7:0] ring_last_byte = '0;
   longint ring_edge_one = -1;
   bit ring_reset_request = 0;
   int ring_reset_low = 0;
@@ -499,6 +500,16 @@ module demmin_rx_tb;
         ring_expect.delete(cycle);
       end else if (ring_out_valid !== 1'b0 && ring_edge_one >= 0) begin
         fail($sformatf("ring cycle %0d: unexpected ring byte %02h", cycle, ring_out_data));
+      end
+
+      // held data between bytes
+      if (!ring_rst_n) begin
+        ring_last_byte = '0;
+      end else if (ring_out_valid === 1'b1) begin
+        ring_last_byte = ring_out_data;
+      end else if (ring_edge_one >= 0 && ring_out_data !== ring_last_byte) begin
+        fail($sformatf("ring cycle %0d: ring_out_data %02h while ring_out_valid is low, expected %02h held", cycle,
+                       ring_out_data, ring_last_byte));
       end
       if (ring_index < 0 && ring_started > ring_done && cycle >= ring_last_expect)
         ring_done = ring_started;
@@ -1074,6 +1085,131 @@ module demmin_rx_tb;
     expect_count(DROPPED, dropped, lost, "long stop");
     expect_count(MARKER_ALARMS, alarms, 0, "long stop");
     expect_register(STATUS, STATUS_LANES, 8'h0F, "after the long stop");
+  endtask
+
+  // Six stops of m_axis_tready of one length, with lane 1 (or lane 0) 0 to 40 cycles behind and one
+  // packet over every pair boundary. Each stop starts 30 cycles after a superframe of the earlier lane
+  // ends and lasts 24 to 37 superframe times less 3 cycles. In the later lane, the first kept superframe
+  // after the stop then enters the queue while the readout still has superframes held during the stop
+  // to read, so the run of drops in front of it waits in its entry. Stops lie a multiple of five pairs
+  // apart, so each repeats the last one's timing and loses as many pairs. The lanes' drop counts can
+  // differ by one, so the kept superframes between stops step through residues that put a run in front
+  // of each of the four queue entries of both lanes. Each stop must lose no more pairs than end during
+  // it, DROPPED must step by the pairs lost, and every packet from six pairs after a stop must arrive.
+  task automatic test_drop_runs(int late_lane);
+    int skew;
+    int stop_cycles;
+    int pair;
+    int dropped;
+    int skipped;
+    int lost;
+    int most;
+    int between;
+    int steps[5] = '{0, 0, 1, 2, 3};
+    skew = random_range(0, 40);
+    stop_cycles = random_range(24, 37) * 1056 / 10 - 3;
+    most = stop_cycles / 105 + 1;
+    watchdog_edges = edge_count + 6 * (stop_cycles + 6000) + 20000;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_gap(128);
+    tx.add_packets(-1, 2038, 2038, 0, 0);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stops");
+
+    pair = tx.current_pair(earlier_lane()) + 2;
+    for (int stop = 0; stop < 6; stop++) begin
+      read_counter(DROPPED, dropped);
+      skipped = score.skipped;
+      while (!tx.frame_end_edge[earlier_lane()].exists(pair))
+        @(negedge core_clk);
+      wait_cycles(30);
+
+      score.risk_open_packets();
+      score.orphans_allowed = 1;
+      tx.risk_new_packets = 1;
+      stop_output(stop_cycles);
+      wait_pairs(6);
+      tx.risk_new_packets = 0;
+      wait_pairs(10);
+      score.orphans_allowed = 0;
+
+      lost = score.skipped - skipped;
+      $display("stop %0d of %0d cycles after pair %0d with lane %0d later by %0d cycles: %0d pairs lost", stop,
+               stop_cycles, pair, late_lane, skew, lost);
+      if (lost == 0 || lost > most)
+        fail($sformatf("stop %0d of %0d cycles lost %0d pairs, expected 1 to %0d", stop, stop_cycles, lost, most));
+      expect_count(DROPPED, dropped, lost, $sformatf("stop %0d", stop));
+
+      if (stop < 5) begin
+        between = most + 20;
+        while (between % 5 != 0 || (between - lost - steps[stop]) % 4 != 0)
+          between++;
+        pair += between;
+      end
+    end
+    drain();
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "after the stops");
+  endtask
+
+  // A marker in lane 0 alone in the pair whose read m_axis_tready stops for 6,000 to 7,000 cycles, so
+  // that the marker alarm unpairs the lanes after the stop with kept superframes and a run of drops in
+  // both queues. Each lane must skip its run alone and the lanes must pair again on the marker pairs
+  // that follow, and deliver every packet from eight pairs after the stop.
+  task automatic test_unpaired_drops();
+    int skew;
+    int late_lane;
+    int stop_cycles;
+    int alarm_pair;
+    int alarms;
+    int first;
+    int base;
+    late_lane = random_range(0, 1);
+    skew = random_range(0, 86);
+    stop_cycles = random_range(6000, 7000);
+    watchdog_edges = edge_count + stop_cycles + 20000;
+    alarm_pair = 20;
+    tx.marker_slot = 0;
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4, alarm_pair);
+    tx.add_idle(0, 1'b0);
+    tx.add_gap(2);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+    tx.force_marker(alarm_pair, 0, -1);
+    start(late_lane == 0 ? skew : 0, late_lane == 1 ? skew : 0);
+    wait_pairs(14);
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired before the stop");
+    read_counter(MARKER_ALARMS, alarms);
+
+    // stop when the first packet of the alarm pair is offered
+    while (tx.pairs_built <= alarm_pair)
+      @(negedge core_clk);
+    first = -1;
+    foreach (tx.packets[i])
+      if (first < 0 && tx.packets[i].first_block >= 256 * longint'(alarm_pair))
+        first = i;
+    score.risk_open_packets();
+    score.orphans_allowed = 1;
+    tx.risk_new_packets = 1;
+    hold_packet = first;
+    hold_offset = 0;
+    hold_cycles = stop_cycles;
+    while (hold_packet >= 0 || edge_count < stop_until)
+      @(negedge core_clk);
+
+    base = tx.pairs_built;
+    tx.clear_plan();
+    marked_packets(base + 2, base + 30);
+    wait_pairs(8);
+    tx.risk_new_packets = 0;
+    wait_pairs(16);
+    score.orphans_allowed = 0;
+    $display("a stop of %0d cycles in pair %0d with lane %0d later by %0d cycles: %0d packets lost", stop_cycles,
+             alarm_pair, late_lane, skew, score.skipped);
+    expect_count(MARKER_ALARMS, alarms, 1, "unpaired after a stop");
+    expect_register(STATUS, STATUS_LANES, 8'h0F, "paired again after the drops");
+    drain();
   endtask
 
   // One uncorrectable codeword in one lane, and a marker pair in slot 0 of the next pair: in lane 1 at
@@ -2130,6 +2266,9 @@ module demmin_rx_tb;
       "random_ready_stop": test_random_ready_stop();
       "early_lane_gap": test_early_lane_gap();
       "early_lane_gaps_stop": test_early_lane_gaps_stop();
+      "drop_runs_late_lane1": test_drop_runs(1);
+      "drop_runs_late_lane0": test_drop_runs(0);
+      "unpaired_drops": test_unpaired_drops();
       default: fail({"no test named ", name});
     endcase
   endtask
