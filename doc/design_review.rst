@@ -6,9 +6,16 @@ through it. Each row is a fault shown by such a case. Rows R1 to R9 come from th
 from a second reading of the plan. Rows G1 and G2 come from the review of the clock gating change of
 release 1.1, rows A1 to A3 from the review of the outline of release 1.2, and rows E1 to E3 from the
 review of the ECO of release 1.3, and rows X1 to X5 from the review of the crosstalk and current
-analyses of release 1.4. Rows F1 to F7 are faults of the plan that running the design showed
+analyses of release 1.4, and rows L1 and L2 from the review of the lane queue and aligner mends of
+release 1.5. Rows F1 to F7 are faults of the plan that running the design showed
 later, reviewed in the same way. Each fault was fixed in the specification and in the design, except
 where the table gives the reason for none.
+
+The ``make eco-*`` and ``make metal-*`` targets that rows E1 to E3 and X1 to X5 name belong to the
+ECOs of releases 1.3 and 1.4, which left the build at release 1.5 and run at commit ``85751fc``. On the
+layout of release 1.5 the analyses of rows X1 to X4 run as ``make glitch``, ``make delay`` and ``make
+current``, with their failing cases ``make glitch-fault``, ``make delay-fault`` and ``make
+current-fault``.
 
 Testbench runs are named by their arguments (``+test=workload`` and so on), and the directed cases made
 by the reference model run in ``+test=cases``. Unit testbenches are those of each unit, and ``make``
@@ -201,4 +208,19 @@ X5   A spare buffer used to split a victim stands for moderate  No spare is used
                                                                 cell-kind script's count of a used spare by
                                                                 its connections was not written, since
                                                                 nothing uses one.
+L1   Paired lanes, a stop of 160 cycles, 100 cycles   serious   Once paired, the lane that ends a superframe the two_stops tests in both skew runs and
+     of ready, then one of 3,000: the first mend                second copies the first lane's keep-or-drop  random_ready_stop after ``+test=bursts`` (DROPPED by the
+     paired kept heads by arrival time within 52                decision (a kept superframe whose rows do    pairs lost, no alarm, every later packet whole); aligner
+     cycles of the last pair and kept one bit of run            not fit is stored void), so both queues hold unit case ``lone`` (runs of 5 to 300)
+     history, so a kept head in front of the other              the same sequence and equal run counts, and
+     lane's run waited through it and was paired 39             no paired decision uses time
+     superframes off.                                           (*Specification*, Aligner).
+L2   Lane 1 77 cycles behind and paired, then one     serious   As L1: pairing by sequence, so a legal       early_lane_gap and early_lane_gaps_stop after
+     60-cycle valid gap on lane 0: the partner test             change of skew within the window no longer   ``+test=short_packets``; aligner unit case ``move`` (53
+     of the first mend rejected the true partner once           moves the pairs.                             and 60 cycles). A second review of the shared decision
+     the skew moved 53 cycles, and the lanes started                                                         ran about 1,600 runs of sign changes of the skew during
+     a superframe apart.                                                                                     an overflow (the void path), ties, random gaps, lane
+                                                                                                             disables, loss of lock and pairing inside a stop, and
+                                                                                                             showed no fault; it did not cover a BIST or a reset
+                                                                                                             inside a stop.
 ==== ================================================ ========= ============================================ ========================================================
