@@ -84,15 +84,16 @@ $(GLITCH_DIR)/victims.tsv: $(GLITCH_TIMING)/done eco/metal/glitch.py design.json
 glitch: $(GLITCH_TIMING)/done $(COUPLE) $(GLITCH_LIMITS)
 	$(GLITCH_SCRIPT) $(GLITCH_INPUTS) --couple $(COUPLE) --report $(GLITCH_DIR)/glitch.rpt --table $(GLITCH_DIR)/glitch.tsv
 
-# the reset net nearest its limit among those within it, with ten times the coupling to its largest
-# aggressor, must come out over its limit; other nets may be over already, so the net is what is judged
+# the reset net nearest its limit among those within it, with the coupling to its largest aggressor
+# raised ten times and at least to four times the net's total capacitance, must come out over its limit;
+# other nets may be over already, so the net is what is judged
 GLITCH_FAULT := $(GLITCH_DIR)/fault
 
 glitch-fault: $(GLITCH_TIMING)/done $(COUPLE) $(GLITCH_LIMITS)
 	@mkdir -p $(GLITCH_FAULT)
 	@$(GLITCH_SCRIPT) $(GLITCH_INPUTS) --couple $(COUPLE) --table $(GLITCH_FAULT)/layout.tsv > $(GLITCH_FAULT)/layout.log 2>&1 || true
 	@[ -s $(GLITCH_FAULT)/layout.tsv ] || { echo "glitch-fault: no glitch table of the layout"; tail -3 $(GLITCH_FAULT)/layout.log; exit 1; }
-	@python3 tests/cases/metal/glitch/raise_coupling.py --spef $(COUPLE) --table $(GLITCH_FAULT)/layout.tsv --within-limit \
+	@python3 tests/cases/metal/glitch/raise_coupling.py --spef $(COUPLE) --table $(GLITCH_FAULT)/layout.tsv --within-limit --to-total 4 \
 	  --output $(GLITCH_FAULT)/raised.spef | tee $(GLITCH_FAULT)/raised.log
 	@if $(GLITCH_SCRIPT) $(GLITCH_INPUTS) --couple $(GLITCH_FAULT)/raised.spef --table $(GLITCH_FAULT)/raised.tsv \
 	  > $(GLITCH_FAULT)/glitch.log 2>&1; then echo "glitch-fault: the glitch script passed on the raised coupling"; exit 1; fi

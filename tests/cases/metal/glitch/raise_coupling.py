@@ -12,6 +12,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--table", required=True, help="the glitch script's table on the same layout")
     parser.add_argument("--factor", type=float, default=10.0)
+    parser.add_argument("--to-total", type=float,
+                        help="raise the coupling at least to this multiple of the net's total capacitance")
     parser.add_argument("--output", required=True)
     parser.add_argument("--within-limit", action="store_true",
                         help="choose among the reset nets that are within their limit in every row")
@@ -28,7 +30,10 @@ def main():
         sys.exit("no reset net in the glitch table" + (" within its limit" if args.within_limit else ""))
     chosen = min(resets, key=lambda row: float(row["margin"]))
     victim_name = chosen["net"]
-    aggressor_name = chosen["aggressors"].split(";")[0].rsplit(":", 2)[0]
+    aggressor_name, aggressor_ff, _ = chosen["aggressors"].split(";")[0].rsplit(":", 2)
+    factor = args.factor
+    if args.to_total:
+        factor = max(factor, args.to_total * float(chosen["total_ff"]) / float(aggressor_ff))
 
     lines = open(args.spef).read().splitlines(keepends=True)
     names = {}
@@ -62,15 +67,15 @@ def main():
             if capacitance and len(fields) == 4 \
                     and aggressor in (fields[1].partition(":")[0], fields[2].partition(":")[0]):
                 value = float(fields[3])
-                raised += value * (args.factor - 1)
-                line = f"{fields[0]} {fields[1]} {fields[2]} {value * args.factor:g}\n"
+                raised += value * (factor - 1)
+                line = f"{fields[0]} {fields[1]} {fields[2]} {value * factor:g}\n"
         out.append(line)
     if not raised:
         sys.exit(f"{victim_name} has no coupling to {aggressor_name}")
     fields = out[start].split()
     out[start] = f"{fields[0]} {fields[1]} {float(fields[2]) + raised:g}\n"
     open(args.output, "w").writelines(out)
-    print(f"{victim_name}: coupling to {aggressor_name} raised {args.factor:g} times")
+    print(f"{victim_name}: coupling to {aggressor_name} raised {factor:.1f} times")
 
 
 if __name__ == "__main__":
