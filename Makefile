@@ -217,11 +217,14 @@ bench-skew-fault:
 	  grep -E '^(old gap placement|8 gap cycles): the marker|status reads 0b' $$log | sed 's/^/  /'; \
 	done
 
-# the aligner's unit cases bound its window from both sides: at 78 cycles exactly the cases at 86 must
-# fail, and at 87 the lanes 87 cycles apart must pair
+# the aligner's unit cases bound its window from both sides: at 78 cycles exactly the cases whose lanes
+# pair more than 78 cycles apart must fail (86 cycles, 80 in long_600, 87 less a 1-cycle gap in gap_1),
+# and at 87 the lanes 87 cycles apart must pair
 .PHONY: aligner-window-fault
 WINDOW_DIR := build/unit/window
-WINDOW_86_RUNS := alarm_early_86 alarm_late_86 drop_early_86 drop_late_86 lock_early_86 lock_late_86 pair_early_86 pair_late_86
+WINDOW_86_RUNS := alarm_early_86 alarm_late_86 drop_early_86 drop_late_86 lock_early_86 lock_late_86 pair_early_86 pair_late_86 \
+  slot0_early slot0_late waits_early waits_late_four gap_1 solo_early solo_late long_300 long_512 long_513 long_600 \
+  lone_5 lone_15 lone_20 lone_30 lone_100 lone_300
 
 aligner-window-fault:
 	@rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)/78
@@ -232,7 +235,7 @@ aligner-window-fault:
 	  && { echo "aligner-window-fault: every case passed with a window of 78 cycles"; exit 1; } || true
 	@wrong=$$(sed -n 's/^WRONG \([^ ]*\) .*/\1/p' $(WINDOW_DIR)/78.log | LC_ALL=C sort | tr '\n' ' '); \
 	  [ "$$wrong" = "$(sort $(WINDOW_86_RUNS)) " ] || { echo "window 78: wrong runs '$$wrong', expected the runs at 86 cycles"; exit 1; }; \
-	  echo "window 78: the aligner's runs at 86 cycles fail, as they must: $$wrong"
+	  echo "window 78: the aligner's runs more than 78 cycles apart fail, as they must: $$wrong"
 	@mkdir -p $(WINDOW_DIR)/87
 	@sed "s/PAIR_WINDOW = 12'sd[0-9]*;/PAIR_WINDOW = 12'sd87;/" rtl/lane_aligner.sv > $(WINDOW_DIR)/87/lane_aligner.sv
 	@$(call sim_two_state,$(WINDOW_DIR)/87/obj,aligner_tb,tb/models/sg13g2_slgcp_1.sv rtl/clock_gate.sv $(WINDOW_DIR)/87/lane_aligner.sv tests/unit/readout/aligner_tb.sv) \
