@@ -46,34 +46,54 @@ def main():
     victim, aggressor = names.get(victim_name), names.get(aggressor_name)
     if victim is None or aggressor is None:
         sys.exit(f"{victim_name} or {aggressor_name} is not in {args.spef}")
-    capacitance = False
+    # each net's nodes: its internal nodes and the pins of its connection section
+    nodes = {victim: set(), aggressor: set()}
+    section = None
+    connections = False
+    for line in lines:
+        if line.startswith("*D_NET"):
+            number = line.split()[1]
+            section = number if number in nodes else None
+        elif section and line.startswith("*END"):
+            section = None
+        elif section and line.startswith("*"):
+            connections = line.startswith("*CONN") or (connections and line.startswith(("*I", "*P")))
+            if connections and line.startswith(("*I", "*P")):
+                nodes[section].add(line.split()[1])
 
-    # raise those elements in the victim's section and its total
+    def belongs(node, net):
+        return node in nodes[net] or node.partition(":")[0] == net
+
+    # raise the coupling elements between the two nets, which the extraction may write in either net's
+    # section and with either a pin or an internal node of the other net, and both nets' totals
+    capacitance = False
     raised = 0.0
     out = []
-    start = None
-    inside = False
+    starts = {}
+    section = None
     for line in lines:
         if line.startswith("*"):
             capacitance = line.startswith("*CAP")
         if line.startswith("*D_NET"):
-            inside = line.split()[1] == victim
-            if inside:
-                start = len(out)
-        elif inside and line.startswith("*END"):
-            inside = False
-        elif inside:
+            number = line.split()[1]
+            section = number if number in nodes else None
+            if section:
+                starts[section] = len(out)
+        elif section and line.startswith("*END"):
+            section = None
+        elif section:
             fields = line.split()
-            if capacitance and len(fields) == 4 \
-                    and aggressor in (fields[1].partition(":")[0], fields[2].partition(":")[0]):
+            other = aggressor if section == victim else victim
+            if capacitance and len(fields) == 4 and (belongs(fields[1], other) or belongs(fields[2], other)):
                 value = float(fields[3])
                 raised += value * (factor - 1)
                 line = f"{fields[0]} {fields[1]} {fields[2]} {value * factor:g}\n"
         out.append(line)
     if not raised:
         sys.exit(f"{victim_name} has no coupling to {aggressor_name}")
-    fields = out[start].split()
-    out[start] = f"{fields[0]} {fields[1]} {float(fields[2]) + raised:g}\n"
+    for start in starts.values():
+        fields = out[start].split()
+        out[start] = f"{fields[0]} {fields[1]} {float(fields[2]) + raised:g}\n"
     open(args.output, "w").writelines(out)
     print(f"{victim_name}: coupling to {aggressor_name} raised {factor:.1f} times")
 
