@@ -695,9 +695,10 @@ Scan
 Every flop is a scan flop. After the floorplan the flow assigns the flops to four shift groups of equal
 count, interleaved across the die, with a clock gate and its flops in one group. Each chain lies in one
 group, holds at most 400 flops, and the chains are within 5% of each other in length. The plan's rule of
-16 chains up to 6,400 flops and 20 above cannot hold 12,445 flops at 400 a chain, so ``SCAN_CHAINS`` in
-``demmin_pkg`` is the smallest multiple of four that can: 32 chains of 388 or 389 flops. It is derived
-again when the flop count moves by more than a few hundred.
+16 chains up to 6,400 flops and 20 above cannot hold some 12,500 flops at 400 a chain, so
+``SCAN_CHAINS`` in ``demmin_pkg`` is the smallest multiple of four that can: 32 chains. The 12,512 flops
+of release 1.5 give 391 flops a chain (run ``signoff_22``). The count is derived again when the flop
+count moves by more than a few hundred.
 
 The chains are stitched by location after the first placement, in a serpentine of 40 um bands. The
 flops behind one clock gate form one run of a chain, so that neighbours in a chain share a subtree of
@@ -935,7 +936,9 @@ The tree is therefore built from the floorplan:
 
 The 0.6 ns skew limit holds over every sink of ``core_clk``, the macros' clock pins included, and over
 each shift group, at the slow and fast corners on the final extracted wires (``make check-clocks``).
-Release 1.1 holds both to 0.55 ns and the stagger between the shift groups to 2.05 ns.
+Release 1.1 holds both to 0.55 ns and the stagger between the shift groups to 2.05 ns. In run
+``signoff_22`` the skew at the slow corner is 0.43 ns over ``core_clk`` and at most 0.35 ns in a shift
+group, and the nearest shift groups' edges are 2.46 ns apart.
 
 Power grid and IR drop
 ----------------------
@@ -1203,8 +1206,8 @@ old gap placement   one gap of 3 cycles, then one of 2, the later lane's 0 to 12
 =================== ================================================================ ================
 
 The bench prints ``FIGURE paired_skew_cycles``, the smallest skew of the marker pairs of a phase that
-paired, taken over the phases (85 cycles). The sign-off configurations of the ECO layouts take the
-smaller of the two skew tests' figures (``bench_min_paired_skew_cycles``) and hold it to at least 85.
+paired, taken over the phases (85 cycles). ``make bench-skew`` runs both skew tests in CI and holds
+each figure to at least 85.
 
 Unit testbenches check the units on their own. Each case below is a separate run.
 
@@ -1270,27 +1273,51 @@ constraints of every mode and the floorplan and scan rules on the placed design.
 
 The whole sign-off runs every testbench run on the synthesized and the final netlist, the memory BIST
 among them, and times the three modes at the slow, typical and fast corners on the extracted layout.
-Not run: the memory BIST's drop, and current density.
+``make signoff`` also measures the drop at the shift peak and in the memory BIST, and runs the checks of
+section `Crosstalk and current density`_.
 
-Release 1.4: crosstalk and current density
-------------------------------------------
+Crosstalk and current density
+-----------------------------
 
-Release 1.4 judges the routed layout for three effects that the sign-off does not: glitches that
-coupling puts on nets that must stay quiet, the delay that coupling can add or take, and current
-density in supply, clock and signal wires. Each is a project script that runs on the 1.3 layout
-(``make metal-glitch-start``, ``metal-delay-start``, ``metal-current-start``) and on the 1.4 layout
-(the same targets without ``-start``). Failures are mended by a metal-only ECO on the routed 1.3
-database, described in *Integration* and in the run record of release 1.4.
+The final layout is judged for three effects that the sign-off does not check: glitches that coupling
+puts on nets that must stay quiet, the delay that coupling can add or take, and current density in
+supply, clock and signal wires. Each is a project script that reads the final DEF, netlist and
+extractions, and each has a case that plants a fault and must fail. ``make signoff`` runs them all,
+the threshold, delay and current checks once the sign-off has written the extraction, slacks and power
+that they read.
+
+================================ ====================== ==================================================
+Check                            Target                 Failing case (target with ``-fault``)
+================================ ====================== ==================================================
+Glitch limits of every cell pin  ``make glitch-limits`` a buffer observed at its own input, which must
+                                                        fall below the generator's sanity floor
+Coupling threshold               ``make threshold``     every coupling under 1 fF lumped to ground
+Glitch on quiet nets             ``make glitch``        the reset net nearest its limit among those
+                                                        within it, with the coupling to its largest
+                                                        aggressor raised ten times and at least to
+                                                        four times its total capacitance
+Delay from coupling              ``make delay``         the worst capture hold path at the fast corner
+                                                        that passes a hold cell, with its hold buffers
+                                                        bypassed
+Current density                  ``make current``       the clock net whose worst wire or via comes
+                                                        nearest its limit without passing it, drawn at
+                                                        a fifth of its width
+================================ ====================== ==================================================
+
+The layout carries no non-default rule but the clock tree builder's own (*Integration*, section Wires
+with non-default rules), so the glitch, delay and current checks are expected to find items over their
+limits, and ``make signoff`` counts them as failed. The results on the release 1.5 layout are in the run
+record of release 1.5, and the items over their limits are listed in ``tb/pending``. The scripts stand
+in ``eco/metal/``.
 
 Coupling extraction
 ~~~~~~~~~~~~~~~~~~~
 
 The layout is extracted by the flow's own extraction (the kit's rules and the LEF's via resistance)
-with each coupling kept between its two nets (``eco/metal/couple.tcl``). Couplings under 0.1 fF are
-lumped to ground. ``make metal-threshold-start`` extracts again with every coupling kept and fails
-unless each victim keeps at least 95% of its total coupling. With the extraction on this machine the
-threshold changes no value, and every victim keeps all of its coupling. Each victim's total
-capacitance equals that of the sign-off's typical extraction, which uses the same rules.
+with each coupling kept between its two nets (``eco/metal/couple.tcl``, ``make coupling``). Couplings
+under 0.1 fF are lumped to ground. ``make threshold`` extracts again with every coupling kept and fails
+unless each victim keeps at least 95% of its total coupling. It also sets each victim's total
+capacitance beside that of the sign-off's typical extraction, which uses the same rules.
 
 The kit gives typical extraction rules only, and there is no coupling corner. The flow makes its
 corners by scaling capacitance (1.12 slow, 0.88 fast), so every analysis takes the coupling at 1.12
@@ -1348,8 +1375,9 @@ each output with 3 fF and bisects the height to 0.002 of the supply. Every input
 of the netlist is covered, and every input of the SRAM macro through the first stages of the kit's
 macro netlist, at both quiet levels and at widths of 30, 60, 120, 250, 500 and 1000 ps. A wider glitch
 takes the 1000 ps limit. The table ``eco/metal/glitch_limits.tsv`` is written by
-``eco/metal/limits/glitch_limits.py``, and ``make metal-limits`` regenerates it and fails unless the
-result equals the committed table.
+``eco/metal/limits/glitch_limits.py``. ``make glitch-limits`` regenerates it for the cell types of the
+final netlist and fails unless the result equals the committed table, so a cell type that the table
+lacks fails.
 
 ============================ ====== =============================================== ======================
 Pin                          Quiet  Other inputs and state                          Node observed
@@ -1368,10 +1396,11 @@ BIST select
 ============================ ====== =============================================== ======================
 
 The smallest height in the table is 0.453 of the supply (fast corner, a four-input NAND, 1000 ps), so
-the 25% cap sets every limit and the 20% margin never does. ``make metal-limits-margin`` compares the
-first-order peak of a victim held by ``sg13g2_buf_1`` with the transistor-level peak for 10 to 100 fF
-and slews of 30 to 100 ps at both corners: the transistor-level peak was 0.36 to 0.95 of the model's.
-The decks leave out layout parasitics inside the cells, supply droop and mismatch.
+the 25% cap sets every limit and the 20% margin never does. ``eco/metal/limits/margin_check.py``
+compares the first-order peak of a victim held by ``sg13g2_buf_1`` with the transistor-level peak for
+10 to 100 fF and slews of 30 to 100 ps at both corners. On commit ``ae623b6`` the transistor-level peak
+is 0.36 to 0.95 of the model's. The decks leave out layout parasitics inside the cells, supply droop
+and mismatch.
 
 Delay from coupling
 ~~~~~~~~~~~~~~~~~~~
@@ -1384,9 +1413,10 @@ is held at zero). Each mode is timed at each corner on the sign-off's constraint
 as the maximum and the early file as the minimum parasitics, with on-chip-variation analysis and clock
 reconvergence pessimism removal. Setup therefore takes the launch clock and data late and the capture
 clock early, and hold the opposite, so the two scan-clock trees of a capture path between shift groups
-move apart by the full amount. The baseline is the same timing on the sign-off's extraction. The
-report gives the slack lost in every mode at both corners and lists each path that the estimate makes
-negative with its three most-coupled nets and their largest aggressors.
+move apart by the full amount. The baseline is the same timing on the final stage's extraction, and the
+report sets the sign-off's own slacks beside it. The report gives the slack lost in every mode at both
+corners and lists each path that the estimate makes negative with its three most-coupled nets and their
+largest aggressors.
 
 The figure is an estimate and not the sign-off's timing. It leaves out timing windows (every aggressor
 switches during the victim's edge), the direction of each aggressor (all against the victim on the
@@ -1416,11 +1446,11 @@ each edge a triangle whose base is the driver's slew at the fast corner:
    I_\mathrm{peak} = \frac{2Q}{\min(t_r, t_f)}
 
 where *f* is the number of edges a second: two a cycle of the fastest clock that reaches a clock
-net, and the toggle rate of the sign-off's functional activity for any other net. The capacitance is the sign-off's extraction at
-1.12. The driver's output pin is judged as a Metal1 wire of the width of the pin shape that the route
-reaches, carrying the whole net's charge, and the via on it is reported as the first via. A clock trunk
-that charges 150 fF moves 198 fC an edge: 51 uA on average, an eighth of a minimum Metal2 wire's
-0.4 mA, but about 0.47 mA RMS at a 60 ps slew.
+net, and the toggle rate of the sign-off's functional activity for any other net. The capacitance is
+the final stage's slow extraction (typical times 1.12). The driver's output pin is judged as a Metal1
+wire of the width of the pin shape that the route reaches, carrying the whole net's charge, and the via
+on it is reported as the first via. A clock trunk that charges 150 fF moves 198 fC an edge: 51 uA on
+average, an eighth of a minimum Metal2 wire's 0.4 mA, but about 0.47 mA RMS at a 60 ps slew.
 
 The driver pin model charges the whole net to one finger of the pin. A pin of several fingers joined
 in the cell spreads the current over them, and a Metal2 strap across the fingers would share it
