@@ -42,6 +42,8 @@ Right edge (x = 2,652)               ring, ``bist_done``,           Metal3  y = 
                                      ``bist_fail``, scan
 ==================================== ============================== ======= =============================
 
+The outline and every pin place above are those of the final DEF of run ``signoff_22``.
+
 The lane pins face the PHY across the notch's inner edges, so the PHY's receive buffer outputs should
 leave on those edges. The output stream leaves on the far long edge toward the frame grabber's packet
 logic.
@@ -63,8 +65,8 @@ VSS    441.6 to 444.8, 1,336.0 to     2,598.4 to 2,601.6, 2,590.0    492 to 502,
        1,356.0, 2,188.8 to 2,208.8    to 2,610.0
 ====== ============================== ============================== ============================
 
-The top edge taps reach from y = 1,978 um to the edge. The figures are those of the abstract of the
-current layout.
+The top edge taps reach from y = 1,978 um to the edge. The figures are the supply pins of the final
+DEF of run ``signoff_22``.
 
 The block's static IR-drop limit, 2% per rail (24 mV at 1.2 V) at 1.25 times each mode's peak power,
 counts from its taps to its cells and macros and is signed off from the taps as placed. The drops of the
@@ -90,10 +92,10 @@ Clock           Source and requirements
 to ``3``        block pins staggered by 3 ns (rising at 0, 3, 6 and 9 ns).
 =============== ====================================================================================
 
-Inside the block each clock reaches its flops about 1.6 to 1.9 ns (``core_clk``) and 1.1 ns
-(``ring_clk``) after its pin at the slow corner, and 0.7 to 0.8 ns and 0.5 ns at the fast corner. These
-insertion delays are in the timing models. The budgets outside the block at each port are those of
-*Interface*, section Timing at the ports.
+Inside the block each clock reaches its flops about 1.6 to 2.1 ns (``core_clk``) and 1.2 to 1.3 ns
+(``ring_clk``) after its pin at the slow corner, and 0.7 to 0.8 ns and 0.5 ns at the fast corner
+(``make check-clocks`` in run ``signoff_22``). These insertion delays are in the timing models. The
+budgets outside the block at each port are those of *Interface*, section Timing at the ports.
 
 Resets and bring-up
 -------------------
@@ -166,7 +168,7 @@ Item                              Value
 ================================= ======================================================================
 Chains                            32, ``scan_in[c]`` to ``scan_out[c]``, each within one shift group
 Group of chain *c*                *c* mod 4, so eight chains on each scan clock
-Length                            388 or 389 flops
+Length                            391 flops (run ``signoff_22``)
 Shift                             ``scan_en`` high, both reset pins held released, clocks staggered by
                                   3 ns (``scan_clk0`` to ``scan_clk3`` rising at 0, 3, 6 and 9 ns),
                                   25 MHz
@@ -178,8 +180,8 @@ Functional use                    ``scan_mode``, ``scan_en`` and ``scan_in`` tie
 
 The stagger keeps at most a quarter of the flops switching on any shift edge, and the chip's routing of
 the four scan clocks must keep it. With the pins 3 ns apart the nearest groups' edges at the flops are
-2.43 ns apart at the slow corner against the 2 ns required (``make check-clocks`` on the layout of commit
-``37fa304``), so the chip may lose at most about 0.4 ns of the stagger before the pins.
+2.46 ns apart at the slow corner against the 2 ns required (``make check-clocks`` in run
+``signoff_22``), so the chip may lose at most about 0.46 ns of the stagger before the pins.
 
 The shift groups are interleaved across the die, so most functional paths run from one group to another.
 Capture is timed with the four clocks aligned and 50 ps of hold uncertainty, but the chip's clock routing
@@ -192,135 +194,43 @@ tester's scan clocks.
 Spare cells
 -----------
 
-From release 1.3 the block carries 120 clusters of spare cells, so that a later change can be made in
-metal alone. Each cluster holds one cell of each kind below and three tie-low cells of its own, which
-tie every input of the cluster low and drive at most eight inputs each, the kit's fanout limit. Every
-spare cell, tie cell and tie net is named ``spare_``, the cluster's number and the cell's kind, for
-example ``spare_042_mux``, ``spare_042_tie_1`` and ``spare_042_low_1``.
-
-============ ==================== ============================= ==========================
-Kind         Cell                 Inputs, tied low              Tie cell
-============ ==================== ============================= ==========================
-``flop``     ``sg13g2_sdfrbpq_1`` D, SCD, SCE, CLK, RESET_B     ``tie_0``
-``mux``      ``sg13g2_mux2_1``    A0, A1, S                     ``tie_0``
-``xor``      ``sg13g2_xor2_1``    A, B                          ``tie_1``
-``aoi``      ``sg13g2_a21oi_1``   A1, A2, B1                    ``tie_1``
-``buffer``   ``sg13g2_buf_2``     A                             ``tie_1``
-``nand``     ``sg13g2_nand2_1``   A, B                          ``tie_1``
-``nor``      ``sg13g2_nor2_1``    A, B                          ``tie_2``
-``inverter`` ``sg13g2_inv_2``     A                             ``tie_2``
-============ ==================== ============================= ==========================
-
-The flop is held in reset with its clock low, so its output stays 0 and the spares draw leakage only.
-It is on no clock tree and in no scan chain. The gates and tie cells are dont_touch, so timing repair
-leaves them as placed, while the flops are not, because the clock tree builder stops on a dont_touch
-flop. The cell-kind script counts every cell with the prefix as a spare. The scan-chain script counts
-the spare flops apart and fails on one inside a chain, as it does on any other scan flop outside one.
-
-The clusters are spread evenly over the rows outside both macro stacks and their 5 um keep-out, at
-about 150 um in each direction. A cluster's cells stand on free sites within 60 um of its centre, and
-in half of the clusters within 16 um. No other cell was moved to make room for them.
-
-=============================================== ================================= ======== ===============
-Logic space                                     Extent, x and y (um)              Clusters Spacing (um)
-=============================================== ================================= ======== ===============
-Lane 0's arm, under its stack                   4.8 to 794.3, 1,001.7 to 1,107.5  5        158, one line
-Lane 0's arm, beside its stack                  794.4 to 1,331.0, 1,001.7 to      28       134 by 140
-                                                1,980.7
-Lane 1's arm and the corner, beside lane 1's    1,331.0 to 1,857.6, 7.6 to        52       132 by 152
-stack                                           1,980.7
-Lane 1's arm over its stack, and the corner     1,857.7 to 2,647.2, 880.7 to      35       158 by 157
-                                                1,980.7
-=============================================== ================================= ======== ===============
-
-Lane 0's arm holds 33 clusters, the corner 58 and lane 1's arm 29. No cluster is more than 158 um from
-its nearest neighbour, and every bank channel has a cluster within 103 um of its mouth.
-
-=========== ======================== ================= =============
-Channel     Mouth, x and y (um)      Nearest cluster   Distance (um)
-=========== ======================== ================= =============
-lane0_bank0 789.3, 1,220.2           ``spare_007``     72.7
-lane0_bank1 789.3, 1,438.9           ``spare_009``     89.1
-lane0_bank2 789.3, 1,657.6           ``spare_010``     76.9
-lane0_bank3 789.3, 1,876.4           ``spare_012``     80.0
-lane1_bank0 1,862.7, 111.9           ``spare_073``     76.4
-lane1_bank1 1,862.7, 330.6           ``spare_075``     90.6
-lane1_bank2 1,862.7, 549.4           ``spare_076``     71.7
-lane1_bank3 1,862.7, 768.1           ``spare_078``     102.7
-=========== ======================== ================= =============
-
-.. image:: ../runs/spares_1_3.png
-   :width: 480
-   :alt: spare clusters between the two macro stacks, lane 0's stack upper left, lane 1's lower right
-
-The figures come from run ``spares_1``, the spare stage of commit ``b954685`` on release 1.2's final
-database: 1,320 cells (960 spares and 360 tie cells), 1.85% of the 71,386 placed cells, with
-18,942 um\ :sup:`2` of cell area, and 1,770 fill cells taken out from under them. On the patched
-database the centres are the same, and a cell may stand a few sites away where the patch took the space.
-``make spares`` writes every cluster with its cells and their places to
-``build/eco/demmin_rx/reports/spares.rpt``, and ``make spares-picture`` draws the map.
-
-A change in metal alone keeps every cell, filler and macro where it is, and with them every layer up to
-and including Metal1 and the supply grid. It may change Via1 to TopMetal1 and the signal wires on them.
-TopMetal2 belongs to the chip. To use a spare gate, the change disconnects the inputs that it needs from
-the cluster's tie net and connects them and the output to the design's nets. The inputs that it does not
-need stay tied. The tie net and every net whose pins changed lose their wires and are routed again
-incrementally. A spare buffer or inverter is also the only way to mend a slow or overloaded net, since no
-cell can be resized.
-
-A spare flop that takes a register's place gets the following connections.
-
-* CLK comes from the nearest leaf net of its clock that drives fewer than eight sinks. The skew over
-  every sink of that clock is checked again against 0.55 ns.
-* RESET_B comes from a reset tree leaf of its domain. A register without reset takes it from the
-  cluster's inverter, whose input stays tied low.
-* SCE goes to ``scan_en``. The flop joins a chain of the same shift group as its clock leaf between two
-  neighbouring flops, taking SCD from the first one's output and feeding the second one's SCD. That chain
-  grows by one flop, which stays within the 5% spread, and ``make scan-shift`` checks it again.
-
-A spare that comes into use in a metal-only change keeps its name, so that ``[frozen]`` counts no start
-cell as removed and none as added, and it stands under the ``[frozen]`` table's except, with the reason,
-wherever a check reports it. The cell-kind script must then count it by its connections as a spare in
-use, which it does not do yet, since release 1.4 uses no spare. A scan flop put to use must also join
-a chain, and the scan-chain script must accept it under its ``spare_`` name.
+The layout of release 1.5 holds no spare cells, so no change can be made to it in metal alone. A later
+change needs a new layout, or an ECO of its own that brings the cells it needs.
 
 Wires with non-default rules
 ----------------------------
 
-Release 1.4 gives some nets of the block a non-default rule. The final DEF lists the rules under
-``NONDEFAULTRULES`` and marks each net that carries one with ``+ NONDEFAULTRULE``. A chip-level router
-that routes over or beside the block's edge must keep the rule's spacing to these wires, and a route
-into a port whose net carries a rule must carry the same rule, so that the spacing holds across the
-edge.
+The only non-default rule in the layout is the clock tree builder's own, ``CTS_NDR_0``. The final DEF
+defines it under ``NONDEFAULTRULES`` and marks each net that carries it with ``+ NONDEFAULTRULE``. A
+chip-level router that routes over or beside the block's edge must keep the rule's spacing to these
+wires, and a route into a port whose net carries the rule must carry the same rule, so that the spacing
+holds across the edge.
 
-==================== ================================================= ===== ========== ============ ==========
-Rule                 Width and spacing                                 Nets  Nearest to Port nets    Nearest,
-                                                                             the edge                without a
-                                                                             (um)                    port (um)
-==================== ================================================= ===== ========== ============ ==========
-``CTS_NDR_0``        the clock tree's own rule from release 1.2        111   0.5        6 (the clock 0.8
-                                                                                        ports)
-``clock_wide``       0.7 um wide and double spacing on Metal2 to       419   0.4        none         0.4
-                     Metal5, with cut arrays on its vias (current
-                     density)
-``double_spacing``   default width, double spacing (glitch, delay)     384   0.5        none         0.5
-``triple_spacing``   default width, three times the spacing (glitch)   3     1.9        none         1.9
-==================== ================================================= ===== ========== ============ ==========
+=========== ========== ============
+Layer       Width (um) Spacing (um)
+=========== ========== ============
+Metal1      0.16       0.52
+Metal2      0.20       0.56
+Metal3      0.20       0.44
+Metal4      0.20       0.56
+Metal5      0.20       0.44
+TopMetal1   1.64       1.64
+=========== ========== ============
 
-The counts and distances are those of the 1.4 layout of run ``signoff_21`` (GDS SHA-256
-``d12dd031...23b7``, the same layout as the closing run ``signoff_20``), measured by ``make
-metal-ndr-edges`` (``eco/metal/ndr_edges.py``): the final DEF's ``+ NONDEFAULTRULE`` lines, and the
-nearest distance from the centre line of a wire, or the centre of a via, of each rule's nets to the
-DIEAREA outline, the wire's half width not taken off. The DEF also defines ``double_width`` and
-``double_width_spacing``, which no net carries. The nearest ``clock_wide`` wire is a Metal3 piece of
-``clknet_3_0__f__001117_`` at x = 1,941 um, 0.42 um above the bottom edge of the right arm, and the
-nearest ``double_spacing`` wire belongs to ``u_lane0.u_buffer.g_bank[2].u_bank.bist_addr_q[3]``. The 1.3
-layout has 144 ``CTS_NDR_0`` nets at the same distances (``make metal-ndr-edges-start``); 32 of them
-carry ``clock_wide`` in 1.4 and one ``double_spacing``. An earlier table of this section gave distances
-measured on the layout of ``signoff_17`` by a script that was not committed (0.4, 0.8, 0.5 and 93.4 um);
-the figures above replace it. The six clock ports carry the clock tree's rule out to their pins, as in
-every release since 1.2. No net with one of the rules of 1.4 reaches a port, but their wires come within
-half a micron of the block's edge, so a chip-level route along the edge needs the rule's spacing there.
+The rule also gives TopMetal2 (2.0 um wide, 4.0 um apart), where the block has no wires.
+
+=============== ===== =============================== ========================== ============================
+Rule            Nets  Port nets                       Nearest to the edge (um)   Nearest without a port (um)
+=============== ===== =============================== ========================== ============================
+``CTS_NDR_0``   216   6 (``core_clk``, ``ring_clk``,  0.5 (``ring_clk``)         4.7 (``clknet_0_net110557``)
+                      ``scan_clk0`` to ``3``)
+=============== ===== =============================== ========================== ============================
+
+The figures are those of the final DEF of run ``signoff_22``, measured by ``eco/metal/ndr_edges.py``:
+the nets marked ``+ NONDEFAULTRULE``, and the nearest distance from the centre line of a wire, or the
+centre of a via, of the rule's nets to the DIEAREA outline, the wire's half width not taken off. The
+six clock ports carry the rule out to their pins. The rules ``clock_wide``, ``double_spacing`` and
+``triple_spacing`` of the release 1.4 ECO are not part of this layout.
 
 Two copies
 ----------
