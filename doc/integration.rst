@@ -136,13 +136,13 @@ domain that holds it.
 
 The budget at each ring and BIST port is 20 ns outside the block in a 50 ns period. Between the two
 copies the ring wire is short, and the block's own figures leave most of the period to it. At the slow
-corner ``ring_out_*`` settles at most 2.8 ns after ``ring_clk`` at the pin and ``ring_in_*`` needs its
-data within 47.4 ns, so setup has about 44 ns for the wire and the clock skew between the copies. At the
-fast corner ``ring_out_*`` holds for at least 0.82 ns after the clock edge and ``ring_in_*`` needs its
-data held for 0.33 ns, the clock's 50 ps hold uncertainty included, so ``ring_clk`` may reach the second
-copy at most about 0.49 ns later than the first, plus the wire's own delay. The figures come from the
-timing models of the ``make views`` run on the layout of commit ``427a8e3`` (run record *Hand-off
-views*).
+corner ``ring_out_*`` settles at most 2.55 ns after ``ring_clk`` at the pin and ``ring_in_*`` needs its
+data within 47.4 ns, so setup has about 44.9 ns for the wire and the clock skew between the copies. At
+the fast corner ``ring_out_*`` holds for at least 0.766 ns after the clock edge and ``ring_in_*`` needs
+its data held for 0.337 ns, the clock's 50 ps hold uncertainty included, so ``ring_clk`` may reach the
+second copy at most about 0.43 ns later than the first, plus the wire's own delay. The figures come from
+the port timing of the block in the ``make views`` run of ``signoff_22``, which the timing models
+reproduce within 10 ps.
 
 Memory BIST
 -----------
