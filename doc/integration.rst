@@ -10,11 +10,12 @@ Outline
 -------
 
 The bounding box is 2,652 by 1,988 um and the notch 1,326 by 994 um, so the block covers
-3.95 mm\ :sup:`2` of the chip. Release 1.2 derived the outline again from the 1.1 netlist for 52%
-starting utilization; releases 1.0 and 1.1 had a 2,720 by 2,040 um box with a 1,360 by 1,020 um notch,
-so a chip floorplan made for them must move the PHY's notch edges 34 um left and 26 um down. The abstract describes the L as two rectangles on the OVERLAP layer and leaves the
-notch free on every layer, so the chip's placer can put the PHY there and its router can reach the lane
-pins across it.
+3.95 mm\ :sup:`2` of the chip, as in the final DEF of run ``signoff_22``. Release 1.2 derived the
+outline again from the 1.1 netlist for 52% starting utilization. Releases 1.0 and 1.1 had a 2,720 by
+2,040 um box with a 1,360 by 1,020 um notch, so a chip floorplan made for them must move the PHY's notch
+edges 34 um left and 26 um down. The abstract describes the L as two rectangles on the OVERLAP layer and
+leaves the notch free on every layer, so the chip's placer can put the PHY there and its router can
+reach the lane pins across it.
 
 The block routes Metal1 to TopMetal1 and blocks those layers over the whole L in its abstract. TopMetal2
 over the block belongs to the chip, which may route across it except where its supply straps land on
@@ -42,7 +43,7 @@ Right edge (x = 2,652)               ring, ``bist_done``,           Metal3  y = 
                                      ``bist_fail``, scan
 ==================================== ============================== ======= =============================
 
-The outline and every pin place above are those of the final DEF of run ``signoff_22``.
+Every pin place above is that of the final DEF of run ``signoff_22``.
 
 The lane pins face the PHY across the notch's inner edges, so the PHY's receive buffer outputs should
 leave on those edges. The output stream leaves on the far long edge toward the frame grabber's packet
