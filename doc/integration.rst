@@ -73,10 +73,11 @@ The block's static IR-drop limit, 2% per rail (24 mV at 1.2 V) at 1.25 times eac
 counts from its taps to its cells and macros and is signed off from the taps as placed. The drops of the
 two levels add, so the chip's grid must hold its own drop from the chip's supply to the taps within what
 its total budget leaves after the block's 2%, with both copies at their peak at once. The sign-off
-measured, for release 1.2 in run ``signoff_13``, the functional peak (both lanes at line rate with a
-correctable burst in every codeword) at 83.9 mW a copy with a drop of 1.18% at 1.25 times that power, the
-shift peak at 45.6 mW with 0.51%, and the memory BIST at 40.5 mW with 0.64% (*Specification*, section
-Power grid and IR drop). Release 1.1 drew 86.4 mW and release 1.0 121.0 mW at the functional peak.
+measured, for release 1.5 in run ``signoff_22``, the functional peak (both lanes at line rate with a
+correctable burst in every codeword) at 84.1 mW a copy with a drop of 1.22% at 1.25 times that power, the
+shift peak at 45.4 mW with 0.52%, and the memory BIST at 40.6 mW with 0.68% (*Specification*, section
+Power grid and IR drop). Release 1.2 drew 83.9 mW (run ``signoff_13``), release 1.1 86.4 mW and release
+1.0 121.0 mW at the functional peak.
 
 Clocks
 ------
