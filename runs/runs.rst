@@ -49,6 +49,9 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``signoff_17``       2,652 x 1,988  80 um    32      sign-off   +0.94     0    +0.05    none                0     2.206       52.1%
 ``signoff_18``       2,652 x 1,988  80 um    32      sign-off   +0.39     0    +0.06    none                0     2.206       52.1%
 ``metal_ant_1``      2,652 x 1,988  80 um    32      sign-off   +0.39     0    +0.07    none                0     2.206       52.1%
+``trial_1``          2,652 x 1,988  80 um    32      sign-off   +0.87     0    +0.10    none                0     2.190       52.1%
+``trial_2``          2,652 x 1,988  80 um    32      sign-off   +0.35     0    +0.11    none                0     2.191       52.1%
+``signoff_22``       2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.09    none                0     2.199       52.2%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -96,11 +99,17 @@ the route that also holds the quiet glitch victims (commits 4a3441e and 59c6707)
 the closing run of release 1.4: SIGNOFF PASS on 1.2, 1.3 and 1.4, the release run on its layout with
 its records (d540252) passed, and the glitch, delay and current analyses of 1.4 leave the items listed
 in ``remaining_1_4/``. ``ndr_1_4/ndr_edges.tsv`` is ``make metal-ndr-edges`` on the 1.4 layout of
-``signoff_21`` (clean clone of 8544374), the same GDS as ``signoff_20``'s.
+``signoff_21`` (clean clone of 8544374), the same GDS as ``signoff_20``'s. The runs of release 1.5, a new layout of the
+main flow, are in ``release_1_5.rst``: ``trial_1`` (clone of 520709d, the sources with 1.3's window)
+passed every sign-off check but record, ``trial_2`` (clone of 16fbbbf, the first lane mends) passed
+every layout check and failed the bench's checks on a fault of the bench, and ``signoff_22`` (clean
+clone of ae623b6) is the closing run, SIGNOFF PASS with the glitch, delay and current analyses left in
+``tb/pending``.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
-``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` (with ``remaining_1_4/``) and
+``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` (with ``remaining_1_4/``),
+``release_1_5.rst`` and
 ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
