@@ -166,8 +166,8 @@ Targets against 1.2
 =================================== =================== =================== ===========================
 Target                              1.2, ``signoff_13`` 1.3, ``signoff_15`` From
 =================================== =================== =================== ===========================
-Paired skew, gaps included, in      --                  85 cycles (goal 85) bench ``FIGURE
-each skew run                                                               paired_skew_cycles``
+Paired skew, gaps included, in      --                  85 cycles (goal 85) bench FIGURE
+each skew run                                                               paired_skew_cycles
 Power at the functional peak        83.9 mW             83.9 mW             sign-off power
 Setup, func, slow                   +0.779 ns           +0.776 ns           sign-off
 Hold, every mode, both corners      +0.086 ns           +0.086 ns           sign-off

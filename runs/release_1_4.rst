@@ -467,7 +467,7 @@ Sign-off verdict                SIGNOFF PASS (30)    SIGNOFF PASS (30),   SIGNOF
 Setup, every mode, sign-off     +0.776 ns            +0.395 ns            +0.227 ns            0
 Hold, every mode, sign-off      +0.086 ns            +0.066 ns            +0.061 ns            0
 Setup, shift / capture, slow    +12.3 / +11.1 ns     not copied           +12.3 / +10.9 ns     0
-Electrical, antenna, DRC       pass                 pass                 pass                 pass
+Electrical, antenna, DRC        pass                 pass                 pass                 pass
 (main rules only), LVS
 [frozen], cells added, removed, pass                 pass, 0              pass, 0              0
 resized or moved
