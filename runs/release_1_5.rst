@@ -134,17 +134,28 @@ Project checks of ``signoff_22``
 --------------------------------
 
 Every project check passed except the glitch, delay and current analyses and the glitch failing case.
-Lines of the run's summary::
+Lines of the run's summary and of the failing checks' logs::
 
-  pass  floorplan, constraints, cell_kinds, clocks, scan_shift, four_state, bist_netlist, ir_shift,
-        views, drop_shift, drop_bist, glitch_limits, glitch_limits_fault, threshold, threshold_fault,
-        delay_fault, current_fault, correlation, gating_share, hold_classes
-  fail  glitch    slow: 22 victims over their limit, fast: 39
-  fail  delay     426 paths negative on the estimate, worst -1.306 ns (func slow
-                  u_lane1.u_buffer.g_bank[3].u_bank.bist_fail[0]$_DFF_PP0_/D)
-  fail  current   CURRENT FAIL 1151 wires or vias over their limit, worst 3.79 times
-                  (clknet_3_1__f_u_test_clocks_core_root_0_ driver pin Metal1)
-  fail  glitch_fault  reset_tree_60110323 has no coupling to u_status_sync.request
+  pass  flow  (467 s)
+  pass  signoff  (2053 s)
+  SIGNOFF PASS demmin_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  FAIL  glitch  (83 s)
+        slow: 22 victims over their limit
+        fast: 39 victims over their limit
+        worst: net114516 (test, fast, quiet high) peak 0.400 against limit 0.250 of the supply at
+          u_lane0.u_buffer.g_bank[0].u_bank.u_capture_gate.u_cell/SCE
+  FAIL  glitch_fault  (31 s)
+        reset_tree_60110323 has no coupling to u_status_sync.request
+  FAIL  delay  (203 s)
+        delay: 426 paths negative on the estimate, worst -1.306 ns (func slow
+          u_lane1.u_buffer.g_bank[3].u_bank.bist_fail[0]$_DFF_PP0_/D)
+  FAIL  current  (42 s)
+        CURRENT FAIL 1151 wires or vias over their limit, worst 3.79 times
+          (clknet_3_1__f_u_test_clocks_core_root_0_ driver pin Metal1)
+
+The other 21 checks besides the sign-off passed (the full DRC deck was still running), among them the
+shift-peak and BIST power runs, the scan shift, four-state and BIST netlist simulations, the views, the
+glitch limits, the threshold, and the failing cases of the delay, current, threshold and glitch limits.
 
 The glitch failing case raises the coupling between the reset net nearest its limit and its largest
 aggressor. On this layout that aggressor couples through its pins, which the case's script did not
