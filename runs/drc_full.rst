@@ -76,3 +76,25 @@ differed only in ``extra_rules = true``::
 
 The ``deck`` item ran 862 rules with no marker. The macros stay black boxes and density was not
 checked, as above.
+
+Release 1.5
+-----------
+
+From release 1.5 ``make signoff`` runs the deck with its extra rules on the final GDS as a counted
+check, from the committed configuration ``signoff/demmin_rx_drc.toml``, which differs from
+``signoff/demmin_rx.toml`` only in ``extra_rules = true``::
+
+  signoff run signoff/demmin_rx_drc.toml -j 2 --only drc --out build/signoff/drc_full
+
+In the closing run ``signoff_22`` (clean clone of ae623b6) it checked the delivered GDS, SHA-256
+a697c4d4...0ac916ecdc9b05d569faa1ac8d3f1b32, the same in the report's inputs and in the main
+sign-off's::
+
+  PASS  drc          3 of 3 items passed, 6603 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The ``deck`` item ran 862 rules, and none of the four marker databases (front end, wells, back end and
+the extra rules) holds a marker. The same check in the rehearsal of that command on commit 838909a,
+whose layout has the first lane mends, passed as well (7345 s, no marker). The macros stay black boxes
+and density was not checked, as above.

@@ -12,9 +12,11 @@ stages stay in ``eco/`` and run at commit ``85751fc``.
 
 The closing run is ``signoff_22``: ``SIGNOFF_RECORD=1 make signoff`` on a clean clone of commit
 ``ae623b6`` beside the lock folder, with an empty build folder, started 11:41 UTC. The flow took 8
-minutes and the sign-off 34. It gave SIGNOFF PASS on ``demmin_rx`` with 29 checks (GDS SHA-256
-``a697c4d4651014194c3d29a263230d7a0ac916ecdc9b05d569faa1ac8d3f1b32``). Three of the project's
-analyses fail on the layout and stand in ``tb/pending``, so the release is not signed off.
+minutes, the sign-off 34 and the whole command 1 hour 58 minutes, most of it the kit's extra DRC rules
+on one core. It gave SIGNOFF PASS on ``demmin_rx`` with 29 checks (GDS SHA-256
+``a697c4d4651014194c3d29a263230d7a0ac916ecdc9b05d569faa1ac8d3f1b32``), and the full DRC deck with the
+extra rules passed on that GDS with no marker. Three of the project's analyses fail on the layout and
+stand in ``tb/pending``, so the release is not signed off.
 
 Faults and mends
 ----------------
@@ -153,9 +155,11 @@ Lines of the run's summary and of the failing checks' logs::
         CURRENT FAIL 1151 wires or vias over their limit, worst 3.79 times
           (clknet_3_1__f_u_test_clocks_core_root_0_ driver pin Metal1)
 
-The other 21 checks besides the sign-off passed (the full DRC deck was still running), among them the
-shift-peak and BIST power runs, the scan shift, four-state and BIST netlist simulations, the views, the
-glitch limits, the threshold, and the failing cases of the delay, current, threshold and glitch limits.
+The other 22 checks besides the sign-off passed, among them the full DRC deck with the extra rules
+(6,607 s, 862 rules, no marker; ``drc_full.rst``), the shift-peak and BIST power runs, the scan shift,
+four-state and BIST netlist simulations, the views, the glitch limits, the threshold, and the failing
+cases of the delay, current, threshold and glitch limits. The run ended with "23 passed, 4 failed:
+glitch glitch_fault delay current".
 
 The glitch failing case raises the coupling between the reset net nearest its limit and its largest
 aggressor. On this layout that aggressor couples through its pins, which the case's script did not
@@ -177,8 +181,8 @@ Current, items over         3,440        2,007        1,151        ``tb/pending`
 The glitch victims over their limit are 38 test controls held constant in the functional mode (33
 ``scan_en`` nets, two ``scan_mode``, three of the macros' BIST select) and one clock leaf,
 ``clknet_leaf_0_clock_tap_lane0_bank2_1120667``, at 0.289 of the supply at fast. Of the delay
-estimate's negative paths, 374 are functional hold paths into the macros' pins, 25 functional setup
-paths at the slow corner, 20 capture and 3 shift hold paths. Of the current items, 666 are clock
+estimate's negative paths, 374 are functional hold paths into the macros' pins, 4 other functional
+hold paths, 25 functional setup paths at the slow corner, 20 capture and 3 shift hold paths. Of the current items, 666 are clock
 driver pins, 464 wires and vias of clock leaves and 21 signal driver pins; the supply stays within 0.41
 of its limit. No rule, hold cell or wider wire was added for them in this release.
 
@@ -187,5 +191,3 @@ Not done
 
 - The 1.3 spare clusters and the 1.4 non-default rules were not carried into the new layout.
 - The glitch, delay and current items were not mended.
-- The kit's full DRC deck with its extra rules ran in ``signoff_22`` beside the other checks; its result
-  is in ``drc_full.rst``.
