@@ -22,6 +22,8 @@ module status_sync
   logic    status_clk;
   logic    hold_load;
   logic    hold_clk;
+  logic    loaded;
+  logic    loaded_since_reset;
 
   // ring side asks for a new snapshot as soon as the last one is in
   sync_cell u_acknowledge_sync (.clk(ring_clk), .d(acknowledge), .q(acknowledge_seen));
@@ -44,9 +46,17 @@ module status_sync
     .gated_clk   (status_clk)
   );
 
+  // the copy reads zero until a snapshot that the core took since the ring reset arrives, because hold
+  // keeps its power-up value until the core leaves reset
+  always_ff @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      loaded_since_reset <= 1'b0;
+    else if (request && acknowledge_seen && loaded)
+      loaded_since_reset <= 1'b1;
+
   // BIST results load as cleared until the core holds the ring's run bit
   always_comb begin
-    shown = hold;
+    shown = (loaded || loaded_since_reset) ? hold : '0;
     if (!bist_shown) begin
       shown.bist_fail_map = '0;
       shown.bist_fail = 1'b0;
@@ -79,5 +89,10 @@ module status_sync
 
   always_ff @(posedge hold_clk)
     hold <= core_status;
+
+  // tells the ring side whether hold took a snapshot for this request or kept an older one
+  always_ff @(posedge core_clk)
+    if (request_seen && !acknowledge)
+      loaded <= core_rst_n;
 
 endmodule
