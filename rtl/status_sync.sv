@@ -22,8 +22,8 @@ module status_sync
   logic    status_clk;
   logic    hold_load;
   logic    hold_clk;
-  logic    loaded;
-  logic    loaded_since_reset;
+  logic    snapshot_taken;
+  logic    snapshot_seen;
 
   // ring side asks for a new snapshot as soon as the last one is in
   sync_cell u_acknowledge_sync (.clk(ring_clk), .d(acknowledge), .q(acknowledge_seen));
@@ -50,13 +50,13 @@ module status_sync
   // keeps its power-up value until the core leaves reset
   always_ff @(posedge ring_clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      loaded_since_reset <= 1'b0;
-    else if (request && acknowledge_seen && loaded)
-      loaded_since_reset <= 1'b1;
+      snapshot_seen <= 1'b0;
+    else if (request && acknowledge_seen && snapshot_taken)
+      snapshot_seen <= 1'b1;
 
   // BIST results load as cleared until the core holds the ring's run bit
   always_comb begin
-    shown = (loaded || loaded_since_reset) ? hold : '0;
+    shown = (snapshot_taken || snapshot_seen) ? hold : '0;
     if (!bist_shown) begin
       shown.bist_fail_map = '0;
       shown.bist_fail = 1'b0;
@@ -93,6 +93,6 @@ module status_sync
   // tells the ring side whether hold took a snapshot for this request or kept an older one
   always_ff @(posedge core_clk)
     if (request_seen && !acknowledge)
-      loaded <= core_rst_n;
+      snapshot_taken <= core_rst_n;
 
 endmodule

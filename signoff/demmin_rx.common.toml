@@ -60,9 +60,9 @@ reason = "the four-phase handshake flags between core_clk and ring_clk, each int
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.hold", "u_status_sync.hold", "u_status_sync.loaded"]
+from = ["u_config_sync.hold", "u_status_sync.hold", "u_status_sync.snapshot_taken"]
 modes = ["func"]
-reason = "held configuration and status words and the flag that tells whether the status word was loaded, taken only after the synchronized request or acknowledge shows them stable"
+reason = "held configuration and status words and the flag that tells whether the status word took a snapshot, taken only after the synchronized request or acknowledge shows them stable"
 
 [[crossing]]
 scheme = "reset"
