@@ -277,6 +277,8 @@ Status and counters come back as snapshots that the ring side requests continuou
 BIST_FAIL or a counter returns a snapshot of the core taken at most ten ring cycles (500 ns) before the
 data byte passes the node. ``bist_done`` and ``bist_fail`` follow the same snapshots. A core reset does
 not change the snapshot, so for the whole reset status reads return the last snapshot taken before it.
+Until the core has taken a snapshot since the ring reset, which it does only out of reset, these reads
+return 0, as they do while the core is held in reset after power-up.
 
 BIST done, fail and the fail map read 0, in the registers and at the pins, from a ring reset on and
 within eleven ring cycles of a write of run = 0. They show results again from the end of the first test
@@ -338,9 +340,10 @@ Ring reset during a configuration transfer  The registers return to their defaul
                                             sends them after the reset. The core ends with the defaults
                                             whichever word it took last.
 Ring access during a core reset             Registers are read and written as usual. Status reads return
-                                            the last snapshot before the reset, whatever the phase of its
-                                            assertion. core_ready reads 0 from the third ring edge after
-                                            the assertion.
+                                            the last snapshot before the reset. A reset asserted within
+                                            the setup time of the core edge that takes a snapshot can
+                                            leave that snapshot mixed with the one before. core_ready
+                                            reads 0 from the third ring edge after the assertion.
 Ring frame arriving during a ring reset     Bytes sampled during the reset are dropped and not forwarded.
                                             The first valid byte after the reset starts a new frame, so
                                             the ring master must start a frame there or leave a gap.

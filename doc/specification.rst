@@ -631,6 +631,13 @@ reset, and the ring side loads it only once the core's acknowledge has fallen. O
 reset. The handshake therefore goes on through a core reset, and the ring side keeps taking the snapshot
 from before it. A reset clears only its own side's flags and copies.
 
+No held word reaches the other side before it has been loaded. The configuration word is loaded in the
+ring edge that raises the request. With each acknowledge the core side of ``status_sync`` also returns
+``snapshot_taken``, which tells whether the status word took a snapshot for that request, and the ring
+side loads its copy as zero until one acknowledge since the ring reset has carried a snapshot. While the core
+is held in reset after a ring reset, as at power-up, STATUS, BIST_FAIL and every counter therefore read
+0.
+
 The ring side loads BIST done, fail and the fail map from a snapshot only while BIST_CONTROL.run is 1
 and a configuration transfer that carried it has ended (``run_taken`` in ``config_sync``). Otherwise
 they load as 0. A snapshot reaches the ring side at most three ring edges after it is taken, and a
@@ -671,8 +678,8 @@ Core reset alone       The output is idle (``m_axis_tvalid`` low) and lane words
                        cleared, counters go to zero, and the core's copy of the
                        configuration is cleared, so both lanes are disabled. The ring
                        registers keep their values and ring traffic continues. Status reads
-                       return the last snapshot taken before the reset, whatever the phase of
-                       its assertion, and STATUS.core_ready reads 0.
+                       return the last snapshot taken before the reset, and STATUS.core_ready
+                       reads 0.
 After a core reset     The abort beat is offered after edge 3. The ring side sees the core's
                        ``loaded`` flag clear and sends the configuration again (*Interface*,
                        section Resets, gives the time). The lanes are enabled once it has
@@ -685,8 +692,11 @@ Ring reset alone       Registers return to their defaults (both lanes enabled, B
 After a ring reset     The ring side sends the default configuration once. A lane that was
                        disabled is enabled and hunts. BIST done, fail and the fail map read 0
                        at the registers and the pins from the reset on, whatever the core
-                       still holds. The first valid ring byte sampled after the reset starts
-                       a frame.
+                       still holds. The status copy reads zero until the core, out of reset,
+                       has taken a snapshot and it has crossed, so status and counter reads
+                       return 0 while the core is held in reset after the ring reset, as at
+                       power-up. The first valid ring byte sampled after the reset starts a
+                       frame.
 ====================== ======================================================================
 
 Scan
