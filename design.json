@@ -56,7 +56,7 @@
       "+test=skew_late_lane0,long_stop_late_lane0,two_stops_late_lane0",
       "+test=bursts,random_ready_stop,drop_runs_late_lane1",
       "+test=uncorrectable,unpaired_drops,drop_runs_late_lane0",
-      "+test=core_reset,core_reset_snapshot",
+      "+test=core_held_after_power_up,core_reset,core_reset_snapshot +verilator+rand+reset+2 +verilator+seed+2",
       "+test=ring_reset,bist_ring_reset",
       "+test=registers",
       "+test=bist",

@@ -422,6 +422,12 @@ module demmin_rx_tb;
     bit check;
   } ring_expect_t;
 
+  typedef struct {
+    logic [7:0] data;
+    longint cycle;
+    realtime at;
+  } ring_reply_t;
+
   ring_item_t ring_queue[$];
   ring_expect_t ring_expect[longint];
   ring_item_t ring_current;
@@ -430,6 +436,7 @@ module demmin_rx_tb;
   int ring_done = 0;
   longint ring_last_expect = -1;
   logic [7:0] ring_captured = '0;
+  ring_reply_t ring_replies[$];
   logic [7:0] ring_last_byte = '0;
   longint ring_edge_one = -1;
   bit ring_reset_request = 0;
@@ -495,8 +502,14 @@ module demmin_rx_tb;
         else if (ring_expect[cycle].check && ring_out_data !== ring_expect[cycle].data)
           fail($sformatf("ring cycle %0d: ring byte %02h, expected %02h", cycle, ring_out_data,
                          ring_expect[cycle].data));
-        if (ring_expect[cycle].capture)
+        if (ring_expect[cycle].capture) begin
+          ring_reply_t reply;
           ring_captured = ring_out_data;
+          reply.data = ring_out_data;
+          reply.cycle = cycle;
+          reply.at = $realtime;
+          ring_replies.push_back(reply);
+        end
         ring_expect.delete(cycle);
       end else if (ring_out_valid !== 1'b0 && ring_edge_one >= 0) begin
         fail($sformatf("ring cycle %0d: unexpected ring byte %02h", cycle, ring_out_data));
@@ -1770,6 +1783,94 @@ module demmin_rx_tb;
     expect_packet_counters("after the last core reset");
   endtask
 
+  // From power-up the ring leaves reset first and the core 20 to 200 ring cycles later. No snapshot of the
+  // core exists before then, so every status and counter read must give 0 until the core is released.
+  // The test needs the power-up state and must come first in its run.
+  task automatic test_core_held_after_power_up();
+    logic [7:0] addresses[13];
+    logic [7:0] address;
+    logic [7:0] value;
+    int held_cycles;
+    int sent;
+    int held_reads;
+    longint first_cycle;
+    realtime released;
+    if (ring_edge_one >= 0)
+      fail("core_held_after_power_up does not start from power-up");
+    held_cycles = random_range(20, 200);
+    void'($value$plusargs("held_cycles=%d", held_cycles));
+    addresses[0] = STATUS;
+    addresses[1] = BIST_FAIL_LO;
+    addresses[2] = BIST_FAIL_HI;
+    for (int i = 3; i < 13; i++)
+      addresses[i] = LANE0_CORRECTED + 8'(i - 3);
+    lane_delay = '{0, 0};
+    m_axis_tready = 1'b1;
+    tx.add_idle(8, 1'b1);
+    tx.add_packets(-1, 11, 1500, 0, 4);
+
+    // ring reset with the first reads already queued, so that they start at the first edge that samples
+    wait_ring_cycles(2);
+    ring_replies.delete();
+    ring_reset_low = 2;
+    ring_reset_request = 1;
+    for (sent = 0; sent < 2; sent++)
+      ring_send(8'h00, 8'h00, addresses[sent], 8'h00);
+    while (ring_reset_request || !ring_rst_n)
+      @(negedge ring_clk);
+    first_cycle = ring_edge_one;
+
+    // the core pin follows the ring's, and the lanes start after the quiet time
+    released = -1.0;
+    fork
+      begin
+        wait_ring_cycles(held_cycles);
+        start_request = 1;
+        @(posedge core_rst_n);
+        released = $realtime;
+      end
+    join_none
+
+    // back-to-back reads until 16 ring cycles after the core release
+    while (released < 0.0 || $realtime < released + 16.0 * ring_period) begin
+      while (ring_queue.size() < 2) begin
+        ring_send(8'h00, 8'h00, addresses[sent % 13], 8'h00);
+        sent++;
+      end
+      @(negedge ring_clk);
+    end
+    ring_wait();
+
+    // Once the core is out of reset only core_ready may show, and the abort beat may have counted in
+    // PACKETS and ERROR_PACKETS. The lanes cannot lock before the last of these reads.
+    held_reads = 0;
+    foreach (ring_replies[i]) begin
+      address = addresses[i % 13];
+      value = ring_replies[i].data;
+      if (ring_replies[i].at < released) begin
+        held_reads++;
+        if (value !== 8'h00)
+          fail($sformatf("core held %0d ring cycles: register %02h reads %02h after ring edge %0d, expected 00",
+                         held_cycles, address, value, ring_replies[i].cycle - first_cycle + 1));
+      end else if ((address == STATUS && (value & 8'hF7) !== 8'h00) ||
+                   (address inside {PACKETS, ERROR_PACKETS} && value > 8'h01) ||
+                   (!(address inside {STATUS, PACKETS, ERROR_PACKETS}) && value !== 8'h00)) begin
+        fail($sformatf("core held %0d ring cycles: register %02h reads %02h after ring edge %0d, %0d after the core release",
+                       held_cycles, address, value, ring_replies[i].cycle - first_cycle + 1,
+                       int'((ring_replies[i].at - released) / ring_period)));
+      end
+    end
+    if (held_reads < 3)
+      fail($sformatf("core held %0d ring cycles: only %0d reads ended within the reset", held_cycles, held_reads));
+    $display("core held %0d ring cycles after the ring: %0d reads in the reset, %0d after it", held_cycles, held_reads,
+             ring_replies.size() - held_reads);
+
+    wait_pairs(17);
+    drain();
+    expect_register(STATUS, 8'hFF, 8'h0F, "after the core release");
+    expect_packet_counters("after the core release");
+  endtask
+
   // the BIST pins are watched from each ring reset on
   bit bist_pins_watched = 0;
   bit bist_pins_seen = 0;
@@ -2244,6 +2345,7 @@ module demmin_rx_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "core_reset_snapshot": test_core_reset_snapshot();
+      "core_held_after_power_up": test_core_held_after_power_up();
       "bist_ring_reset": test_bist_ring_reset();
       "registers": test_registers();
       "bist": begin

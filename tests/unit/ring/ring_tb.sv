@@ -953,6 +953,53 @@ module ring_tb;
     end
   endtask
 
+  // From power-up the ring leaves reset first and the core about 170 ring cycles later. Every node's
+  // status and counters are read meanwhile and must give 0, since no snapshot of the core exists yet.
+  // The case needs a random start, because a copy taken from snapshot registers at zero reads 0 anyway.
+  status_t power_up_hold [NODES];
+
+  for (genvar k = 0; k < NODES; k++) begin : g_power_up
+    assign power_up_hold[k] = g_node[k].u_stack.u_status_sync.hold;
+  end
+
+  task automatic test_core_held_after_power_up();
+    ring_stream_t stream;
+    int filled;
+    ring_cycles(4);
+    #7;
+    ring_rst_n = 1'b1;
+    model_reset_ring();
+    for (int k = 0; k < NODES; k++)
+      model_ready[k] = 1'b0;
+    filled = 0;
+    for (int k = 0; k < NODES; k++)
+      if (power_up_hold[k] !== '0)
+        filled++;
+    if (filled == 0)
+      fail("every snapshot register starts at zero, so the case needs a random start");
+
+    // the first byte is sampled at edge 3
+    ring_cycles(1);
+    for (int k = 0; k < NODES; k++) begin
+      add_frame(stream, 8'(k), 8'h00, 8'h03, 8'h00, k == 0 ? 1 : 0);
+      add_frame(stream, 8'(k), 8'h00, 8'h04, 8'h00, 0);
+      add_frame(stream, 8'(k), 8'h00, 8'h05, 8'h00, 0);
+      for (int a = 8'h08; a <= 8'h11; a++)
+        add_frame(stream, 8'(k), 8'h00, 8'(a), 8'h00, 0);
+    end
+    run_stream(stream, "core held after power-up");
+
+    core_rst_n = 1'b1;
+    for (int k = 0; k < NODES; k++)
+      model_ready[k] = 1'b1;
+    settle();
+    for (int k = 0; k < NODES; k++) begin
+      ring_read(k, 8'h03);
+      ring_read(k, 8'h10);
+    end
+    check_config("core released after the ring");
+  endtask
+
   string test_name;
 
   initial begin
@@ -967,6 +1014,9 @@ module ring_tb;
     ring_rst_n = 1'b0;
     core_rst_n = 1'b0;
 
+    // needs the power-up state, so it runs by name only
+    if (test_name == "core_held_after_power_up")
+      test_core_held_after_power_up();
     if (test_name == "forward" || test_name == "all")
       test_forward();
     if (test_name == "registers" || test_name == "all")

@@ -21,8 +21,14 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-TIMESCALEMOD \
   "$root/tests/unit/ring/ring_tb.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
 failed=0
-for test in forward registers config short_core_reset status first_cycle core_reset_status bist_ring_reset; do
-  "$work/obj/ring_tb" +test=$test +verilator+seed+1 > "$work/$test.log" 2>&1 || true
+for test in forward registers config short_core_reset status first_cycle core_reset_status bist_ring_reset \
+            core_held_after_power_up; do
+  # the power-up case reads the snapshot registers' start state, so it starts from random values
+  start=
+  if [ "$test" = core_held_after_power_up ]; then
+    start=+verilator+rand+reset+2
+  fi
+  "$work/obj/ring_tb" +test=$test $start +verilator+seed+1 > "$work/$test.log" 2>&1 || true
   result=$(grep -E '^(PASS|FAIL)' "$work/$test.log" | tail -1)
   echo "${result:-FAIL $test: no result}"
   case "$result" in
