@@ -1131,6 +1131,11 @@ Test                      Contents
                           of PACKETS and STATUS from 8 to 12 ring cycles after the assertion until the
                           release must return the count from before the reset and 0x07. The lanes relock
                           and carry packets between resets.
+core_held_after_power_up  from power-up with every flop at a random value, ``ring_rst_n`` released first
+                          and ``core_rst_n`` 20 to 200 ring cycles later. STATUS, BIST_FAIL_LO,
+                          BIST_FAIL_HI and the counters 0x08 to 0x11, read back to back from the first
+                          frame, must read 0 until the core pin rises. It needs the power-up state, so it
+                          runs first in its run.
 ``ring_reset``            ring reset alone in mid-traffic after no, one and two writes, with a frame sent
                           during the reset
 ``bist_ring_reset``       three memory BIST runs to their end (STATUS 0x28), each followed by a ring
@@ -1195,9 +1200,11 @@ The sign-off's twelve testbench runs hold every test but ``stop`` and ``shift_pe
 of its own except these chains: ``skew_late_lane1,long_stop_late_lane1,two_stops_late_lane1``,
 ``skew_late_lane0,long_stop_late_lane0,two_stops_late_lane0``,
 ``bursts,random_ready_stop,drop_runs_late_lane1``, ``uncorrectable,unpaired_drops,drop_runs_late_lane0``,
-``core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset``,
+``core_held_after_power_up,core_reset,core_reset_snapshot``, ``ring_reset,bist_ring_reset``,
 ``short_packets,early_lane_gap,early_lane_gaps_stop`` and
-``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``.
+``markers,slot_zero_marker,bad_markers_three,bad_markers_four,late_pairing``. The run that starts with
+``core_held_after_power_up`` starts every flop from a random value with a fixed seed; the others start
+from zero.
 
 Each of the two phases at the end of the skew tests first lets the lanes pair on a marker pair at the
 lane delay, so that it does not depend on the phase before, then parts them with a marker mismatch, and
