@@ -272,7 +272,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(call run_stage,4_cts,flow/cts.tcl,INPUT_DB=$(BUILD)/3_place.odb $(BOTH_CORNERS))
 
 $(BUILD)/global_route.stamp: $(BUILD)/4_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_COMMON) flow/route.tcl flow/channels.tcl flow/reports.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$< $(FLOW_COMMON) flow/route.tcl flow/rules.tcl flow/channels.tcl flow/reports.tcl,$(TOOL_VERSIONS))
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.stamp
 	$(call run_stage,5_1_grt,flow/route.tcl,INPUT_DB=$(BUILD)/4_cts.odb $(BOTH_CORNERS))

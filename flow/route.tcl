@@ -24,6 +24,11 @@ foreach net $clock_nets {
   }
 }
 puts "clock nets ruled: [llength $clock_nets]"
+source flow/rules.tcl
+puts "test control drivers raised to strength 4: [strengthen_test_drivers]"
+detailed_placement
+puts "nets on quiet_spacing: [assign_quiet_rules]"
+puts "test control nets bounded in length: [bound_test_routes $clock_length_factor $clock_length_allowance]"
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -40,6 +45,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/route_congestion_$round.rpt
   estimate_parasitics -global_routing
 }
+puts "nets of the repairs on quiet_spacing: [assign_quiet_rules]"
 check_placement -verbose
 
 # antennas, with diodes where bridges on upper layers do not serve
