@@ -196,43 +196,48 @@ tester's scan clocks.
 Spare cells
 -----------
 
-The layout of release 1.5 holds no spare cells, so no change can be made to it in metal alone. A later
+The layout of release 1.6 holds no spare cells, so no change can be made to it in metal alone. A later
 change needs a new layout, or an ECO of its own that brings the cells it needs.
 
 Wires with non-default rules
 ----------------------------
 
-The only non-default rule in the layout is the clock tree builder's own, ``CTS_NDR_0``. The final DEF
-defines it under ``NONDEFAULTRULES`` and marks each net that carries it with ``+ NONDEFAULTRULE``. A
-chip-level router that routes over or beside the block's edge must keep the rule's spacing to these
-wires, and a route into a port whose net carries the rule must carry the same rule, so that the spacing
-holds across the edge.
+The layout carries two non-default rules. ``CTS_NDR_0`` is the clock tree builder's own, on the trunks
+of the trees. ``quiet_spacing`` doubles the spacing on Metal2 to Metal5 for the nets that must stay
+quiet: every other clock net, and the ``scan_en``, ``scan_mode`` and BIST select trees, which are
+constant in the functional mode. The final DEF defines both under ``NONDEFAULTRULES`` and marks each net
+that carries one with ``+ NONDEFAULTRULE``. A chip-level router that routes over or beside the block's
+edge must keep the rule's spacing to these wires, and a route into a port whose net carries a rule must
+carry the same rule, so that the spacing holds across the edge.
 
-=========== ========== ============
-Layer       Width (um) Spacing (um)
-=========== ========== ============
-Metal1      0.16       0.52
-Metal2      0.20       0.56
-Metal3      0.20       0.44
-Metal4      0.20       0.56
-Metal5      0.20       0.44
-TopMetal1   1.64       1.64
-=========== ========== ============
+=========== ============ ============== ==================
+Layer       Width (um)   ``CTS_NDR_0``  ``quiet_spacing``
+                         spacing (um)   spacing (um)
+=========== ============ ============== ==================
+Metal1      0.16         0.52           default
+Metal2      0.20         0.56           0.42
+Metal3      0.20         0.44           0.42
+Metal4      0.20         0.56           0.42
+Metal5      0.20         0.44           0.42
+TopMetal1   1.64         1.64           default
+=========== ============ ============== ==================
 
-The rule also gives TopMetal2 (2.0 um wide, 4.0 um apart), where the block has no wires.
+``CTS_NDR_0`` also gives TopMetal2 (2.0 um wide, 4.0 um apart), where the block has no wires.
 
-=============== ===== =============================== ========================== ============================
-Rule            Nets  Port nets                       Nearest to the edge (um)   Nearest without a port (um)
-=============== ===== =============================== ========================== ============================
-``CTS_NDR_0``   216   6 (``core_clk``, ``ring_clk``,  0.5 (``ring_clk``)         4.7 (``clknet_0_net110557``)
-                      ``scan_clk0`` to ``3``)
-=============== ===== =============================== ========================== ============================
+================= ===== =============================== ========================== ==============================================
+Rule              Nets  Port nets                       Nearest to the edge (um)   Nearest without a port (um)
+================= ===== =============================== ========================== ==============================================
+``CTS_NDR_0``     122   6 (``core_clk``, ``ring_clk``,  0.5 (``ring_clk``)         0.6 (``clknet_0_u_test_clocks_core_root_0_``)
+                        ``scan_clk0`` to ``3``)
+``quiet_spacing`` 5,736 2 (``scan_en``, ``scan_mode``)  0.5 (``scan_en``)          1.8 (``net128010``)
+================= ===== =============================== ========================== ==============================================
 
-The figures are those of the final DEF of run ``signoff_22``, measured by ``eco/metal/ndr_edges.py``:
+The figures are those of the final DEF of run ``signoff_23``, measured by ``eco/metal/ndr_edges.py``:
 the nets marked ``+ NONDEFAULTRULE``, and the nearest distance from the centre line of a wire, or the
 centre of a via, of the rule's nets to the DIEAREA outline, the wire's half width not taken off. The
-six clock ports carry the rule out to their pins. The rules ``clock_wide``, ``double_spacing`` and
-``triple_spacing`` of the release 1.4 ECO are not part of this layout.
+six clock ports and the two scan control ports carry their rules out to their pins. The rules
+``clock_wide``, ``double_spacing`` and ``triple_spacing`` of the release 1.4 ECO are not part of this
+layout.
 
 Two copies
 ----------

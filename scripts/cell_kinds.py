@@ -8,7 +8,7 @@ from collections import Counter
 KINDS = [
     ("clock tree", r"^(clkbuf_|clkload|clock_tap_)"),
     ("hold repair", r"^hold\d"),
-    ("setup and slew repair", r"^(rebuffer|load_slew|fanout|split|max_cap|max_length|wire|gate_clone|clone_|place\d)"),
+    ("setup and slew repair", r"^(rebuffer|load_slew|fanout|split|max_cap|max_length|wire|gate_clone|clone_|place\d|remap)"),
     ("port buffers", r"^(input\d|output\d|port_)"),
     ("channel buffers", r"^channel_"),
     ("reset tree", r"^reset_tree_"),
