@@ -183,8 +183,9 @@ The glitch victims over their limit are 38 test controls held constant in the fu
 ``clknet_leaf_0_clock_tap_lane0_bank2_1120667``, at 0.289 of the supply at fast. Of the delay
 estimate's negative paths, 374 are functional hold paths into the macros' pins, 4 other functional
 hold paths, 25 functional setup paths at the slow corner, 20 capture and 3 shift hold paths. Of the current items, 666 are clock
-driver pins, 464 wires and vias of clock leaves and 21 signal driver pins; the supply stays within 0.41
-of its limit. No rule, hold cell or wider wire was added for them in this release.
+driver pins, 464 wires and vias of clock leaves and 21 signal driver pins; the supply stays within 0.72
+of its limit (0.712 at a TopVia1 in the functional workload; this record and the README first gave 0.41,
+the BIST workload's figure). No rule, hold cell or wider wire was added for them in this release.
 
 Not done
 --------
