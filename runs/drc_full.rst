@@ -98,3 +98,17 @@ The ``deck`` item ran 862 rules, and none of the four marker databases (front en
 the extra rules) holds a marker. The same check in the rehearsal of that command on commit 838909a,
 whose layout has the first lane mends, passed as well (7345 s, no marker). The macros stay black boxes
 and density was not checked, as above.
+
+Release 1.6
+-----------
+
+In the closing run ``signoff_24`` (clean clone of 28bfb4a) the same command checked the delivered GDS,
+SHA-256 3808f790e86467ac5280b5981be93884493939fefcdc7f67e797e0fa7344dca9, the same in the
+report's inputs and in the main sign-off's::
+
+  PASS  drc          3 of 3 items passed, 6393 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The ``deck`` item ran 862 rules, and none of the four marker databases holds a marker. The first run of
+that layout, ``signoff_23``, stopped the deck when the run was ended early, so it gave no result.

@@ -52,6 +52,10 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``trial_1``          2,652 x 1,988  80 um    32      sign-off   +0.87     0    +0.10    none                0     2.190       52.1%
 ``trial_2``          2,652 x 1,988  80 um    32      sign-off   +0.35     0    +0.11    none                0     2.191       52.1%
 ``signoff_22``       2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.09    none                0     2.199       52.2%
+``trial_3``          2,652 x 1,988  80 um    32      final      +0.98     0    +0.11    none                --    --          52.3%
+``trial_4``          2,652 x 1,988  80 um    32      final      +0.68     0    +0.11    none                --    2.221       52.3%
+``signoff_23``       2,652 x 1,988  80 um    32      sign-off   +0.67     0    +0.08    none                0     2.221       52.3%
+``signoff_24``       2,652 x 1,988  80 um    32      sign-off   +0.67     0    +0.08    none                0     2.221       52.3%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -104,12 +108,15 @@ main flow, are in ``release_1_5.rst``: ``trial_1`` (clone of 520709d, the source
 passed every sign-off check but record, ``trial_2`` (clone of 16fbbbf, the first lane mends) passed
 every layout check and failed the bench's checks on a fault of the bench, and ``signoff_22`` (clean
 clone of ae623b6) is the closing run, SIGNOFF PASS with the glitch, delay and current analyses left in
-``tb/pending``.
+``tb/pending``. The runs of release 1.6 are in ``release_1_6.rst``: ``trial_3`` and ``trial_4`` (the
+main checkout, the spacing rule without and with the bound on the test routes), ``signoff_23`` (clean
+clone of a8f9712, SIGNOFF PASS, cell kinds failed on the remap cells) and ``signoff_24`` (clean clone of
+28bfb4a), the closing run, SIGNOFF PASS with the delay and current analyses left in ``tb/pending``.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
 ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` (with ``remaining_1_4/``),
-``release_1_5.rst`` and
+``release_1_5.rst``, ``release_1_6.rst`` and
 ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
