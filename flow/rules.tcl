@@ -1,7 +1,6 @@
 # Double spacing keeps the switching neighbours' coupling off the nets that must stay quiet: the clock
 # nets and the test controls held constant in the functional mode (scan_en, scan_mode and the macros'
-# BIST select). With the default spacing, release 1.5 had 38 of these test nets and one clock leaf over
-# their glitch limits (runs/release_1_5.rst).
+# BIST select).
 if {[[ord::get_db_block] findNonDefaultRule quiet_spacing] eq "NULL"} {
   create_ndr -name quiet_spacing -spacing {Metal2:Metal5 *2}
 }
@@ -47,9 +46,9 @@ proc test_control_nets {} {
   return [dict values $found]
 }
 
-# Like the clock nets, a test control net may run only a little longer than its pins' span: under the
-# rule, 42 of them went round a macro stack in the first trial, one of them 1,166 um for a span of 197 um,
-# and the detour's resistance undid the spacing (0.32 of the supply).
+# Like the clock nets, a test control net may run only a little longer than its pins' span, because
+# under the rule a net that goes round a macro stack loses more to the detour's resistance than it gains
+# from the spacing.
 proc bound_test_routes {factor allowance} {
   set bounded 0
   foreach net [test_control_nets] {
@@ -77,10 +76,10 @@ proc assign_quiet_rules {} {
   return $assigned
 }
 
-# The test control trees come out of repair with one- and two-strength buffers, whose holding
-# resistance (about 2.1 kohm at the fast corner for a one) let release 1.5's scan_en nets peak at up to
-# 0.39 of the supply. Their drivers go to strength 4; delay cells keep their size, since they hold
-# shift paths' hold. The rule set dont_touch on them, so that timing repair leaves them at that size.
+# The test control trees come out of repair with strength 1 and 2 buffers, whose holding resistance
+# (about 2.1 kohm at the fast corner for strength 1) lets coupling lift the held nets past their glitch
+# limit. Their drivers go to strength 4 and keep it under dont_touch; delay cells keep their size, since
+# they hold shift paths' hold.
 proc strengthen_test_drivers {} {
   set resized {}
   foreach net [test_control_nets] {
