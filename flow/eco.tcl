@@ -39,6 +39,7 @@ proc read_routed_parasitics {stem} {
     close $out
     read_spef -name $corner ${stem}_$corner.spef
   }
+  read_spef -name slow_coupled -coupling_reduction_factor $::eco_coupling_factor ${stem}_slow.spef
 }
 read_routed_parasitics $build/5_3_eco_input
 foreach mode $eco_modes {
@@ -91,6 +92,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[channel_buffers]} {
     repair_design -slew_margin $eco_slew_margin
   }
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -output_drc $reports/eco_drc.rpt
+  filler_placement $fill_cells
+  global_connect
+}
+
+# setup once more against the functional mode at the slow corner with each coupling counted
+# eco_coupling_factor times on the late side, the early side being the plain extraction. The scene
+# comes after the rounds above, since their limit repair would buffer every net that its couplings take
+# over a load or slew limit, which hold on the plain extraction; no limit repair runs here.
+lassign [dict get $corner_views slow] cells macros
+for {set round 1} {$round <= $eco_coupling_rounds} {incr round} {
+  read_routed_parasitics $build/5_3_eco_coupling$round
+  if {$round == 1} {
+    define_scene func_slow_coupled -mode func -liberty [list $cells ${sram}_$macros] -spef_min slow -spef_max slow_coupled
+  }
+  report_stage_timing eco_coupling$round
+  remove_fillers
+  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

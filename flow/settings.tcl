@@ -115,3 +115,9 @@ set eco_slew_margin 10
 # setup is repaired again on the extracted wires, where a weak gate left on a long net after routing
 # had used up most of the margin
 set eco_setup_margin 0.3
+
+# then setup alone against wires whose couplings count twice, as if every neighbour switched the other
+# way at once (the late side of the coupling delay estimate), in rounds of their own: a weak gate on a
+# long net beside the banks' data had kept its slack on plain wires and lost over 2 ns there
+set eco_coupling_factor 2
+set eco_coupling_rounds 2
