@@ -37,9 +37,26 @@ proc read_routed_parasitics {stem} {
     fcopy $in $out
     close $in
     close $out
-    read_spef -name $corner ${stem}_$corner.spef
   }
-  read_spef -name slow_coupled -coupling_reduction_factor $::eco_coupling_factor ${stem}_slow.spef
+  # a scene keeps the parasitics that it was defined with, and a file read again under the same name
+  # does not reach it: once the scenes stand, each is given the new files by name
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  if {$scenes in {{} default}} {
+    foreach corner {slow fast} {
+      read_spef -name $corner ${stem}_$corner.spef
+    }
+    read_spef -name slow_coupled -coupling_reduction_factor $::eco_coupling_factor ${stem}_slow.spef
+    return
+  }
+  foreach scene $scenes {
+    set corner [lindex [split $scene _] end]
+    if {$scene eq "func_slow_coupled"} {
+      read_spef -corner $scene -min ${stem}_slow.spef
+      read_spef -corner $scene -max -coupling_reduction_factor $::eco_coupling_factor ${stem}_slow.spef
+    } else {
+      read_spef -corner $scene ${stem}_$corner.spef
+    }
+  }
 }
 read_routed_parasitics $build/5_3_eco_input
 foreach mode $eco_modes {
@@ -106,17 +123,33 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # setup once more against the functional mode at the slow corner with each coupling counted
 # eco_coupling_factor times on the late side, the early side being the plain extraction. The scene
 # comes after the rounds above, since their limit repair would buffer every net that its couplings take
-# over a load or slew limit, which hold on the plain extraction; no limit repair runs here.
-lassign [dict get $corner_views slow] cells macros
-for {set round 1} {$round <= $eco_coupling_rounds} {incr round} {
-  read_routed_parasitics $build/5_3_eco_coupling$round
-  if {$round == 1} {
-    define_scene func_slow_coupled -mode func -liberty [list $cells ${sram}_$macros] -spef_min slow -spef_max slow_coupled
+# over a load or slew limit, which hold on the plain extraction; no limit repair runs here. Rounds go on
+# until the extraction of the routed layout meets eco_coupling_floor there, at most eco_coupling_rounds
+# times repaired, since each round's routes move the couplings of others.
+proc coupled_slack {} {
+  foreach scene [sta::scenes] {
+    if {[$scene name] eq "func_slow_coupled"} {
+      return [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    }
   }
+  error "no scene func_slow_coupled"
+}
+lassign [dict get $corner_views slow] cells macros
+set_dont_use $eco_coupling_dont_use
+define_scene func_slow_coupled -mode func -liberty [list $cells ${sram}_$macros] -spef_min slow -spef_max slow_coupled
+for {set round 1} {1} {incr round} {
+  read_routed_parasitics $build/5_3_eco_coupling$round
   report_stage_timing eco_coupling$round
+  set slack [coupled_slack]
+  puts [format "coupled setup, round %d: worst slack %.3f ns" $round $slack]
+  if {$slack >= $eco_coupling_floor} break
+  if {$round > $eco_coupling_rounds} {
+    puts "coupled setup: still under [format %.3f $eco_coupling_floor] ns after $eco_coupling_rounds rounds"
+    break
+  }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_coupling_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental

@@ -117,7 +117,14 @@ set eco_slew_margin 10
 set eco_setup_margin 0.3
 
 # then setup alone against wires whose couplings count twice, as if every neighbour switched the other
-# way at once (the late side of the coupling delay estimate), in rounds of their own: a weak gate on a
-# long net beside the banks' data had kept its slack on plain wires and lost over 2 ns there
+# way at once (the late side of the coupling delay estimate): a weak gate on a long net beside the banks'
+# data had kept its slack on plain wires and lost over 2 ns there. Rounds of repair to the margin go on
+# until the routed layout meets the floor, at most eco_coupling_rounds of them. The repair takes no
+# buffer or inverter of strength 8 or 16, whose sharp edges put the RMS current of minimum-width signal
+# wires over their limit (with them the signal items over that limit rose from 39 to 81); without
+# strength 4 as well it did not close.
 set eco_coupling_factor 2
-set eco_coupling_rounds 2
+set eco_coupling_margin 0.1
+set eco_coupling_floor 0.05
+set eco_coupling_rounds 4
+set eco_coupling_dont_use {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
