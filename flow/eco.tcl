@@ -138,17 +138,27 @@ lassign [dict get $corner_views slow] cells macros
 set_dont_use $eco_coupling_dont_use
 define_scene func_slow_coupled -mode func -liberty [list $cells ${sram}_$macros] -spef_min slow -spef_max slow_coupled
 for {set round 1} {1} {incr round} {
-  read_routed_parasitics $build/5_3_eco_coupling$round
+  set stem $build/5_3_eco_coupling$round
+  read_routed_parasitics $stem
   report_stage_timing eco_coupling$round
   set slack [coupled_slack]
-  puts [format "coupled setup, round %d: worst slack %.3f ns" $round $slack]
-  if {$slack >= $eco_coupling_floor} break
+  # the load and slew limits on the plain extraction alone: the coupled scene takes the plain file
+  # while they are checked and repaired, and its own again for setup
+  read_spef -corner func_slow_coupled -max ${stem}_slow.spef
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set limits [regexp -all {\(VIOLATED\)} $report]
+  puts [format "coupled setup, round %d: worst slack %.3f ns; pins over a limit: %d" $round $slack $limits]
+  if {$slack >= $eco_coupling_floor && $limits == 0} break
   if {$round > $eco_coupling_rounds} {
-    puts "coupled setup: still under [format %.3f $eco_coupling_floor] ns after $eco_coupling_rounds rounds"
+    puts "coupled setup: still under [format %.3f $eco_coupling_floor] ns or over a limit after $eco_coupling_rounds rounds"
     break
   }
   remove_fillers
   global_route -start_incremental
+  if {$limits} {
+    repair_design -slew_margin $eco_slew_margin
+  }
+  read_spef -corner func_slow_coupled -max -coupling_reduction_factor $eco_coupling_factor ${stem}_slow.spef
   repair_timing -setup -setup_margin $eco_coupling_margin
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
