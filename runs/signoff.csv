@@ -2,19 +2,19 @@ name,figure,value
 demmin_rx,bench_latency_cycles,110
 demmin_rx,bench_paired_skew_cycles,85
 demmin_rx,bench_superframe_cycles,105.6
-demmin_rx,cell_area_um2,1.41298e+06
+demmin_rx,cell_area_um2,1.41891e+06
 demmin_rx,core_area_um2,5.21388e+06
 demmin_rx,die_area_um2,5.27218e+06
 demmin_rx,excepted_endpoints,23524
 demmin_rx,exceptions,17
-demmin_rx,hold_slack_ns,0.076216
+demmin_rx,hold_slack_ns,0.075533
 demmin_rx,max_delays_ns,47.757
 demmin_rx,period_ns,7.757
-demmin_rx,power_mw,84.5738
-demmin_rx,setup_slack_ns,0.673941
+demmin_rx,power_mw,84.7472
+demmin_rx,setup_slack_ns,0.888875
 demmin_rx,synth_cells,56092
 demmin_rx,timed_endpoints,90954
-demmin_rx,wire_length_um,6.12474e+06
+demmin_rx,wire_length_um,6.14362e+06
 demmin_rx-eco,bench_latency_cycles,110
 demmin_rx-eco,bench_paired_skew_cycles,85
 demmin_rx-eco,bench_superframe_cycles,105.6
