@@ -10,7 +10,7 @@ Outline
 -------
 
 The bounding box is 2,652 by 1,988 um and the notch 1,326 by 994 um, so the block covers
-3.95 mm\ :sup:`2` of the chip, as in the final DEF of run ``signoff_24``. Release 1.2 derived the
+3.95 mm\ :sup:`2` of the chip, as in the final DEF of run ``signoff_25``. Release 1.2 derived the
 outline again from the 1.1 netlist for 52% starting utilization. Releases 1.0 and 1.1 had a 2,720 by
 2,040 um box with a 1,360 by 1,020 um notch, so a chip floorplan made for them must move the PHY's notch
 edges 34 um left and 26 um down. The abstract describes the L as two rectangles on the OVERLAP layer and
@@ -43,7 +43,7 @@ Right edge (x = 2,652)               ring, ``bist_done``,           Metal3  y = 
                                      ``bist_fail``, scan
 ==================================== ============================== ======= =============================
 
-Every pin place above is that of the final DEF of run ``signoff_24``.
+Every pin place above is that of the final DEF of run ``signoff_25``.
 
 The lane pins face the PHY across the notch's inner edges, so the PHY's receive buffer outputs should
 leave on those edges. The output stream leaves on the far long edge toward the frame grabber's packet
@@ -67,17 +67,18 @@ VSS    441.6 to 444.8, 1,336.0 to     2,598.4 to 2,601.6, 2,590.0    492 to 502,
 ====== ============================== ============================== ============================
 
 The top edge taps reach from y = 1,978 um to the edge. The figures are the supply pins of the final
-DEF of run ``signoff_24``.
+DEF of run ``signoff_25``.
 
 The block's static IR-drop limit, 2% per rail (24 mV at 1.2 V) at 1.25 times each mode's peak power,
 counts from its taps to its cells and macros and is signed off from the taps as placed. The drops of the
 two levels add, so the chip's grid must hold its own drop from the chip's supply to the taps within what
 its total budget leaves after the block's 2%, with both copies at their peak at once. The sign-off
-measured, for release 1.6 in run ``signoff_24``, the functional peak (both lanes at line rate with a
-correctable burst in every codeword) at 84.6 mW a copy with a drop of 1.19% at 1.25 times that power, the
-shift peak at 46.0 mW with 0.51%, and the memory BIST at 40.9 mW with 0.64% (*Specification*, section
-Power grid and IR drop). Release 1.5 drew 84.1 mW (run ``signoff_22``), release 1.2 83.9 mW (run
-``signoff_13``), release 1.1 86.4 mW and release 1.0 121.0 mW at the functional peak.
+measured, for release 1.7 in run ``signoff_25``, the functional peak (both lanes at line rate with a
+correctable burst in every codeword) at 84.7 mW a copy with a drop of 1.19% at 1.25 times that power, the
+shift peak at 46.1 mW with 0.52%, and the memory BIST at 40.9 mW with 0.64% (*Specification*, section
+Power grid and IR drop). Release 1.6 drew 84.6 mW (run ``signoff_24``), release 1.5 84.1 mW (run
+``signoff_22``), release 1.2 83.9 mW (run ``signoff_13``), release 1.1 86.4 mW and release 1.0 121.0
+mW at the functional peak.
 
 Clocks
 ------
@@ -96,7 +97,7 @@ to ``3``        block pins staggered by 3 ns (rising at 0, 3, 6 and 9 ns).
 
 Inside the block each clock reaches its flops about 1.9 to 2.3 ns (``core_clk``) and 1.3 to 1.4 ns
 (``ring_clk``) after its pin at the slow corner, and 0.8 to 0.9 ns and 0.5 to 0.6 ns at the fast corner
-(``make check-clocks`` in run ``signoff_24``). These insertion delays are in the timing models. The
+(``make check-clocks`` in run ``signoff_25``). These insertion delays are in the timing models. The
 budgets outside the block at each port are those of *Interface*, section Timing at the ports.
 
 Resets and bring-up
@@ -143,7 +144,7 @@ data within 47.3 ns, so setup has about 44.7 ns for the wire and the clock skew 
 the fast corner ``ring_out_*`` holds for at least 0.827 ns after the clock edge and ``ring_in_*`` needs
 its data held for 0.270 ns, the clock's 50 ps hold uncertainty included, so ``ring_clk`` may reach the
 second copy at most about 0.56 ns later than the first, plus the wire's own delay. The figures come from
-the port timing of the block in the ``make views`` run of ``signoff_24``, which the timing models
+the port timing of the block in the ``make views`` run of ``signoff_25``, which the timing models
 reproduce within 10 ps.
 
 Memory BIST
@@ -170,7 +171,7 @@ Item                              Value
 ================================= ======================================================================
 Chains                            32, ``scan_in[c]`` to ``scan_out[c]``, each within one shift group
 Group of chain *c*                *c* mod 4, so eight chains on each scan clock
-Length                            390 to 392 flops (run ``signoff_24``)
+Length                            390 to 392 flops (run ``signoff_25``)
 Shift                             ``scan_en`` high, both reset pins held released, clocks staggered by
                                   3 ns (``scan_clk0`` to ``scan_clk3`` rising at 0, 3, 6 and 9 ns),
                                   25 MHz
@@ -182,8 +183,8 @@ Functional use                    ``scan_mode``, ``scan_en`` and ``scan_in`` tie
 
 The stagger keeps at most a quarter of the flops switching on any shift edge, and the chip's routing of
 the four scan clocks must keep it. With the pins 3 ns apart the nearest groups' edges at the flops are
-2.56 ns apart at the slow corner against the 2 ns required (``make check-clocks`` in run
-``signoff_24``), so the chip may lose at most about 0.56 ns of the stagger before the pins.
+2.57 ns apart at the slow corner against the 2 ns required (``make check-clocks`` in run
+``signoff_25``), so the chip may lose at most about 0.57 ns of the stagger before the pins.
 
 The shift groups are interleaved across the die, so most functional paths run from one group to another.
 Capture is timed with the four clocks aligned and 50 ps of hold uncertainty, but the chip's clock routing
@@ -196,7 +197,7 @@ tester's scan clocks.
 Spare cells
 -----------
 
-The layout of release 1.6 holds no spare cells, so no change can be made to it in metal alone. A later
+The layout of release 1.7 holds no spare cells, so no change can be made to it in metal alone. A later
 change needs a new layout, or an ECO of its own that brings the cells it needs.
 
 Wires with non-default rules
@@ -232,7 +233,7 @@ Rule              Nets  Port nets                       Nearest to the edge (um)
 ``quiet_spacing`` 5,736 2 (``scan_en``, ``scan_mode``)  0.5 (``scan_en``)          1.8 (``net128010``)
 ================= ===== =============================== ========================== ==============================================
 
-The figures are those of the final DEF of run ``signoff_24``, measured by ``eco/metal/ndr_edges.py``:
+The figures are those of the final DEF of run ``signoff_25``, measured by ``eco/metal/ndr_edges.py``:
 the nets marked ``+ NONDEFAULTRULE``, and the nearest distance from the centre line of a wire, or the
 centre of a via, of the rule's nets to the DIEAREA outline, the wire's half width not taken off. The
 six clock ports and the two scan control ports carry their rules out to their pins. The rules

@@ -707,7 +707,7 @@ count, interleaved across the die, with a clock gate and its flops in one group.
 group, holds at most 400 flops, and the chains are within 5% of each other in length. The plan's rule of
 16 chains up to 6,400 flops and 20 above cannot hold some 12,500 flops at 400 a chain, so
 ``SCAN_CHAINS`` in ``demmin_pkg`` is the smallest multiple of four that can: 32 chains. The 12,514 flops
-of release 1.6 give 390 to 392 flops a chain (run ``signoff_24``). The count is derived again when the flop
+of release 1.7 give 390 to 392 flops a chain (run ``signoff_25``). The count is derived again when the flop
 count moves by more than a few hundred.
 
 The chains are stitched by location after the first placement, in a serpentine of 40 um bands. The
@@ -947,8 +947,8 @@ The tree is therefore built from the floorplan:
 The 0.6 ns skew limit holds over every sink of ``core_clk``, the macros' clock pins included, and over
 each shift group, at the slow and fast corners on the final extracted wires (``make check-clocks``).
 Release 1.1 holds both to 0.55 ns and the stagger between the shift groups to 2.05 ns. In run
-``signoff_24`` the skew at the slow corner is 0.46 ns over ``core_clk`` and at most 0.44 ns in a shift
-group, and the nearest shift groups' edges are 2.56 ns apart.
+``signoff_25`` the skew at the slow corner is 0.45 ns over ``core_clk`` and at most 0.43 ns in a shift
+group, and the nearest shift groups' edges are 2.57 ns apart.
 
 Power grid and IR drop
 ----------------------
@@ -1323,10 +1323,13 @@ Current density                  ``make current``       the clock net whose wors
 
 The route stage gives the clock nets and the test controls twice the spacing, raises the test
 controls' drivers to strength 4 and bounds their routes' length (*Integration*, section Wires with
-non-default rules), so that no quiet net is over its glitch limit. Wide clock wires, cut arrays and
-larger clock drivers are not part of the layout, so the delay and current checks find items over their
-limits, and ``make signoff`` counts them as failed. The results on the release 1.6 layout are in the
-run record of release 1.6, and the items over their limits are listed in ``tb/pending``. The scripts
+non-default rules), so that no quiet net is over its glitch limit. The ECO stage repairs functional
+setup at the slow corner on the late wires of the delay estimate below, until the routed layout holds
+there (*Layout flow*, Stages), so that no setup path is negative on it. Hold is repaired on plain wires
+alone, and wide clock wires, cut arrays and larger clock drivers are not part of the layout, so the
+delay and current checks find items over their limits, and ``make signoff`` counts them as failed. The
+results on the release 1.7 layout are in the run record of release 1.7, and the items over their limits
+are listed in ``tb/pending``. The scripts
 stand in ``eco/metal/``.
 
 Coupling extraction

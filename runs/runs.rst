@@ -56,6 +56,11 @@ Run                  Outline (um)   Channel  Chains  Stage      WNS (ns)  TNS  H
 ``trial_4``          2,652 x 1,988  80 um    32      final      +0.68     0    +0.11    none                --    2.221       52.3%
 ``signoff_23``       2,652 x 1,988  80 um    32      sign-off   +0.67     0    +0.08    none                0     2.221       52.3%
 ``signoff_24``       2,652 x 1,988  80 um    32      sign-off   +0.67     0    +0.08    none                0     2.221       52.3%
+``trial_5``          2,652 x 1,988  80 um    32      sign-off   +0.41     0    +0.08    none                0     --          52.3%
+``trial_6``          2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.08    none                0     2.231       52.3%
+``trial_17``         2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.08    none                0     2.227       52.3%
+``signoff_25``       2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.08    none                0     2.227       52.3%
+``signoff_26``       2,652 x 1,988  80 um    32      sign-off   +0.89     0    +0.08    none                0     2.227       52.3%
 ===================  =============  =======  ======  =========  ========  ===  =======  ==================  ====  ==========  ===========
 
 "Short" is the share of the die where the trial route found fewer free tracks than wires, and the
@@ -112,11 +117,18 @@ clone of ae623b6) is the closing run, SIGNOFF PASS with the glitch, delay and cu
 main checkout, the spacing rule without and with the bound on the test routes), ``signoff_23`` (clean
 clone of a8f9712, SIGNOFF PASS, cell kinds failed on the remap cells) and ``signoff_24`` (clean clone of
 28bfb4a), the closing run, SIGNOFF PASS with the delay and current analyses left in ``tb/pending``.
+The runs of release 1.7, the ECO stage's setup repair on the delay estimate's late wires, are in
+``release_1_7.rst``: ``trial_5`` to ``trial_17`` in worktrees on copies of builds (the rows above are
+those whose whole sign-off ran: ``trial_5`` failed electrical, ``trial_6`` and ``trial_17`` passed but
+record) and ``signoff_25`` (clean clone of 309d0de), the closing run, SIGNOFF PASS with the delay and
+current analyses left in ``tb/pending``; its clone had no lock copy beside it, and ``signoff_26`` (clean
+clone of d9e20a2 beside the lock, the flow and the whole sign-off) built the same GDS and passed with
+the lock compared.
 
 Records: ``ci_cb09b2f.rst``, ``outline.rst``, ``channels.rst``, ``placement.rst``, ``scan_chains.rst``, ``constraints.rst``,
 ``grid.rst``, ``clock_tree.rst``, ``global_route.rst``, ``first_signoff.rst``, ``ir.rst``, ``mutants.rst``,
 ``clock_channels.rst``, ``extraction.rst``, ``router_markers.rst``, ``power_ir.rst``, ``bist_netlist.rst``,
 ``drc_full.rst``, ``views.rst``, ``bench_seeds.rst``, ``closing.rst``, ``gating_estimate.rst``,
 ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``release_1_4.rst`` (with ``remaining_1_4/``),
-``release_1_5.rst``, ``release_1_6.rst`` and
+``release_1_5.rst``, ``release_1_6.rst``, ``release_1_7.rst`` and
 ``stop_search.rst``. The tools' own lines behind them are in ``tools/logs.rst``.
