@@ -123,9 +123,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # setup once more against the functional mode at the slow corner with each coupling counted
 # eco_coupling_factor times on the late side, the early side being the plain extraction. The scene
 # comes after the rounds above, since their limit repair would buffer every net that its couplings take
-# over a load or slew limit, which hold on the plain extraction; no limit repair runs here. Rounds go on
-# until the extraction of the routed layout meets eco_coupling_floor there, at most eco_coupling_rounds
-# times repaired, since each round's routes move the couplings of others.
+# over a load or slew limit, which hold on the plain extraction; here limits are checked and repaired on
+# the plain extraction alone. Rounds go on until the extraction of the routed layout meets
+# eco_coupling_floor there with no pin over a limit, at most eco_coupling_rounds times repaired, since
+# each round's routes move the couplings of others.
 proc coupled_slack {} {
   foreach scene [sta::scenes] {
     if {[$scene name] eq "func_slow_coupled"} {

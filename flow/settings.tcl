@@ -116,13 +116,12 @@ set eco_slew_margin 10
 # had used up most of the margin
 set eco_setup_margin 0.3
 
-# then setup alone against wires whose couplings count twice, as if every neighbour switched the other
-# way at once (the late side of the coupling delay estimate): a weak gate on a long net beside the banks'
-# data had kept its slack on plain wires and lost over 2 ns there. Rounds of repair to the margin go on
-# until the routed layout meets the floor, at most eco_coupling_rounds of them. The repair takes no
-# buffer or inverter of strength 8 or 16, whose sharp edges put the RMS current of minimum-width signal
-# wires over their limit (with them the signal items over that limit rose from 39 to 81); without
-# strength 4 as well it did not close.
+# then setup against wires whose couplings count twice, as if every neighbour switched the other way at
+# once (the late side of the coupling delay estimate), since a weak gate on a long net beside the banks'
+# data can keep its slack on plain wires and lose 2 ns there. Rounds of repair to the margin go on until
+# the routed layout meets the floor, at most eco_coupling_rounds of them. That repair takes no buffer or
+# inverter of strength 8 or 16, whose sharp edges put the RMS current of minimum-width signal wires over
+# their limit; it keeps strength 4, without which it does not close.
 set eco_coupling_factor 2
 set eco_coupling_margin 0.1
 set eco_coupling_floor 0.05
