@@ -112,3 +112,17 @@ report's inputs and in the main sign-off's::
 
 The ``deck`` item ran 862 rules, and none of the four marker databases holds a marker. The first run of
 that layout, ``signoff_23``, stopped the deck when the run was ended early, so it gave no result.
+
+Release 1.7
+-----------
+
+In the closing run ``signoff_25`` (clean clone of 309d0de) the same command checked the delivered GDS,
+SHA-256 7fbaee1e42b97a601d8ab8f01280dd13c5aca748faae0befd23a27520db7aad2, the same in the
+report's inputs and in the main sign-off's::
+
+  PASS  drc          3 of 3 items passed, 5424 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+          note: density was not checked
+
+The ``deck`` item ran 862 rules, and none of the four marker databases (front, back, wells, extra)
+holds a marker.

@@ -12,8 +12,9 @@ still fail and stand in ``tb/pending``, so the release is not signed off. The cl
 copy lies beside it, so the sign-off's ``lock`` check found nothing to compare and counted as not
 applicable; ``signoff_26`` ran the flow and the whole sign-off again on a clean clone of ``d9e20a2``
 (the same sources, with the renewed ``runs/signoff.csv``) beside the lock, in 32 minutes: it built the
-same GDS and gave SIGNOFF PASS with 30 checks, lock and record among them. The kit's full DRC deck with its extra rules, which ``make signoff`` runs
-beside the rest on one core, had not ended on this GDS when these figures were written.
+same GDS and gave SIGNOFF PASS with 30 checks, lock and record among them. The kit's full DRC deck with its extra rules passed on the same GDS in
+``signoff_25`` with no marker (862 rules, 5,424 s). The whole command took 1 hour 44 minutes; it ended
+25 passed, 2 failed (delay, current).
 
 The estimate's functional setup paths
 -------------------------------------
